@@ -23,6 +23,8 @@ module acq_clocks (
   logic phase_rst_n;
   logic [1:0] phase;
   logic release_q;
+  logic div2_enable;
+  logic div4_enable;
   logic core_up_hk;
   logic hk_up_div4;
 
@@ -66,16 +68,21 @@ module acq_clocks (
   end
 
   // dividers
+  // the gates stay open while the phase counter is in reset, so every divided-clock
+  // register sees clock edges during reset and not only the reset's falling edge
+  assign div2_enable = div2_last | !phase_rst_n;
+  assign div4_enable = div4_last | !phase_rst_n;
+
   acq_clock_gate u_div2_gate (
     .clk         (core_clk),
-    .enable      (div2_last),
+    .enable      (div2_enable),
     .test_enable (scan_en),
     .gated_clk   (div2_clk)
   );
 
   acq_clock_gate u_div4_gate (
     .clk         (core_clk),
-    .enable      (div4_last),
+    .enable      (div4_enable),
     .test_enable (scan_en),
     .gated_clk   (div4_clk)
   );

@@ -1,0 +1,109 @@
+module acq_lane_records (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        flush,
+  input  logic        div2_last,
+  input  logic        rec_ready,
+
+  input  logic        capture,
+  input  logic [1:0]  capture_slot,
+  input  logic [2:0]  capture_group,
+  input  logic [63:0] capture_score,
+  input  logic [63:0] capture_loop,
+
+  input  logic [3:0]  read_step,
+  output logic [31:0] read_word,
+
+  output logic        rec_valid,
+  output logic [63:0] rec_data,
+  output logic [5:0]  rec_tag
+);
+
+  // one pass of records, beat 2k the score and beat 2k + 1 the loop state of slot k
+  logic [63:0] score_beats [4];
+  logic [63:0] loop_beats [4];
+  logic [2:0]  group;
+  logic [3:0]  pending;
+  logic [2:0]  index;
+  logic        flush_pending;
+  logic        head_free;
+  logic        head_load;
+  logic [63:0] next_beat;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        score_beats[k] <= 64'd0;
+        loop_beats[k] <= 64'd0;
+      end
+    end else if (capture) begin
+      score_beats[capture_slot] <= capture_score;
+      loop_beats[capture_slot] <= capture_loop;
+    end
+  end
+
+  // state words for the writeback: phase, frequency, variance, counts
+  always_comb begin
+    case (read_step[1:0])
+      2'd0: read_word = loop_beats[read_step[3:2]][63:32];
+      2'd1: read_word = loop_beats[read_step[3:2]][31:0];
+      2'd2: read_word = score_beats[read_step[3:2]][63:32];
+      default: read_word = score_beats[read_step[3:2]][31:0];
+    endcase
+  end
+
+  // output register
+  // the head changes only in a div2_last cycle, so the scorer sees each beat exactly once
+  assign head_free = !rec_valid || rec_ready;
+  assign next_beat = index[0] ? loop_beats[index[2:1]] : score_beats[index[2:1]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_valid <= 1'b0;
+      rec_data <= 64'd0;
+      rec_tag <= 6'd0;
+    end else if (div2_last) begin
+      if (flush || flush_pending) begin
+        rec_valid <= 1'b0;
+      end else if (head_free) begin
+        rec_valid <= (pending != 4'd0);
+        if (pending != 4'd0) begin
+          rec_data <= next_beat;
+          rec_tag <= {group, index};
+        end
+      end
+    end
+  end
+
+  assign head_load = div2_last && !flush && !flush_pending && head_free && (pending != 4'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group <= 3'd0;
+      pending <= 4'd0;
+      index <= 3'd0;
+      flush_pending <= 1'b0;
+    end else if (flush) begin
+      pending <= 4'd0;
+      flush_pending <= !div2_last;
+    end else begin
+      if (div2_last) begin
+        flush_pending <= 1'b0;
+      end
+
+      if (capture && (capture_slot == 2'd3)) begin
+        group <= capture_group;
+        pending <= 4'd8;
+        index <= 3'd0;
+      end else if (head_load) begin
+        pending <= pending - 4'd1;
+        index <= index + 3'd1;
+      end
+    end
+  end
+
+  // checks
+  no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    (capture && (capture_slot == 2'd0)) |-> (pending == 4'd0));
+
+endmodule

@@ -1,0 +1,712 @@
+module acq_sequencer #(
+  parameter int LANES = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        run,
+  input  logic        div2_last,
+  input  logic [3:0]  closed_count,
+  input  logic [6:0]  batch_length [8],
+  input  logic [7:0]  count_batches,
+  input  logic [4:0]  kp_shift,
+  input  logic [4:0]  kf_shift,
+  input  logic [15:0] window,
+  input  logic [4:0]  decay,
+  input  logic [31:0] f_center,
+  input  logic [31:0] f_step,
+  input  logic [31:0] event_data,
+  output logic        event_read,
+  output logic [8:0]  event_address,
+  output logic [3:0]  started_count,
+  output logic [3:0]  freed_count,
+  output logic        lane_start [LANES],
+  output logic [31:0] lane_f_center [LANES],
+  output logic [31:0] lane_f_step [LANES],
+  output logic        word_first [LANES],
+  output logic [1:0]  word_kind [LANES],
+  output logic [15:0] word_delta [LANES],
+  output logic        word_count_clear [LANES],
+  output logic        word_pass_first [LANES],
+  output logic        word_pass_end [LANES],
+  output logic [2:0]  word_group [LANES],
+  output logic        word_batch_first [LANES],
+  output logic [4:0]  lane_kp_shift [LANES],
+  output logic [4:0]  lane_kf_shift [LANES],
+  output logic [15:0] lane_window [LANES],
+  output logic [4:0]  lane_decay [LANES],
+  output logic [31:0] batch_last,
+  output logic [31:0] batch_elapsed
+);
+
+  localparam logic [1:0] KIND_IDLE = 2'd0;
+  localparam logic [1:0] KIND_EVENT = 2'd1;
+  localparam logic [1:0] KIND_PREDICT = 2'd2;
+  localparam int BRANCHES = LANES / 2;
+
+  // a pass lasts at least 34 words (136 cycles): the scorer needs 128 cycles to drain the
+  // 64 beats of a pass and a few more for its grant and table pipeline
+  localparam logic [5:0] LAST_PAD_WORD = 6'd33;
+
+  typedef struct packed {
+    logic        start;
+    logic [31:0] f_center;
+    logic [31:0] f_step;
+    logic        first;
+    logic [1:0]  kind;
+    logic [15:0] delta;
+    logic        count_clear;
+    logic        pass_first;
+    logic        pass_end;
+    logic [2:0]  group;
+    logic        batch_first;
+    logic [4:0]  kp_shift;
+    logic [4:0]  kf_shift;
+    logic [15:0] window;
+    logic [4:0]  decay;
+  } broadcast_t;
+
+  // start and phase
+  logic        run_previous;
+  logic        start;
+  logic [6:0]  guard_count;
+  logic [1:0]  word_phase;
+  logic        word_boundary;
+
+  // batch accounting
+  logic [3:0]  batches_started;
+  logic [3:0]  batches_freed;
+  logic [31:0] batch_number;
+  logic [31:0] next_batch_number;
+  logic        begin_batch;
+
+  // window remainder
+  logic        divide_restart;
+  logic [31:0] divide_dividend;
+  logic [7:0]  divide_divisor;
+  logic [7:0]  divide_remainder;
+  logic [8:0]  divide_trial;
+  logic [5:0]  divide_step;
+  logic        divide_done;
+  logic        window_ready;
+  logic        window_open;
+
+  // fetch
+  logic        fetch_active;
+  logic [2:0]  fetch_slot;
+  logic [5:0]  fetch_last_index;
+  logic [5:0]  fetch_index;
+  logic [2:0]  fetch_group;
+  logic        fetch_window;
+  logic        fetch_at_last;
+  logic        read_now;
+  logic        read_first;
+  logic        read_last;
+  logic [2:0]  read_group;
+  logic        read_count_clear;
+  logic        read_delay_first;
+  logic        read_delay_second;
+
+  // capture
+  logic [31:0] capture_data;
+  logic        capture_valid;
+  logic        capture_first;
+  logic        capture_last;
+  logic [2:0]  capture_group;
+  logic        capture_count_clear;
+  logic        capture_batch_first;
+  logic        move;
+
+  // delta
+  logic [31:0] previous_timestamp;
+  logic [31:0] batch_base;
+  logic        base_valid;
+  logic        any_batch;
+  logic [31:0] delta_operand;
+  logic        delta_defined;
+  logic [31:0] delta;
+
+  // pending event
+  logic        pending_valid;
+  logic [31:0] pending_delta;
+  logic        pending_first;
+  logic        pending_last;
+  logic [2:0]  pending_group;
+  logic        pending_count_clear;
+  logic        pending_batch_first;
+  logic        pending_long;
+  logic        predict_sent;
+
+  // batch time
+  logic [31:0] current_last;
+  logic [31:0] first_timestamp;
+  logic        span_window;
+  logic        span_compute;
+  logic        span_accumulate;
+  logic [31:0] span;
+  logic [32:0] elapsed_sum;
+  logic [31:0] window_elapsed;
+
+  // word stream
+  logic        pass_open;
+  logic        events_done;
+  logic [5:0]  word_count;
+  logic        emit_pending;
+  logic        emit_predict;
+  logic        emit_event;
+  logic        emit_pass_first;
+  logic        emit_pass_end;
+  logic        root_start;
+  logic [31:0] root_f_center;
+  logic [31:0] root_f_step;
+  logic        root_first;
+  logic [1:0]  root_kind;
+  logic [15:0] root_delta;
+  logic        root_count_clear;
+  logic        root_pass_first;
+  logic        root_pass_end;
+  logic [2:0]  root_group;
+  logic        root_batch_first;
+  logic [4:0]  active_kp_shift;
+  logic [4:0]  active_kf_shift;
+  logic [15:0] active_window;
+  logic [4:0]  active_decay;
+
+  // broadcast tree
+  broadcast_t  root;
+  broadcast_t  branch [BRANCHES];
+  broadcast_t  leaf [LANES];
+
+  // acquisition start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_previous <= 1'b0;
+      start <= 1'b0;
+    end else begin
+      run_previous <= run;
+      start <= run && !run_previous;
+    end
+  end
+
+  // lanes prepare their seeds while the guard runs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      guard_count <= 7'd0;
+    end else if (start) begin
+      guard_count <= 7'd0;
+    end else if (!guard_count[6]) begin
+      guard_count <= guard_count + 7'd1;
+    end
+  end
+
+  // word phase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_phase <= 2'd0;
+    end else begin
+      word_phase <= word_phase + 2'd1;
+    end
+  end
+
+  assign word_boundary = (word_phase == 2'd3);
+
+  // batch start
+  assign begin_batch = !fetch_active && (closed_count != batches_started) && guard_count[6]
+    && window_ready && !start;
+  assign next_batch_number = batch_number + 32'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      batches_started <= 4'd0;
+      batch_number <= 32'd0;
+    end else if (start) begin
+      batches_started <= 4'd0;
+      batch_number <= 32'd0;
+    end else if (begin_batch) begin
+      batches_started <= batches_started + 4'd1;
+      batch_number <= next_batch_number;
+    end
+  end
+
+  // ingest samples the counters on clk_div2, so they change only on its edges
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started_count <= 4'd0;
+      freed_count <= 4'd0;
+    end else if (div2_last) begin
+      started_count <= batches_started;
+      freed_count <= batches_freed;
+    end
+  end
+
+  // window remainder
+  // batch_number mod count_batches is worked out one bit per cycle and repeated, so a new
+  // count_batches is followed within 33 cycles, long before the next batch can start
+  assign divide_done = (divide_step == 6'd32);
+  assign divide_restart = start || begin_batch || divide_done;
+  assign divide_trial = {divide_remainder, divide_dividend[31]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_dividend <= 32'd0;
+      divide_divisor <= 8'd1;
+      divide_remainder <= 8'd0;
+      divide_step <= 6'd0;
+    end else if (divide_restart) begin
+      if (start) begin
+        divide_dividend <= 32'd0;
+      end else if (begin_batch) begin
+        divide_dividend <= next_batch_number;
+      end else begin
+        divide_dividend <= batch_number;
+      end
+      divide_divisor <= (count_batches == 8'd0) ? 8'd1 : count_batches;
+      divide_remainder <= 8'd0;
+      divide_step <= 6'd0;
+    end else begin
+      divide_dividend <= {divide_dividend[30:0], 1'b0};
+      if (divide_trial >= {1'b0, divide_divisor}) begin
+        divide_remainder <= 8'(divide_trial - {1'b0, divide_divisor});
+      end else begin
+        divide_remainder <= divide_trial[7:0];
+      end
+      divide_step <= divide_step + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_ready <= 1'b0;
+      window_open <= 1'b0;
+    end else if (start || begin_batch) begin
+      window_ready <= 1'b0;
+    end else if (divide_done) begin
+      window_ready <= 1'b1;
+      window_open <= (divide_remainder == 8'd0);
+    end
+  end
+
+  // fetch
+  assign fetch_at_last = (fetch_index == fetch_last_index);
+  assign read_now = (word_phase == 2'd2) && fetch_active && (!capture_valid || !pending_valid)
+    && !start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_active <= 1'b0;
+      fetch_slot <= 3'd0;
+      fetch_last_index <= 6'd0;
+      fetch_index <= 6'd0;
+      fetch_group <= 3'd0;
+      fetch_window <= 1'b0;
+      batches_freed <= 4'd0;
+    end else if (start) begin
+      fetch_active <= 1'b0;
+      batches_freed <= 4'd0;
+    end else if (begin_batch) begin
+      fetch_active <= 1'b1;
+      fetch_slot <= batches_started[2:0];
+      fetch_last_index <= 6'(batch_length[batches_started[2:0]] - 7'd1);
+      fetch_index <= 6'd0;
+      fetch_group <= 3'd0;
+      fetch_window <= window_open;
+    end else if (read_now) begin
+      if (fetch_at_last) begin
+        fetch_index <= 6'd0;
+        fetch_group <= fetch_group + 3'd1;
+        if (fetch_group == 3'd7) begin
+          fetch_active <= 1'b0;
+          batches_freed <= batches_freed + 4'd1;
+        end
+      end else begin
+        fetch_index <= fetch_index + 6'd1;
+      end
+    end
+  end
+
+  // event buffer read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_read <= 1'b0;
+      event_address <= 9'd0;
+      read_first <= 1'b0;
+      read_last <= 1'b0;
+      read_group <= 3'd0;
+      read_count_clear <= 1'b0;
+    end else begin
+      event_read <= read_now;
+      if (read_now) begin
+        event_address <= {fetch_slot, fetch_index};
+        read_first <= (fetch_index == 6'd0);
+        read_last <= fetch_at_last;
+        read_group <= fetch_group;
+        read_count_clear <= (fetch_index == 6'd0) && fetch_window;
+      end
+    end
+  end
+
+  // the read data take 6.6 ns from the macro, so they are captured two cycles after the
+  // read (a multicycle path). reads at least four cycles apart keep the macro output
+  // stable until then
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_delay_first <= 1'b0;
+      read_delay_second <= 1'b0;
+    end else begin
+      read_delay_first <= event_read && !start;
+      read_delay_second <= read_delay_first && !start;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_data <= 32'd0;
+    end else if (read_delay_second) begin
+      capture_data <= event_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_first <= 1'b0;
+      capture_last <= 1'b0;
+      capture_group <= 3'd0;
+      capture_count_clear <= 1'b0;
+    end else if (read_delay_second) begin
+      capture_first <= read_first;
+      capture_last <= read_last;
+      capture_group <= read_group;
+      capture_count_clear <= read_count_clear;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+    end else if (start) begin
+      capture_valid <= 1'b0;
+    end else if (read_delay_second) begin
+      capture_valid <= 1'b1;
+    end else if (move) begin
+      capture_valid <= 1'b0;
+    end
+  end
+
+  assign capture_batch_first = capture_first && (capture_group == 3'd0);
+
+  // delta
+  // event 0 of a pass takes the batch base instead of the event before it in the buffer.
+  // on pass 0 the base is loaded by this same move, so it is taken from current_last.
+  assign move = capture_valid && !pending_valid && !start;
+
+  always_comb begin
+    if (!capture_first) begin
+      delta_operand = previous_timestamp;
+      delta_defined = 1'b1;
+    end else if (capture_group == 3'd0) begin
+      delta_operand = current_last;
+      delta_defined = any_batch;
+    end else begin
+      delta_operand = batch_base;
+      delta_defined = base_valid;
+    end
+  end
+
+  assign delta = delta_defined ? (capture_data - delta_operand) : 32'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_timestamp <= 32'd0;
+      batch_base <= 32'd0;
+      base_valid <= 1'b0;
+      any_batch <= 1'b0;
+      first_timestamp <= 32'd0;
+      current_last <= 32'd0;
+      span_window <= 1'b0;
+    end else if (start) begin
+      base_valid <= 1'b0;
+      any_batch <= 1'b0;
+    end else if (move) begin
+      previous_timestamp <= capture_data;
+      if (capture_batch_first) begin
+        batch_base <= current_last;
+        base_valid <= any_batch;
+        any_batch <= 1'b1;
+        first_timestamp <= capture_data;
+        span_window <= capture_count_clear;
+      end
+      if (capture_last && (capture_group == 3'd0)) begin
+        current_last <= capture_data;
+      end
+    end
+  end
+
+  // pending event
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else if (start) begin
+      pending_valid <= 1'b0;
+    end else if (move) begin
+      pending_valid <= 1'b1;
+    end else if (emit_event) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_delta <= 32'd0;
+      pending_first <= 1'b0;
+      pending_last <= 1'b0;
+      pending_group <= 3'd0;
+      pending_count_clear <= 1'b0;
+      pending_batch_first <= 1'b0;
+    end else if (move) begin
+      pending_delta <= delta;
+      pending_first <= capture_first;
+      pending_last <= capture_last;
+      pending_group <= capture_group;
+      pending_count_clear <= capture_count_clear;
+      pending_batch_first <= capture_batch_first;
+    end
+  end
+
+  assign pending_long = (pending_delta[31:16] != 16'd0);
+
+  // batch time
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      span_compute <= 1'b0;
+      span_accumulate <= 1'b0;
+    end else if (start) begin
+      span_compute <= 1'b0;
+      span_accumulate <= 1'b0;
+    end else begin
+      span_compute <= move && capture_last && (capture_group == 3'd0);
+      span_accumulate <= span_compute;
+    end
+  end
+
+  assign elapsed_sum = {1'b0, window_elapsed} + {1'b0, span};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      span <= 32'd0;
+      window_elapsed <= 32'd0;
+    end else begin
+      if (span_compute) begin
+        span <= current_last - (base_valid ? batch_base : first_timestamp);
+      end
+      if (start) begin
+        window_elapsed <= 32'd0;
+      end else if (span_accumulate) begin
+        if (span_window) begin
+          window_elapsed <= span;
+        end else if (elapsed_sum[32]) begin
+          window_elapsed <= 32'hFFFF_FFFF;
+        end else begin
+          window_elapsed <= elapsed_sum[31:0];
+        end
+      end
+    end
+  end
+
+  // word stream
+  assign emit_pending = word_boundary && pending_valid && !(pass_open && events_done);
+  assign emit_predict = emit_pending && pending_long && !predict_sent;
+  assign emit_event = emit_pending && !emit_predict;
+  assign emit_pass_first = emit_pending && !pass_open;
+  assign emit_pass_end = word_boundary && (word_count == LAST_PAD_WORD)
+    && ((emit_event && pending_last) || (pass_open && events_done));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_open <= 1'b0;
+      events_done <= 1'b0;
+      word_count <= 6'd0;
+      predict_sent <= 1'b0;
+    end else if (start) begin
+      pass_open <= 1'b0;
+      events_done <= 1'b0;
+      word_count <= 6'd0;
+      predict_sent <= 1'b0;
+    end else if (word_boundary) begin
+      if (emit_pass_end) begin
+        pass_open <= 1'b0;
+        events_done <= 1'b0;
+        word_count <= 6'd0;
+      end else begin
+        if (emit_pass_first) begin
+          pass_open <= 1'b1;
+        end
+        if (emit_event && pending_last) begin
+          events_done <= 1'b1;
+        end
+        if ((pass_open || emit_pass_first) && (word_count != LAST_PAD_WORD)) begin
+          word_count <= word_count + 6'd1;
+        end
+      end
+      if (emit_predict) begin
+        predict_sent <= 1'b1;
+      end else if (emit_event) begin
+        predict_sent <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      root_kind <= KIND_IDLE;
+      root_delta <= 16'd0;
+      root_count_clear <= 1'b0;
+      root_pass_first <= 1'b0;
+      root_pass_end <= 1'b0;
+      root_batch_first <= 1'b0;
+      root_group <= 3'd0;
+    end else if (start) begin
+      root_kind <= KIND_IDLE;
+      root_delta <= 16'd0;
+      root_count_clear <= 1'b0;
+      root_pass_first <= 1'b0;
+      root_pass_end <= 1'b0;
+      root_batch_first <= 1'b0;
+    end else if (word_boundary) begin
+      if (emit_predict) begin
+        root_kind <= KIND_PREDICT;
+        root_delta <= pending_delta[31:16];
+      end else if (emit_event) begin
+        root_kind <= KIND_EVENT;
+        root_delta <= pending_delta[15:0];
+      end else begin
+        root_kind <= KIND_IDLE;
+        root_delta <= 16'd0;
+      end
+      root_count_clear <= emit_event && pending_count_clear;
+      root_pass_first <= emit_pass_first;
+      root_pass_end <= emit_pass_end;
+      root_batch_first <= emit_pass_first && pending_batch_first;
+      if (emit_pass_first) begin
+        root_group <= pending_group;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      root_first <= 1'b0;
+    end else begin
+      root_first <= word_boundary;
+    end
+  end
+
+  // loop parameters change with the first word of a batch
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_kp_shift <= 5'd0;
+      active_kf_shift <= 5'd0;
+      active_window <= 16'd0;
+      active_decay <= 5'd0;
+    end else if (word_boundary && emit_pass_first && pending_batch_first && !start) begin
+      active_kp_shift <= kp_shift;
+      active_kf_shift <= kf_shift;
+      active_window <= window;
+      active_decay <= decay;
+    end
+  end
+
+  // batch time to the scorer with pass 7
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      batch_last <= 32'd0;
+      batch_elapsed <= 32'd0;
+    end else if (word_boundary && emit_pass_first && (pending_group == 3'd7) && !start) begin
+      batch_last <= current_last;
+      batch_elapsed <= window_elapsed;
+    end
+  end
+
+  // seeds
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      root_start <= 1'b0;
+      root_f_center <= 32'd0;
+      root_f_step <= 32'd0;
+    end else begin
+      root_start <= start;
+      if (start) begin
+        root_f_center <= f_center;
+        root_f_step <= f_step;
+      end
+    end
+  end
+
+  // broadcast tree
+  // two register stages of equal depth: one branch per pair of facing lanes, then one leaf
+  // per lane, so every lane sees each word in the same cycle
+  assign root.start = root_start;
+  assign root.f_center = root_f_center;
+  assign root.f_step = root_f_step;
+  assign root.first = root_first;
+  assign root.kind = root_kind;
+  assign root.delta = root_delta;
+  assign root.count_clear = root_count_clear;
+  assign root.pass_first = root_pass_first;
+  assign root.pass_end = root_pass_end;
+  assign root.group = root_group;
+  assign root.batch_first = root_batch_first;
+  assign root.kp_shift = active_kp_shift;
+  assign root.kf_shift = active_kf_shift;
+  assign root.window = active_window;
+  assign root.decay = active_decay;
+
+  for (genvar b = 0; b < BRANCHES; b++) begin : g_branch
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        branch[b] <= '0;
+      end else begin
+        branch[b] <= root;
+      end
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_leaf
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        leaf[l] <= '0;
+      end else begin
+        leaf[l] <= branch[l % BRANCHES];
+      end
+    end
+
+    assign lane_start[l] = leaf[l].start;
+    assign lane_f_center[l] = leaf[l].f_center;
+    assign lane_f_step[l] = leaf[l].f_step;
+    assign word_first[l] = leaf[l].first;
+    assign word_kind[l] = leaf[l].kind;
+    assign word_delta[l] = leaf[l].delta;
+    assign word_count_clear[l] = leaf[l].count_clear;
+    assign word_pass_first[l] = leaf[l].pass_first;
+    assign word_pass_end[l] = leaf[l].pass_end;
+    assign word_group[l] = leaf[l].group;
+    assign word_batch_first[l] = leaf[l].batch_first;
+    assign lane_kp_shift[l] = leaf[l].kp_shift;
+    assign lane_kf_shift[l] = leaf[l].kf_shift;
+    assign lane_window[l] = leaf[l].window;
+    assign lane_decay[l] = leaf[l].decay;
+  end
+
+  // checks
+  read_spacing : assert property (@(posedge clk)
+    event_read |-> !$past(event_read, 1) && !$past(event_read, 2) && !$past(event_read, 3));
+
+  pass_fed : assert property (@(posedge clk)
+    (word_boundary && pass_open && !events_done && !start) |-> pending_valid);
+
+  pass_opens_at_event_zero : assert property (@(posedge clk)
+    (emit_pass_first && !start) |-> pending_first);
+
+  batch_length_legal : assert property (@(posedge clk)
+    begin_batch |-> ((batch_length[batches_started[2:0]] != 7'd0)
+      && (batch_length[batches_started[2:0]] <= 7'd64)));
+
+endmodule
