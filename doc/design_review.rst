@@ -41,7 +41,8 @@ Plan review
      - A timeout batch of fewer than 32 events makes a pass shorter than the scorer's drain
        and the state memory's accesses. Closing partial batches under load drops events.
      - serious
-     - A pass lasts at least 32 words (128 cycles). The timeout closes a partial batch only
+     - A pass lasts at least 34 words (136 cycles), which covers the scorer's 128-cycle drain
+       and its pipeline. The timeout closes a partial batch only
        while no closed batch waits.
      - ``test=lowrate`` (batches of 1 to 31 events against the model) and
        ``test=nearrate`` (just below the rated rate, DROPS = 0)

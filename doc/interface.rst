@@ -251,7 +251,9 @@ Where requests meet
        after the record has been taken, if the lead still holds then.
    * - register access during ``core_rst_n``
      - Not acknowledged while the register file is in reset. An access in flight is
-       abandoned, and ``hk_ack`` falls at a clk_hk edge. A request still raised after the
+       abandoned, and ``hk_ack`` falls at a clk_hk edge. An access that the register file
+       completed before the reset fell may still be acknowledged in the first two clk_hk
+       cycles of the reset, because the clk_hk side sees the reset through two flip-flops. A request still raised after the
        reset is performed then. Registers hold their defaults.
    * - register access during ``hk_rst_n``
      - ``hk_ack`` is low. The register file side abandons the access at a clk_div4 edge: a
