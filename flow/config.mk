@@ -1,0 +1,59 @@
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export FLOW_DIR := $(PROJECT_DIR)/flow
+
+# design
+export DESIGN_NAME = mulloway_acq
+export DESIGN_NICKNAME = mulloway_acq
+export PLATFORM = ihp-sg13g2
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/mulloway_acq.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# memories, from the PDK
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# corners
+export CORNERS = slow fast
+
+# floorplan
+# die and core come from the plan that the floorplan script derives from the unit areas
+include $(WORK_HOME)/floorplan/plan.mk
+export FLOORPLAN_PLAN = $(WORK_HOME)/floorplan/plan.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+# the memories stand in rows along the core edges, at least 180 um apart, so no channel
+# between two halos forms where 20 um halos were seen to fail global routing
+export MACRO_PLACE_HALO = 20 20
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/grid.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/adopt_cells.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/adopt_cells.tcl
+export PLACE_DENSITY_LB_ADDON = 0.2
+# the placement report of the Makefile times each stage instead
+export SKIP_REPORT_METRICS = 1
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# repair
+# hold into the memories at the slow corner needs more than the default margin
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,206 @@
+#!/usr/bin/env python3
+"""Die, memory places and lane fences of mulloway_acq, from the unit areas of synthesis."""
+
+import argparse
+import math
+import re
+import sys
+from pathlib import Path
+
+import unit_area
+
+UTILIZATION = 0.62
+ASPECT = 1.5
+HALO = 20.0
+CHANNEL = 20.0
+MARGIN_X = 10.08
+MARGIN_Y = 11.34
+SITE = 0.48
+ROW = 3.78
+
+LANE_MEMORY = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+EVENT_BUFFER = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+SCORE_TABLE = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+
+def snap(value, step, up=False):
+    count = math.ceil(value / step - 1e-9) if up else math.floor(value / step + 1e-9)
+    return round(count * step, 3)
+
+
+def lane_order(names):
+    """Lane instances west to east, north row first."""
+    def index(name):
+        found = re.search(r"\[(\d+)\]", name)
+        return int(found.group(1)) if found else 0
+    return sorted(names, key=lambda name: (index(name), name))
+
+
+def plan(found, whole, sizes):
+    lane_copies, lane_names, lane_total = found["acq_lane"]
+    if lane_copies != 8:
+        sys.exit(f"floorplan: the plan has two rows of four lanes, and the netlist has {lane_copies}")
+
+    cells = whole.area + whole.scan_growth
+    placed = cells + whole.macro_area
+    core_area = placed / UTILIZATION
+    width = snap(math.sqrt(core_area * ASPECT), SITE, up=True)
+    height = snap(core_area / width, ROW, up=True)
+
+    memory_width, memory_height, _ = sizes[LANE_MEMORY]
+    buffer_width, buffer_height, _ = sizes[EVENT_BUFFER]
+    table_width, table_height, _ = sizes[SCORE_TABLE]
+
+    # keep-outs: edge macros have no halo on the core edge side
+    memory_keepout = (memory_width + 2 * HALO) * (memory_height + HALO)
+    buffer_keepout = (buffer_width + HALO) * (buffer_height + 2 * HALO)
+    table_keepout = (table_width + 2 * HALO) * (table_height + 2 * HALO)
+    free = width * height - 8 * memory_keepout - buffer_keepout - table_keepout
+    density = cells / free
+
+    # lane rows
+    lane_cells = (lane_total.area + lane_total.scan_growth) / lane_copies
+    lane_width = width / 4
+    lane_height = snap((lane_cells / density + memory_keepout) / lane_width, ROW, up=True)
+    spine_least = buffer_height + 2 * HALO + 2 * ROW
+    notes = []
+    if height - 2 * lane_height < spine_least:
+        lane_height = snap((height - spine_least) / 2, ROW)
+        notes.append("the spine is held at the event buffer's height, so the lane rows are denser")
+    spine_bottom = lane_height
+    spine_top = height - lane_height
+
+    macros = []
+    regions = []
+    order = lane_order(lane_names)
+    for position, name in enumerate(order):
+        column = position % 4
+        north = position < 4
+        left = snap(column * lane_width, SITE)
+        right = snap((column + 1) * lane_width, SITE) if column < 3 else width
+        x = snap(left + (right - left - memory_width) / 2, SITE)
+        inner_left = left + (CHANNEL / 2 if column else 0.0)
+        inner_right = right - (CHANNEL / 2 if column < 3 else 0.0)
+        if north:
+            macros.append(("unit", name, "R0", x, height - memory_height))
+            regions.append((name, name, (inner_left, spine_top + CHANNEL, inner_right, height)))
+        else:
+            macros.append(("unit", name, "MX", x, 0.0))
+            regions.append((name, name, (inner_left, 0.0, inner_right, spine_bottom - CHANNEL)))
+
+    # spine
+    buffer_y = snap(spine_top - HALO - buffer_height, ROW)
+    macros.append(("master", EVENT_BUFFER, "R0", 0.0, buffer_y))
+    table_x = snap(width / 2 + 2 * HALO, SITE)
+    table_y = snap(spine_bottom + HALO, ROW, up=True)
+    macros.append(("master", SCORE_TABLE, "MX", table_x, table_y))
+
+    ingest_right = snap(buffer_width + HALO, SITE, up=True)
+    scorer_left = snap(table_x - HALO, SITE)
+    scorer_right = snap(table_x + table_width + HALO, SITE, up=True)
+    slices = [
+        ("acq_ingest", 0.0, ingest_right),
+        ("acq_sequencer", ingest_right, scorer_left),
+        ("acq_scorer", scorer_left, scorer_right),
+        ("acq_handover", scorer_right, width),
+    ]
+    spine_units = []
+    for unit, left, right in slices:
+        for name in found[unit][1]:
+            spine_units.append((unit, name, (left, spine_bottom, right, spine_top)))
+    if width - scorer_right < 4 * HALO:
+        notes.append("the handover slice east of the score table is narrower than 80 um")
+
+    # each region's own density, memories taken out
+    loads = []
+    for unit, name, box in regions + spine_units:
+        left, bottom, right, top = box
+        area = (right - left) * (top - bottom)
+        if unit == name:
+            area -= memory_keepout
+            need = lane_cells
+        else:
+            total = found[unit][2]
+            need = (total.area + total.scan_growth) / len(found[unit][1])
+            if unit == "acq_ingest":
+                area -= buffer_keepout
+            if unit == "acq_scorer":
+                area -= table_keepout
+        loads.append((name, need / area))
+
+    return {
+        "width": width,
+        "height": height,
+        "cells": cells,
+        "placed": placed,
+        "density": density,
+        "lane_height": lane_height,
+        "macros": macros,
+        "regions": regions,
+        "spine_units": spine_units,
+        "loads": loads,
+        "notes": notes,
+    }
+
+
+def tcl_box(box):
+    left, bottom, right, top = box
+    return f"{{{MARGIN_X + left:.3f} {MARGIN_Y + bottom:.3f} {MARGIN_X + right:.3f} {MARGIN_Y + top:.3f}}}"
+
+
+def write(result, folder, source):
+    folder.mkdir(parents=True, exist_ok=True)
+    die = (result["width"] + 2 * MARGIN_X, result["height"] + 2 * MARGIN_Y)
+    core = (MARGIN_X, MARGIN_Y, MARGIN_X + result["width"], MARGIN_Y + result["height"])
+    (folder / "plan.mk").write_text(
+        f"# written by flow/floorplan.py from {source}\n"
+        f"export DIE_AREA = 0 0 {die[0]:.3f} {die[1]:.3f}\n"
+        f"export CORE_AREA = {' '.join(f'{value:.3f}' for value in core)}\n"
+    )
+
+    lines = [f"# written by flow/floorplan.py from {source}", f"set plan_halo {HALO}"]
+    lines.append("set plan_macros {")
+    for kind, key, orientation, x, y in result["macros"]:
+        lines.append(f"  {{{kind} {{{key}}} {orientation} {MARGIN_X + x:.3f} {MARGIN_Y + y:.3f}}}")
+    lines.append("}")
+    lines.append("set plan_regions {")
+    for unit, name, box in result["regions"]:
+        lines.append(f"  {{{{{name}}} {tcl_box(box)}}}")
+    lines.append("}")
+    lines.append(f"set plan_spine {tcl_box((0.0, result['lane_height'], result['width'], result['height'] - result['lane_height']))}")
+    (folder / "plan.tcl").write_text("\n".join(lines) + "\n")
+
+    report = [
+        f"plan from {source}",
+        f"core {result['width']:.2f} x {result['height']:.2f} um, die {die[0]:.2f} x {die[1]:.2f} um",
+        f"placed area {result['placed']:.0f} um2 (cells with scan {result['cells']:.0f}), "
+        f"utilization {result['placed'] / (result['width'] * result['height']):.3f}",
+        f"cell density outside the memory keep-outs {result['density']:.3f}",
+        f"lane row height {result['lane_height']:.2f} um, spine {result['height'] - 2 * result['lane_height']:.2f} um",
+        "lane region densities, and the spine slices that the other units are expected in:",
+    ]
+    report += [f"  {name:<20} {load:.3f}" for name, load in result["loads"]]
+    report += [f"note: {note}" for note in result["notes"]]
+    report += [f"note: {name} is planned above 85% density in its slice and will spread into its neighbours"
+               for name, load in result["loads"] if load > 0.85]
+    (folder / "plan.txt").write_text("\n".join(report) + "\n")
+    return "\n".join(report)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("netlist", help="hierarchical netlist of synthesis")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell and memory LEF files")
+    parser.add_argument("--output", required=True, help="folder for plan.mk, plan.tcl and plan.txt")
+    arguments = parser.parse_args()
+    found, whole = unit_area.units(arguments.netlist, arguments.lef)
+    sizes = unit_area.lef_sizes(arguments.lef)
+    result = plan(found, whole, sizes)
+    print(write(result, Path(arguments.output), arguments.netlist))
+    fenced = {name for _, name, _ in result["regions"]}
+    if any(load > 0.85 for name, load in result["loads"] if name in fenced):
+        sys.exit("floorplan: a lane fence is planned above 85% density")
+
+
+if __name__ == "__main__":
+    main()

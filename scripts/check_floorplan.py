@@ -1,0 +1,304 @@
+#!/usr/bin/env python3
+"""Holds the placed design and the flow settings to the floorplan targets."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+UTILIZATION = (0.58, 0.70)
+ASPECT = (1.45, 1.55)
+HALO = 20.0
+SIGNAL_LAYERS = ("Metal2", "Metal5")
+SUPPLY_PIN_LAYER = "TopMetal1"
+BARRED_LAYER = "TopMetal2"
+PORT_SIDES = {
+    "west": [r"ts_valid", r"ts_data\[\d+\]", r"ts_div2_phase"],
+    "east": [r"ho_valid", r"ho_ready", r"ho_div4_phase", r"ho_(phase|freq|sig_rate|bkg_rate|index)\[\d+\]"],
+    "north": [r"hk_req", r"hk_we", r"hk_addr\[\d+\]", r"hk_wdata\[\d+\]", r"hk_ack", r"hk_rdata\[\d+\]"],
+    "south": [r"clk_core", r"clk_hk", r"scan_clk", r"core_rst_n", r"hk_rst_n", r"test_mode", r"scan_en",
+              r"scan_in\[\d+\]", r"scan_out\[\d+\]"],
+}
+CHAINS = 16
+PINS_DOWN = {"N", "FN"}
+PINS_UP = {"S", "FS"}
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            kind = re.search(r"CLASS (\w+)", body)
+            if size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)), kind.group(1) if kind else "CORE")
+    return sizes
+
+
+def make_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
+        if found:
+            settings[found.group(1)] = found.group(2).strip()
+    return settings
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    rows = [(float(x) / units, float(y) / units, int(count), float(step) / units)
+            for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
+    components = []
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
+    for name, master, status, x, y, orientation in re.findall(
+            r"^\s*- (\S+) (\S+).*?\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", section, re.M):
+        components.append((name.replace("\\", ""), master, status, float(x) / units, float(y) / units, orientation))
+    unplaced = len(re.findall(r"^\s*- \S+ \S+[^;]*?\+ UNPLACED", section, re.M))
+    pins = {}
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
+    for block in section.split("\n    - ")[1:] if "\n    - " in section else re.split(r"\n\s*- ", section)[1:]:
+        name = block.split()[0].replace("\\", "")
+        layer = re.search(r"\+ LAYER (\S+)", block)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block)
+        use = re.search(r"\+ USE (\w+)", block)
+        pins[name] = (layer.group(1) if layer else None,
+                      (float(place.group(1)) / units, float(place.group(2)) / units) if place else None,
+                      use.group(1) if use else "SIGNAL")
+    connections = {}
+    nets_section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if nets_section:
+        for body in re.split(r"\n\s*- ", nets_section.group(1))[1:]:
+            name = body.split()[0]
+            connections[name] = [(inst.replace("\\", ""), pin)
+                                 for inst, pin in re.findall(r"\( (\S+) (\S+) \)", body.split(" + ")[0])]
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    special_layers = set(re.findall(r"(?:ROUTED|NEW|\+ RECT|\+ POLYGON) (\w+)", special.group(1))) if special else set()
+    routed_layers = set()
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if nets:
+        routed_layers = set(re.findall(r"(?:ROUTED|NEW) (\w+)", nets.group(1)))
+    return die, rows, components, unplaced, pins, special_layers, routed_layers, connections
+
+
+def read_plan(path):
+    text = Path(path).read_text()
+    regions = {}
+    for name, box in re.findall(r"^\s*\{\{(\S+)\} \{([\d. ]+)\}\}", text, re.M):
+        regions[name] = [float(value) for value in box.split()]
+    return regions
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def check(self, ok, name, detail):
+        print(f"{'pass' if ok else 'FAIL'} {name}: {detail}")
+        if not ok:
+            self.failed += 1
+
+
+def overlap(box, other, tolerance=0.005):
+    return (box[0] < other[2] - tolerance and other[0] < box[2] - tolerance
+            and box[1] < other[3] - tolerance and other[1] < box[3] - tolerance)
+
+
+def footprint(x, y, orientation, size):
+    width, height = size[0], size[1]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_file", required=True, help="placed design")
+    parser.add_argument("--config", required=True, help="flow settings (config.mk)")
+    parser.add_argument("--plan", required=True, help="plan.tcl of the floorplan script, for the lane fences")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and memory LEF files")
+    arguments = parser.parse_args()
+
+    report = Report()
+    sizes = lef_sizes(arguments.lef)
+    settings = make_settings(arguments.config)
+    die, rows, components, unplaced, pins, special_layers, routed_layers, connections = read_def(arguments.def_file)
+
+    # outline and utilization
+    core = (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[0] + row[2] * row[3] for row in rows), max(row[1] for row in rows))
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    report.check(ASPECT[0] <= width / height <= ASPECT[1], "outline",
+                 f"die {width:.1f} x {height:.1f} um, aspect {width / height:.3f}, long side east-west")
+    report.check(unplaced == 0 and components, "placement", f"{len(components)} placed instances, {unplaced} unplaced")
+    macros = [item for item in components if sizes.get(item[1], (0, 0, ""))[2] == "BLOCK"]
+    cells = [item for item in components if sizes.get(item[1], (0, 0, ""))[2] != "BLOCK"]
+    missing = sorted({item[1] for item in components if item[1] not in sizes})
+    report.check(not missing, "views", "every master has a LEF size" if not missing else f"no LEF for {missing[:5]}")
+    area = sum(sizes[item[1]][0] * sizes[item[1]][1] for item in components if item[1] in sizes
+               and not item[1].startswith(("sg13g2_fill", "sg13g2_decap")))
+    die_area = width * height
+    core_top = max(item[4] + sizes[item[1]][1] for item in macros) if macros else core[3]
+    core_area = (core[2] - core[0]) * (max(core[3] + 3.78, core_top) - core[1])
+    utilization = area / core_area
+    report.check(UTILIZATION[0] <= utilization <= UTILIZATION[1], "utilization",
+                 f"{utilization:.3f} of the core by cells and memories (die {die_area / 1e6:.3f} mm2), "
+                 f"planned 0.62, held to {UTILIZATION[0]}-{UTILIZATION[1]}")
+
+    # memories
+    report.check(len(macros) == 10, "memories", f"{len(macros)} memories, 10 planned")
+    middle = (die[1] + die[3]) / 2
+    bad = []
+    for name, master, status, x, y, orientation in macros:
+        box = footprint(x, y, orientation, sizes[master])
+        above = (box[1] + box[3]) / 2 > middle
+        if (above and orientation not in PINS_DOWN) or (not above and orientation not in PINS_UP):
+            bad.append(f"{name} {orientation}")
+        if status not in ("FIXED", "FIRM", "COVER"):
+            bad.append(f"{name} is {status}")
+    report.check(not bad, "memory orientation", "pin edges face the spine" if not bad else "; ".join(bad[:4]))
+    lane_memories = [item for item in macros if re.match(r"g_lane\[\d+\]", item[0])]
+    off_edge = []
+    for name, master, status, x, y, orientation in lane_memories:
+        box = footprint(x, y, orientation, sizes[master])
+        if abs(box[3] - core_top) > 1.0 and abs(box[1] - core[1]) > 1.0:
+            off_edge.append(name)
+    report.check(len(lane_memories) == 8 and not off_edge, "lane memories on the core edge",
+                 f"{len(lane_memories)} lane memories, {len(off_edge)} away from the north and south core edges")
+
+    # keep-outs
+    halo = min(float(value) for value in settings.get("MACRO_PLACE_HALO", "0").split())
+    report.check(halo >= HALO, "halo setting", f"MACRO_PLACE_HALO {settings.get('MACRO_PLACE_HALO')}, at least {HALO} um")
+    intruders = []
+    keepouts = []
+    for name, master, status, x, y, orientation in macros:
+        box = footprint(x, y, orientation, sizes[master])
+        keepouts.append((name, (box[0] - HALO, box[1] - HALO, box[2] + HALO, box[3] + HALO)))
+    for name, master, status, x, y, orientation in cells:
+        box = footprint(x, y, orientation, sizes.get(master, (0, 0)))
+        for memory, keepout in keepouts:
+            if overlap(box, keepout):
+                intruders.append(f"{name} by {memory}")
+                break
+    report.check(not intruders, "keep-outs", f"{len(intruders)} cells within {HALO} um of a memory"
+                 + (f", such as {intruders[0]}" if intruders else ""))
+
+    # lane fences
+    regions = read_plan(arguments.plan)
+    strays = 0
+    example = ""
+    for name, master, status, x, y, orientation in cells:
+        unit = re.match(r"(g_lane\[\d+\]\.u_lane)\.", name)
+        if not unit or unit.group(1) not in regions:
+            continue
+        box = footprint(x, y, orientation, sizes.get(master, (0, 0)))
+        fence = regions[unit.group(1)]
+        if box[0] < fence[0] - 0.01 or box[2] > fence[2] + 0.01 or box[1] < fence[1] - 0.01 or box[3] > fence[3] + 0.01:
+            strays += 1
+            example = example or name
+    report.check(len(regions) == 8 and strays == 0, "lane fences",
+                 f"{len(regions)} fences, {strays} lane cells outside their own" + (f", such as {example}" if example else ""))
+
+    # ports
+    wrong = []
+    counted = 0
+    for side, patterns in PORT_SIDES.items():
+        for name, (layer, place, use) in pins.items():
+            if use != "SIGNAL" or not any(re.fullmatch(pattern, name) for pattern in patterns):
+                continue
+            counted += 1
+            if place is None:
+                wrong.append(f"{name} unplaced")
+                continue
+            x, y = place
+            found = {"west": x <= die[0] + 1, "east": x >= die[2] - 1, "north": y >= die[3] - 1, "south": y <= die[1] + 1}
+            if not found[side]:
+                wrong.append(f"{name} not {side}")
+    signal_ports = [name for name, value in pins.items() if value[2] == "SIGNAL"]
+    report.check(not wrong and counted == len(signal_ports), "port sides",
+                 f"{counted} of {len(signal_ports)} signal ports on their planned edge" + (f"; {', '.join(wrong[:4])}" if wrong else ""))
+
+    # layers
+    low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
+    report.check((low, high) == SIGNAL_LAYERS, "routing layer settings", f"signals on {low} to {high}")
+    order = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+    above = sorted(layer for layer in routed_layers | {pin[0] for pin in pins.values() if pin[2] == "SIGNAL" and pin[0]}
+                   if layer in order and order.index(layer) > order.index("Metal5"))
+    report.check(not above, "signal layers", "no signal wire or port above Metal5" if not above else f"found on {above}")
+    supply_pins = {pin[0] for pin in pins.values() if pin[2] in ("POWER", "GROUND")}
+    report.check(supply_pins == {SUPPLY_PIN_LAYER}, "supply pins", f"block supply pins on {sorted(l for l in supply_pins if l)}")
+    report.check(BARRED_LAYER not in special_layers, "grid layers",
+                 f"grid on {sorted(special_layers)}, nothing on {BARRED_LAYER}")
+
+    # scan chains, traced from each scan input through repair buffers, inverters and the lockup latch
+    masters = {item[0]: item[1] for item in components}
+    outputs = {}
+    port_net = {}
+    for net, members in connections.items():
+        for inst, pin in members:
+            if inst == "PIN":
+                port_net[pin] = net
+            elif pin in ("Q", "X", "Y"):
+                outputs[inst] = net
+    scan_flops = {item[0] for item in components if item[1].startswith("sg13g2_sdfrbpq")}
+
+    def scan_sinks(net, chain):
+        """Chain elements that a net reaches through buffers and inverters, with their polarity."""
+        found = []
+        queue = [(net, 0)]
+        visited = set()
+        while queue:
+            net, inverted = queue.pop()
+            if net in visited:
+                continue
+            visited.add(net)
+            for inst, pin in connections.get(net, []):
+                master = masters.get(inst, "")
+                if inst == "PIN" and pin == f"scan_out[{chain}]":
+                    found.append(("PIN", inverted))
+                elif (inst in scan_flops and pin == "SCD") or (master.startswith("sg13g2_dllrq") and pin == "D"):
+                    found.append((inst, inverted))
+                elif pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_dlygate")) and inst in outputs:
+                    queue.append((outputs[inst], inverted))
+                elif pin == "A" and master.startswith("sg13g2_inv") and inst in outputs:
+                    queue.append((outputs[inst], 1 - inverted))
+        return found
+
+    lengths = []
+    seen = set()
+    problems = []
+    for chain in range(CHAINS):
+        net = port_net.get(f"scan_in[{chain}]")
+        count = 0
+        while True:
+            sinks = scan_sinks(net, chain) if net else []
+            if len(sinks) != 1 or sinks[0][1]:
+                problems.append(f"chain {chain} has {len(sinks)} next elements after {count} registers"
+                                if len(sinks) != 1 else f"chain {chain} is inverted after {count} registers")
+                break
+            inst = sinks[0][0]
+            if inst == "PIN":
+                break
+            if inst in scan_flops:
+                count += 1
+                if inst in seen:
+                    problems.append(f"{inst} in two chains")
+                    break
+                seen.add(inst)
+            net = outputs.get(inst)
+        lengths.append(count)
+    missing = len(scan_flops - seen)
+    spread = (max(lengths) - min(lengths)) / max(1, min(lengths))
+    report.check(not problems and missing == 0 and spread <= 0.10, "scan chains",
+                 f"{CHAINS} chains of {min(lengths)} to {max(lengths)} registers, {missing} scan flops in none"
+                 + (f"; {problems[0]}" if problems else ""))
+
+    print(f"{report.failed} failed")
+    sys.exit(1 if report.failed else 0)
+
+
+if __name__ == "__main__":
+    main()
