@@ -110,3 +110,33 @@ check-floorplan: $(BUILD)/placed.def
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports $(STAMPS) $(PLAN_DIR) $(SYNTH_DIR)
+
+# verification
+SIGNOFF_CONFIG := signoff/mulloway_acq.toml
+SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG)
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: test ci cases model-test function early check-slack picture
+
+cases:
+	$(PYTHON) model/cases.py
+
+model-test:
+	$(PYTHON) model/weight_table.py --check
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests
+
+function:
+	$(SIGNOFF_RUN) --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+early: $(BUILD)/placed.def
+	$(SIGNOFF_RUN) --early $(BUILD)/placed.def --out build/signoff/early
+
+check-slack: $(BUILD)/place_timing.txt
+	$(PYTHON) scripts/check_slack.py $(BUILD)/place_timing.txt --key placed_setup_slack
+
+picture: $(BUILD)/placed.def
+	$(PYTHON) scripts/layout_picture.py --def $(BUILD)/placed.def --lef $(LEFS) -o $(BUILD)/placed.png
+
+test: model-test function
+
+ci: test place check-floorplan check-slack early
