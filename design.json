@@ -68,9 +68,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=traffic"
+      "+test=traffic +ready=random +seed=1",
+      "+test=rates",
+      "+test=overflow +overflow",
+      "+test=workload +measure",
+      "+test=long_gap",
+      "+test=neighbours",
+      "+test=handover_hold",
+      "+test=registers",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",
