@@ -44,8 +44,8 @@ Plan review
      - A pass lasts at least 34 words (136 cycles), which covers the scorer's 128-cycle drain
        and its pipeline. The timeout closes a partial batch only
        while no closed batch waits.
-     - ``test=lowrate`` (batches of 1 to 31 events against the model) and
-       ``test=nearrate`` (just below the rated rate, DROPS = 0)
+     - ``test=rates``: batches of 1 to 31 events closed by the timeout against the model, then
+       full batches just below the rated rate with DROPS read as 0
    * - R4
      - Groups of four make the event cost ``4 * ceil(256 / (4 * LANES))``, so 7 lanes give
        3.25 events per microsecond and fail the goal.
@@ -62,7 +62,7 @@ Plan review
        short pulse reaches a synchronizer and a write is all or nothing (see S4). An access
        in flight is abandoned and a request still raised is performed again. The minimum
        reset length of 160 ns covers both synchronizer chains.
-     - ``test=resets``: each reset alone in mid-traffic and in every cycle of a register
+     - ``test=reset`` (two seeds, one from a random start state): each reset alone in mid-traffic and in every cycle of a register
        handshake, an access in the first cycle after each reset, both resets at 160 ns alone
        and together, from a random start state
    * - R6
@@ -71,7 +71,7 @@ Plan review
      - moderate
      - The sequencer accumulates the counting window's elapsed ticks. The rates are counts
        per 2\ :sup:`20` ticks by a serial divider on clk_div4.
-     - ``test=traffic`` and ``test=workload`` compare the handover record with the model
+     - ``test=rates`` and ``test=workload`` compare the handover record with the model
    * - R7
      - Scan chains confined to one domain cannot be balanced, since the clk_hk side has few
        registers.
@@ -126,14 +126,15 @@ Second review
      - The rival is the best hypothesis whose loop frequency lies more than SEPARATION from
        the previous leader. The run count goes on while the leader stays within SEPARATION
        and restarts otherwise.
-     - ``test=midway``: truth midway between hypotheses 100 and 101, survivor declared
+     - ``test=neighbours``: truth midway between hypotheses 100 and 101, both pull in, survivor
+       declared
    * - S2
      - The handover phase has no reference time. A record taken long after the batch's last
        event gives the tracker a stale phase that it cannot correct.
      - serious
      - ``ho_phase`` is the survivor's phase referred to timestamp 0, computed on clk_div4
        from the batch's last timestamp. The record stays at 104 bits.
-     - ``test=midway`` holds ``ho_ready`` low for a long time and compares the record with
+     - ``test=handover_hold`` holds ``ho_ready`` low for a long time and compares the record with
        the model
    * - S3
      - Saturating a gap of more than 2\ :sup:`16` ticks to 16 bits moves a locked hypothesis
@@ -141,7 +142,7 @@ Second review
      - serious
      - A gap of 2\ :sup:`16` ticks or more is sent as a predict word with its upper half,
        whose product is shifted left by 16, followed by the event with its lower half.
-     - ``test=longgap``: signal events 70,000 ticks apart on a locked hypothesis, against
+     - ``test=long_gap``: signal events 70,000 ticks apart on a locked hypothesis, against
        the model
    * - S4
      - ``hk_rst_n`` alone, just before the clk_div4 edge that writes a register, clears the
@@ -150,5 +151,5 @@ Second review
      - serious
      - Each side synchronizes the other side's reset, assertion included, and applies it as
        a synchronous clear. The held address and data keep their values.
-     - ``test=resets``: ``hk_rst_n`` in every cycle of a write, the register then reads
+     - ``test=reset``: ``hk_rst_n`` in every cycle of a write, the register then reads
        either the old or the new value in full

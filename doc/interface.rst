@@ -209,7 +209,7 @@ An access follows four phases:
 
 All port signals are timed on clk_hk with 20 ns budgets. Inside the block, each access
 crosses to the clk_div4 register file and back through two-flop synchronizers, so an access
-takes about four clk_hk cycles and four clk_div4 cycles. A score-table read can wait in
+takes about 420 ns (measured in the testbench's register run) from ``hk_req`` to ``hk_ack``. A score-table read can wait in
 addition for a free memory cycle of the scorer, at most the length of one record drain
 (64 clk_div2 cycles).
 

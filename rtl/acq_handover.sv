@@ -151,7 +151,7 @@ module acq_handover (
   end
 
   // the scorer declares only while the handover is idle
-  request_when_idle : assert property (@(posedge clk)
+  request_when_idle : assert property (@(posedge clk) disable iff (!rst_n)
     survivor_request |-> (handover_ack || !handover_busy));
 
 endmodule

@@ -699,17 +699,17 @@ module acq_scorer #(
   end
 
   // checks
-  loop_follows_score : assert property (@(posedge clk)
+  loop_follows_score : assert property (@(posedge clk) disable iff (!rst_n)
     (beat_valid && beat_tag[0]) |-> (score_held && (beat_index == score_index)));
 
-  entry_free : assert property (@(posedge clk)
+  entry_free : assert property (@(posedge clk) disable iff (!rst_n)
     (beat_valid && beat_tag[0]) |-> (!entry_valid || issue));
 
-  beat_order : assert property (@(posedge clk)
+  beat_order : assert property (@(posedge clk) disable iff (!rst_n)
     taken |-> (taken_tag[0] == mid_record));
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_hold_check
-    beat_held : assert property (@(posedge clk)
+    beat_held : assert property (@(posedge clk) disable iff (!rst_n)
       (rec_valid[lane] && !rec_ready[lane] && !start && (guard_count == 4'd0))
         |=> (rec_valid[lane] || (guard_count != 4'd0)));
   end

@@ -696,16 +696,16 @@ module acq_sequencer #(
   end
 
   // checks
-  read_spacing : assert property (@(posedge clk)
+  read_spacing : assert property (@(posedge clk) disable iff (!rst_n)
     event_read |-> !$past(event_read, 1) && !$past(event_read, 2) && !$past(event_read, 3));
 
-  pass_fed : assert property (@(posedge clk)
+  pass_fed : assert property (@(posedge clk) disable iff (!rst_n)
     (word_boundary && pass_open && !events_done && !start) |-> pending_valid);
 
-  pass_opens_at_event_zero : assert property (@(posedge clk)
+  pass_opens_at_event_zero : assert property (@(posedge clk) disable iff (!rst_n)
     (emit_pass_first && !start) |-> pending_first);
 
-  batch_length_legal : assert property (@(posedge clk)
+  batch_length_legal : assert property (@(posedge clk) disable iff (!rst_n)
     begin_batch |-> ((batch_length[batches_started[2:0]] != 7'd0)
       && (batch_length[batches_started[2:0]] <= 7'd64)));
 
