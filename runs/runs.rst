@@ -1,0 +1,30 @@
+Runs
+====
+
+One row for each run that decided something. Setup figures are the slow corner
+(1.08 V, 125 C) in the ``func`` mode. Placement figures use ideal clocks and estimated
+wires. Area is the placed cell area without the memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 01
+     - e0feb70
+     - detailed placement
+     - +0.283
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,382,169
+     - ``01_trial_placement.rst``
