@@ -1,0 +1,147 @@
+# the rules below read the Makefile's own variables, so the include stands after them
+ifndef RESULTS
+$(error tools/verify.mk must be included after RESULTS and the other flow variables are set)
+endif
+
+EQUIVALENCE_EXE := /usr/local/bin/eqcheck
+SIMULATOR_EXE := /usr/local/bin/poppy
+SIMULATE = $(SIMULATOR_EXE) sim --threads $(THREADS) --seed 1 -nospecify
+
+# inputs
+# the last database of the flow, placed now and routed later, and the chain record beside it
+VERIFY_DATABASE ?= $(RESULTS)/3_place.odb
+SCAN_RECORD ?= $(dir $(VERIFY_DATABASE))scan_chains.txt
+SCAN_CHAINS := 16
+CHECKS := $(dir $(BUILD))checks
+CHECK_NETLIST := $(CHECKS)/netlist/$(DESIGN).v
+EQUIVALENCE_BUDGET_S := 1800
+
+STDCELL_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+VERIFY_LIBERTY = $(STDCELL_LIBERTY) $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS = $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: equiv xcheck scan-sim verify-faults equiv-fault xcheck-fault scan-sim-fault
+
+# the flow writes the chain record beside the database
+$(SCAN_RECORD): $(VERIFY_DATABASE) ;
+
+# netlist of the database
+# the equivalence copy lacks the scan outputs, which the RTL's functional view does not drive
+# a content stamp, so that a database named anew is written out even when it is older
+$(CHECKS)/stamps/netlist: FORCE $(VERIFY_DATABASE) $(SCAN_RECORD) scripts/write_netlist.tcl
+	$(call stamp,$(abspath $(VERIFY_DATABASE)))
+
+$(CHECK_NETLIST) $(CHECKS)/equiv/in/netlist.v &: $(CHECKS)/stamps/netlist
+	@mkdir -p $(CHECKS)/netlist $(CHECKS)/equiv/in
+	DATABASE=$(abspath $(VERIFY_DATABASE)) NETLIST=$(abspath $(CHECK_NETLIST)) REMOVE_PORTS='scan_out*' \
+	TRIMMED_NETLIST=$(abspath $(CHECKS)/equiv/in/netlist.v) \
+	$(LAYOUT_SCRIPT) scripts/write_netlist.tcl > $(CHECKS)/netlist/write.log 2>&1 \
+	  || { tail -20 $(CHECKS)/netlist/write.log; exit 1; }
+
+# equivalence
+$(CHECKS)/equiv/in/reference.v: $(RTL_FILES) tools/verify.mk
+	@mkdir -p $(@D)
+	$(SYNTHESIS_EXE) ref --top $(DESIGN) -G LANES=$(LANES) $(foreach lib,$(VERIFY_LIBERTY),--lib $(lib)) \
+	  --remove-port scan_out --findings $(CHECKS)/equiv/reference.findings -o $@ $(RTL_FILES) \
+	  > $(CHECKS)/equiv/reference.log 2>&1 || { tail -20 $(CHECKS)/equiv/reference.log; exit 1; }
+
+# the checker refuses a path through a link and inputs in its own folder, so it runs in the
+# real folder with its inputs in in/
+empty :=
+space := $(empty) $(empty)
+comma := ,
+EQUIVALENCE_LIBERTY = $(subst $(space),$(comma)$(space),$(foreach lib,$(VERIFY_LIBERTY),'$(lib)'))
+
+define equivalence
+sed -e "s|@TOP@|$(DESIGN)|" -e "s|@BUDGET@|$(EQUIVALENCE_BUDGET_S)|" -e "s|@THREADS@|$(THREADS)|" \
+  -e "s|@LIBERTY@|$(EQUIVALENCE_LIBERTY)|" tools/equiv.yaml > $(1)/job.yaml \
+&& cd $$(realpath $(1)) && rm -f report.json eqcheck.log && start=$$(date +%s) \
+&& { $(EQUIVALENCE_EXE) --config job.yaml > run.log 2>&1; status=$$?; } \
+&& { grep -h "Verdict" run.log | sed 's/.*\[eqcheck\] //'; \
+  echo "equivalence with the RTL: exit $$status after $$(( $$(date +%s) - start )) s"; \
+  exit $$status; }
+endef
+
+equiv: $(CHECKS)/equiv/in/reference.v $(CHECKS)/equiv/in/netlist.v tools/equiv.yaml
+	$(call equivalence,$(CHECKS)/equiv)
+
+# four-state reset check
+# every run starts from unknown registers, on the RTL and on the netlist with the kit's cell
+# models, once for each order in which the two resets fall
+XCHECK_ORDERS := 0 1 2 3 4
+XCHECK_BENCH := tb/tb_reset_states.sv
+
+define reset_states
+mkdir -p $(CHECKS)/xcheck && printf '%s\n' $(1) $(SRAM_MODELS) $(KIT_MODELS)/sg13g2_udp.v \
+  "-v $(KIT_MODELS)/sg13g2_stdcell.v" $(XCHECK_BENCH) > $(CHECKS)/xcheck/$(2).f \
+&& failed=0 && for order in $(XCHECK_ORDERS); do \
+  log=$(CHECKS)/xcheck/$(2)_$$order.log; start=$$(date +%s); \
+  $(SIMULATE) -f $(CHECKS)/xcheck/$(2).f --top tb_reset_states +order=$$order > $$log 2>&1; status=$$?; \
+  echo "$(2), reset order $$order: exit $$status after $$(( $$(date +%s) - start )) s, $$(grep -h '^unknown samples' $$log)"; \
+  grep -h -m 5 "ERROR" $$log; \
+  grep -q "^samples of the" $$log || status=1; \
+  [ $$status -eq 0 ] || failed=1; \
+done; exit $$failed
+endef
+
+xcheck: $(CHECK_NETLIST) $(XCHECK_BENCH) $(RTL_FILES)
+	$(call reset_states,$(RTL_FILES),rtl)
+	$(call reset_states,$(CHECK_NETLIST),netlist)
+
+# scan shift
+# flops and latches come from the Liberty with a short clock-to-output delay, so that a
+# register behind a deeper clock branch still samples its neighbour's old bit
+SCAN_BENCH := tb/tb_scan_shift.sv
+
+$(CHECKS)/scan/cells.v: $(CHECK_NETLIST) scripts/liberty_models.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/liberty_models.py $(STDCELL_LIBERTY) --netlist $(CHECK_NETLIST) -o $@
+
+$(CHECKS)/scan/lengths.txt: $(SCAN_RECORD) $(CHECK_NETLIST) scripts/scan_lengths.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_lengths.py $(SCAN_RECORD) --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) \
+	  --plusargs $@.new > $(CHECKS)/scan/lengths.log; status=$$?; cat $(CHECKS)/scan/lengths.log; \
+	  [ $$status -eq 0 ] && mv $@.new $@
+
+define scan_shift
+printf '%s\n' $(CHECKS)/scan/cells.v $(SRAM_MODELS) $(1) $(SCAN_BENCH) > $(CHECKS)/scan/shift.f \
+&& start=$$(date +%s) \
+&& { $(SIMULATE) -f $(CHECKS)/scan/shift.f --top tb_scan_shift $$(cat $(2)) > $(3) 2>&1; status=$$?; } \
+&& { grep -h "^chain\|chains failed\|ERROR" $(3); \
+  echo "scan shift: exit $$status after $$(( $$(date +%s) - start )) s"; \
+  grep -q "chains, .* shifts, 0 chains failed" $(3) || status=1; \
+  exit $$status; }
+endef
+
+scan-sim: $(CHECKS)/scan/cells.v $(CHECKS)/scan/lengths.txt $(CHECK_NETLIST) $(SCAN_BENCH)
+	$(call scan_shift,$(CHECK_NETLIST),$(CHECKS)/scan/lengths.txt,$(CHECKS)/scan/shift.log)
+
+# bad inputs
+# each check must fail here: a netlist with the reset of ho_valid tied off for equivalence and
+# the reset check, and one chain given a length one too long for the scan shift
+FAULT_REGISTER := u_handover.ho_valid$$
+
+verify-faults: equiv-fault xcheck-fault scan-sim-fault
+
+equiv-fault: $(CHECKS)/equiv/in/reference.v $(CHECKS)/equiv/in/netlist.v tools/equiv.yaml
+	@mkdir -p $(CHECKS)/equiv_fault/in
+	cp $(CHECKS)/equiv/in/reference.v $(CHECKS)/equiv/in/reference.v.boxes $(CHECKS)/equiv_fault/in/
+	$(PYTHON) scripts/drop_reset.py $(CHECKS)/equiv/in/netlist.v --instance '$(FAULT_REGISTER)' \
+	  -o $(CHECKS)/equiv_fault/in/netlist.v
+	if ( $(call equivalence,$(CHECKS)/equiv_fault) ); then echo "the fault was not found"; exit 1; \
+	else echo "the fault was found"; fi
+
+xcheck-fault: $(CHECK_NETLIST) $(XCHECK_BENCH)
+	@mkdir -p $(CHECKS)/xcheck
+	$(PYTHON) scripts/drop_reset.py $(CHECK_NETLIST) --instance '$(FAULT_REGISTER)' -o $(CHECKS)/xcheck/fault.v
+	if ( $(call reset_states,$(CHECKS)/xcheck/fault.v,fault) ); then echo "the fault was not found"; exit 1; \
+	else echo "the fault was found"; fi
+
+scan-sim-fault: $(CHECKS)/scan/cells.v $(CHECKS)/scan/lengths.txt $(CHECK_NETLIST) $(SCAN_BENCH)
+	awk '{ for (i = 1; i <= NF; i++) if (split($$i, word, "=") == 2 && word[1] == "+length3") $$i = word[1] "=" word[2] + 1; print }' \
+	  $(CHECKS)/scan/lengths.txt > $(CHECKS)/scan/lengths_fault.txt
+	if ( $(call scan_shift,$(CHECK_NETLIST),$(CHECKS)/scan/lengths_fault.txt,$(CHECKS)/scan/shift_fault.log) ); \
+	then echo "the fault was not found"; exit 1; else echo "the fault was found"; fi
