@@ -6,6 +6,7 @@ module tb_reset_states;
   localparam realtime HK_HALF_NS = 20.0;
   localparam realtime RESET_MIN_NS = 160.0;
   localparam realtime SAMPLE_NS = 0.5;
+  localparam int REPORT_LIMIT = 20;
   localparam int HK_TIMEOUT_CYCLES = 400;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -17,6 +18,8 @@ module tb_reset_states;
   localparam int ORDER_TOGETHER = 0;
   localparam int ORDER_CORE_FIRST = 1;
   localparam int ORDER_HK_FIRST = 2;
+  localparam int ORDER_CORE_ALONE = 3;
+  localparam int ORDER_HK_ALONE = 4;
 
   // ports
   // every input is known from the start, every register of the design is not
@@ -98,7 +101,7 @@ module tb_reset_states;
   assign hk_outputs = {hk_ack, hk_rdata};
 
   // unknown output monitor
-  // once a reset has acted on its side, that side's outputs are sampled every half
+  // from a nanosecond after a reset falls, its side's outputs are sampled every half
   // nanosecond until the end of the run, through later resets and traffic
   bit core_armed = 1'b0;
   bit hk_armed = 1'b0;
@@ -106,11 +109,21 @@ module tb_reset_states;
   int hk_samples = 0;
   int unknown_count = 0;
 
+  always @(negedge core_rst_n) begin
+    core_armed <= #1 1'b1;
+  end
+
+  always @(negedge hk_rst_n) begin
+    hk_armed <= #1 1'b1;
+  end
+
   always #(SAMPLE_NS) begin
     if (core_armed) begin
       core_samples++;
-      if ($isunknown(core_outputs) && (unknown_count < 20)) begin
+      if ($isunknown(core_outputs)) begin
         unknown_count++;
+      end
+      if ($isunknown(core_outputs) && (unknown_count <= REPORT_LIMIT)) begin
         $error("%0.1f ns: unknown clk_core side output: ts_div2_phase %b ho_div4_phase %b ho_valid %b ho_phase %h ho_freq %h ho_sig_rate %h ho_bkg_rate %h ho_index %h",
                $realtime, ts_div2_phase, ho_div4_phase, ho_valid, ho_phase, ho_freq,
                ho_sig_rate, ho_bkg_rate, ho_index);
@@ -118,8 +131,10 @@ module tb_reset_states;
     end
     if (hk_armed) begin
       hk_samples++;
-      if ($isunknown(hk_outputs) && (unknown_count < 20)) begin
+      if ($isunknown(hk_outputs)) begin
         unknown_count++;
+      end
+      if ($isunknown(hk_outputs) && (unknown_count <= REPORT_LIMIT)) begin
         $error("%0.1f ns: unknown register port output: hk_ack %b hk_rdata %h",
                $realtime, hk_ack, hk_rdata);
       end
@@ -181,7 +196,7 @@ module tb_reset_states;
   endtask
 
   // power-up from an unknown state
-  // both resets act before either is released, in the order that the plusarg names
+  // both resets together, staggered so that both act before either is released, or one alone
   task automatic power_up(input int order);
     realtime stagger;
     stagger = RESET_MIN_NS / 2;
@@ -189,10 +204,7 @@ module tb_reset_states;
       ORDER_TOGETHER: begin
         core_rst_n = 1'b0;
         hk_rst_n = 1'b0;
-        #1;
-        core_armed = 1'b1;
-        hk_armed = 1'b1;
-        #(RESET_MIN_NS - 1);
+        #(RESET_MIN_NS);
         core_rst_n = 1'b1;
         hk_rst_n = 1'b1;
       end
@@ -200,25 +212,32 @@ module tb_reset_states;
         core_rst_n = 1'b0;
         #(stagger);
         hk_rst_n = 1'b0;
-        #1;
-        core_armed = 1'b1;
-        hk_armed = 1'b1;
-        #(RESET_MIN_NS - stagger - 1);
+        #(RESET_MIN_NS - stagger);
         core_rst_n = 1'b1;
         #(stagger);
         hk_rst_n = 1'b1;
       end
-      default: begin
+      ORDER_HK_FIRST: begin
         hk_rst_n = 1'b0;
         #(stagger);
         core_rst_n = 1'b0;
-        #1;
-        core_armed = 1'b1;
-        hk_armed = 1'b1;
-        #(RESET_MIN_NS - stagger - 1);
+        #(RESET_MIN_NS - stagger);
         hk_rst_n = 1'b1;
         #(stagger);
         core_rst_n = 1'b1;
+      end
+      ORDER_CORE_ALONE: begin
+        core_rst_n = 1'b0;
+        #(RESET_MIN_NS);
+        core_rst_n = 1'b1;
+      end
+      ORDER_HK_ALONE: begin
+        hk_rst_n = 1'b0;
+        #(RESET_MIN_NS);
+        hk_rst_n = 1'b1;
+      end
+      default: begin
+        $fatal(1, "no reset order %0d", order);
       end
     endcase
   endtask
@@ -261,6 +280,18 @@ module tb_reset_states;
     end
     power_up(order);
     repeat (8) @(posedge clk_hk);
+
+    // the register port acknowledges nothing while the core side has never been reset,
+    // so a run of hk_rst_n alone only watches the port's outputs
+    if (order == ORDER_HK_ALONE) begin
+      repeat (40) @(posedge clk_hk);
+      if (hk_samples == 0) begin
+        $error("the register port outputs were never sampled");
+      end
+      $display("samples of the register port outputs: %0d", hk_samples);
+      $display("unknown samples: %0d", unknown_count);
+      $finish;
+    end
     check_id();
 
     // acquisition running

@@ -84,6 +84,7 @@ module tb_scan_shift;
         longest = length[chain];
       end
     end
+
     // every chain fills with the pattern once and then unloads all of it
     shifts = 2 * longest + TAIL;
 
