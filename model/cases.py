@@ -318,6 +318,8 @@ def traffic():
 
     case.stop()
     case.read(model.STATUS)
+    # an odd window makes the low bits of every weighted product count in the table
+    case.write(model.WINDOW, 0x07FF)
     case.start()
     case.comment("second acquisition")
     case.read_score([0, 31, 140, 255])
@@ -329,7 +331,7 @@ def traffic():
     case.wait_batches()
     case.check_state()
     case.handover()
-    case.read_score([0, 31, 139, 140, 141, 255])
+    case.read_score(range(model.HYPOTHESES))
     case.end()
     case.expect_survivors(truth)
     return case

@@ -188,7 +188,7 @@ module acq_regs_file (
       timeout <= 16'h1000;
       count_batches <= 8'd16;
       score_shift <= 4'd2;
-      margin <= 32'h0010_0000;
+      margin <= 32'h0100_0000;
       separation <= 32'h0000_3000;
       lock_batches <= 8'd4;
     end else if (state == PERFORM && access_write && !hk_down) begin

@@ -38,7 +38,7 @@ module tb_mulloway_acq;
   localparam int WRITABLE_COUNT = 12;
   localparam logic [31:0] WRITABLE_RESET [WRITABLE_COUNT] = '{
     32'd2, 32'd20, 32'h0000_0800, 32'd5, 32'h0041_8937, 32'h0000_1000,
-    32'h0000_1000, 32'd16, 32'd2, 32'h0010_0000, 32'h0000_3000, 32'd4
+    32'h0000_1000, 32'd16, 32'd2, 32'h0100_0000, 32'h0000_3000, 32'd4
   };
   localparam int WRITABLE_WIDTH [WRITABLE_COUNT] = '{5, 5, 16, 5, 32, 32, 16, 8, 4, 32, 32, 8};
 
