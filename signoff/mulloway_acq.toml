@@ -2,10 +2,15 @@ include = "signoff/mulloway_acq.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+netlist = "build/flow/synth/mulloway_acq.v"
+layout = "build/flow/results/ihp-sg13g2/mulloway_acq/base/6_final.def"
+stream = "build/flow/results/ihp-sg13g2/mulloway_acq/base/6_final.gds"
+
 [files]
-synth = "build/flow/synth/mulloway_acq.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+synth = "$netlist"
+def = "$layout"
+gds = "$stream"
 
 [[mode]]
 name = "func"
@@ -55,3 +60,48 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added in the layout; the RTL declares the ports, ties scan_out low and leaves scan_in unread"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch between the clk_hk registers and the rest of their scan chain"
+
+# register port crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_port.port_request", "u_regs.u_file.file_acknowledge"]
+reason = "four-phase request and acknowledge levels between clk_hk and clk_div4, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_port.port_address", "u_regs.u_port.port_write", "u_regs.u_port.port_write_data"]
+to = ["u_regs.u_file.access_address", "u_regs.u_file.access_write", "u_regs.u_file.access_write_data"]
+reason = "address and data are held stable while the request is high and are taken only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_file.file_read_data"]
+to = ["u_regs.u_port.hk_rdata"]
+reason = "read data are held stable while the acknowledge is high and are taken only after the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_clocks.u_phase_reset.first_stage", "u_clocks.u_phase_reset.second_stage", "u_clocks.u_core_state_hk.first_stage"]
+reason = "core reset: asserted at once, released through the clk_core synchronizer; its level reaches the clk_hk side through a two-flop synchronizer as a synchronous clear"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["hk_rst_n"]
+to = ["u_clocks.u_hk_reset.first_stage", "u_clocks.u_hk_reset.second_stage", "u_clocks.u_hk_state_div4.first_stage"]
+reason = "register port reset: asserted at once, released through the clk_hk synchronizer; its level reaches the clk_div4 side through a two-flop synchronizer as a synchronous clear"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_regs.u_port.hk_rdata"]
+to = ["scan_out"]
+reason = "the last register of one scan chain drives its scan_out port, which carries no data in functional operation"
