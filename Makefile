@@ -23,15 +23,26 @@ LOGS := $(BUILD)/logs/ihp-sg13g2/$(DESIGN)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(abspath $(BUILD)) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS)
 
-.PHONY: flow synth floorplan place placed-def unit-area check-floorplan clean-flow FORCE
+.PHONY: flow synth floorplan place cts global-route route final gds placed-def unit-area \
+  check-floorplan clock-report stage-report clean-flow FORCE
 
-flow: place
+flow: gds
 
 synth: $(NETLIST) $(SYNTH_DIR)/unit_area.txt
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
 place: $(SYNTH_DIR)/unit_area.txt $(RESULTS)/3_place.odb $(BUILD)/place_timing.txt
+
+cts: $(RESULTS)/4_cts.odb
+
+global-route: $(RESULTS)/5_1_grt.odb
+
+route: $(RESULTS)/5_route.odb
+
+final: $(RESULTS)/6_final.odb
+
+gds: $(RESULTS)/6_final.gds
 
 placed-def: $(BUILD)/placed.def
 
@@ -82,11 +93,88 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(ORFS) do-yosys do-1_synth do-floorplan
 
 # placement
-$(STAMPS)/place: FORCE $(RESULTS)/2_floorplan.odb flow/config.mk flow/pins.tcl flow/adopt_cells.tcl flow/scan_stitch.tcl constraints/func.sdc
+$(STAMPS)/place: FORCE $(RESULTS)/2_floorplan.odb flow/config.mk flow/pins.tcl flow/adopt_cells.tcl flow/scan_stitch.tcl \
+  flow/post_global_place.tcl constraints/func.sdc
 	$(call stamp,$(THREADS))
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(ORFS) do-place
+
+# clock tree
+$(STAMPS)/cts: FORCE $(RESULTS)/3_place.odb flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl \
+  constraints/func.sdc tools/tools.mk
+	$(call stamp,$(THREADS) $(CTS_ARGS))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(ORFS) do-cts
+
+# global route
+$(STAMPS)/global-route: FORCE $(RESULTS)/4_cts.odb flow/config.mk flow/route_layers.tcl
+	$(call stamp,$(THREADS))
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/global-route
+	$(ORFS) do-5_1_grt
+
+# detailed route, antenna repair and fill cells
+$(STAMPS)/route: FORCE $(RESULTS)/5_1_grt.odb flow/config.mk
+	$(call stamp,$(THREADS))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, DEF, netlist and GDS
+$(STAMPS)/final: FORCE $(RESULTS)/5_route.odb flow/config.mk
+	$(call stamp,$(THREADS))
+
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(STAMPS)/final
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(ORFS) do-gds
+
+# clock report
+# insertion delay and skew of each domain at both corners, on the routed design unless
+# another stage is named
+CLOCK_REPORT_STAGE ?= 6_final
+CLOCK_REPORT := $(BUILD)/reports/clock_report.txt
+
+clock-report: $(RESULTS)/$(CLOCK_REPORT_STAGE).odb scripts/clock_latency.tcl scripts/clock_report.py constraints/func.sdc
+	@mkdir -p $(BUILD)/reports
+	for corner in slow fast; do \
+	  CORNER=$$corner DATABASE=$(abspath $<) SDC=$(abspath constraints/func.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ROUTED=$(if $(filter 5_% 6_%,$(CLOCK_REPORT_STAGE)),1,0) OUTPUT=$(abspath $(BUILD)/reports/clock_latency_$$corner.txt) \
+	  OUTPUT_SPEF=$(abspath $(BUILD)/reports/clock_latency.spef) \
+	  $(LAYOUT_SCRIPT) scripts/clock_latency.tcl > $(BUILD)/reports/clock_latency_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/reports/clock_latency_$$corner.log; exit 1; }; \
+	done
+	rm -f $(BUILD)/reports/clock_latency.spef
+	$(PYTHON) scripts/clock_report.py $(BUILD)/reports/clock_latency_slow.txt $(BUILD)/reports/clock_latency_fast.txt \
+	  -o $(CLOCK_REPORT)
+
+# stage reports
+# setup at the slow corner and hold at both, with the worst paths, after each stage from the
+# tree on, and the shift mode on the final database; run figures come from the flow's logs
+REPORTED_STAGES := 4_1_cts 5_1_grt 6_final
+
+stage-report: $(foreach stage,$(REPORTED_STAGES),$(RESULTS)/$(stage).odb) flow/stage_report.tcl constraints/func.sdc \
+  constraints/shift.sdc
+	@mkdir -p $(BUILD)/reports
+	for stage in $(REPORTED_STAGES); do for corner in slow fast; do \
+	  STAGE=$$stage CORNER=$$corner RESULTS_DIR=$(abspath $(RESULTS)) SDC_FILE=$(abspath constraints/func.sdc) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) ROUTED=$$(case $$stage in 6_*) echo 1;; *) echo 0;; esac) \
+	  OUTPUT_SPEF=$(abspath $(BUILD)/reports/stage_report.spef) \
+	  $(LAYOUT_SCRIPT) flow/stage_report.tcl > $(BUILD)/reports/$${stage}_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/reports/$${stage}_$$corner.log; exit 1; }; \
+	done; done
+	for corner in slow fast; do \
+	  STAGE=6_final CORNER=$$corner RESULTS_DIR=$(abspath $(RESULTS)) SDC_FILE=$(abspath constraints/shift.sdc) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) ROUTED=1 OUTPUT_SPEF=$(abspath $(BUILD)/reports/stage_report.spef) \
+	  $(LAYOUT_SCRIPT) flow/stage_report.tcl > $(BUILD)/reports/6_final_shift_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/reports/6_final_shift_$$corner.log; exit 1; }; \
+	done
+	rm -f $(BUILD)/reports/stage_report.spef
+	$(PYTHON) scripts/stage_summary.py --reports $(BUILD)/reports --logs $(LOGS) --stages $(REPORTED_STAGES) \
+	  --shift 6_final -o $(BUILD)/reports/stages.txt
 
 $(BUILD)/place_timing.txt: $(RESULTS)/3_place.odb $(STAMPS)/reports
 	rm -f $@
@@ -114,9 +202,9 @@ clean-flow:
 # verification
 SIGNOFF_CONFIG := signoff/mulloway_acq.toml
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG)
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test ci cases model-test function early check-slack picture
+.PHONY: test ci cases model-test function early placed-checks check-stages picture
 
 cases:
 	$(PYTHON) model/cases.py
@@ -131,12 +219,21 @@ function:
 early: $(BUILD)/placed.def
 	$(SIGNOFF_RUN) --early $(BUILD)/placed.def --out build/signoff/early
 
-check-slack: $(BUILD)/place_timing.txt
-	$(PYTHON) scripts/check_slack.py $(BUILD)/place_timing.txt --key placed_setup_slack
+# macro legality, supply connections and legal placement of the placed design
+placed-checks: $(BUILD)/placed.def
+	$(SIGNOFF_RUN) --only placement,macros,grid -D layout=$(BUILD)/placed.def --out build/signoff/placed
+
+# slack, overflow, router violations and antennas of the routed design against the pending list
+check-stages: stage-report
+	$(PYTHON) scripts/check_stages.py $(BUILD)/reports/stages.txt
 
 picture: $(BUILD)/placed.def
 	$(PYTHON) scripts/layout_picture.py --def $(BUILD)/placed.def --lef $(LEFS) -o $(BUILD)/placed.png
 
 test: model-test function
 
-ci: test place check-floorplan check-slack early
+ci: test gds check-floorplan placed-checks early check-stages clock-report equiv xcheck scan-sim
+
+# simulation and equivalence checks of the routed netlist
+VERIFY_DATABASE := $(RESULTS)/6_final.odb
+include tools/verify.mk

@@ -39,21 +39,29 @@ export PDN_TCL = $(FLOW_DIR)/grid.tcl
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/adopt_cells.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/adopt_cells.tcl
-export PLACE_DENSITY_LB_ADDON = 0.2
+export PLACE_DENSITY_LB_ADDON = 0.1
 # the placement report of the Makefile times each stage instead
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
+# the timing repair after the tree runs in the hook, once the port budgets have been read
+# again against the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# the fanout limit of 8 binds the tree as well as the clusters
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 
 # repair
 # hold into the memories at the slow corner needs more than the default margin
 export HOLD_SLACK_MARGIN = 0.1
 
-# routing
+# detailed route
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# fill cells alone, since the decap cells break Metal1 spacing
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -13,6 +13,8 @@ UTILIZATION = 0.62
 ASPECT = 1.5
 HALO = 20.0
 CHANNEL = 20.0
+WEST_CHANNEL = 40.32
+EAST_END = 300.0
 MARGIN_X = 10.08
 MARGIN_Y = 11.34
 SITE = 0.48
@@ -53,7 +55,7 @@ def plan(found, whole, sizes):
 
     # keep-outs: edge macros have no halo on the core edge side
     memory_keepout = (memory_width + 2 * HALO) * (memory_height + HALO)
-    buffer_keepout = (buffer_width + HALO) * (buffer_height + 2 * HALO)
+    buffer_keepout = (WEST_CHANNEL + buffer_width + HALO) * (buffer_height + 2 * HALO)
     table_keepout = (table_width + 2 * HALO) * (table_height + 2 * HALO)
     free = width * height - 8 * memory_keepout - buffer_keepout - table_keepout
     density = cells / free
@@ -90,12 +92,14 @@ def plan(found, whole, sizes):
 
     # spine
     buffer_y = snap(spine_top - HALO - buffer_height, ROW)
-    macros.append(("master", EVENT_BUFFER, "R0", 0.0, buffer_y))
+    # the event buffer stands a channel away from the west edge, because the nets between the
+    # two western lanes cross the spine there and found only the die margin beside it
+    macros.append(("master", EVENT_BUFFER, "R0", WEST_CHANNEL, buffer_y))
     table_x = snap(width / 2 + 2 * HALO, SITE)
     table_y = snap(spine_bottom + HALO, ROW, up=True)
     macros.append(("master", SCORE_TABLE, "MX", table_x, table_y))
 
-    ingest_right = snap(buffer_width + HALO, SITE, up=True)
+    ingest_right = snap(WEST_CHANNEL + buffer_width + HALO, SITE, up=True)
     scorer_left = snap(table_x - HALO, SITE)
     scorer_right = snap(table_x + table_width + HALO, SITE, up=True)
     slices = [
@@ -110,6 +114,18 @@ def plan(found, whole, sizes):
             spine_units.append((unit, name, (left, spine_bottom, right, spine_top)))
     if width - scorer_right < 4 * HALO:
         notes.append("the handover slice east of the score table is narrower than 80 um")
+
+    # units held at the ends of the spine, beside their pins
+    # the placer pulls ingest, handover and the register file toward the middle, where most
+    # of their nets go, and their ports then cross the die
+    register_file = found["acq_regs"][1][0] + ".u_file"
+    # the east fence keeps its distance from the score table, whose end is crowded with the
+    # scorer's own cells and with the nets that pass the table
+    east_left = snap(max(scorer_right, width - EAST_END), SITE)
+    pinned = [
+        ("west_end", (0.0, spine_bottom, ingest_right, spine_top), found["acq_ingest"][1]),
+        ("east_end", (east_left, spine_bottom, width, spine_top), found["acq_handover"][1] + [register_file]),
+    ]
 
     # each region's own density, memories taken out
     loads = []
@@ -138,6 +154,7 @@ def plan(found, whole, sizes):
         "macros": macros,
         "regions": regions,
         "spine_units": spine_units,
+        "pinned": pinned,
         "loads": loads,
         "notes": notes,
     }
@@ -166,6 +183,10 @@ def write(result, folder, source):
     lines.append("set plan_regions {")
     for unit, name, box in result["regions"]:
         lines.append(f"  {{{{{name}}} {tcl_box(box)}}}")
+    lines.append("}")
+    lines.append("set plan_pinned {")
+    for region, box, units in result["pinned"]:
+        lines.append(f"  {{{region} {tcl_box(box)} {{{' '.join(units)}}}}}")
     lines.append("}")
     lines.append(f"set plan_spine {tcl_box((0.0, result['lane_height'], result['width'], result['height'] - result['lane_height']))}")
     (folder / "plan.tcl").write_text("\n".join(lines) + "\n")

@@ -41,8 +41,16 @@ set control [get_ports {clk_core clk_hk scan_clk core_rst_n hk_rst_n test_mode s
 set_io_pin_constraint -region bottom:[centre_gap $south $control] -pin_names $control
 
 # timestamps west and handover east, beside the spine
+# the event buffer fills the upper part of the spine's west end, so the timestamp pins go
+# below it, where ingest is placed, and not behind the memory
 lassign $plan_spine spine_left spine_bottom spine_right spine_top
-set_io_pin_constraint -region left:$spine_bottom-$spine_top \
+set timestamp_top $spine_top
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+    set timestamp_top [expr {[[$inst getBBox] yMin] / double($dbu) - $plan_halo}]
+  }
+}
+set_io_pin_constraint -region left:$spine_bottom-$timestamp_top \
   -pin_names [get_ports {ts_valid ts_data[*] ts_div2_phase}]
 set_io_pin_constraint -region right:$spine_bottom-$spine_top \
   -pin_names [get_ports {ho_valid ho_phase[*] ho_freq[*] ho_sig_rate[*] ho_bkg_rate[*] ho_index[*] ho_ready ho_div4_phase}]

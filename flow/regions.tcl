@@ -31,3 +31,30 @@ foreach entry $plan_regions {
   }
   utl::info FLW 722 "region $unit holds $members cells"
 }
+
+# spine ends
+# ingest and the register side of the handover stay by their pins, in fences that other cells
+# may share
+foreach entry $plan_pinned {
+  lassign $entry name box units
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box left bottom right top
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+  set members 0
+  foreach cell $cells {
+    lassign $cell cell_name inst
+    foreach unit $units {
+      if {[string first "$unit." $cell_name] == 0} {
+        $region addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {!$members} {
+    utl::error FLW 723 "region $name holds no cell"
+  }
+  utl::info FLW 724 "region $name holds $members cells"
+}

@@ -132,6 +132,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend listing [lmap flop $members {string map {\\ {}} [$flop getName]}]
 }
 
+# the lockup latch and its tie cell are new since the grid was built
+global_connect
+
 set file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 foreach members $listing {
   puts $file $members
