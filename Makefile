@@ -204,7 +204,7 @@ SIGNOFF_CONFIG := signoff/mulloway_acq.toml
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG)
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test ci cases model-test function early placed-checks check-stages picture
+.PHONY: test ci signoff cases model-test function early placed-checks check-stages picture
 
 cases:
 	$(PYTHON) model/cases.py
@@ -231,6 +231,10 @@ picture: $(BUILD)/placed.def
 	$(PYTHON) scripts/layout_picture.py --def $(BUILD)/placed.def --lef $(LEFS) -o $(BUILD)/placed.png
 
 test: model-test function
+
+# the whole sign-off of the built layout, after the project's own checks
+signoff: gds clock-report equiv xcheck scan-sim
+	$(SIGNOFF_RUN)
 
 ci: test gds check-floorplan placed-checks early check-stages clock-report equiv xcheck scan-sim
 

@@ -28,3 +28,23 @@ wires. Area is the placed cell area without the memories.
      - not run
      - 2,382,169
      - ``01_trial_placement.rst``
+   * - 02
+     - 7775905
+     - whole sign-off
+     - +0.690 (func)
+     - 0
+     - -0.813 (shift)
+     - not recorded
+     - 0
+     - not recorded
+     - ``02_first_signoff.rst``
+   * - 03
+     - 7775905
+     - GDS, sign-off timing
+     - +0.690 (func)
+     - 0
+     - -0.029 (shift, fast)
+     - 5
+     - 0
+     - 2,401,846
+     - ``03_routed.rst``

@@ -9,31 +9,47 @@ a 130 MHz `clk_core` and on-block /2 and /4 clocks.
 
 ![placed design, cells coloured by unit](runs/placed.png)
 
-The picture shows the placed design of run 01: lanes 0 to 3 north and 4 to 7 south, each
-with its state memory on the die edge; the event buffer at the west end of the spine and
-the score table east of centre. It was drawn by `scripts/layout_picture.py` from the placed
-DEF.
+The picture shows the placed design of run 03: lanes 0 to 3 north and 4 to 7 south, each
+with its state memory on the die edge facing inward, the event buffer and ingest at the west
+end of the spine, the sequencer and scorer along it, the score table east of centre, and
+the handover and register units at the east end by their pins. It was drawn by
+`scripts/layout_picture.py` from the placed DEF, with each unit in its own colour and the
+memories in grey.
 
 ## Status
 
-The block is not signed off. The RTL, model, testbench and the flow through detailed
-placement are complete; clock trees, routing, GDS and the whole sign-off run are open.
+The block is not signed off. The whole sign-off run of the routed layout (run 03, RTL at
+commit 7775905, flow at commit 3d2e763) passes every check but one hold path in the scan
+shift mode, which misses by 29 ps at the fast corner; `signoff/pending` lists it with the
+global-route overflow. RTL is frozen at commit 7775905; the outline is still the one that
+the floorplan derives from the synthesized area, not yet from the frozen placed area.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sustained event rate | at least 4.0 events/us | 4.051 | testbench workload run, sign-off `bench` |
-| clk_core setup, slow corner, placed (ideal clocks, estimated wires) | WNS at least -0.38 ns for this step | +0.283 ns | run 01 |
-| setup and hold, func and shift, slow and fast, extracted | no negative slack | not run | |
-| insertion delay, related clocks | at most 3.0 ns | not run | |
-| skew within a domain and at core/divided crossings | at most 0.6 ns | not run | |
-| static IR drop | at most 3% | not run | |
-| outline | 1.5:1, 62% starting utilization | 1.49:1, 65% placed | run 01 |
+| sustained event rate | at least 4.0 events/us | 4.051 | testbench workload run |
+| setup, func, slow corner, extracted | no negative slack | +0.690 ns | run 03, sign-off `slack` |
+| hold, func, slow and fast | no negative slack | +0.181 / +0.018 ns | run 03, sign-off `slack` |
+| setup, shift, slow | no negative slack | +14.36 ns | run 03, sign-off `slack` |
+| hold, shift, slow and fast | no negative slack | +0.147 / **-0.029 ns** (1 endpoint) | run 03, open |
+| insertion delay, clk_core / clk_div2 / clk_div4, slow | at most 3.0 ns | 2.118 / 2.118 / 2.002 ns | run 03, `make clock-report` |
+| skew within a domain, slow | at most 0.6 ns | 0.285 / 0.111 / 0.037 ns | run 03, `make clock-report` |
+| skew where clk_core meets clk_div2 / clk_div4, slow | at most 0.6 ns | 0.194 / 0.118 ns | run 03, `make clock-report` |
+| static IR drop | at most 3% | passes | run 02, sign-off `ir` |
+| outline | 1.5:1 at 62% starting utilization | 2669 x 1792 um die, 1.49:1, 65% placed | run 03 |
 | synthesized cells | at most 300,000 (1.5 x 200,000) | 123,606 | run 01 |
-| placed instances | about 100,000 planned | 140,784 | run 01 |
-| DRC, LVS, antennas | clean | not run | |
+| placed instances | about 100,000 planned | 142,688 | run 03 |
+| router violations and antennas | none | 0 and 0 | run 03 |
+| global-route overflow | none | **5 tracks** (4 after repair) | run 03, open |
+| LVS, routing, equivalence, gate simulation | clean | pass | run 02 |
 
-Figures come from the runs listed in [runs/runs.rst](runs/runs.rst). Open items stand in
-`signoff/pending` and `tb/pending`, and the gaps known so far are listed below.
+Figures come from the runs listed in [runs/runs.rst](runs/runs.rst), whose records hold
+excerpts of the reports. The sign-off command is the machine's `signoff`; it is the
+project's only sign-off, and the project's own scripts cover what it does not measure: the
+clock report per domain (`scripts/clock_report.py`), the floorplan and scan check, the
+stage summary check, a four-state reset simulation, a shift simulation through every chain
+and an equivalence proof of the routed netlist. The level is flat, so flat timing across a
+hierarchy does not apply. The DRC deck runs without the kit's extra rules (`[decks]
+extra_rules = false`), as a release of this size does.
 
 ## Building and testing
 
@@ -47,7 +63,8 @@ the floorplan and scan check (`scripts/check_floorplan.py`), the placed-slack ch
 (`scripts/check_slack.py`), and `signoff run --early` on the placed DEF. `.ci/run` installs
 what it needs and calls it.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make picture`, `make cases`
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
+`make gds`, `make clock-report`, `make stage-report`, `make picture`, `make cases`
 (regenerates `tests/cases` from the model), `make function` (sign-off's function checks).
 Results go to `build/`, which may be a link to a cache folder.
 
@@ -74,7 +91,18 @@ KLayout and Python 3.11 with NumPy and pytest.
 
 ## Known gaps
 
-- Only the flow through detailed placement runs; clock trees, routing and the GDS are open.
+- One shift-mode hold path misses by 29 ps at the fast corner, and the first global route
+  overflows by 5 tracks; both are listed in `signoff/pending`.
+- Mutant survivors of the last mutant run, each still without a test that catches it:
+  `u_clocks.hk_down_div4` stuck at 0 (the register file side then ignores a housekeeping
+  reset inside the window in which the specification leaves the write free),
+  `u_scorer.survivor_pending` stuck at 0 in its own clear (not yet explained),
+  an inverted slot index when a lane seeds its prefetch buffer (every slot is cleared
+  either way), `g_lane[7].u_lane.slot_b` without reset (realigned by the first word), and
+  four control mutants in the scorer's start and lane select, the phase reset synchronizer
+  and a lane's record flush.
+- The RTL check rests one compare point (`g_lane[5].u_lane.u_update.partial_sum_u2[31]`)
+  on 20,000 random cycles instead of a proof.
 - The reset runs check records only for protocol, not content; the random start state covers
   both resets together, and each reset alone starts from the running state.
 - Score-table reads during scoring compare only the bits that the old and new values share,
