@@ -58,3 +58,24 @@ score table and in the east fence. The detailed route still finishes with no vio
 but the plan calls for no overflow before detailed routing, so the item stays open.
 
 Not checked in this run: the kit's extra DRC rules, metal density fill.
+
+Whole sign-off of this layout (``signoff run signoff/mulloway_acq.toml -j 5``, 39 minutes,
+with the DRC deck's extra rules left out):
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench, placement, structure, antenna, coverage, grid, crossings,
+         equiv, parasitics, electrical, corners, rtl, lvs, power, macros, drc, routing,
+         exceptions, constrained, clocks, sdc, gatesim, ir, mutants, goals
+   FAIL  slack        35 of 37 items passed
+     fail hold/shift/fast_1p32V_m40C: -0.029194 ns, 1 of 41778 endpoints miss
+   ERROR record       runs/signoff.csv has no row for mulloway_acq
+   figures: bench_events_per_us=4.051 synth_cells=1.239e+05 die_area_um2=4.7826e+06
+            cell_area_um2=2.3975e+06 power_mw=158.51 setup_slack_ns=0.69041
+            hold_slack_ns=-0.029194 ir_drop_pct=0.085
+   SIGNOFF FAIL mulloway_acq (not signed off): 28 passed; failed: slack, record
+
+The run read the pending list as it stood before the output-hold row was removed, so it
+also reported that row as having nothing under it; the committed list no longer has it.
+The drop of 0.085% is fed over all 105 block pins on TopMetal1 at once, which the chip's
+real supply points may not match.

@@ -40,7 +40,7 @@ wires. Area is the placed cell area without the memories.
      - ``02_first_signoff.rst``
    * - 03
      - 7775905
-     - GDS, sign-off timing
+     - whole sign-off
      - +0.690 (func)
      - 0
      - -0.029 (shift, fast)

@@ -19,10 +19,12 @@ memories in grey.
 ## Status
 
 The block is not signed off. The whole sign-off run of the routed layout (run 03, RTL at
-commit 7775905, flow at commit 3d2e763) passes every check but one hold path in the scan
-shift mode, which misses by 29 ps at the fast corner; `signoff/pending` lists it with the
-global-route overflow. RTL is frozen at commit 7775905; the outline is still the one that
-the floorplan derives from the synthesized area, not yet from the frozen placed area.
+commit 7775905, flow at commit 3d2e763) passes 28 checks, DRC and LVS among them, and fails
+two: one hold path in the scan shift mode misses by 29 ps at the fast corner, and the run
+has no recorded figures in `runs/signoff.csv` yet. `signoff/pending` lists both, with the
+first global route's overflow of 5 tracks. RTL is frozen at commit 7775905; the outline is
+still the one that the floorplan derives from the synthesized area, not yet from the
+frozen placed area.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -34,13 +36,14 @@ the floorplan derives from the synthesized area, not yet from the frozen placed 
 | insertion delay, clk_core / clk_div2 / clk_div4, slow | at most 3.0 ns | 2.118 / 2.118 / 2.002 ns | run 03, `make clock-report` |
 | skew within a domain, slow | at most 0.6 ns | 0.285 / 0.111 / 0.037 ns | run 03, `make clock-report` |
 | skew where clk_core meets clk_div2 / clk_div4, slow | at most 0.6 ns | 0.194 / 0.118 ns | run 03, `make clock-report` |
-| static IR drop | at most 3% | passes | run 02, sign-off `ir` |
+| static IR drop | at most 3% | 0.085% (fed at all block pins) | run 03, sign-off `ir` |
 | outline | 1.5:1 at 62% starting utilization | 2669 x 1792 um die, 1.49:1, 65% placed | run 03 |
 | synthesized cells | at most 300,000 (1.5 x 200,000) | 123,606 | run 01 |
 | placed instances | about 100,000 planned | 142,688 | run 03 |
 | router violations and antennas | none | 0 and 0 | run 03 |
 | global-route overflow | none | **5 tracks** (4 after repair) | run 03, open |
-| LVS, routing, equivalence, gate simulation | clean | pass | run 02 |
+| DRC (without extra rules), LVS, routing, equivalence, gate simulation | clean | pass | run 03 |
+| power, workload at 130 MHz | none | 158.5 mW | run 03 |
 
 Figures come from the runs listed in [runs/runs.rst](runs/runs.rst), whose records hold
 excerpts of the reports. The sign-off command is the machine's `signoff`; it is the
