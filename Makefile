@@ -108,6 +108,8 @@ $(STAMPS)/cts: FORCE $(RESULTS)/3_place.odb flow/config.mk flow/pre_cts.tcl flow
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(ORFS) do-cts
 
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/4_cts.odb ;
+
 # global route
 $(STAMPS)/global-route: FORCE $(RESULTS)/4_cts.odb flow/config.mk flow/route_layers.tcl
 	$(call stamp,$(THREADS))
