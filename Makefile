@@ -23,7 +23,7 @@ LOGS := $(BUILD)/logs/ihp-sg13g2/$(DESIGN)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(abspath $(BUILD)) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS)
 
-.PHONY: flow synth floorplan place cts global-route route final gds placed-def unit-area \
+.PHONY: flow synth floorplan place cts global-route route final gds placed-def unit-area frozen-area \
   check-floorplan clock-report stage-report clean-flow FORCE
 
 flow: gds
@@ -80,8 +80,15 @@ $(SYNTH_DIR)/unit_area.txt: $(HIER_NETLIST) $(STAMPS)/reports
 unit-area: $(SYNTH_DIR)/unit_area.txt
 	cp $< flow/unit_area.txt
 
+# the frozen design's placed area, from which the floorplan derives the outline; written
+# once at the RTL freeze, from a placement of the frozen RTL
+FROZEN_SOURCE ?= make place at commit $(shell git rev-parse --short HEAD 2>/dev/null)
+
+frozen-area: $(BUILD)/place_timing.txt
+	$(PYTHON) flow/frozen_area.py $< --source "$(FROZEN_SOURCE)" -o flow/frozen_area.txt
+
 # floorplan, memories, rows, grid and scan swap
-FLOORPLAN_INPUTS := $(NETLIST) $(HIER_NETLIST) constraints/func.sdc flow/config.mk flow/floorplan.py \
+FLOORPLAN_INPUTS := $(NETLIST) $(HIER_NETLIST) constraints/func.sdc flow/config.mk flow/floorplan.py flow/frozen_area.txt \
   flow/unit_area.py flow/tracks.tcl flow/route_layers.tcl flow/post_floorplan.tcl flow/scan_swap.tcl \
   flow/regions.tcl flow/adopt_cells.tcl flow/macros.tcl flow/rows.tcl flow/grid.tcl tools/tools.mk
 
@@ -89,7 +96,7 @@ $(STAMPS)/floorplan: FORCE $(FLOORPLAN_INPUTS)
 	$(call stamp,$(THREADS))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
-	$(PYTHON) flow/floorplan.py $(HIER_NETLIST) --lef $(LEFS) --output $(PLAN_DIR)
+	$(PYTHON) flow/floorplan.py $(HIER_NETLIST) --lef $(LEFS) --placed-area flow/frozen_area.txt --output $(PLAN_DIR)
 	$(ORFS) do-yosys do-1_synth do-floorplan
 
 # placement

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Die, memory places and lane fences of mulloway_acq, from the unit areas of synthesis."""
+"""Die, memory places and lane fences of mulloway_acq.
+
+The outline comes from the frozen design's placed area (flow/frozen_area.txt) at 62%
+utilization and 1.5:1; the memory places and the fences share it out by the unit areas of
+synthesis.
+"""
 
 import argparse
 import math
@@ -38,13 +43,21 @@ def lane_order(names):
     return sorted(names, key=lambda name: (index(name), name))
 
 
-def plan(found, whole, sizes):
+def frozen_area(path):
+    """The placed area (um2, cells and memories) that flow/frozen_area.py recorded."""
+    match = re.search(r"^placed_area_um2 = (\d+(?:\.\d+)?)$", Path(path).read_text(), flags=re.M)
+    if not match:
+        sys.exit(f"floorplan: {path} has no placed_area_um2 line")
+    return float(match.group(1))
+
+
+def plan(found, whole, sizes, placed):
     lane_copies, lane_names, lane_total = found["acq_lane"]
     if lane_copies != 8:
         sys.exit(f"floorplan: the plan has two rows of four lanes, and the netlist has {lane_copies}")
 
     cells = whole.area + whole.scan_growth
-    placed = cells + whole.macro_area
+    estimate = cells + whole.macro_area
     core_area = placed / UTILIZATION
     width = snap(math.sqrt(core_area * ASPECT), SITE, up=True)
     height = snap(core_area / width, ROW, up=True)
@@ -95,60 +108,54 @@ def plan(found, whole, sizes):
     # the event buffer stands a channel away from the west edge, because the nets between the
     # two western lanes cross the spine there and found only the die margin beside it
     macros.append(("master", EVENT_BUFFER, "R0", WEST_CHANNEL, buffer_y))
-    table_x = snap(width / 2 + 2 * HALO, SITE)
+    # the table is centred on the spine, over the edge between the two middle southern lanes,
+    # so that each keeps a wide passage for its nets; set further east, it covered one lane
+    # but 20 um, and that lane's nets overflowed the global route at the table's west end
+    table_x = snap((width - table_width) / 2, SITE)
     table_y = snap(spine_bottom + HALO, ROW, up=True)
     macros.append(("master", SCORE_TABLE, "MX", table_x, table_y))
 
     ingest_right = snap(WEST_CHANNEL + buffer_width + HALO, SITE, up=True)
-    scorer_left = snap(table_x - HALO, SITE)
     scorer_right = snap(table_x + table_width + HALO, SITE, up=True)
-    slices = [
-        ("acq_ingest", 0.0, ingest_right),
-        ("acq_sequencer", ingest_right, scorer_left),
-        ("acq_scorer", scorer_left, scorer_right),
-        ("acq_handover", scorer_right, width),
-    ]
-    spine_units = []
-    for unit, left, right in slices:
-        for name in found[unit][1]:
-            spine_units.append((unit, name, (left, spine_bottom, right, spine_top)))
-    if width - scorer_right < 4 * HALO:
-        notes.append("the handover slice east of the score table is narrower than 80 um")
 
     # units held at the ends of the spine, beside their pins
-    # the placer pulls ingest, handover and the register file toward the middle, where most
-    # of their nets go, and their ports then cross the die
-    register_file = found["acq_regs"][1][0] + ".u_file"
-    # the east fence keeps its distance from the score table, whose end is crowded with the
-    # scorer's own cells and with the nets that pass the table
+    # the placer pulls ingest and handover toward the middle, where most of their nets go, and
+    # their ports then cross the die; the register file is left free, because its settings
+    # fan out west and, held in the east fence, overflowed the fence's west edge
     east_left = snap(max(scorer_right, width - EAST_END), SITE)
     pinned = [
         ("west_end", (0.0, spine_bottom, ingest_right, spine_top), found["acq_ingest"][1]),
-        ("east_end", (east_left, spine_bottom, width, spine_top), found["acq_handover"][1] + [register_file]),
+        ("east_end", (east_left, spine_bottom, width, spine_top), found["acq_handover"][1]),
     ]
 
-    # each region's own density, memories taken out
+    # spine slices, memories taken out
+    # sequencer and scorer share the spine between the two ends, around the table
+    slices = [
+        (["acq_ingest"], 0.0, ingest_right, buffer_keepout),
+        (["acq_sequencer", "acq_scorer"], ingest_right, east_left, table_keepout),
+        (["acq_handover"], east_left, width, 0.0),
+    ]
+    spine_units = []
     loads = []
-    for unit, name, box in regions + spine_units:
+    for _, name, box in regions:
         left, bottom, right, top = box
-        area = (right - left) * (top - bottom)
-        if unit == name:
-            area -= memory_keepout
-            need = lane_cells
-        else:
+        loads.append((name, lane_cells / ((right - left) * (top - bottom) - memory_keepout)))
+    for units, left, right, keepout in slices:
+        box = (left, spine_bottom, right, spine_top)
+        need = 0.0
+        for unit in units:
             total = found[unit][2]
-            need = (total.area + total.scan_growth) / len(found[unit][1])
-            if unit == "acq_ingest":
-                area -= buffer_keepout
-            if unit == "acq_scorer":
-                area -= table_keepout
-        loads.append((name, need / area))
+            need += total.area + total.scan_growth
+            spine_units += [(unit, name, box) for name in found[unit][1]]
+        names = " ".join(name for unit in units for name in found[unit][1])
+        loads.append((names, need / ((right - left) * (spine_top - spine_bottom) - keepout)))
 
     return {
         "width": width,
         "height": height,
         "cells": cells,
         "placed": placed,
+        "estimate": estimate,
         "density": density,
         "lane_height": lane_height,
         "macros": macros,
@@ -194,8 +201,10 @@ def write(result, folder, source):
     report = [
         f"plan from {source}",
         f"core {result['width']:.2f} x {result['height']:.2f} um, die {die[0]:.2f} x {die[1]:.2f} um",
-        f"placed area {result['placed']:.0f} um2 (cells with scan {result['cells']:.0f}), "
-        f"utilization {result['placed'] / (result['width'] * result['height']):.3f}",
+        f"die area {die[0] * die[1]:.0f} um2, core area {result['width'] * result['height']:.0f} um2, "
+        f"aspect {result['width'] / result['height']:.3f}",
+        f"frozen placed area {result['placed']:.0f} um2, utilization {result['placed'] / (result['width'] * result['height']):.3f}",
+        f"synthesis estimate {result['estimate']:.0f} um2 (cells with scan {result['cells']:.0f})",
         f"cell density outside the memory keep-outs {result['density']:.3f}",
         f"lane row height {result['lane_height']:.2f} um, spine {result['height'] - 2 * result['lane_height']:.2f} um",
         "lane region densities, and the spine slices that the other units are expected in:",
@@ -212,11 +221,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist", help="hierarchical netlist of synthesis")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and memory LEF files")
+    parser.add_argument("--placed-area", required=True, help="the frozen placed area (flow/frozen_area.txt)")
     parser.add_argument("--output", required=True, help="folder for plan.mk, plan.tcl and plan.txt")
     arguments = parser.parse_args()
     found, whole = unit_area.units(arguments.netlist, arguments.lef)
     sizes = unit_area.lef_sizes(arguments.lef)
-    result = plan(found, whole, sizes)
+    result = plan(found, whole, sizes, frozen_area(arguments.placed_area))
     print(write(result, Path(arguments.output), arguments.netlist))
     fenced = {name for _, name, _ in result["regions"]}
     if any(load > 0.85 for name, load in result["loads"] if name in fenced):
