@@ -128,8 +128,31 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/global-route
 $(STAMPS)/route: FORCE $(RESULTS)/5_1_grt.odb flow/config.mk
 	$(call stamp,$(THREADS))
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# hold repair in scan shift on the routed design
+# the step's time and memory go into its log in the form of the flow's own steps
+STEP_TIME := /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.'
+ECO_HOLD_MARGIN := 0.05
+FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
+ROUTING_BOTTOM := $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/config.mk)
+ROUTING_TOP := $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/config.mk)
+
+$(STAMPS)/eco: FORCE $(RESULTS)/5_3_fillcell.odb flow/eco_hold.tcl flow/route_layers.tcl constraints/shift.sdc
+	$(call stamp,$(THREADS) $(ECO_HOLD_MARGIN) $(FILL_CELLS))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/eco
+	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(RESULTS)) SHIFT_SDC=$(abspath constraints/shift.sdc) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FILL_CELLS="$(FILL_CELLS)" FASTROUTE_TCL=$(abspath flow/route_layers.tcl) \
+	MIN_ROUTING_LAYER=$(ROUTING_BOTTOM) MAX_ROUTING_LAYER=$(ROUTING_TOP) OUTPUT_SPEF=$(abspath $(RESULTS))/5_4_eco.spef \
+	OUTPUT=$(abspath $(RESULTS))/5_4_eco.odb $(STEP_TIME) -o $(LOGS)/5_4_eco.time $(LAYOUT_SCRIPT) flow/eco_hold.tcl \
+	  > $(LOGS)/5_4_eco.log 2>&1 || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }
+	cat $(LOGS)/5_4_eco.time >> $(LOGS)/5_4_eco.log
+	@grep -h "FLW-0771\|^before\|^after" $(LOGS)/5_4_eco.log
+	rm -f $(RESULTS)/5_4_eco.spef
+	cp $(RESULTS)/5_4_eco.odb $@
+	$(ORFS) do-5_route.sdc
 
 # final database, DEF, netlist and GDS
 $(STAMPS)/final: FORCE $(RESULTS)/5_route.odb flow/config.mk

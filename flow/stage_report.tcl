@@ -23,6 +23,18 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 if {$::env(ROUTED)} {
+  # signal nets with two pins or more and no wire
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getITermCount] + [$net getBTermCount] >= 2 && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  puts "unrouted nets $unrouted"
+
   # extraction reaches the timer only through a SPEF file
   set spef $::env(OUTPUT_SPEF)
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules

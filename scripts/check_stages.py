@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Fail on negative slack, global-route overflow, router violations or antennas in the flow's
-stage summary unless signoff/pending lists them under the project's own keys."""
+"""Fail on negative slack, global-route overflow, router violations, antennas or unrouted nets in
+the flow's stage summary unless signoff/pending lists them under the project's own keys."""
 
 import argparse
 import sys
@@ -13,9 +13,11 @@ FIGURES = [
     ("global_route_overflow", "overflow", lambda value: value == 0),
     ("router_violations", "drc", lambda value: value == 0),
     ("antenna_violations", "antennas", lambda value: value == 0),
+    ("unrouted_nets", "unrouted", lambda value: value == 0),
 ]
 ROUTED = ("6_final", "shift")
-COLUMNS = ["stage", "setup slow", "hold slow", "hold fast", "overflow", "drc", "antennas", "time s", "peak MB"]
+COLUMNS = ["stage", "setup slow", "hold slow", "hold fast", "overflow", "drc", "antennas", "unrouted", "time s",
+           "peak MB"]
 
 
 def pending_keys(path):

@@ -9,7 +9,7 @@ from pathlib import Path
 STAGE_LOGS = {
     "4_1_cts": ["4_1_cts"],
     "5_1_grt": ["5_1_grt"],
-    "6_final": ["5_2_route", "5_3_fillcell", "6_1_fill", "6_report"],
+    "6_final": ["5_2_route", "5_3_fillcell", "5_4_eco", "6_1_fill", "6_report"],
 }
 
 
@@ -22,6 +22,13 @@ def slack(text, check, corner, path):
     if not found:
         raise SummaryError(f"{path}: no {check} line at {corner}")
     return float(found.group(1)), float(found.group(2))
+
+
+def unrouted(text, path):
+    found = re.search(r"^unrouted nets (\d+)$", text, re.MULTILINE)
+    if not found:
+        raise SummaryError(f"{path}: no count of unrouted nets")
+    return int(found.group(1))
 
 
 def run_figures(logs, names):
@@ -49,12 +56,21 @@ def overflow(logs):
 
 
 def route_figures(logs):
-    text = (logs / "5_2_route.log").read_text()
-    violations = re.findall(r"Number of violations = (\d+)", text)
-    antennas = re.findall(r"Found (\d+) net violations", text)
-    if not violations or not antennas:
-        raise SummaryError(f"{logs / '5_2_route.log'}: no violation or antenna count")
-    return int(violations[-1]), int(antennas[-1])
+    """Router violations and antenna nets, the worse of the detailed route and the hold repair's route."""
+    violations = []
+    antennas = []
+    for name in ("5_2_route", "5_4_eco"):
+        path = logs / f"{name}.log"
+        if not path.exists():
+            raise SummaryError(f"{path} is missing")
+        text = path.read_text()
+        found_violations = re.findall(r"Number of violations = (\d+)", text)
+        found_antennas = re.findall(r"Found (\d+) net violations", text)
+        if not found_violations or not found_antennas:
+            raise SummaryError(f"{path}: no violation or antenna count")
+        violations.append(int(found_violations[-1]))
+        antennas.append(int(found_antennas[-1]))
+    return max(violations), max(antennas)
 
 
 def main():
@@ -67,7 +83,7 @@ def main():
     arguments = parser.parse_args()
 
     lines = [f"{'stage':<9} {'setup slow':>17} {'hold slow':>17} {'hold fast':>17} "
-             f"{'overflow':>8} {'drc':>5} {'antennas':>8} {'time s':>7} {'peak MB':>8}"]
+             f"{'overflow':>8} {'drc':>5} {'antennas':>8} {'unrouted':>8} {'time s':>7} {'peak MB':>8}"]
     failed = False
     for stage in arguments.stages:
         try:
@@ -79,13 +95,14 @@ def main():
             seconds, memory = run_figures(arguments.logs, STAGE_LOGS.get(stage, [stage]))
             grt = str(overflow(arguments.logs)) if stage == "5_1_grt" else "-"
             drc, antennas = (str(value) for value in route_figures(arguments.logs)) if stage == "6_final" else ("-", "-")
+            open_nets = str(unrouted(slow, f"{stage}_slow.log")) if stage == "6_final" else "-"
         except (OSError, SummaryError) as error:
             lines.append(f"{stage:<9} FAIL {error}")
             failed = True
             continue
         cells = [f"{wns:+.3f}/{tns:.2f}" for wns, tns in (setup, hold_slow, hold_fast)]
         lines.append(f"{stage:<9} {cells[0]:>17} {cells[1]:>17} {cells[2]:>17} "
-                     f"{grt:>8} {drc:>5} {antennas:>8} {seconds:>7.0f} {memory:>8.0f}")
+                     f"{grt:>8} {drc:>5} {antennas:>8} {open_nets:>8} {seconds:>7.0f} {memory:>8.0f}")
     if arguments.shift:
         try:
             slow = (arguments.reports / f"{arguments.shift}_shift_slow.log").read_text()
@@ -100,8 +117,9 @@ def main():
     lines.append("")
     lines.append("Slacks are WNS/TNS in ns, func mode unless the row says shift, one corner a session.")
     lines.append("Overflow is the global route's before its repairs, drc the router's violations and antennas")
-    lines.append("the nets that check_antennas found after detailed routing. Time and memory are those of")
-    lines.append("the stage's steps in the logs.")
+    lines.append("the nets that check_antennas found after detailed routing and after the shift hold repair,")
+    lines.append("the worse of the two, and unrouted the signal nets of two pins or more without a wire.")
+    lines.append("Time and memory are those of the stage's steps in the logs.")
     text = "\n".join(lines) + "\n"
     if arguments.output:
         arguments.output.write_text(text)

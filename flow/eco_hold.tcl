@@ -1,0 +1,100 @@
+set platform $::env(PLATFORM_DIR)
+set results $::env(RESULTS_DIR)
+set memories {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set memory_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+# both corners
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach memory $memories {
+  read_liberty -corner slow $memory_views/${memory}_slow_1p08V_125C.lib
+  read_liberty -corner fast $memory_views/${memory}_fast_1p32V_m55C.lib
+}
+
+read_db $results/5_3_fillcell.odb
+set block [ord::get_db_block]
+source $platform/setRC.tcl
+source $::env(FASTROUTE_TCL)
+
+# extracted wires
+proc extract {} {
+  set spef $::env(OUTPUT_SPEF)
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+# scan shift
+# the flow repairs hold in func alone, where the paths between clk_hk and the core clocks
+# have no hold check; in shift both sides run on scan_clk through their own trees
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+extract
+puts [format "before: shift hold wns %.3f ns, tns %.3f ns" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+report_checks -path_delay min -group_path_count 5 -format end
+
+# repair
+set margin $::env(ECO_HOLD_MARGIN)
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $margin -skip_pin_swap -skip_gate_cloning
+
+# new cells only
+# the routed cells stay where they are, and only the hold buffers are legalized among them
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# rewire what changed
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [dict values $changed] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr added
+  }
+}
+utl::info FLW 771 [format "hold repair: %d new cells, %d nets rewired" $added [dict size $changed]]
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 1
+check_antennas
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# result
+# the database is written ahead of the extraction, which drops the router's patches
+write_db $::env(OUTPUT)
+extract
+puts [format "after: shift hold wns %.3f ns, tns %.3f ns" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+report_checks -path_delay min -group_path_count 5 -format end
