@@ -58,6 +58,7 @@ module tb_mulloway_acq;
   localparam int ACCESS_WRITE_KEPT = 0;
   localparam int ACCESS_WRITE_DROPPED = 1;
   localparam int ACCESS_READ_KEPT = 2;
+  localparam int ACCESS_TABLE_DROPPED = 3;
 
   // ports
   logic clk_core = 1'b0;
@@ -796,6 +797,7 @@ module tb_mulloway_acq;
     case (access)
       ACCESS_WRITE_KEPT: return "write";
       ACCESS_WRITE_DROPPED: return "dropped write";
+      ACCESS_TABLE_DROPPED: return "dropped score-table read";
       default: return "read";
     endcase
   endfunction
@@ -836,6 +838,8 @@ module tb_mulloway_acq;
       begin
         if (access == ACCESS_READ_KEPT) begin
           hk_transfer(1'b0, ADDR_ID, '0, 1'b0, rdata, acked, ack_time, repeated);
+        end else if (access == ACCESS_TABLE_DROPPED) begin
+          hk_transfer(1'b0, 16'h0100 + 16'($urandom % 512), '0, 1'b1, rdata, acked, ack_time, repeated);
         end else begin
           hk_transfer(1'b1, ADDR_F_CENTER, new_value, access == ACCESS_WRITE_DROPPED, rdata, acked, ack_time, repeated);
         end
@@ -865,16 +869,23 @@ module tb_mulloway_acq;
                        label, first_read, old_value, new_value));
       end
     end
+    // the abandoned read may still be waiting for the score table, and must not answer this one
+    if (access == ACCESS_TABLE_DROPPED && !acked) begin
+      hk_transfer(1'b0, ADDR_ID, '0, 1'b0, first_read, first_acked, first_time, again);
+      if (!first_acked || first_read !== ID_VALUE) begin
+        fail($sformatf("%s: the read of ID right after the reset returns 0x%08h", label, first_read));
+      end
+    end
     port_release();
 
-    if (access != ACCESS_WRITE_DROPPED && !acked) begin
+    if (access != ACCESS_WRITE_DROPPED && access != ACCESS_TABLE_DROPPED && !acked) begin
       fail($sformatf("%s: a request still raised was not performed after the reset", label));
     end
     if (access == ACCESS_READ_KEPT) begin
       if (acked && rdata !== ID_VALUE) begin
         fail($sformatf("%s: ID reads 0x%08h", label, rdata));
       end
-    end else begin
+    end else if (access != ACCESS_TABLE_DROPPED) begin
       reg_read(ADDR_F_CENTER, value);
       if (kind == RESET_HK) begin
         if (access == ACCESS_WRITE_KEPT || acked) begin
@@ -927,6 +938,18 @@ module tb_mulloway_acq;
       reset_in_access(kind, offset, access, step % 4 == 0);
     end
     $display("reset run: %0d %s resets swept across the register handshake", steps, reset_name(kind));
+  endtask
+
+  // a score-table read waits behind the scorer's record drains, up to 64 clk_div2 cycles
+  task automatic table_reset_sweep();
+    int steps;
+    realtime offset;
+    steps = int'((handshake_ns + 80.0) / reset_step_ns) + 1;
+    for (int step = 0; step < steps; step++) begin
+      offset = real'(step) * reset_step_ns + real'($urandom % 1000) * reset_step_ns / 2000.0;
+      reset_in_access(RESET_HK, offset, ACCESS_TABLE_DROPPED, 1'b0);
+    end
+    $display("reset run: %0d hk resets swept across score-table reads", steps);
   endtask
 
   task automatic run_resets();
@@ -1081,6 +1104,12 @@ module tb_mulloway_acq;
     ready_mode = READY_HIGH;
     reset_sweep(RESET_CORE);
     reset_sweep(RESET_BOTH);
+
+    // hk_rst_n alone during score-table reads, with records draining
+    reg_write(ADDR_TIMEOUT, 32'd24);
+    start_acquisition();
+    #(20000.0);
+    table_reset_sweep();
     traffic_stop();
     ready_mode = READY_LOW;
   endtask
