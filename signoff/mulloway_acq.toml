@@ -107,6 +107,6 @@ reason = "register port reset: asserted at once, released through the clk_hk syn
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["u_regs.u_port.hk_rdata"]
+from = ["u_regs.u_port.*"]
 to = ["scan_out"]
-reason = "the last register of one scan chain drives its scan_out port, which carries no data in functional operation"
+reason = "the last register of the chain that ends in the clk_hk registers drives its scan_out port, which carries no data in functional operation; which port register comes last follows the stitching by location"
