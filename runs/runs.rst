@@ -48,3 +48,23 @@ wires. Area is the placed cell area without the memories.
      - 0
      - 2,401,846
      - ``03_routed.rst``
+   * - 04
+     - 7775905
+     - whole sign-off
+     - +0.784 (func)
+     - 0
+     - +0.078 (fast)
+     - 1
+     - 0
+     - 2,392,587
+     - ``04_outline_and_shift_hold.rst``
+   * - 05
+     - 7775905
+     - whole sign-off, recorded
+     - +0.784 (func)
+     - 0
+     - +0.078 (fast)
+     - 1
+     - 0
+     - 2,392,587
+     - ``05_recorded_signoff.rst``

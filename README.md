@@ -9,50 +9,57 @@ a 130 MHz `clk_core` and on-block /2 and /4 clocks.
 
 ![placed design, cells coloured by unit](runs/placed.png)
 
-The picture shows the placed design of run 03: lanes 0 to 3 north and 4 to 7 south, each
-with its state memory on the die edge facing inward, the event buffer and ingest at the west
-end of the spine, the sequencer and scorer along it, the score table east of centre, and
-the handover and register units at the east end by their pins. It was drawn by
-`scripts/layout_picture.py` from the placed DEF, with each unit in its own colour and the
-memories in grey.
+The picture shows the placed design of run 04: lanes 0 to 3 north and 4 to 7 south, each
+with its state memory on the die edge facing inward, the event buffer over ingest at the west
+end of the spine, the score table at its centre with the scorer around it, the register file
+above the table's west half, the sequencer's broadcast registers along the lane edges, and
+the handover unit at the east end by its pins. It was drawn by `scripts/layout_picture.py`
+from the placed DEF, with each unit in its own colour and the memories in grey.
 
 ## Status
 
-The block is not signed off. The whole sign-off run of the routed layout (run 03, RTL at
-commit 7775905, flow at commit 3d2e763) passes 28 checks, DRC and LVS among them, and fails
-two: one hold path in the scan shift mode misses by 29 ps at the fast corner, and the run
-has no recorded figures in `runs/signoff.csv` yet. `signoff/pending` lists both, with the
-first global route's overflow of 5 tracks. RTL is frozen at commit 7775905; the outline is
-still the one that the floorplan derives from the synthesized area, not yet from the
-frozen placed area.
+The whole sign-off of the routed layout (run 05, on the state of commit 14c55b5, whose RTL
+is that of the freeze and whose layout comes from the flow of commit e6ba9a3) ends in
+SIGNOFF PASS. Of
+its checks 29 passed, frozen, rebuilt, levels and faults had nothing to judge, and record
+was written rather than compared; the figures are in `runs/signoff.csv`. One item of the
+project's own stage check stays open in `signoff/pending`: the first global route
+overflows by 1 track on one gcell edge at the event buffer's south-east corner, though the
+detailed route finishes with no violation. The RTL is frozen at commit 7775905, and the
+outline is derived from the frozen design's placed area.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sustained event rate | at least 4.0 events/us | 4.051 | testbench workload run |
-| setup, func, slow corner, extracted | no negative slack | +0.690 ns | run 03, sign-off `slack` |
-| hold, func, slow and fast | no negative slack | +0.181 / +0.018 ns | run 03, sign-off `slack` |
-| setup, shift, slow | no negative slack | +14.36 ns | run 03, sign-off `slack` |
-| hold, shift, slow and fast | no negative slack | +0.147 / **-0.029 ns** (1 endpoint) | run 03, open |
-| insertion delay, clk_core / clk_div2 / clk_div4, slow | at most 3.0 ns | 2.118 / 2.118 / 2.002 ns | run 03, `make clock-report` |
-| skew within a domain, slow | at most 0.6 ns | 0.285 / 0.111 / 0.037 ns | run 03, `make clock-report` |
-| skew where clk_core meets clk_div2 / clk_div4, slow | at most 0.6 ns | 0.194 / 0.118 ns | run 03, `make clock-report` |
-| static IR drop | at most 3% | 0.085% (fed at all block pins) | run 03, sign-off `ir` |
-| outline | 1.5:1 at 62% starting utilization | 2669 x 1792 um die, 1.49:1, 65% placed | run 03 |
-| synthesized cells | at most 300,000 (1.5 x 200,000) | 123,606 | run 01 |
-| placed instances | about 100,000 planned | 142,688 | run 03 |
-| router violations and antennas | none | 0 and 0 | run 03 |
-| global-route overflow | none | **5 tracks** (4 after repair) | run 03, open |
-| DRC (without extra rules), LVS, routing, equivalence, gate simulation | clean | pass | run 03 |
-| power, workload at 130 MHz | none | 158.5 mW | run 03 |
+| sustained event rate | at least 4.0 events/us | 4.051 | run 05, testbench workload run |
+| setup, func, slow / typical / fast | no negative slack | +0.784 / +2.334 / +2.815 ns | run 05, sign-off `slack` |
+| hold, func, slow / typical / fast | no negative slack | +0.273 / +0.158 / +0.078 ns | run 05, sign-off `slack` |
+| setup, shift, slow | no negative slack | +15.45 ns | run 05, sign-off `slack` |
+| hold, shift, slow / typical / fast | no negative slack | +0.273 / +0.158 / +0.078 ns | run 05, sign-off `slack` |
+| insertion delay, clk_core / clk_div2 / clk_div4, slow | at most 3.0 ns | 2.445 / 2.445 / 2.445 ns | run 04, `make clock-report` |
+| skew within a domain, slow | at most 0.6 ns | 0.159 / 0.062 / 0.071 ns | run 04, `make clock-report` |
+| skew where clk_core meets clk_div2 / clk_div4, slow | at most 0.6 ns | 0.130 / 0.129 ns | run 04, `make clock-report` |
+| static IR drop | at most 3% | 0.070% (fed at all block pins) | run 05, sign-off `ir` |
+| outline | 1.5:1 at 62% of the frozen placed area | die 2733.12 x 1833.30 um (5.01 mm2), core 1.498:1, 61.8% placed | run 04 |
+| synthesized cells | at most 300,000 (1.5 x 200,000) | 123,901 | run 05, sign-off `size` |
+| placed instances | about 100,000 planned | 141,966 | run 05, sign-off |
+| router violations, antennas, unrouted nets | none | 0, 0, 0 | run 04, `make check-stages` |
+| global-route overflow | none | **1 track** on one edge | run 04, open |
+| DRC (without extra rules), LVS, routing, equivalence, gate simulation | clean | pass | run 05 |
+| mutants, all modules / control logic | 26 of 30 / 14 of 20 | 27 / 16 | run 05, sign-off `mutants` |
+| coverage, lines / branches | at least 90% | 97.6% / 94.4% | run 05, sign-off `coverage` |
+| power, workload at 130 MHz | none | 159.5 mW | run 05, sign-off `power` |
 
 Figures come from the runs listed in [runs/runs.rst](runs/runs.rst), whose records hold
-excerpts of the reports. The sign-off command is the machine's `signoff`; it is the
-project's only sign-off, and the project's own scripts cover what it does not measure: the
-clock report per domain (`scripts/clock_report.py`), the floorplan and scan check, the
-stage summary check, a four-state reset simulation, a shift simulation through every chain
-and an equivalence proof of the routed netlist. The level is flat, so flat timing across a
-hierarchy does not apply. The DRC deck runs without the kit's extra rules (`[decks]
-extra_rules = false`), as a release of this size does.
+excerpts of the reports; the clock report of the layout is
+[runs/04_clock_report.txt](runs/04_clock_report.txt). The sign-off command is the machine's
+`signoff`; it is the project's only sign-off, and the project's own scripts cover what it
+does not measure: the clock report per domain (`scripts/clock_report.py`), the floorplan and
+scan check, the stage check, a four-state reset simulation, a shift simulation through every
+chain and an equivalence proof of the routed netlist. The level is flat, so flat timing
+across a hierarchy does not apply. The DRC deck runs without the kit's extra rules
+(`[decks] extra_rules = false`), as a release of this size does. Signal wires run on Metal2
+to Metal5, with Metal1 left to the cells' pins and rails, within the requirements' range of
+Metal1 to Metal5.
 
 ## Building and testing
 
@@ -60,16 +67,36 @@ The test command is
 
     make ci
 
-It runs the model's self-test, `signoff run signoff/mulloway_acq.toml --only
-lock,design,bench,mutants`, synthesis and the flow at full size through detailed placement,
-the floorplan and scan check (`scripts/check_floorplan.py`), the placed-slack check
-(`scripts/check_slack.py`), and `signoff run --early` on the placed DEF. `.ci/run` installs
-what it needs and calls it.
+It runs, in this order:
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make gds`, `make clock-report`, `make stage-report`, `make picture`, `make cases`
-(regenerates `tests/cases` from the model), `make function` (sign-off's function checks).
-Results go to `build/`, which may be a link to a cache folder.
+1. the model's self-test and the weight-table check,
+2. `signoff run signoff/mulloway_acq.toml --only lock,design,bench,coverage,mutants`,
+3. synthesis and the whole flow at full size through detailed routing, the shift-mode hold
+   repair on the routed design, fill and the GDS,
+4. the floorplan and scan check (`scripts/check_floorplan.py`) on the placed DEF, and
+   sign-off's placement, macro and grid checks on the same DEF,
+5. `signoff run --early` on the placed DEF,
+6. the stage report and its check (`scripts/check_stages.py`), which fails on negative
+   setup or hold slack of the routed design in either mode at either corner, on global-route
+   overflow, router violations, antennas or unrouted nets, unless `signoff/pending` lists
+   the item,
+7. the clock report (`scripts/clock_report.py`), which fails on an insertion delay over
+   3.0 ns or a skew over 0.6 ns,
+8. the equivalence proof, the four-state reset simulation and the scan shift simulation of
+   the routed netlist.
+
+`.ci/run` installs what it needs and calls `make ci`, which takes about 20 minutes on 15
+cores. `make signoff` builds the GDS, runs the project's own checks and then the whole
+sign-off.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make
+global-route`, `make route`, `make gds`, `make clock-report`, `make stage-report`, `make
+picture`, `make cases` (regenerates `tests/cases` from the model), `make function`
+(sign-off's function checks) and `make frozen-area` (records the placed area from which
+the floorplan derives the outline; run once at an RTL freeze). Results go to `build/`,
+which may be a link to a cache folder. Stages run again when the content of their inputs
+changes. The thread count (`THREADS`, 8 by default) is one of those inputs, because
+placement and routing repeat exactly only at a fixed count.
 
 Needed on the machine: the `signoff` command (the project's sign-off), the synthesis,
 place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
@@ -94,20 +121,37 @@ KLayout and Python 3.11 with NumPy and pytest.
 
 ## Known gaps
 
-- One shift-mode hold path misses by 29 ps at the fast corner, and the first global route
-  overflows by 5 tracks; both are listed in `signoff/pending`.
-- Mutant survivors of the last mutant run, each still without a test that catches it:
-  `u_clocks.hk_down_div4` stuck at 0 (the register file side then ignores a housekeeping
-  reset inside the window in which the specification leaves the write free),
-  `u_scorer.survivor_pending` stuck at 0 in its own clear (not yet explained),
-  an inverted slot index when a lane seeds its prefetch buffer (every slot is cleared
-  either way), `g_lane[7].u_lane.slot_b` without reset (realigned by the first word), and
-  four control mutants in the scorer's start and lane select, the phase reset synchronizer
-  and a lane's record flush.
-- The RTL check rests one compare point (`g_lane[5].u_lane.u_update.partial_sum_u2[31]`)
-  on 20,000 random cycles instead of a proof.
-- The reset runs check records only for protocol, not content; the random start state covers
-  both resets together, and each reset alone starts from the running state.
+- The first global route overflows by 1 track at the event buffer's south-east corner,
+  where the nets of lane 0 pass the buffer's east end; it is listed in `signoff/pending`.
+- Mutant survivors of the last mutant run, each with the reason no test at the ports catches
+  it, from a side-by-side run of the mutant and the design on all ten bench runs and six
+  more seeds, which found no output difference (sign-off's own proof did not finish on
+  them):
+  - `u_scorer.survivor_pending` stuck at 0 in its own clear: the flag is only ever set for
+    one cycle in which `div4_ending` is high and the handover cannot yet acknowledge, so
+    the original clears it after one cycle as the mutant does.
+  - an inverted slot index when a lane seeds its prefetch buffer: the four writes are all
+    zero, in four consecutive cycles, and end before the buffer is read.
+  - `g_lane[7].u_lane.slot_b` without reset: the first word of every pass sets it, about
+    seven clk_core cycles after release, and nothing reads it before.
+  - `u_scorer.start` stuck at 0 for `entry_background`, `u_scorer.next_lane` bit 2 stuck at
+    0 outside the start guard, and a lane's `flush || flush_pending` stuck at 0 for
+    `rec_tag`: each changes a value that a valid flag masks or that is reloaded before use.
+  - `u_clocks.u_phase_reset.first_stage` stuck at 1: the core domains leave reset one
+    clk_core cycle earlier, which the specification allows (within eight cycles). What the
+    mutant removes is the synchronizer's protection against metastability, which an RTL
+    simulation cannot show.
+- The random-start reset run passes for the Verilator seed that sign-off uses, but failed
+  at the first clock edge for 7 of 12 other seeds tried, on a lane's `word_cadence` or the
+  sequencer's `batch_length_legal` assertion. A reset synchronizer whose stages start low
+  gives no falling edge, so the release register keeps its random value until the first
+  clock edge, where the assertions sample it. With the resets lowered at 0.5 ns, ahead of
+  that edge, 2 of 16 seeds still failed, so the stimulus was left as it is.
+- The mutant that inverts `confirm_count == 2'd2` in the register port is caught by only one
+  or two errors in each reset run.
+- The RTL check rests one of 67,622 compare points (a lane's `u_update.partial_sum_u2[31]`,
+  `g_lane[4]` in run 05) on 20,000 random cycles instead of a proof.
+- The reset runs check records only for protocol, not content.
 - Score-table reads during scoring compare only the bits that the old and new values share,
   so a word torn between the two values would not be seen.
 - The loop frequency settles high by about 0x30 to 0x50 units because the gain shifts round
@@ -115,3 +159,8 @@ KLayout and Python 3.11 with NumPy and pytest.
   with the batch's last timestamp (about 0.1 slot in the handover_hold case).
 - A register read takes about 420 ns, and a score-table read can wait a whole short batch
   under full load.
+- The locked size ceiling (200,000 cells) is twice the plan, so the size check does not hold
+  the planned 100,000 placed instances.
+- The static drop is fed at all 108 TopMetal1 pin shapes of each supply at once, which the
+  chip's supply points may not match.
+- Not run: the kit's extra DRC rules and metal density fill.
