@@ -22,6 +22,7 @@ PORT_SIDES = {
 CHAINS = 16
 PINS_DOWN = {"N", "FN"}
 PINS_UP = {"S", "FS"}
+SPINE_ROOM = 40.0
 
 
 def lef_sizes(paths):
@@ -88,7 +89,10 @@ def read_plan(path):
     regions = {}
     for name, box in re.findall(r"^\s*\{\{(\S+)\} \{([\d. ]+)\}\}", text, re.M):
         regions[name] = [float(value) for value in box.split()]
-    return regions
+    spine = re.search(r"^set plan_spine \{([\d. ]+)\}$", text, re.M)
+    if not spine:
+        sys.exit(f"check_floorplan: {path} has no plan_spine line")
+    return regions, [float(value) for value in spine.group(1).split()]
 
 
 class Report:
@@ -117,7 +121,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True, help="placed design")
     parser.add_argument("--config", required=True, help="flow settings (config.mk)")
-    parser.add_argument("--plan", required=True, help="plan.tcl of the floorplan script, for the lane fences")
+    parser.add_argument("--plan", required=True, help="plan.tcl of the floorplan script, for the lane fences and the spine")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and memory LEF files")
     arguments = parser.parse_args()
 
@@ -125,6 +129,7 @@ def main():
     sizes = lef_sizes(arguments.lef)
     settings = make_settings(arguments.config)
     die, rows, components, unplaced, pins, special_layers, routed_layers, connections = read_def(arguments.def_file)
+    regions, spine = read_plan(arguments.plan)
 
     # outline and utilization
     core = (min(row[0] for row in rows), min(row[1] for row in rows),
@@ -150,16 +155,24 @@ def main():
 
     # memories
     report.check(len(macros) == 10, "memories", f"{len(macros)} memories, 10 planned")
+    # lane memories face the spine, and a spine memory faces at least SPINE_ROOM of its rows
     middle = (die[1] + die[3]) / 2
     bad = []
     for name, master, status, x, y, orientation in macros:
         box = footprint(x, y, orientation, sizes[master])
-        above = (box[1] + box[3]) / 2 > middle
-        if (above and orientation not in PINS_DOWN) or (not above and orientation not in PINS_UP):
+        if re.match(r"g_lane\[\d+\]", name):
+            above = (box[1] + box[3]) / 2 > middle
+            facing = orientation in (PINS_DOWN if above else PINS_UP)
+        elif orientation in PINS_DOWN:
+            facing = box[1] - spine[1] >= SPINE_ROOM
+        else:
+            facing = orientation in PINS_UP and spine[3] - box[3] >= SPINE_ROOM
+        if not facing:
             bad.append(f"{name} {orientation}")
         if status not in ("FIXED", "FIRM", "COVER"):
             bad.append(f"{name} is {status}")
-    report.check(not bad, "memory orientation", "pin edges face the spine" if not bad else "; ".join(bad[:4]))
+    report.check(not bad, "memory orientation",
+                 f"pin edges face the spine, or in it at least {SPINE_ROOM:.0f} um of its rows" if not bad else "; ".join(bad[:4]))
     lane_memories = [item for item in macros if re.match(r"g_lane\[\d+\]", item[0])]
     off_edge = []
     for name, master, status, x, y, orientation in lane_memories:
@@ -187,7 +200,6 @@ def main():
                  + (f", such as {intruders[0]}" if intruders else ""))
 
     # lane fences
-    regions = read_plan(arguments.plan)
     strays = 0
     example = ""
     for name, master, status, x, y, orientation in cells:
