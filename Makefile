@@ -118,7 +118,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/4_cts.odb ;
 
 # global route
-$(STAMPS)/global-route: FORCE $(RESULTS)/4_cts.odb flow/config.mk flow/route_layers.tcl
+$(STAMPS)/global-route: FORCE $(RESULTS)/4_cts.odb flow/config.mk flow/route_layers.tcl flow/post_global_route.tcl
 	$(call stamp,$(THREADS))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/global-route

@@ -59,6 +59,9 @@ export CTS_CLUSTER_SIZE = 8
 # hold into the memories at the slow corner needs more than the default margin
 export HOLD_SLACK_MARGIN = 0.1
 
+# global route
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+
 # detailed route
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

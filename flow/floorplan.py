@@ -104,7 +104,10 @@ def plan(found, whole, sizes, placed):
             regions.append((name, name, (inner_left, 0.0, inner_right, spine_bottom - CHANNEL)))
 
     # spine
-    buffer_y = snap(spine_top - HALO - buffer_height, ROW)
+    # the event buffer stands in the middle of the spine's height, so that the cells serving
+    # lane 0 can sit above it and those serving lane 4 below; at the top edge it left lane 0's
+    # nets only its east end, where the global route overflowed
+    buffer_y = snap((spine_bottom + spine_top - buffer_height) / 2, ROW)
     # the event buffer stands a channel away from the west edge, because the nets between the
     # two western lanes cross the spine there and found only the die margin beside it
     macros.append(("master", EVENT_BUFFER, "R0", WEST_CHANNEL, buffer_y))

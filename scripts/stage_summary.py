@@ -48,11 +48,16 @@ def run_figures(logs, names):
 
 
 def overflow(logs):
+    """Overflow handed to the detailed route: the last whole global route's, or what an
+    incremental route after it left, if more."""
     path = logs / "5_1_grt.log"
-    tables = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)$", path.read_text(), re.MULTILINE)
+    text = path.read_text()
+    tables = list(re.finditer(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)$", text, re.MULTILINE))
     if not tables:
         raise SummaryError(f"{path}: no congestion table")
-    return int(tables[-1])
+    last = tables[-1]
+    left = re.findall(r"GRT-9010\] \d+ gcell edges exceed the adjusted capacity by (\d+) tracks", text[last.end():])
+    return max([int(last.group(1))] + [int(tracks) for tracks in left[-1:]])
 
 
 def route_figures(logs):
@@ -116,9 +121,10 @@ def main():
             failed = True
     lines.append("")
     lines.append("Slacks are WNS/TNS in ns, func mode unless the row says shift, one corner a session.")
-    lines.append("Overflow is the global route's before its repairs, drc the router's violations and antennas")
-    lines.append("the nets that check_antennas found after detailed routing and after the shift hold repair,")
-    lines.append("the worse of the two, and unrouted the signal nets of two pins or more without a wire.")
+    lines.append("Overflow is what the global route hands to the detailed route: the last whole route's, or")
+    lines.append("what a later incremental route of the repairs left, if more. Drc counts the router's violations,")
+    lines.append("antennas the nets that check_antennas found after detailed routing and after the shift hold")
+    lines.append("repair, the worse of the two, and unrouted the signal nets of two pins or more without a wire.")
     lines.append("Time and memory are those of the stage's steps in the logs.")
     text = "\n".join(lines) + "\n"
     if arguments.output:
