@@ -68,3 +68,13 @@ wires. Area is the placed cell area without the memories.
      - 0
      - 2,392,587
      - ``05_recorded_signoff.rst``
+   * - 06
+     - 7775905
+     - whole sign-off, recorded
+     - +0.732 (func)
+     - 0
+     - +0.067 (fast)
+     - 0
+     - 0
+     - 2,388,534
+     - ``06_no_overflow.rst``

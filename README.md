@@ -9,49 +9,46 @@ a 130 MHz `clk_core` and on-block /2 and /4 clocks.
 
 ![placed design, cells coloured by unit](runs/placed.png)
 
-The picture shows the placed design of run 04: lanes 0 to 3 north and 4 to 7 south, each
-with its state memory on the die edge facing inward, the event buffer over ingest at the west
-end of the spine, the score table at its centre with the scorer around it, the register file
+The picture shows the placed design of run 06: lanes 0 to 3 north and 4 to 7 south, each
+with its state memory on the die edge facing inward, the event buffer halfway up the west end
+of the spine with ingest around it, the score table at its centre with the scorer around it, the register file
 above the table's west half, the sequencer's broadcast registers along the lane edges, and
 the handover unit at the east end by its pins. It was drawn by `scripts/layout_picture.py`
 from the placed DEF, with each unit in its own colour and the memories in grey.
 
 ## Status
 
-The whole sign-off of the routed layout (run 05, on the state of commit 14c55b5, whose RTL
-is that of the freeze and whose layout comes from the flow of commit e6ba9a3) ends in
-SIGNOFF PASS. Of
+The block is signed off. The whole sign-off of the routed layout (run 06, on the state of
+commit 692b8fd, whose RTL is that of the freeze at commit 7775905) ends in SIGNOFF PASS. Of
 its checks 29 passed, frozen, rebuilt, levels and faults had nothing to judge, and record
-was written rather than compared; the figures are in `runs/signoff.csv`. One item of the
-project's own stage check stays open in `signoff/pending`: the first global route
-overflows by 1 track on one gcell edge at the event buffer's south-east corner, though the
-detailed route finishes with no violation. The RTL is frozen at commit 7775905, and the
-outline is derived from the frozen design's placed area.
+was written rather than compared; the figures are in `runs/signoff.csv`. The project's own
+stage check passes as well, with no global-route overflow, and `signoff/pending` is empty.
+The outline is derived from the frozen design's placed area.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sustained event rate | at least 4.0 events/us | 4.051 | run 05, testbench workload run |
-| setup, func, slow / typical / fast | no negative slack | +0.784 / +2.334 / +2.815 ns | run 05, sign-off `slack` |
-| hold, func, slow / typical / fast | no negative slack | +0.273 / +0.158 / +0.078 ns | run 05, sign-off `slack` |
-| setup, shift, slow | no negative slack | +15.45 ns | run 05, sign-off `slack` |
-| hold, shift, slow / typical / fast | no negative slack | +0.273 / +0.158 / +0.078 ns | run 05, sign-off `slack` |
-| insertion delay, clk_core / clk_div2 / clk_div4, slow | at most 3.0 ns | 2.445 / 2.445 / 2.445 ns | run 04, `make clock-report` |
-| skew within a domain, slow | at most 0.6 ns | 0.159 / 0.062 / 0.071 ns | run 04, `make clock-report` |
-| skew where clk_core meets clk_div2 / clk_div4, slow | at most 0.6 ns | 0.130 / 0.129 ns | run 04, `make clock-report` |
-| static IR drop | at most 3% | 0.070% (fed at all block pins) | run 05, sign-off `ir` |
-| outline | 1.5:1 at 62% of the frozen placed area | die 2733.12 x 1833.30 um (5.01 mm2), core 1.498:1, 61.8% placed | run 04 |
-| synthesized cells | at most 300,000 (1.5 x 200,000) | 123,901 | run 05, sign-off `size` |
-| placed instances | about 100,000 planned | 141,966 | run 05, sign-off |
-| router violations, antennas, unrouted nets | none | 0, 0, 0 | run 04, `make check-stages` |
-| global-route overflow | none | **1 track** on one edge | run 04, open |
-| DRC (without extra rules), LVS, routing, equivalence, gate simulation | clean | pass | run 05 |
-| mutants, all modules / control logic | 26 of 30 / 14 of 20 | 27 / 16 | run 05, sign-off `mutants` |
-| coverage, lines / branches | at least 90% | 97.6% / 94.4% | run 05, sign-off `coverage` |
-| power, workload at 130 MHz | none | 159.5 mW | run 05, sign-off `power` |
+| sustained event rate | at least 4.0 events/us | 4.051 | run 06, testbench workload run |
+| setup, func, slow / typical / fast | no negative slack | +0.732 / +2.164 / +2.738 ns | run 06, sign-off `slack` |
+| hold, func, slow / typical / fast | no negative slack | +0.293 / +0.168 / +0.067 ns | run 06, sign-off `slack` |
+| setup, shift, slow | no negative slack | +15.35 ns | run 06, sign-off `slack` |
+| hold, shift, slow / typical / fast | no negative slack | +0.293 / +0.168 / +0.067 ns | run 06, sign-off `slack` |
+| insertion delay, clk_core / clk_div2 / clk_div4, slow | at most 3.0 ns | 2.311 / 2.311 / 2.273 ns | run 06, `make clock-report` |
+| skew within a domain, slow | at most 0.6 ns | 0.266 / 0.099 / 0.091 ns | run 06, `make clock-report` |
+| skew where clk_core meets clk_div2 / clk_div4, slow | at most 0.6 ns | 0.185 / 0.152 ns | run 06, `make clock-report` |
+| static IR drop | at most 3% | 0.081% (fed at all block pins) | run 06, sign-off `ir` |
+| outline | 1.5:1 at 62% of the frozen placed area | die 2733.12 x 1833.30 um (5.01 mm2), core 1.498:1, 61.9% placed | run 06 |
+| synthesized cells | at most 300,000 (1.5 x 200,000) | 123,901 | run 06, sign-off `size` |
+| placed instances | about 100,000 planned | 142,035 | run 06, sign-off |
+| router violations, antennas, unrouted nets | none | 0, 0, 0 | run 06, `make check-stages` |
+| global-route overflow | none | 0 | run 06, `make check-stages` |
+| DRC (without extra rules), LVS, routing, equivalence, gate simulation | clean | pass | run 06 |
+| mutants, all modules / control logic | 26 of 30 / 14 of 20 | 27 / 16 | run 06, sign-off `mutants` |
+| coverage, lines / branches | at least 90% | 97.6% / 94.4% | run 06, sign-off `coverage` |
+| power, workload at 130 MHz | none | 159.6 mW | run 06, sign-off `power` |
 
 Figures come from the runs listed in [runs/runs.rst](runs/runs.rst), whose records hold
 excerpts of the reports; the clock report of the layout is
-[runs/04_clock_report.txt](runs/04_clock_report.txt). The sign-off command is the machine's
+[runs/06_clock_report.txt](runs/06_clock_report.txt). The sign-off command is the machine's
 `signoff`; it is the project's only sign-off, and the project's own scripts cover what it
 does not measure: the clock report per domain (`scripts/clock_report.py`), the floorplan and
 scan check, the stage check, a four-state reset simulation, a shift simulation through every
@@ -85,9 +82,9 @@ It runs, in this order:
 8. the equivalence proof, the four-state reset simulation and the scan shift simulation of
    the routed netlist.
 
-`.ci/run` installs what it needs and calls `make ci`, which takes about 20 minutes on 15
-cores. `make signoff` builds the GDS, runs the project's own checks and then the whole
-sign-off.
+`.ci/run` installs what it needs and calls `make ci`, which took 11 minutes on 15 cores
+from a clean clone at commit bb95545. `make signoff` builds the GDS, runs the project's own
+checks and then the whole sign-off.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make
 global-route`, `make route`, `make gds`, `make clock-report`, `make stage-report`, `make
@@ -121,8 +118,6 @@ KLayout and Python 3.11 with NumPy and pytest.
 
 ## Known gaps
 
-- The first global route overflows by 1 track at the event buffer's south-east corner,
-  where the nets of lane 0 pass the buffer's east end; it is listed in `signoff/pending`.
 - Mutant survivors of the last mutant run, each with the reason no test at the ports catches
   it, from a side-by-side run of the mutant and the design on all ten bench runs and six
   more seeds, which found no output difference (sign-off's own proof did not finish on
@@ -149,8 +144,8 @@ KLayout and Python 3.11 with NumPy and pytest.
   that edge, 2 of 16 seeds still failed, so the stimulus was left as it is.
 - The mutant that inverts `confirm_count == 2'd2` in the register port is caught by only one
   or two errors in each reset run.
-- The RTL check rests one of 67,622 compare points (a lane's `u_update.partial_sum_u2[31]`,
-  `g_lane[4]` in run 05) on 20,000 random cycles instead of a proof.
+- The RTL check rests two of 67,622 compare points (`u_update.partial_sum_u2[31]` of lanes
+  2 and 4 in run 06) on 20,000 random cycles instead of a proof.
 - The reset runs check records only for protocol, not content.
 - Score-table reads during scoring compare only the bits that the old and new values share,
   so a word torn between the two values would not be seen.
