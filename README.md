@@ -82,8 +82,8 @@ It runs, in this order:
 8. the equivalence proof, the four-state reset simulation and the scan shift simulation of
    the routed netlist.
 
-`.ci/run` installs what it needs and calls `make ci`, which took 11 minutes on 15 cores
-from a clean clone at commit bb95545. `make signoff` builds the GDS, runs the project's own
+`.ci/run` installs what it needs and calls `make ci`, which took 12 minutes on 15 cores
+from a clean clone at commit 26f5f64, with the same stage and clock figures as run 06. `make signoff` builds the GDS, runs the project's own
 checks and then the whole sign-off.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make
