@@ -90,3 +90,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_events_per_us"
 min = 4.0
+
+# outline fixed at RTL freeze: the frozen design's placed area at 62% utilization, 1.5:1
+# (core 2712.96 x 1810.62 um, die 2733.12 x 1833.30 um)
+[[goal]]
+figure = "die_area_um2"
+max = 5011000

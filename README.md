@@ -36,7 +36,7 @@ The outline is derived from the frozen design's placed area.
 | skew within a domain, slow | at most 0.6 ns | 0.266 / 0.099 / 0.091 ns | run 06, `make clock-report` |
 | skew where clk_core meets clk_div2 / clk_div4, slow | at most 0.6 ns | 0.185 / 0.152 ns | run 06, `make clock-report` |
 | static IR drop | at most 3% | 0.081% (fed at all block pins) | run 06, sign-off `ir` |
-| outline | 1.5:1 at 62% of the frozen placed area | die 2733.12 x 1833.30 um (5.01 mm2), core 1.498:1, 61.9% placed | run 06 |
+| outline (die area goal) | at most 5,011,000 um2: 1.5:1 at 62% of the frozen placed area | die 2733.12 x 1833.30 um (5.01 mm2), core 1.498:1, 61.9% placed | run 06 |
 | synthesized cells | at most 300,000 (1.5 x 200,000) | 123,901 | run 06, sign-off `size` |
 | placed instances | about 100,000 planned | 142,035 | run 06, sign-off |
 | router violations, antennas, unrouted nets | none | 0, 0, 0 | run 06, `make check-stages` |
