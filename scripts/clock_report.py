@@ -2,6 +2,7 @@
 """Insertion delay and skew of the clock domains of mulloway_acq, from clock_latency.tcl dumps."""
 
 import argparse
+import os
 import sys
 from collections import defaultdict
 from pathlib import Path
@@ -69,6 +70,9 @@ def latency(sinks, sources, clock, name):
 
 def report(path):
     corner, database, sources, sinks, pairs = read_dump(path)
+    # committed reports name the database relative to the repository, never by the machine's path
+    if Path(database).is_absolute():
+        database = os.path.relpath(database, Path.cwd())
     lines = [f"corner {corner}, database {database}"]
     verdicts = []
 
