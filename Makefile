@@ -265,7 +265,7 @@ picture: $(BUILD)/placed.def
 test: model-test function
 
 # the whole sign-off of the built layout, after the project's own checks
-signoff: gds clock-report equiv xcheck scan-sim
+signoff: gds check-floorplan check-stages clock-report equiv xcheck scan-sim
 	$(SIGNOFF_RUN)
 
 ci: test gds check-floorplan placed-checks early check-stages clock-report equiv xcheck scan-sim
