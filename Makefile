@@ -265,8 +265,11 @@ picture: $(BUILD)/placed.def
 test: model-test function
 
 # the whole sign-off of the built layout, after the project's own checks
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, and --release applies the release bars
+SIGNOFF_FLAGS ?=
+
 signoff: gds check-floorplan check-stages clock-report equiv xcheck scan-sim
-	$(SIGNOFF_RUN)
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS)
 
 ci: test gds check-floorplan placed-checks early check-stages clock-report equiv xcheck scan-sim
 
