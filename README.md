@@ -106,7 +106,7 @@ KLayout and Python 3.11 with NumPy and pytest.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking top-level testbench |
-| `model/` | the Python reference model, the case generator and the weight-table generator |
+| `model/` | the Python reference model, the case generator, the weight-table generator and the handover phase error script |
 | `tests/` | the model's self-test; `tests/cases` holds the generated stimulus and expectations |
 | `constraints/` | the SDC of the `func` and `shift` modes |
 | `flow/` | flow settings and OpenROAD scripts: floorplan, memories, grid, scan, placement |
@@ -150,8 +150,14 @@ KLayout and Python 3.11 with NumPy and pytest.
 - Score-table reads during scoring compare only the bits that the old and new values share,
   so a word torn between the two values would not be seen.
 - The loop frequency settles high by about 0x30 to 0x50 units because the gain shifts round
-  down, so the handover phase, which is referred to timestamp 0, carries an error that grows
-  with the batch's last timestamp (about 0.1 slot in the handover_hold case).
+  down (54 and 78 units, or 13.7 and 19.7 ppm, in the handover_hold case). The tracker's
+  phase `ho_phase + ho_freq * t` is right at the survivor's last event, and its error grows
+  with the slots that pass before the record is taken. The case's first record, taken 4,117
+  slots late, is 0.056 slot off. The error reaches 0.1 slot after 4,900 to 7,300 slots and
+  half a slot after 25,000 to 37,000, about 1 ms at a 25 ns slot.
+  `python3 model/handover_error.py` computed these figures from the true slot phase of the
+  clock that generated the case, taking each record at the last timestamp offered before the
+  take.
 - A register read takes about 420 ns, and a score-table read can wait a whole short batch
   under full load.
 - The locked size ceiling (200,000 cells) is twice the plan, so the size check does not hold
