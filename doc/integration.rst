@@ -1,0 +1,530 @@
+Mulloway-ACQ integration notes
+==============================
+
+Mulloway-ACQ enters the chip as one hard block, ``mulloway_acq``, in IHP SG13G2. It uses
+Metal1 to TopMetal1 and leaves TopMetal2 to the chip. The timestamps enter on the west
+edge, the handover record leaves on the east edge, the register port sits at the north
+centre and the clocks, resets and scan ports at the south centre. The figures below come
+from the signed-off layout of run 06 unless another run is named.
+
+Outline and pins
+----------------
+
+The die is 2733.12 um by 1833.30 um (5.01 mm2), with its long side east to west. The core
+is 2712.96 um by 1810.62 um and sits 10.08 um inside the east and west edges and 11.34 um
+inside the north and south edges. The derivation of the outline is in the specification,
+section Floorplan and size.
+
+Every signal pin is a rectangle at the die edge. North and south pins are on Metal2, east
+and west pins on Metal3. Positions are pin centres from the die's lower left corner.
+
+.. list-table:: Signal pins of run 06
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - shape (um)
+     - range along the edge (um)
+     - least pitch (um)
+   * - west
+     - ``ts_valid``, ``ts_data[31:0]``, ``ts_div2_phase``
+     - 34
+     - Metal3
+     - 0.72 x 0.20
+     - y 730.38 to 780.78
+     - 0.84
+   * - east
+     - ``ho_valid``, ``ho_ready``, ``ho_phase[31:0]``, ``ho_freq[31:0]``,
+       ``ho_sig_rate[15:0]``, ``ho_bkg_rate[15:0]``, ``ho_index[7:0]``, ``ho_div4_phase``
+     - 107
+     - Metal3
+     - 0.72 x 0.20
+     - y 729.54 to 1089.06
+     - 0.84
+   * - north
+     - ``hk_req``, ``hk_we``, ``hk_addr[15:0]``, ``hk_wdata[31:0]``, ``hk_ack``,
+       ``hk_rdata[31:0]``
+     - 83
+     - Metal2
+     - 0.20 x 0.72
+     - x 1236.00 to 1376.16
+     - 0.96
+   * - south
+     - ``clk_core``, ``clk_hk``, ``scan_clk``, ``core_rst_n``, ``hk_rst_n``, ``test_mode``,
+       ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 39
+     - Metal2
+     - 0.20 x 0.72
+     - x 1236.00 to 1496.16
+     - 0.96
+
+The three clock pins stand together at x 1296.48 (``clk_hk``), 1297.44 (``scan_clk``) and
+1298.40 um (``clk_core``). The reset and test-mode pins are at x 1360.80 to 1362.72 um and
+``scan_en`` at x 1399.20 um.
+
+``flow/pins.tcl`` confines each group to a region. The west pins lie below the event buffer,
+within the spine, and the east pins along the spine. The north and south pins lie in the gap
+between the two middle lane memories of their row. The placer chooses the order and the exact
+positions inside each region, so a new layout can move a pin within it. The LEF view is the
+reference for the positions.
+
+Supplies
+--------
+
+The block's supply pins are its TopMetal1 straps. Each supply has 36 vertical straps,
+3.28 um wide and 75.6 um apart, that run over the full die height. VSS and VDD alternate
+37.8 um apart.
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - net
+     - layer
+     - straps
+     - first strap (x, um)
+     - last strap (x, um)
+     - pitch (um)
+   * - VSS
+     - TopMetal1
+     - 36
+     - 22.04 to 25.32
+     - 2668.04 to 2671.32
+     - 75.6
+   * - VDD
+     - TopMetal1
+     - 36
+     - 59.84 to 63.12
+     - 2705.84 to 2709.12
+     - 75.6
+
+Below them, the Metal1 rails of the rows and horizontal Metal5 straps (1.8 um wide,
+60.48 um pitch) connect up to the TopMetal1 straps. Over each memory a finer set of Metal5
+straps (15.12 um pitch) joins the memory's Metal4 supply columns to the TopMetal1 straps.
+The routed DEF lists three pin shapes for each strap, the whole strap and a stub at each die
+edge, which gives 108 shapes for each supply. The block draws nothing on TopMetal2.
+
+The chip feeds the block from its own TopMetal2 grid, whose straps cross the block at right
+angles to the TopMetal1 straps and connect down with TopVia2 where they cross a strap of their
+net. TopMetal2 is free over the whole block for that grid and for the chip's wires.
+
+The limit on static drop is 3% on VDD and on VSS. The block and the chip split it between
+them, because their drops add. The block's own share is given below.
+
+.. list-table:: Static drop of the block (run 06, sign-off ``ir``)
+   :header-rows: 1
+
+   * - net
+     - worst drop
+     - where
+     - left to the chip
+   * - VDD
+     - 0.081% (0.968 mV)
+     - clock buffer at (99.34, 45.85) um
+     - 2.92%
+   * - VSS
+     - 0.076% (0.907 mV)
+     - clock buffer at (2703.54, 1810.92) um
+     - 2.92%
+
+The analysis is static, at 1.2 V, with the instance power of the testbench's workload run
+(159.6 mW at the typical corner, sign-off ``power`` of run 06, about 133 mA). That leaves
+the chip about 2.9% (35 mV) for its grid down to the block's TopMetal1 straps. The block's
+figure treats all 108 TopMetal1 pin shapes of each supply as ideal sources at once, so each
+strap is held at the supply along its whole length. It is therefore optimistic when the chip
+feeds fewer points, and the drop along the TopMetal1 straps between the chip's vias belongs
+in the chip's analysis. Dynamic drop was not analysed.
+
+Clocks
+------
+
+``clk_core`` (130 MHz) and ``clk_hk`` (25 MHz, asynchronous) enter at the south pins, as does
+``scan_clk`` for scan shift. ``clk_div2`` and ``clk_div4`` are made inside the block by clock
+gates on ``clk_core``, so the chip delivers only the three pin clocks. The clocking is
+described in the specification, section Clocks.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The table gives the latest and earliest arrival of the rising edge at each domain's sinks,
+from the edge at the block pin, divider gate and root multiplexer included. Skew is the
+spread over the domain's flip-flops. The clk_core row counts every register on the clk_core
+tree, those of the divided clocks included. The figures are those of
+``runs/06_clock_report.txt``, written by ``make clock-report`` on the routed layout of run 06.
+
+.. list-table:: Insertion delay and skew (ns, run 06)
+   :header-rows: 1
+
+   * - domain
+     - registers
+     - memories
+     - slow earliest
+     - slow latest
+     - slow skew
+     - fast earliest
+     - fast latest
+     - fast skew
+   * - clk_core
+     - 20,579
+     - 10
+     - 1.859
+     - 2.311
+     - 0.266
+     - 0.839
+     - 1.013
+     - 0.094
+   * - clk_div2
+     - 1,612
+     - 2
+     - 1.948
+     - 2.311
+     - 0.099
+     - 0.854
+     - 1.013
+     - 0.037
+   * - clk_div4
+     - 559
+     - 0
+     - 2.182
+     - 2.273
+     - 0.091
+     - 0.971
+     - 1.011
+     - 0.040
+   * - clk_hk
+     - 93
+     - 0
+     - 2.304
+     - 2.312
+     - 0.008
+     - 0.993
+     - 0.997
+     - 0.005
+
+Where clk_core meets a divided clock, the skew between launching and capturing registers is
+at most 0.185 ns (clk_div2) and 0.152 ns (clk_div4) at the slow corner and 0.071 and
+0.069 ns at the fast corner. The limits are 3.0 ns of insertion delay and 0.6 ns of skew.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every input and output delay of the block's SDC is counted from the mean arrival of its
+clock at the block's registers, not from the clock pin. The sign-off's Tcl procedure
+``at_mean_arrival``, which ``constraints/func.sdc`` and ``constraints/shift.sdc`` call, takes
+as reference the register whose arrival stays nearest to the domain's mean over all corners.
+An input delay of 6.9 ns on ``ts_data`` therefore means that the data must be stable at the
+pin no later than 6.9 ns after the clk_div2 edge reaches the block's registers, which is
+about 2.34 ns after the edge at the ``clk_core`` pin at the slow corner.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay max / min (ns)
+     - output delay max / min (ns)
+   * - ``ts_valid``, ``ts_data``
+     - clk_div2
+     - 6.9 / 0
+     -
+   * - ``ho_ready``
+     - clk_div4
+     - 15.4 / 0
+     -
+   * - ``ho_valid``, ``ho_phase``, ``ho_freq``, ``ho_sig_rate``, ``ho_bkg_rate``, ``ho_index``
+     - clk_div4
+     -
+     - 15.4 / 0
+   * - ``ts_div2_phase``, ``ho_div4_phase``
+     - clk_core
+     -
+     - 3.846 / 0
+   * - ``hk_req``, ``hk_we``, ``hk_addr``, ``hk_wdata``
+     - clk_hk
+     - 20 / 0
+     -
+   * - ``hk_ack``, ``hk_rdata``
+     - clk_hk
+     -
+     - 20 / 0
+   * - ``scan_in``, ``scan_out`` in functional operation
+     - clk_core
+     - 3.846 / 0
+     - 3.846 / 0
+   * - every data port in scan shift
+     - scan_clk
+     - 20 / 0
+     - 20 / 0
+
+The reset pins are bounded to one clk_core period (7.692 ns) without a hold check, because
+they assert asynchronously and are released through synchronizers.
+
+.. list-table:: Mean clock arrival at the registers (ns, run 06, sign-off ``clocks``)
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+     - port registers, largest distance from the mean at the slow corner
+   * - clk_core
+     - 2.230
+     - 1.422
+     - 0.959
+     - 0.055 (31 registers)
+   * - clk_div2
+     - 2.337
+     - 1.482
+     - 0.988
+     - 0.058 (35 registers)
+   * - clk_div4
+     - 2.292
+     - 1.468
+     - 0.987
+     - 0.042 (106 registers)
+   * - clk_hk
+     - 2.275
+     - 1.434
+     - 0.968
+     - 0.007 (85 registers)
+   * - scan_clk, shift
+     - 3.771
+     - 2.295
+     - 1.452
+     - 0.110 (257 registers)
+
+The sign-off extracts its own parasitics, so its arrivals can differ from the clock report's
+by a few tens of picoseconds (the clk_div2 mean of 2.337 ns lies above the report's latest
+arrival of 2.311 ns).
+
+For the chip this has three consequences.
+
+* The block's insertion delay belongs to neither side of a budget. The neighbour's share
+  is its own clock-to-output or setup time, the wire, and the difference between the clock
+  arrival at its registers and the block's mean arrival.
+* A neighbour whose registers see the edge later than the block's mean loses the
+  difference from its setup budget on paths into the block and from its hold margin on paths
+  out of it. A neighbour whose registers see the edge earlier loses it from its hold margin
+  on paths into the block, since the minimum delays are 0, and from its setup budget on
+  paths out of it.
+* The chip should therefore balance the clocks of the block and its neighbours at their
+  registers, about 2.23 to 2.34 ns after the block pin at the slow corner and 0.96 to
+  0.99 ns at the fast corner, rather than at the pins. The front end and the tracker are
+  built to the same 3.0 ns insertion limit as the block.
+
+Divider phase outputs
+~~~~~~~~~~~~~~~~~~~~~
+
+The neighbours run on ``clk_core`` and learn from the block which of its edges are divided
+edges. ``ts_div2_phase`` is high in each clk_core cycle that ends at a clk_div2 rising edge,
+and ``ho_div4_phase`` in each that ends at a clk_div4 edge. Each comes from its own clk_core
+register in the block's clock unit, in step with the divider enables, and each neighbour
+samples it on a clk_core register of its own. The block and the neighbour take half a
+clk_core period each, hence the output budget of 3.846 ns.
+
+The front end launches ``ts_valid`` and ``ts_data`` at the clk_core edge that ends a cycle in
+which ``ts_div2_phase`` is high. The tracker samples the record and ``ho_valid``, and drives
+``ho_ready``, at the clk_core edge that ends a cycle in which ``ho_div4_phase`` is high. Both
+outputs are low while ``core_rst_n`` is low and begin to alternate when the phase counter
+leaves reset, within eight clk_core cycles of the release. The rules of each port are given
+in the interface description, sections Timestamp input and Handover output.
+
+Handover record
+~~~~~~~~~~~~~~~
+
+``ho_phase`` is the survivor's phase referred to timestamp 0, so the tracker computes the
+phase at its own time ``t`` as ``ho_phase + ho_freq * t``. That phase is right at the
+survivor's last event, but ``ho_freq`` settles high by about 0x30 to 0x50 units because the
+loop's gain shifts round down, and the error then grows with every slot after that event. In
+the handover_hold case of the testbench the two records are 54 and 78 units high (13.7 and
+19.7 ppm of the slot frequency). The first record, taken 4,117 slots after its last event,
+is 0.056 slot off when it is taken.
+
+.. list-table:: Phase error of the handover_hold records when taken (slot)
+   :header-rows: 1
+
+   * - record
+     - at the last event
+     - when taken in the case
+     - 0.1 ms later
+     - 1 ms later
+     - 10 ms later
+     - 0.1 slot reached after
+     - 0.5 slot reached after
+   * - 0, declared at batch 4
+     - 0.000
+     - +0.056 (4,117 slots)
+     - +0.055
+     - +0.55
+     - +5.5
+     - 7,327 slots
+     - 36,624 slots
+   * - 1, declared at batch 11
+     - +0.003
+     - +0.003 (at once)
+     - +0.082
+     - +0.79
+     - +7.9
+     - 4,905 slots
+     - 25,187 slots
+
+``model/handover_error.py`` computed these figures. It regenerates the case with the
+reference model, checks it against the committed stimulus, and compares
+``ho_phase + ho_freq * t`` of each record with the true slot phase of the clock that
+generated the case's timestamps. A record counts as taken at the last timestamp offered
+before the testbench takes it. The block does not fix the length of a tick, so the times are
+for a slot of 25 ns, at which events about ten slots apart (as the register defaults assume)
+arrive at the rated 4 million events per second, and scale with the number of slots waited.
+A tracker that needs the phase within 0.1 slot should therefore take the record within
+about 5,000 slots of the survivor's last event (0.12 ms at a 25 ns slot), and ``ho_valid``
+rises only after that batch has been scored. A record held longer can be taken and
+discarded, because a new survivor is declared at the first batch end after the take while
+the lead holds (batch 11 in the case).
+
+Register port
+~~~~~~~~~~~~~
+
+A register access takes about 420 ns from ``hk_req`` to ``hk_ack`` (testbench register run),
+and a score-table read can wait a further 64 clk_div2 cycles for a free memory cycle of the
+scorer. The port crosses to the clk_div4 register file through two-flop synchronizers, so
+``clk_hk`` needs no phase relation to ``clk_core``.
+
+Timing model
+~~~~~~~~~~~~
+
+The block's timing model for the chip is ``build/views/mulloway_acq_slow.lib`` and
+``build/views/mulloway_acq_fast.lib``, committed as ``views/mulloway_acq_slow.lib`` and
+``views/mulloway_acq_fast.lib``. The model check (``make model-check``) compares the model's
+port slacks with those of the block.
+
+Resets
+------
+
+Both resets assert asynchronously and are released through synchronizers inside the block.
+Each must stay low for at least 160 ns (four clk_hk periods) with all clocks running, which
+covers the synchronizer chains of the register port and the phase counter. They may be
+asserted alone or together. The behaviour is given in the specification, section Resets.
+
+.. list-table:: What each reset does alone
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``core_rst_n``
+     - 160 ns
+     - The acquisition units, the register file and the handover unit return to their reset
+       state. ``ho_valid`` falls even with a record pending, ``ts_valid`` is ignored and the
+       event buffer is emptied. The register port abandons an access in flight and
+       acknowledges none until the core side has left reset, except one that the register
+       file completed just before the reset, which can still be acknowledged in the first two
+       clk_hk cycles. A request still raised after the reset is performed again.
+   * - ``hk_rst_n``
+     - 160 ns
+     - The clk_hk front end of the register port returns to idle with ``hk_ack`` low. A
+       write in flight has either taken effect in full or not at all. Acquisition, registers
+       and handover continue.
+
+After ``core_rst_n`` rises, clk_core, clk_div2 and clk_div4 leave reset together within
+eight clk_core cycles, and the register port acknowledges again within about four clk_hk
+cycles. The first access after either reset may be raised in the first clk_hk cycle after
+it, and it is acknowledged once both sides are out of reset. In test mode (``test_mode``
+high) both reset pins reach the registers directly.
+
+The multiplexer that selects the direct reset in test mode is built of gates and can glitch
+when ``test_mode`` and a reset change together, so the chip's test controller must change
+them apart.
+
+Scan
+----
+
+The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Every flip-flop is a
+scan flip-flop except the first stages of the six synchronizers, which leaves 20,666 of
+20,672 in the chains. Chains 1, 4, 6, 9, 12 and 14 hold 1,291 flip-flops and the other ten
+1,292 (stitching record of run 06). The flip-flops are chained by location, in bands 60 um
+high, so the order follows the placement. The stitching record ``scan_chains.txt`` beside the
+routed database lists every chain from scan input to scan output.
+
+The 90 clk_hk scan flip-flops come last in chain 15, behind a lockup latch (``scan_lockup``,
+an ``sg13g2_dllrq_1``). The latch is open while the shift clock of the preceding core register
+is low, so it holds the last core bit over the skew between the two root multiplexers.
+
+A test applies the controls in this order.
+
+1. ``test_mode`` high and both resets high for the whole test.
+2. ``clk_core``, ``clk_hk`` and ``scan_clk`` low, then ``scan_en`` high. Both root
+   multiplexers then select ``scan_clk`` and every clock gate is open.
+3. Shift on ``scan_clk`` at up to 25 MHz. ``scan_in`` changes while ``scan_clk`` is low and
+   ``scan_out`` is read before the next rising edge.
+4. All clocks low, then ``scan_en`` low for capture on ``clk_core`` and ``clk_hk``.
+
+The scan shift simulation (``make scan-sim``) shifts a pattern through all 16 chains of the
+routed netlist of run 06. Every chain delivered its first known bit after exactly its
+length and no bit wrong, in 2,648 shifts. The ``shift`` mode of the sign-off times the shift
+at every corner (setup +15.35 ns at the slow corner and hold +0.067 ns at the fast corner
+in run 06).
+
+Views
+-----
+
+``make views`` builds the hand-off views into ``build/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``mulloway_acq.gds``
+     - layout
+   * - ``mulloway_acq.lef``
+     - abstract, with the supply pins on the TopMetal1 straps, TopMetal2 free, and each
+       signal pin with the gate and diffusion antenna areas of what it reaches inside the
+       block
+   * - ``mulloway_acq_slow.lib``, ``mulloway_acq_fast.lib``
+     - timing model at the slow and fast corners
+   * - ``mulloway_acq.v``
+     - netlist without supply pins
+   * - ``mulloway_acq.pg.v``
+     - netlist with supply pins
+   * - ``mulloway_acq_slow.spef``, ``mulloway_acq_fast.spef``
+     - parasitics at the slow and fast corners
+   * - ``func.sdc``, ``shift.sdc``
+     - constraints of the two modes
+   * - ``clock_report.txt``
+     - insertion delay and skew by domain at both corners
+
+The LEF and both Liberty files are also committed under ``views/``. The sign-off's
+``rebuilt`` check compares the committed views with the built ones. In run 06 no view was
+listed for it, so that check had nothing to judge.
+
+Not run or not checked
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - reason
+   * - the kit's extra DRC rules
+     - The sign-off configuration leaves them out (``[decks] extra_rules = false`` in
+       ``signoff/mulloway_acq.toml``), because they run on one core for over half an hour
+       at this size and a release over 10,000 cells leaves them out as well. The chip's DRC
+       with the full deck covers them.
+   * - metal density fill
+     - The block's GDS carries no metal fill and its density was not checked. Fill and
+       density are left to the chip.
+   * - static drop with the chip's feed points
+     - The block's figure assumes feeding at all 108 TopMetal1 pin shapes of each supply at
+       once (see Supplies). Dynamic drop was not analysed.
+   * - capture in test mode
+     - The sign-off times functional operation with ``test_mode`` and ``scan_en`` low and
+       the shift with both high. Capture with ``test_mode`` high has no mode of its own. It
+       differs from functional operation only in the direct reset paths.
+   * - reset from a random start state
+     - The random-start reset run passes for the simulator seed that the sign-off uses, but
+       failed at the first clock edge for 7 of 12 other seeds, on assertions that sample a
+       release register before its first clock edge. The chip must hold both resets for
+       160 ns with all clocks running, as the specification requires.
+   * - handover phase at a late take
+     - The phase error grows with the time that a record waits (see Handover record).

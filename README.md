@@ -113,7 +113,7 @@ KLayout and Python 3.11 with NumPy and pytest.
 | `tools/` | everything that names the tools: make include, synthesis script, versions |
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface description, design review |
+| `doc/` | specification, interface description, integration notes, design review |
 | `runs/` | the run table and records |
 
 ## Known gaps
