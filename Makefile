@@ -231,6 +231,124 @@ check-floorplan: $(BUILD)/placed.def
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports $(STAMPS) $(PLAN_DIR) $(SYNTH_DIR)
 
+# hand-off views
+# every view comes from the final database, each in a session of its own, and is written
+# again when the content of the database, its script or its constraints changes
+include tools/views.mk
+
+VIEWS := build/views
+VIEW_STAMPS := $(VIEWS)/stamps
+VIEW_LOGS := $(VIEWS)/logs
+VIEW_DATABASE := $(RESULTS)/6_final.odb
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+KIT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+SDC_PROCEDURES := /opt/signoff/sdc.tcl
+
+.PHONY: views views-layout abstract
+
+views: views-layout $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+
+views-layout: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pg.v \
+  $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef $(VIEWS)/func.sdc $(VIEWS)/shift.sdc \
+  $(VIEWS)/clock_report.txt $(VIEWS)/check.txt
+
+# the committed copy of the abstract, which sign-off compares with a fresh one
+abstract: $(VIEWS)/$(DESIGN).lef
+	cp $< views/$(DESIGN).lef
+
+$(VIEW_STAMPS)/database: FORCE $(VIEW_DATABASE)
+	$(call stamp,)
+
+# stream
+$(VIEWS)/$(DESIGN).gds: $(RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# abstract with antenna areas
+$(VIEW_STAMPS)/lef: FORCE $(VIEW_STAMPS)/database scripts/abstract_lef.tcl
+	$(call stamp,)
+
+$(VIEWS)/$(DESIGN).lef: $(VIEW_STAMPS)/lef
+	@mkdir -p $(VIEW_LOGS)
+	DATABASE=$(abspath $(VIEW_DATABASE)) LEF=$(abspath $@) $(VIEW_SCRIPT) scripts/abstract_lef.tcl \
+	  > $(VIEW_LOGS)/lef.log 2>&1 || { tail -20 $(VIEW_LOGS)/lef.log; exit 1; }
+
+# netlists, for timing and with supplies for the chip's LVS
+$(VIEW_STAMPS)/netlist: FORCE $(VIEW_STAMPS)/database scripts/write_view_netlist.tcl
+	$(call stamp,)
+
+$(VIEWS)/$(DESIGN).v: $(VIEW_STAMPS)/netlist
+	@mkdir -p $(VIEW_LOGS)
+	DATABASE=$(abspath $(VIEW_DATABASE)) SUPPLIES=0 NETLIST=$(abspath $@) $(VIEW_SCRIPT) scripts/write_view_netlist.tcl \
+	  > $(VIEW_LOGS)/netlist.log 2>&1 || { tail -20 $(VIEW_LOGS)/netlist.log; exit 1; }
+
+$(VIEWS)/$(DESIGN).pg.v: $(VIEW_STAMPS)/netlist
+	@mkdir -p $(VIEW_LOGS)
+	DATABASE=$(abspath $(VIEW_DATABASE)) SUPPLIES=1 NETLIST=$(abspath $@) $(VIEW_SCRIPT) scripts/write_view_netlist.tcl \
+	  > $(VIEW_LOGS)/netlist_supplies.log 2>&1 || { tail -20 $(VIEW_LOGS)/netlist_supplies.log; exit 1; }
+
+# parasitics, maximum RC at the slow corner and minimum RC at the fast one
+# the platform's rules hold one nominal corner, so each corner's rules are the platform's
+# scaled entry by entry by the kit's own spread between its min, nominal and max rules
+KIT_CORNER_slow := max
+KIT_CORNER_fast := min
+
+.SECONDARY: $(VIEWS)/rules/slow.rules $(VIEWS)/rules/fast.rules $(VIEW_STAMPS)/spef_slow $(VIEW_STAMPS)/spef_fast \
+  $(VIEW_STAMPS)/sdc_func $(VIEW_STAMPS)/sdc_shift
+
+$(VIEWS)/rules/%.rules: scripts/corner_rules.py $(PLATFORM_DIR)/rcx_patterns.rules
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/corner_rules.py $(PLATFORM_DIR)/rcx_patterns.rules \
+	  --nominal $(KIT_RULES)/ihp-sg13g2.nom.magic.rules --corner $(KIT_RULES)/ihp-sg13g2.$(KIT_CORNER_$*).magic.rules -o $@
+
+$(VIEW_STAMPS)/spef_%: FORCE $(VIEW_STAMPS)/database scripts/extract_view.tcl $(VIEWS)/rules/%.rules $(TECH_LEF)
+	$(call stamp,)
+
+$(VIEWS)/$(DESIGN)_%.spef: $(VIEW_STAMPS)/spef_%
+	@mkdir -p $(VIEW_LOGS)
+	DATABASE=$(abspath $(VIEW_DATABASE)) TECH_LEF=$(TECH_LEF) RULES=$(abspath $(VIEWS)/rules/$*.rules) \
+	SPEF=$(abspath $@) $(VIEW_SCRIPT) scripts/extract_view.tcl > $(VIEW_LOGS)/spef_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_LOGS)/spef_$*.log; exit 1; }
+
+# constraints, with the port budgets' reference registers resolved on the routed design
+$(VIEW_STAMPS)/sdc_%: FORCE $(VIEW_STAMPS)/database scripts/handoff_sdc.tcl constraints/%.sdc $(SDC_PROCEDURES) \
+  $(VIEW_STAMPS)/spef_slow $(VIEW_STAMPS)/spef_fast
+	$(call stamp,)
+
+$(VIEWS)/%.sdc: $(VIEW_STAMPS)/sdc_% $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef
+	@mkdir -p $(VIEW_LOGS)
+	DATABASE=$(abspath $(VIEW_DATABASE)) SDC=$(abspath constraints/$*.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SLOW_SPEF=$(abspath $(VIEWS)/$(DESIGN)_slow.spef) FAST_SPEF=$(abspath $(VIEWS)/$(DESIGN)_fast.spef) \
+	OUTPUT=$(abspath $@) $(VIEW_SCRIPT) scripts/handoff_sdc.tcl > $(VIEW_LOGS)/sdc_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_LOGS)/sdc_$*.log; exit 1; }
+	@grep -h "reference pin" $(VIEW_LOGS)/sdc_$*.log
+
+# clock report of the routed design
+$(VIEW_STAMPS)/clock_report: FORCE $(VIEW_STAMPS)/database scripts/clock_latency.tcl scripts/clock_report.py \
+  constraints/func.sdc
+	$(call stamp,)
+
+$(VIEWS)/clock_report.txt: $(VIEW_STAMPS)/clock_report
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_STAGE=6_final
+	cp $(CLOCK_REPORT) $@
+
+# the views read back alone
+# the abstract and both netlists against each other and the kit's LEF, then every mode and
+# corner timed from the netlist, parasitics and constraints alone
+$(VIEWS)/check.txt: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pg.v $(VIEWS)/func.sdc \
+  $(VIEWS)/shift.sdc $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef scripts/check_views.py scripts/read_views.tcl
+	$(PYTHON) scripts/check_views.py $(VIEWS)/$(DESIGN).lef --netlist $(VIEWS)/$(DESIGN).v \
+	  --supply-netlist $(VIEWS)/$(DESIGN).pg.v --lef $(LEFS) > $@.new || { cat $@.new; exit 1; }
+	for mode in func shift; do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner NETLIST=$(abspath $(VIEWS)/$(DESIGN).v) SDC=$(abspath $(VIEWS)/$$mode.sdc) \
+	  SPEF=$(abspath $(VIEWS)/$(DESIGN)_$$corner.spef) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(VIEW_SCRIPT) scripts/read_views.tcl > $(VIEW_LOGS)/read_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEW_LOGS)/read_$${mode}_$$corner.log; exit 1; }; \
+	  grep -h "^views" $(VIEW_LOGS)/read_$${mode}_$$corner.log >> $@.new; \
+	done; done
+	mv $@.new $@
+	@cat $@
+
 # verification
 SIGNOFF_CONFIG := signoff/mulloway_acq.toml
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG)
@@ -268,7 +386,7 @@ test: model-test function
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, and --release applies the release bars
 SIGNOFF_FLAGS ?=
 
-signoff: gds check-floorplan check-stages clock-report equiv xcheck scan-sim
+signoff: gds views check-floorplan check-stages clock-report equiv xcheck scan-sim
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS)
 
 ci: test gds check-floorplan placed-checks early check-stages clock-report equiv xcheck scan-sim

@@ -83,12 +83,14 @@ It runs, in this order:
    the routed netlist.
 
 `.ci/run` installs what it needs and calls `make ci`, which took 12 minutes on 15 cores
-from a clean clone at commit 26f5f64, with the same stage and clock figures as run 06. `make signoff` builds the GDS, runs the project's own
-checks and then the whole sign-off.
+from a clean clone at commit 26f5f64, with the same stage and clock figures as run 06. `make signoff` builds the GDS and the hand-off views, runs
+the project's own checks and then the whole sign-off.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make
 global-route`, `make route`, `make gds`, `make clock-report`, `make stage-report`, `make
-picture`, `make cases` (regenerates `tests/cases` from the model), `make function`
+picture`, `make views` (the hand-off views in `build/views/`, described in
+[views/README.rst](views/README.rst)), `make views-layout` (the same without the Liberty
+models), `make cases` (regenerates `tests/cases` from the model), `make function`
 (sign-off's function checks) and `make frozen-area` (records the placed area from which
 the floorplan derives the outline; run once at an RTL freeze). Results go to `build/`,
 which may be a link to a cache folder. Stages run again when the content of their inputs
@@ -111,8 +113,9 @@ KLayout and Python 3.11 with NumPy and pytest.
 | `constraints/` | the SDC of the `func` and `shift` modes |
 | `flow/` | flow settings and OpenROAD scripts: floorplan, memories, grid, scan, placement |
 | `tools/` | everything that names the tools: make include, synthesis script, versions |
-| `scripts/` | the project's own checks and the layout picture |
+| `scripts/` | the project's own checks, the hand-off view scripts and the layout picture |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `views/` | the committed hand-off views and their description |
 | `doc/` | specification, interface description, integration notes, design review |
 | `runs/` | the run table and records |
 
@@ -164,4 +167,9 @@ KLayout and Python 3.11 with NumPy and pytest.
   the planned 100,000 placed instances.
 - The static drop is fed at all 108 TopMetal1 pin shapes of each supply at once, which the
   chip's supply points may not match.
+- The clock and stage reports extract with the via resistances of the flow's wire settings,
+  a tenth of the technology LEF's. With the LEF's, the latest clk_core arrival at the slow
+  corner of run 06 was 2.374 ns instead of 2.311 ns.
+- The hand-off SPEF corners carry the kit's Magic-derived RC spread onto the platform's
+  nominal rules, and are not correlated with sign-off's corners or with silicon.
 - Not run: the kit's extra DRC rules and metal density fill.
