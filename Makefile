@@ -9,6 +9,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 PYTHON := python3 -B
 
@@ -170,10 +171,11 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 CLOCK_REPORT_STAGE ?= 6_final
 CLOCK_REPORT := $(BUILD)/reports/clock_report.txt
 
-clock-report: $(RESULTS)/$(CLOCK_REPORT_STAGE).odb scripts/clock_latency.tcl scripts/clock_report.py constraints/func.sdc
+clock-report: $(RESULTS)/$(CLOCK_REPORT_STAGE).odb scripts/clock_latency.tcl scripts/cut_resistance.tcl \
+  scripts/clock_report.py constraints/func.sdc
 	@mkdir -p $(BUILD)/reports
 	for corner in slow fast; do \
-	  CORNER=$$corner DATABASE=$(abspath $<) SDC=$(abspath constraints/func.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CORNER=$$corner DATABASE=$(abspath $<) SDC=$(abspath constraints/func.sdc) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
 	  ROUTED=$(if $(filter 5_% 6_%,$(CLOCK_REPORT_STAGE)),1,0) OUTPUT=$(abspath $(BUILD)/reports/clock_latency_$$corner.txt) \
 	  OUTPUT_SPEF=$(abspath $(BUILD)/reports/clock_latency.spef) \
 	  $(LAYOUT_SCRIPT) scripts/clock_latency.tcl > $(BUILD)/reports/clock_latency_$$corner.log 2>&1 \
@@ -188,19 +190,19 @@ clock-report: $(RESULTS)/$(CLOCK_REPORT_STAGE).odb scripts/clock_latency.tcl scr
 # tree on, and the shift mode on the final database; run figures come from the flow's logs
 REPORTED_STAGES := 4_1_cts 5_1_grt 6_final
 
-stage-report: $(foreach stage,$(REPORTED_STAGES),$(RESULTS)/$(stage).odb) flow/stage_report.tcl constraints/func.sdc \
-  constraints/shift.sdc
+stage-report: $(foreach stage,$(REPORTED_STAGES),$(RESULTS)/$(stage).odb) flow/stage_report.tcl scripts/cut_resistance.tcl \
+  constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(BUILD)/reports
 	for stage in $(REPORTED_STAGES); do for corner in slow fast; do \
 	  STAGE=$$stage CORNER=$$corner RESULTS_DIR=$(abspath $(RESULTS)) SDC_FILE=$(abspath constraints/func.sdc) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) ROUTED=$$(case $$stage in 6_*) echo 1;; *) echo 0;; esac) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) ROUTED=$$(case $$stage in 6_*) echo 1;; *) echo 0;; esac) \
 	  OUTPUT_SPEF=$(abspath $(BUILD)/reports/stage_report.spef) \
 	  $(LAYOUT_SCRIPT) flow/stage_report.tcl > $(BUILD)/reports/$${stage}_$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD)/reports/$${stage}_$$corner.log; exit 1; }; \
 	done; done
 	for corner in slow fast; do \
 	  STAGE=6_final CORNER=$$corner RESULTS_DIR=$(abspath $(RESULTS)) SDC_FILE=$(abspath constraints/shift.sdc) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) ROUTED=1 OUTPUT_SPEF=$(abspath $(BUILD)/reports/stage_report.spef) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) ROUTED=1 OUTPUT_SPEF=$(abspath $(BUILD)/reports/stage_report.spef) \
 	  $(LAYOUT_SCRIPT) flow/stage_report.tcl > $(BUILD)/reports/6_final_shift_$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD)/reports/6_final_shift_$$corner.log; exit 1; }; \
 	done
@@ -240,7 +242,6 @@ VIEWS := build/views
 VIEW_STAMPS := $(VIEWS)/stamps
 VIEW_LOGS := $(VIEWS)/logs
 VIEW_DATABASE := $(RESULTS)/6_final.odb
-TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 KIT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
 SDC_PROCEDURES := /opt/signoff/sdc.tcl
 
@@ -301,7 +302,8 @@ $(VIEWS)/rules/%.rules: scripts/corner_rules.py $(PLATFORM_DIR)/rcx_patterns.rul
 	$(PYTHON) scripts/corner_rules.py $(PLATFORM_DIR)/rcx_patterns.rules \
 	  --nominal $(KIT_RULES)/ihp-sg13g2.nom.magic.rules --corner $(KIT_RULES)/ihp-sg13g2.$(KIT_CORNER_$*).magic.rules -o $@
 
-$(VIEW_STAMPS)/spef_%: FORCE $(VIEW_STAMPS)/database scripts/extract_view.tcl $(VIEWS)/rules/%.rules $(TECH_LEF)
+$(VIEW_STAMPS)/spef_%: FORCE $(VIEW_STAMPS)/database scripts/extract_view.tcl scripts/cut_resistance.tcl \
+  $(VIEWS)/rules/%.rules $(TECH_LEF)
 	$(call stamp,)
 
 $(VIEWS)/$(DESIGN)_%.spef: $(VIEW_STAMPS)/spef_%
@@ -324,7 +326,8 @@ $(VIEWS)/%.sdc: $(VIEW_STAMPS)/sdc_% $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DES
 	@grep -h "reference pin" $(VIEW_LOGS)/sdc_$*.log
 
 # clock report of the routed design
-$(VIEW_STAMPS)/clock_report: FORCE $(VIEW_STAMPS)/database scripts/clock_latency.tcl scripts/clock_report.py \
+$(VIEW_STAMPS)/clock_report: FORCE $(VIEW_STAMPS)/database scripts/clock_latency.tcl scripts/cut_resistance.tcl \
+  scripts/clock_report.py \
   constraints/func.sdc
 	$(call stamp,)
 

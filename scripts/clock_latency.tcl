@@ -23,6 +23,7 @@ source $platform/setRC.tcl
 if {$::env(ROUTED)} {
   # extraction reaches the timer only through a SPEF file
   set spef $::env(OUTPUT_SPEF)
+  source scripts/cut_resistance.tcl
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
   read_spef $spef

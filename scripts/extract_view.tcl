@@ -1,27 +1,6 @@
 read_db $::env(DATABASE)
-set tech [ord::get_db_tech]
 
-# via resistance
-# the flow's wire settings leave the cut layers at a tenth of the technology LEF's values,
-# so extraction takes the LEF's values again
-set lef [open $::env(TECH_LEF)]
-set layer ""
-set cut 0
-while {[gets $lef line] >= 0} {
-  set fields [regexp -all -inline {\S+} $line]
-  switch -- [lindex $fields 0] {
-    LAYER { set layer [lindex $fields 1]; set cut 0 }
-    TYPE { set cut [expr {[lindex $fields 1] eq "CUT"}] }
-    END { set cut 0 }
-    RESISTANCE {
-      if {$cut && [$tech findLayer $layer] ne "NULL"} {
-        [$tech findLayer $layer] setResistance [lindex $fields 1]
-        puts "via resistance $layer [lindex $fields 1] ohm"
-      }
-    }
-  }
-}
-close $lef
+source scripts/cut_resistance.tcl
 
 extract_parasitics -ext_model_file $::env(RULES)
 write_spef $::env(SPEF)

@@ -167,9 +167,6 @@ KLayout and Python 3.11 with NumPy and pytest.
   the planned 100,000 placed instances.
 - The static drop is fed at all 108 TopMetal1 pin shapes of each supply at once, which the
   chip's supply points may not match.
-- The clock and stage reports extract with the via resistances of the flow's wire settings,
-  a tenth of the technology LEF's. With the LEF's, the latest clk_core arrival at the slow
-  corner of run 06 was 2.374 ns instead of 2.311 ns.
 - The hand-off SPEF corners carry the kit's Magic-derived RC spread onto the platform's
   nominal rules, and are not correlated with sign-off's corners or with silicon.
 - Not run: the kit's extra DRC rules and metal density fill.
