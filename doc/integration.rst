@@ -393,10 +393,60 @@ scorer. The port crosses to the clk_div4 register file through two-flop synchron
 Timing model
 ~~~~~~~~~~~~
 
-The block's timing model for the chip is ``build/views/mulloway_acq_slow.lib`` and
-``build/views/mulloway_acq_fast.lib``, committed as ``views/mulloway_acq_slow.lib`` and
-``views/mulloway_acq_fast.lib``. The model check (``make model-check``) compares the model's
-port slacks with those of the block.
+The block's timing model for the chip is ``views/mulloway_acq_slow.lib``
+(slow_1p08V_125C cells and memories, maximum RC) and ``views/mulloway_acq_fast.lib``
+(fast_1p32V_m40C cells, fast_1p32V_m55C memories, minimum RC). Each was written in a session
+of its own from the routed database and the SPEF view of its corner, with the func
+constraints less ``set_driving_cell``, so no driver of the clock port is counted into the
+arcs. The models hold the func mode only.
+
+``clk_core`` and ``clk_hk`` are the model's clock pins, and their insertion delay is inside
+the arcs. ``clk_div2`` and ``clk_div4`` exist only inside the block, so every arc of the
+``ts_*`` and ``ho_*`` ports refers to ``clk_core`` and includes the divider and its tree. The
+neighbours' registers on those ports are enabled by the phase outputs, so the chip must
+constrain them as multicycle paths of clk_core, with the divided clock's setup uncertainty
+(0.46 ns for the timestamps, 0.92 ns for the handover).
+
+.. list-table:: Multicycle paths at the chip for the divided-clock ports
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - setup
+     - hold
+   * - ``ts_valid``, ``ts_data``
+     - into the block
+     - ``-end 2``
+     - ``-end 1``
+   * - ``ho_ready``
+     - into the block
+     - ``-end 4``
+     - ``-end 3``
+   * - ``ho_valid``, ``ho_phase``, ``ho_freq``, ``ho_sig_rate``, ``ho_bkg_rate``,
+       ``ho_index``
+     - out of the block
+     - ``-start 4``
+     - ``-start 3``
+
+The model's clock-to-output arcs are written without the 5% derate of the block's
+constraints, so the chip must apply the same ``set_timing_derate`` of 0.95 and 1.05. The
+reset pins and the path from the clk_hk registers to ``scan_out[15]`` are bounded in the block
+with ``set_max_delay -ignore_clock_latency``, which the model does not carry. At the chip the
+bound is one clk_core period less the block's clock arrival at the capturing register.
+
+``make model-check`` times a top whose only cell is the model, with the func budgets counted
+from virtual clocks whose latency is the block's arrival at each budget's reference register
+(slow corner, late: clk_core 2.413 ns, clk_div2 2.533 ns, clk_div4 2.490 ns, clk_hk 2.406 ns),
+and compares every port path's setup and hold slack with the block's own timing on the same
+parasitics. Both sides are compared without drivers, clock uncertainty and the block's credit
+for the clock path that a port register shares with the reference register, to a tolerance of
+10 ps. The tolerance covers the interpolation between the load points of the model's output
+tables. In the check of the committed views the largest difference was 4.5 ps at the slow
+corner (``ho_div4_phase``) and 1.3 ps at the fast corner, and no port path was on one side
+only. The difference as constrained is larger and is reported apart. The model cannot carry
+the common-path credit, so the top is pessimistic on outputs by up to 229 ps at the slow
+corner (``hk_rdata``), and it lumps each pin's internal net into the pin capacitance, which
+moves slack by up to 34 ps on functional ports and 63 ps on the scan ports.
 
 Resets
 ------
