@@ -449,7 +449,7 @@ SIGNOFF_CONFIG := signoff/mulloway_acq.toml
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG)
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test ci signoff cases model-test function early placed-checks check-stages picture
+.PHONY: test ci signoff cases model-test function early placed-checks check-stages picture rebuilt-views
 
 cases:
 	$(PYTHON) model/cases.py
@@ -472,6 +472,10 @@ placed-checks: $(BUILD)/placed.def
 check-stages: stage-report
 	$(PYTHON) scripts/check_stages.py $(BUILD)/reports/stages.txt
 
+# the committed views against fresh ones
+rebuilt-views: views
+	$(SIGNOFF_RUN) --only rebuilt --out build/signoff/rebuilt
+
 picture: $(BUILD)/placed.def
 	$(PYTHON) scripts/layout_picture.py --def $(BUILD)/placed.def --lef $(LEFS) -o $(BUILD)/placed.png
 
@@ -484,7 +488,8 @@ SIGNOFF_FLAGS ?=
 signoff: gds views check-floorplan check-stages clock-report model-check equiv xcheck scan-sim
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS)
 
-ci: test gds check-floorplan placed-checks early check-stages clock-report equiv xcheck scan-sim
+ci: test gds check-floorplan placed-checks early check-stages clock-report equiv xcheck scan-sim \
+  views model-check rebuilt-views
 
 # simulation and equivalence checks of the routed netlist
 VERIFY_DATABASE := $(RESULTS)/6_final.odb
