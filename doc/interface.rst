@@ -222,9 +222,13 @@ Where requests meet
    * - case
      - outcome
    * - score-table read against the scorer's update of the same entry
-     - The word read comes from one memory read, so it is the entry either before or after
-       the update, never a mix. SCORE_M and SCORE_SB are read by separate accesses and may
-       come from different batches.
+     - The word read comes from one memory read, so it is the whole word either as the entry
+       was last written before the update or as the update writes it (``m'``, ``s`` and
+       ``b`` of the record being scored), never a mix of the two. SCORE_M and SCORE_SB are
+       read by separate accesses and may come from different batches.
+   * - read of BEST, BEST_METRIC or RIVAL_METRIC at a batch end
+     - The whole value of the batch before or of the batch that ends, never a mix. Two of
+       them read by separate accesses may come from different batches.
    * - write of KP_SHIFT, KF_SHIFT, WINDOW or DECAY during an acquisition
      - The new value acts from a batch boundary. Which batch is the first to use it depends
        on the timing of the write (order free). A batch never uses a mix of old and new

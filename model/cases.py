@@ -23,6 +23,7 @@ OP_WAIT = 4
 OP_WAIT_BATCHES = 5
 OP_HANDOVER = 6
 OP_READ_MASKED = 7
+OP_READ_EITHER = 8
 
 # sequencer cost in clk_div2 cycles and the margins of the batch plan
 FULL = model.BATCH_EVENTS
@@ -153,7 +154,7 @@ class Case:
     def op(self, code, arg, data, comment=None):
         assert 0 <= arg < 1 << 28 and 0 <= data <= MASK32
         access = code in (OP_WRITE, OP_READ, OP_HANDOVER)
-        if access or (code == OP_READ_MASKED and arg != 0xFFFFFFF):
+        if access or (code in (OP_READ_MASKED, OP_READ_EITHER) and arg != 0xFFFFFFF):
             self.cycles += PORT_ACCESS
         if comment:
             self.lines.append(f"// {comment}")
@@ -179,6 +180,7 @@ class Case:
         self.write(model.CTRL, 0, "stop")
 
     def read(self, address, value=None, mask=None):
+        """Reads a register; the mask leaves out bits that the specification does not fix."""
         if value is None:
             fixed = address == model.ID or address in model.WRITABLE or (
                 address < model.SCORE_BASE and address not in model.NAMES)
@@ -193,6 +195,14 @@ class Case:
         else:
             self.op(OP_READ_MASKED, address, value & mask)
             self.op(OP_READ_MASKED, 0xFFFFFFF, mask)
+
+    def read_either(self, address, before, after):
+        """A read that meets an update: the whole word before it or the whole word after it."""
+        if before is None or before == after:
+            self.read(address, after)
+        else:
+            self.op(OP_READ_EITHER, address, before)
+            self.op(OP_READ_EITHER, 0xFFFFFFF, after)
 
     def wait(self, cycles):
         self.op(OP_WAIT, cycles, 0)
@@ -575,12 +585,9 @@ def registers():
     old_metric = case.model.best_metric
     case.send(scene.batches([FULL]), spacing=0)
     for h in probes:
-        new_m, _ = case.model.read(model.SCORE_BASE + 2 * h)
-        new_sb, _ = case.model.read(model.SCORE_BASE + 2 * h + 1)
-        case.read(model.SCORE_BASE + 2 * h, new_m, ~(old[h][0] ^ new_m) & MASK32)
-        case.read(model.SCORE_BASE + 2 * h + 1, new_sb, ~(old[h][1] ^ new_sb) & MASK32)
-    case.read(model.BEST_METRIC, case.model.best_metric,
-              ~(old_metric ^ case.model.best_metric) & MASK32)
+        case.read_either(model.SCORE_BASE + 2 * h, old[h][0], case.model.score_m[h])
+        case.read_either(model.SCORE_BASE + 2 * h + 1, old[h][1], case.model.score_sb[h])
+    case.read_either(model.BEST_METRIC, old_metric, case.model.best_metric)
     case.write(model.F_CENTER, 0x00418937)
     case.write(model.F_STEP, 0x00000C00)
     case.read(model.F_CENTER)

@@ -272,6 +272,7 @@ class Mulloway:
         self.best = best
         self.best_metric = int(metric[best])
         self.rival_metric = MASK32 if rival is None else int(metric[rival])
+        # without a rival the specification leaves bits 15:8 of BEST free
         if rival is None:
             self.best_register = (best, 0x1_00FF)
         else:

@@ -15,6 +15,7 @@ module tb_mulloway_acq;
   localparam logic [3:0] OP_WAIT_BATCHES = 4'd5;
   localparam logic [3:0] OP_HANDOVER = 4'd6;
   localparam logic [3:0] OP_READ_MASKED = 4'd7;
+  localparam logic [3:0] OP_READ_EITHER = 4'd8;
 
   // register map
   localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -541,6 +542,7 @@ module tb_mulloway_acq;
     logic [31:0] data;
     logic [31:0] value;
     logic [31:0] mask;
+    logic [31:0] updated;
     int record_total;
     int index;
     int timeout_register;
@@ -648,6 +650,23 @@ module tb_mulloway_acq;
             if ((value & mask) !== (data & mask)) begin
               fail($sformatf("stimulus word %0d: register 0x%04h reads 0x%08h, expected 0x%08h under mask 0x%08h",
                              index, arg[15:0], value, data, mask));
+            end
+          end
+        end
+        // a read that meets an update returns one of two whole words, never a mix
+        OP_READ_EITHER: begin
+          if (index + 1 >= STIM_DEPTH || stim[index + 1][63:60] != OP_READ_EITHER
+              || stim[index + 1][59:32] != 28'hFFFFFFF) begin
+            fail($sformatf("stimulus word %0d: READ_EITHER without its second word", index));
+            done = 1'b1;
+          end else begin
+            updated = stim[index + 1][31:0];
+            index++;
+            reg_read(arg[15:0], value);
+            aligned = 1'b0;
+            if (value !== data && value !== updated) begin
+              fail($sformatf("stimulus word %0d: register 0x%04h reads 0x%08h, neither 0x%08h before the update nor 0x%08h after it",
+                             index - 1, arg[15:0], value, data, updated));
             end
           end
         end

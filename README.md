@@ -150,8 +150,6 @@ KLayout and Python 3.11 with NumPy and pytest.
 - The RTL check rests two of 67,622 compare points (`u_update.partial_sum_u2[31]` of lanes
   2 and 4 in run 06) on 20,000 random cycles instead of a proof.
 - The reset runs check records only for protocol, not content.
-- Score-table reads during scoring compare only the bits that the old and new values share,
-  so a word torn between the two values would not be seen.
 - The loop frequency settles high by about 0x30 to 0x50 units because the gain shifts round
   down (54 and 78 units, or 13.7 and 19.7 ppm, in the handover_hold case). The tracker's
   phase `ho_phase + ho_freq * t` is right at the survivor's last event, and its error grows
