@@ -121,24 +121,46 @@ KLayout and Python 3.11 with NumPy and pytest.
 
 ## Known gaps
 
-- Mutant survivors of the last mutant run, each with the reason no test at the ports catches
-  it, from a side-by-side run of the mutant and the design on all ten bench runs and six
-  more seeds, which found no output difference (sign-off's own proof did not finish on
-  them):
-  - `u_scorer.survivor_pending` stuck at 0 in its own clear: the flag is only ever set for
-    one cycle in which `div4_ending` is high and the handover cannot yet acknowledge, so
-    the original clears it after one cycle as the mutant does.
-  - an inverted slot index when a lane seeds its prefetch buffer: the four writes are all
-    zero, in four consecutive cycles, and end before the buffer is read.
-  - `g_lane[7].u_lane.slot_b` without reset: the first word of every pass sets it, about
-    seven clk_core cycles after release, and nothing reads it before.
-  - `u_scorer.start` stuck at 0 for `entry_background`, `u_scorer.next_lane` bit 2 stuck at
-    0 outside the start guard, and a lane's `flush || flush_pending` stuck at 0 for
-    `rec_tag`: each changes a value that a valid flag masks or that is reloaded before use.
-  - `u_clocks.u_phase_reset.first_stage` stuck at 1: the core domains leave reset one
-    clk_core cycle earlier, which the specification allows (within eight cycles). What the
-    mutant removes is the synchronizer's protection against metastability, which an RTL
-    simulation cannot show.
+- Seven mutants survive sign-off's mutant check, the same in run 06 and in the mutant run
+  on commit 45379e3, which drew the same mutants and caught 27 of 30 and 16 of 20. Each was
+  applied to sign-off's mutated netlist and run beside the unmutated netlist on all ten
+  bench runs, on twelve random-start seeds of the reset run, and on directed cases that
+  restart the acquisition while a batch is scored (20 timings) or while the first batch
+  runs (367 timings, six of which cut a seed access in every lane). None gave a difference
+  at the ports, so the restart cases were not kept, and none of the seven has a test from
+  the specification that could catch it, for these reasons (sign-off's own proof did not
+  finish on them):
+  - `u_scorer.survivor_pending` stuck at 0 where it holds, so that it stays high for one
+    cycle only. The flag is set only in a cycle with `slot_is_read` high, and
+    `div4_ending` toggles opposite to `slot_is_read` from reset, so it is low then. In the
+    next cycle `div4_ending` is high and `handover_ack` is still low, because a survivor is
+    declared only while the handover is idle, and the design clears the flag after one
+    cycle as well. `ho_ready` plays no part in this clear.
+  - bit 1 of the slot index inverted for the variance when a lane seeds its prefetch
+    buffer. The mutant's seed access writes zero to slots 2, 3, 0 and 1 instead of 0 to 3 in four
+    consecutive cycles. The buffer is read only at the next pass boundary, after
+    `prefetch_ready`, and a start that cuts the access short repeats it in full.
+  - `g_lane[7].u_lane.slot_b` without reset. The lane's first word boundary sets it to 0 at
+    the eighth clk_core edge after the release. Before that it reaches only the slot tags
+    of the update pipeline, which nothing reads until the first pass of a batch, and no
+    batch can start that early.
+  - `u_scorer.start` stuck at 0 for `entry_background`. At a start the register takes the
+    background count of a record whose loop beat arrives in that cycle (once in each reset
+    run), but `entry_valid` is still cleared, and the value reaches the table and the ranking
+    only with a valid flag.
+  - `u_scorer.next_lane` bit 2 stuck at 0 in the arbiter's upper fallback branch. That
+    branch is taken only when no lane offers an eligible beat and the granted lane has
+    given its last record of the batch. The lanes present each pass's records in the same
+    cycle, and a lane that still owes a record holds a beat, so the branch is never taken
+    (no bench run reached it).
+  - a lane's `flush || flush_pending` stuck at 0 for `rec_tag`. During a flush the tag may
+    be loaded while `rec_valid` is cleared, but it is loaded again with every beat that
+    sets `rec_valid`, and the scorer takes a tag only from a valid beat.
+  - `u_clocks.u_phase_reset.first_stage` stuck at 1. `ts_div2_phase` is first high after
+    the second clk_core edge of the release instead of the third, so the core domains
+    leave reset one cycle earlier, which the specification allows (within eight cycles).
+    What the mutant removes is the synchronizer's protection against metastability, which
+    an RTL simulation cannot show.
 - The random-start reset run passes for the Verilator seed that sign-off uses, but failed
   at the first clock edge for 7 of 12 other seeds tried, on a lane's `word_cadence` or the
   sequencer's `batch_length_legal` assertion. A reset synchronizer whose stages start low
