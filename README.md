@@ -122,7 +122,7 @@ KLayout and Python 3.11 with NumPy and pytest.
 ## Known gaps
 
 - Seven mutants survive sign-off's mutant check, the same in run 06 and in the mutant run
-  on commit 45379e3, which drew the same mutants and caught 27 of 30 and 16 of 20. Each was
+  on commit 8c48e6c, which drew the same mutants and caught 27 of 30 and 16 of 20. Each was
   applied to sign-off's mutated netlist and run beside the unmutated netlist on all ten
   bench runs, on twelve random-start seeds of the reset run, and on directed cases that
   restart the acquisition while a batch is scored (20 timings) or while the first batch
