@@ -23,7 +23,7 @@ SRAM_MODELS = $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: equiv xcheck scan-sim verify-faults equiv-fault xcheck-fault scan-sim-fault
+.PHONY: equiv xcheck scan-sim reset-seeds verify-faults equiv-fault xcheck-fault scan-sim-fault
 
 # the flow writes the chain record beside the database
 $(SCAN_RECORD): $(VERIFY_DATABASE) ;
@@ -118,6 +118,42 @@ endef
 
 scan-sim: $(CHECKS)/scan/cells.v $(CHECKS)/scan/lengths.txt $(CHECK_NETLIST) $(SCAN_BENCH)
 	$(call scan_shift,$(CHECK_NETLIST),$(CHECKS)/scan/lengths.txt,$(CHECKS)/scan/shift.log)
+
+# random-start reset
+# the testbench's reset run from a random state of every register, once for each simulator
+# seed; a run passes with exit 0 and the testbench's own pass line, and one that hangs is
+# stopped after RESET_RUN_LIMIT_S
+TESTBENCH_FILES ?= tb/tb_port_checks.sv tb/tb_mulloway_acq.sv
+RESET_SEEDS := $(shell seq 1 32)
+RESET_JOBS := 4
+RESET_RUN := +test=reset +seed=2 +verilator+rand+reset+2
+RESET_RUN_LIMIT_S := 120
+RESET_DIR := $(CHECKS)/reset_seeds
+
+define reset_seed
+log=$(RESET_DIR)/seed_$$1.log; begin=$$(date +%s); \
+timeout $(RESET_RUN_LIMIT_S) $(RESET_DIR)/obj/bench +verilator+seed+$$1 $(RESET_RUN) > $$log 2>&1; status=$$?; \
+if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log; then result=pass; else result="FAIL (exit $$status)"; fi; \
+echo "seed $$1: $$result after $$(( $$(date +%s) - begin )) s$$(grep -h -m 1 "Error\|ERROR" $$log | sed "s/^/, /")" \
+  > $(RESET_DIR)/seed_$$1.result
+endef
+
+# the build is redone on every call, since it takes about a second and the files may be
+# swapped for others on the command line
+reset-seeds: $(RTL_FILES) $(TESTBENCH_FILES) scripts/liberty_models.py
+	rm -rf $(RESET_DIR) && mkdir -p $(RESET_DIR)
+	$(PYTHON) scripts/liberty_models.py $(STDCELL_LIBERTY) --netlist $(RTL_FILES) -o $(RESET_DIR)/cells.v
+	$(SIMULATOR_EXE) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(RESET_JOBS) \
+	  --Mdir $(RESET_DIR)/obj --top-module tb_mulloway_acq -o bench \
+	  $(RESET_DIR)/cells.v $(SRAM_MODELS) $(RTL_FILES) $(TESTBENCH_FILES) > $(RESET_DIR)/build.log 2>&1 \
+	  || { tail -20 $(RESET_DIR)/build.log; exit 1; }
+	@start=$$(date +%s); \
+	printf '%s\n' $(RESET_SEEDS) | xargs -P $(RESET_JOBS) -I{} sh -c '$(reset_seed)' seed {}; \
+	cat $(RESET_DIR)/seed_*.result | sort -t ' ' -k 2n; \
+	passed=$$(cat $(RESET_DIR)/seed_*.result | grep -c ": pass "); \
+	echo "random-start reset: $$passed of $(words $(RESET_SEEDS)) seeds passed, $$(( $$(date +%s) - start )) s"; \
+	[ $$passed -eq $(words $(RESET_SEEDS)) ]
 
 # bad inputs
 # each check must fail here: a netlist with the reset of ho_valid tied off for equivalence and
