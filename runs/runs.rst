@@ -78,3 +78,13 @@ wires. Area is the placed cell area without the memories.
      - 0
      - 2,388,534
      - ``06_no_overflow.rst``
+   * - 07
+     - 7775905
+     - testbench only, reset run from a random start
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``07_random_start_reset.rst``

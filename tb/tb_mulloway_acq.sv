@@ -237,6 +237,20 @@ module tb_mulloway_acq;
     end
   endtask
 
+  // RTL assertions
+  // they stay off from the random start state until the first reset has acted. The release
+  // register can start high under a synchronizer output that is already low, and simulation
+  // clears it only at the next clk_core edge, so they come on one clk_core cycle into the reset.
+  task automatic assertions_on_in_reset();
+    fork
+      begin
+        @(posedge clk_core);
+        @(negedge clk_core);
+        $asserton;
+      end
+    join_none
+  endtask
+
   // returns at the clk_core falling edge just after the next clk_div2 edge
   task automatic next_div2();
     int count;
@@ -524,6 +538,7 @@ module tb_mulloway_acq;
     #0.5;
     core_rst_n = 1'b0;
     hk_rst_n = 1'b0;
+    assertions_on_in_reset();
     #1.0;
     armed = 1'b1;
     #(250.3);
@@ -996,6 +1011,7 @@ module tb_mulloway_acq;
     start = clear_of_edges($realtime);
     wait_until(start);
     assert_reset(RESET_BOTH);
+    assertions_on_in_reset();
     #1.0;
     armed = 1'b1;
     wait_until(clear_of_edges(start + RESET_MIN_NS));
@@ -1150,6 +1166,7 @@ module tb_mulloway_acq;
       hk_offset_ns = 1.0 + real'($urandom % 38000) / 1000.0;
     end
 
+    $assertoff;
     run_clocks();
     fork
       begin

@@ -52,11 +52,11 @@ excerpts of the reports; the clock report of the layout is
 `signoff`; it is the project's only sign-off, and the project's own scripts cover what it
 does not measure: the clock report per domain (`scripts/clock_report.py`), the floorplan and
 scan check, the stage check, a four-state reset simulation, a shift simulation through every
-chain and an equivalence proof of the routed netlist. The level is flat, so flat timing
-across a hierarchy does not apply. The DRC deck runs without the kit's extra rules
-(`[decks] extra_rules = false`), as a release of this size does. Signal wires run on Metal2
-to Metal5, with Metal1 left to the cells' pins and rails, within the requirements' range of
-Metal1 to Metal5.
+chain, an equivalence proof of the routed netlist and the random-start reset run over 32
+seeds. The level is flat, so flat timing across a hierarchy does not apply. The DRC deck
+runs without the kit's extra rules (`[decks] extra_rules = false`), as a release of this
+size does. Signal wires run on Metal2 to Metal5, with Metal1 left to the cells' pins and
+rails, within the requirements' range of Metal1 to Metal5.
 
 ## Building and testing
 
@@ -80,7 +80,9 @@ It runs, in this order:
 7. the clock report (`scripts/clock_report.py`), which fails on an insertion delay over
    3.0 ns or a skew over 0.6 ns,
 8. the equivalence proof, the four-state reset simulation and the scan shift simulation of
-   the routed netlist.
+   the routed netlist,
+9. the testbench's reset run from a random start state for 32 simulator seeds
+   (`make reset-seeds`).
 
 `.ci/run` installs what it needs and calls `make ci`, which took 12 minutes on 15 cores
 from a clean clone at commit 26f5f64, with the same stage and clock figures as run 06. `make signoff` builds the GDS and the hand-off views, runs
