@@ -244,10 +244,6 @@ class Case:
         self.op(OP_WAIT_BATCHES, 0, self.model.batches)
         self.settle()
 
-    def leave_running(self):
-        """Ends a case with its batches still in flight, for the bench's own checks."""
-        self.settle()
-
     def handover(self):
         assert not self.in_flight and self.model.pending is not None
         record = self.model.take_handover()
@@ -272,6 +268,13 @@ class Case:
         for h in hypotheses:
             self.read(model.SCORE_BASE + 2 * h)
             self.read(model.SCORE_BASE + 2 * h + 1)
+
+    def leave_pending(self):
+        """Ends with the survivor's record presented, for the testbench to take later."""
+        assert not self.in_flight and self.model.pending is not None
+        record = self.model.take_handover()
+        self.comment(f"record {len(self.records)}: hypothesis {record['index']}, left pending")
+        self.records.append(record)
 
     def end(self):
         assert not self.in_flight
@@ -413,12 +416,21 @@ def overflow():
 
 
 def reset():
-    case = Case("reset", "plain traffic for resets in flight; nothing to compare")
+    """Played by the reset run after a core reset, from the state in which the reset leaves
+    the block, so the model starts afresh with every register at its default."""
+    case = Case("reset", "a survivor from the reset state, left pending for the reset run")
     scene = Scene(41, seed_frequency(64), start=0x00800000)
+    # without a rival one batch of lead is enough, so the second batch declares the survivor
+    case.write(model.LOCK_BATCHES, 1)
+    case.write(model.SEPARATION, 0xFFFFFFFF)
+    case.write(model.TIMEOUT, 24)
     case.start()
-    case.send(scene.batches([FULL] * 6), spacing=23)
-    case.leave_running()
+    case.send(scene.batches([12, 12]), spacing=0)
+    case.wait_batches()
+    case.check_state()
+    case.leave_pending()
     case.end()
+    assert case.model.history[1].declared and len(case.records) == 1
     return case
 
 

@@ -548,7 +548,11 @@ module tb_mulloway_acq;
     repeat (32) @(negedge clk_core);
   endtask
 
-  task automatic run_case(input string name);
+  // in the reset run the block is already out of reset, and the case's last record is left
+  // pending for the run to take
+  int pending_record = -1;
+
+  task automatic run_case(input string name, input bit in_reset_run = 1'b0);
     string stim_path;
     string record_path;
     logic [63:0] word;
@@ -567,6 +571,8 @@ module tb_mulloway_acq;
     realtime deadline;
     realtime batch_ns;
     int taken_start;
+    int record_base;
+    int left_pending;
 
     stim_path = {case_dir, "/", name, ".stim.hex"};
     record_path = {case_dir, "/", name, ".expect.hex"};
@@ -591,7 +597,10 @@ module tb_mulloway_acq;
       record_total++;
     end
 
-    bring_up();
+    if (!in_reset_run) begin
+      bring_up();
+    end
+    record_base = taken_count;
     if (measure) begin
       polling = 1'b1;
     end
@@ -710,8 +719,8 @@ module tb_mulloway_acq;
           if (int'(arg) >= record_total) begin
             fail($sformatf("stimulus word %0d: no expect record %0d", index, arg));
           end else begin
-            if (int'(arg) != taken_count) begin
-              fail($sformatf("stimulus word %0d: record %0d taken as number %0d", index, arg, taken_count));
+            if (int'(arg) != taken_count - record_base) begin
+              fail($sformatf("stimulus word %0d: record %0d taken as number %0d", index, arg, taken_count - record_base));
             end
             taken_start = taken_count;
             ready_mode = ready_random ? READY_RANDOM : READY_ON_VALID;
@@ -743,10 +752,14 @@ module tb_mulloway_acq;
     // end of the case
     polling = 1'b0;
     wait (poller_idle);
-    if (taken_count != record_total) begin
-      fail($sformatf("%0d handover records taken, the expect file holds %0d", taken_count, record_total));
+    left_pending = in_reset_run ? 1 : 0;
+    if (taken_count - record_base != record_total - left_pending) begin
+      fail($sformatf("%0d handover records taken, %0d expected from the expect file", taken_count - record_base,
+                     record_total - left_pending));
     end
-    if (ho_valid !== 1'b0) begin
+    if (in_reset_run) begin
+      pending_record = record_total - 1;
+    end else if (ho_valid !== 1'b0) begin
       fail("a handover record is presented that the case does not take");
     end
     reg_read(ADDR_EVENTS, value);
@@ -758,7 +771,7 @@ module tb_mulloway_acq;
       fail("the overflow burst dropped no event");
     end
     $display("case %s: %0d stimulus words, %0d events since the start, %0d written, %0d dropped, %0d records",
-             name, index, events_sent, value, mask, taken_count);
+             name, index, events_sent, value, mask, taken_count - record_base);
     if (measure) begin
       report_rate();
     end
@@ -957,6 +970,56 @@ module tb_mulloway_acq;
     end
   endtask
 
+  // records after a reset
+  // the reset case starts from the state that a core reset leaves, so its expected survivor
+  // comes from a model started afresh with every register at its default
+  int records_compared = 0;
+  int taken_at_first_reset = 0;
+
+  task automatic take_expected_record(input string label);
+    int taken_before;
+    realtime deadline;
+    logic [103:0] expected;
+    deadline = $realtime + 20000.0;
+    while (ho_valid !== 1'b1 && $realtime < deadline) begin
+      @(negedge clk_core);
+    end
+    taken_before = taken_count;
+    ready_mode = READY_ON_VALID;
+    deadline = $realtime + 2000.0;
+    while (taken_count == taken_before && $realtime < deadline) begin
+      @(negedge clk_core);
+    end
+    if (taken_count == taken_before) begin
+      ready_mode = READY_LOW;
+      fail($sformatf("%s: the pending record was not taken", label));
+      return;
+    end
+    records_compared++;
+    expected = (pending_record >= 0) ? records[pending_record] : RECORD_FILL;
+    if (taken_record !== expected) begin
+      fail($sformatf("%s: record phase %08h freq %08h sig %04h bkg %04h index %0d, expected phase %08h freq %08h sig %04h bkg %04h index %0d",
+                     label, taken_record[103:72], taken_record[71:40], taken_record[39:24], taken_record[23:8],
+                     taken_record[7:0], expected[103:72], expected[71:40], expected[39:24], expected[23:8],
+                     expected[7:0]));
+    end
+  endtask
+
+  // a write to F_CENTER that a core reset interrupted is performed again after it, so the
+  // default is written back before the case
+  task automatic replay_after_reset(input string label);
+    int mode;
+    mode = ready_mode;
+    traffic_stop();
+    ready_mode = READY_LOW;
+    reg_write(ADDR_F_CENTER, F_CENTER_RESET);
+    f_center_now = F_CENTER_RESET;
+    run_case("reset", 1'b1);
+    take_expected_record(label);
+    reg_write(ADDR_CTRL, 32'h0);
+    ready_mode = mode;
+  endtask
+
   task automatic reset_sweep(input int kind);
     int steps;
     int access;
@@ -970,6 +1033,9 @@ module tb_mulloway_acq;
         access = (step % 2 == 0) ? ACCESS_WRITE_KEPT : ACCESS_READ_KEPT;
       end
       reset_in_access(kind, offset, access, step % 4 == 0);
+      if (kind != RESET_HK && (step % 4 == 0 || step == steps - 1)) begin
+        replay_after_reset($sformatf("reset case after %s reset %0d of the sweep", reset_name(kind), step));
+      end
     end
     $display("reset run: %0d %s resets swept across the register handshake", steps, reset_name(kind));
   endtask
@@ -994,7 +1060,6 @@ module tb_mulloway_acq;
     realtime ack_time;
     realtime start;
     realtime deadline;
-    int taken_before;
 
     // random start, with a read of ID raised before the first reset
     core_rst_n = 1'b1;
@@ -1014,6 +1079,7 @@ module tb_mulloway_acq;
     assertions_on_in_reset();
     #1.0;
     armed = 1'b1;
+    taken_at_first_reset = taken_count;
     wait_until(clear_of_edges(start + RESET_MIN_NS));
     release_reset();
     port_busy = 1'b1;
@@ -1083,17 +1149,15 @@ module tb_mulloway_acq;
       reg_write(16'h0010 + 16'(index), WRITABLE_RESET[index]);
     end
 
-    // a survivor on any traffic: no rival exists, and one batch of lead is enough
-    reg_write(ADDR_LOCK_BATCHES, 32'd1);
-    reg_write(ADDR_SEPARATION, 32'hFFFF_FFFF);
-    reg_write(ADDR_TIMEOUT, 32'd24);
-    start_acquisition();
-    deadline = $realtime + 200000.0;
+    // the reset case: no rival exists, one batch of lead is enough, and the survivor stays
+    // pending through the hk resets
+    run_case("reset", 1'b1);
+    deadline = $realtime + 20000.0;
     while (ho_valid !== 1'b1 && $realtime < deadline) begin
       @(negedge clk_core);
     end
     if (ho_valid !== 1'b1) begin
-      fail("no survivor within 200 us of traffic");
+      fail("no survivor at the end of the reset case");
     end
     reg_expect(ADDR_STATUS, 32'h7, 32'h7, "survivor pending");
 
@@ -1117,15 +1181,7 @@ module tb_mulloway_acq;
     if (ho_valid !== 1'b1) begin
       fail("the pending record did not outlast the hk resets");
     end
-    taken_before = taken_count;
-    ready_mode = READY_ON_VALID;
-    deadline = $realtime + 2000.0;
-    while (taken_count == taken_before && $realtime < deadline) begin
-      @(negedge clk_core);
-    end
-    if (taken_count == taken_before) begin
-      fail("the pending record was not taken");
-    end
+    take_expected_record("reset case after the first reset and the hk resets");
 
     // core_rst_n alone with a record pending, then swept, then both resets together
     deadline = $realtime + 200000.0;
@@ -1136,17 +1192,29 @@ module tb_mulloway_acq;
       fail("no second survivor within 200 us of traffic");
     end
     reset_in_access(RESET_CORE, 100.0, ACCESS_READ_KEPT, 1'b1);
+    replay_after_reset("reset case after the core reset with a record pending");
     ready_mode = READY_HIGH;
     reset_sweep(RESET_CORE);
     reset_sweep(RESET_BOTH);
 
-    // hk_rst_n alone during score-table reads, with records draining
+    // hk_rst_n alone during score-table reads, with records draining; no model follows this
+    // traffic, so its survivors are left pending
+    ready_mode = READY_LOW;
     reg_write(ADDR_TIMEOUT, 32'd24);
     start_acquisition();
     #(20000.0);
     table_reset_sweep();
     traffic_stop();
     ready_mode = READY_LOW;
+
+    // every record taken after the first reset must have been compared, while one taken from
+    // the random start means nothing. The second survivor also comes from traffic that no
+    // model follows, and a core reset drops it.
+    if (taken_count - taken_at_first_reset != records_compared) begin
+      fail($sformatf("%0d handover records taken after the first reset, %0d of them compared",
+                     taken_count - taken_at_first_reset, records_compared));
+    end
+    $display("reset run: %0d handover records compared in full", records_compared);
   endtask
 
   // watchdog and main sequence

@@ -163,17 +163,16 @@ KLayout and Python 3.11 with NumPy and pytest.
     leave reset one cycle earlier, which the specification allows (within eight cycles).
     What the mutant removes is the synchronizer's protection against metastability, which
     an RTL simulation cannot show.
-- The random-start reset run passes for the Verilator seed that sign-off uses, but failed
-  at the first clock edge for 7 of 12 other seeds tried, on a lane's `word_cadence` or the
-  sequencer's `batch_length_legal` assertion. A reset synchronizer whose stages start low
-  gives no falling edge, so the release register keeps its random value until the first
-  clock edge, where the assertions sample it. With the resets lowered at 0.5 ns, ahead of
-  that edge, 2 of 16 seeds still failed, so the stimulus was left as it is.
 - The mutant that inverts `confirm_count == 2'd2` in the register port is caught by only one
   or two errors in each reset run.
 - The RTL check rests two of 67,622 compare points (`u_update.partial_sum_u2[31]` of lanes
   2 and 4 in run 06) on 20,000 random cycles instead of a proof.
-- The reset runs check records only for protocol, not content.
+- The reset runs compare handover records in full only where the model knows the traffic:
+  the generated reset case, played after the first reset and taken after the hk resets, and
+  played again after the core reset with a record pending and after every fourth and the
+  last reset of the core and combined sweeps. The survivor of the random traffic that runs through the hk
+  sweep is dropped by a core reset uncompared, so no record is compared that was computed
+  while hk resets arrived. Survivors of the score-table sweep are left pending.
 - The loop frequency settles high by about 0x30 to 0x50 units because the gain shifts round
   down (54 and 78 units, or 13.7 and 19.7 ppm, in the handover_hold case). The tracker's
   phase `ho_phase + ho_freq * t` is right at the survivor's last event, and its error grows
