@@ -5,7 +5,8 @@ Mulloway-ACQ enters the chip as one hard block, ``mulloway_acq``, in IHP SG13G2.
 Metal1 to TopMetal1 and leaves TopMetal2 to the chip. The timestamps enter on the west
 edge, the handover record leaves on the east edge, the register port sits at the north
 centre and the clocks, resets and scan ports at the south centre. The figures below come
-from the signed-off layout of run 06 unless another run is named.
+from the layout of run 06, which run 08 rebuilt unchanged from a clean checkout and signed
+off, unless another run is named.
 
 Outline and pins
 ----------------
@@ -151,9 +152,11 @@ The table gives the latest and earliest arrival of the rising edge at each domai
 from the edge at the block pin, divider gate and root multiplexer included. Skew is the
 spread over the domain's flip-flops. The clk_core row counts every register on the clk_core
 tree, those of the divided clocks included. The figures are those of
-``runs/06_clock_report.txt``, written by ``make clock-report`` on the routed layout of run 06.
+``runs/08_clock_report.txt``, written by ``make clock-report`` on the routed layout of run 08,
+which is that of run 06. Its extraction takes the technology LEF's via resistances, which
+put the insertion delay about 0.06 ns above run 06's report.
 
-.. list-table:: Insertion delay and skew (ns, run 06)
+.. list-table:: Insertion delay and skew (ns, run 08)
    :header-rows: 1
 
    * - domain
@@ -168,43 +171,43 @@ tree, those of the divided clocks included. The figures are those of
    * - clk_core
      - 20,579
      - 10
-     - 1.859
-     - 2.311
-     - 0.266
-     - 0.839
-     - 1.013
-     - 0.094
+     - 1.945
+     - 2.374
+     - 0.229
+     - 0.922
+     - 1.117
+     - 0.107
    * - clk_div2
      - 1,612
      - 2
-     - 1.948
-     - 2.311
-     - 0.099
-     - 0.854
-     - 1.013
-     - 0.037
+     - 2.012
+     - 2.374
+     - 0.096
+     - 0.949
+     - 1.113
+     - 0.044
    * - clk_div4
      - 559
      - 0
-     - 2.182
-     - 2.273
+     - 2.251
+     - 2.343
      - 0.091
-     - 0.971
-     - 1.011
-     - 0.040
+     - 1.069
+     - 1.117
+     - 0.048
    * - clk_hk
      - 93
      - 0
-     - 2.304
-     - 2.312
-     - 0.008
-     - 0.993
-     - 0.997
-     - 0.005
+     - 2.334
+     - 2.347
+     - 0.014
+     - 1.032
+     - 1.043
+     - 0.011
 
 Where clk_core meets a divided clock, the skew between launching and capturing registers is
-at most 0.185 ns (clk_div2) and 0.152 ns (clk_div4) at the slow corner and 0.071 and
-0.069 ns at the fast corner. The limits are 3.0 ns of insertion delay and 0.6 ns of skew.
+at most 0.177 ns (clk_div2) and 0.139 ns (clk_div4) at the slow corner and 0.076 and
+0.064 ns at the fast corner. The limits are 3.0 ns of insertion delay and 0.6 ns of skew.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -294,9 +297,8 @@ they assert asynchronously and are released through synchronizers.
      - 1.452
      - 0.110 (257 registers)
 
-The sign-off extracts its own parasitics, so its arrivals can differ from the clock report's
-by a few tens of picoseconds (the clk_div2 mean of 2.337 ns lies above the report's latest
-arrival of 2.311 ns).
+The sign-off extracts its own parasitics at maximum RC, so its arrivals can differ from the
+clock report's, which uses the flow's nominal rules, by a few tens of picoseconds.
 
 For the chip this has three consequences.
 
@@ -544,9 +546,13 @@ Views
    * - ``clock_report.txt``
      - insertion delay and skew by domain at both corners
 
-The LEF and both Liberty files are also committed under ``views/``. The sign-off's
-``rebuilt`` check compares the committed views with the built ones. In run 06 no view was
-listed for it, so that check had nothing to judge.
+The LEF and both Liberty files are also committed under ``views/``, and the sign-off's
+``rebuilt`` check compares them with the built ones. ``views/README.rst`` says how each view
+was made. The parasitics carry the kit's spread between its minimum, nominal and maximum
+extraction rules onto the flow's nominal rules, with the technology LEF's via resistances,
+so the slow corner raises wire resistance as well as capacitance. The views alone therefore
+give a slow-corner setup slack of +0.607 ns in the func mode, against +0.732 ns in the
+sign-off, whose corners scale capacitance only.
 
 Not run or not checked
 ----------------------
@@ -571,10 +577,5 @@ Not run or not checked
      - The sign-off times functional operation with ``test_mode`` and ``scan_en`` low and
        the shift with both high. Capture with ``test_mode`` high has no mode of its own. It
        differs from functional operation only in the direct reset paths.
-   * - reset from a random start state
-     - The random-start reset run passes for the simulator seed that the sign-off uses, but
-       failed at the first clock edge for 7 of 12 other seeds, on assertions that sample a
-       release register before its first clock edge. The chip must hold both resets for
-       160 ns with all clocks running, as the specification requires.
    * - handover phase at a late take
      - The phase error grows with the time that a record waits (see Handover record).

@@ -88,3 +88,13 @@ wires. Area is the placed cell area without the memories.
      - not run
      - not run
      - ``07_random_start_reset.rst``
+   * - 08
+     - 7775905
+     - ``make signoff`` from a clean checkout, recorded
+     - +0.732 (func)
+     - 0
+     - +0.067 (fast)
+     - 0
+     - 0
+     - 2,399,606
+     - ``08_clean_signoff.rst``

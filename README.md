@@ -9,54 +9,97 @@ a 130 MHz `clk_core` and on-block /2 and /4 clocks.
 
 ![placed design, cells coloured by unit](runs/placed.png)
 
-The picture shows the placed design of run 06: lanes 0 to 3 north and 4 to 7 south, each
-with its state memory on the die edge facing inward, the event buffer halfway up the west end
-of the spine with ingest around it, the score table at its centre with the scorer around it, the register file
-above the table's west half, the sequencer's broadcast registers along the lane edges, and
-the handover unit at the east end by its pins. It was drawn by `scripts/layout_picture.py`
+The picture shows the placed design of run 06, whose layout run 08 rebuilt unchanged: lanes
+0 to 3 north and 4 to 7 south, each with its state memory on the die edge facing inward, the
+event buffer halfway up the west end of the spine with ingest around it, the score table at
+its centre with the scorer around it, the register file above the table's west half, the
+sequencer's broadcast registers along the lane edges, and the handover unit at the east end
+by its pins. It was drawn by `scripts/layout_picture.py`
 from the placed DEF, with each unit in its own colour and the memories in grey.
+
+## Targets
+
+Every figure below comes from run 08, `make signoff SIGNOFF_FLAGS=--record` from a clean
+clone of commit 2616bb6 with an empty `build/` at 8 threads. Its RTL is that of the freeze at
+commit 7775905, and its layout equals that of run 06.
+
+| target | limit | measured | run, commit, source |
+|---|---|---|---|
+| sustained event rate | at least 4.0 events/us | 4.051 | 08, 2616bb6, testbench workload run |
+| setup, func, slow / typical / fast | no negative slack | +0.732 / +2.164 / +2.738 ns | 08, 2616bb6, sign-off `slack` |
+| hold, func, slow / typical / fast | no negative slack | +0.293 / +0.168 / +0.067 ns | 08, 2616bb6, sign-off `slack` |
+| setup, shift, slow | no negative slack | +15.351 ns | 08, 2616bb6, sign-off `slack` |
+| hold, shift, slow / typical / fast | no negative slack | +0.293 / +0.168 / +0.067 ns | 08, 2616bb6, sign-off `slack` |
+| insertion delay, clk_core / clk_div2 / clk_div4, slow | at most 3.0 ns | 2.374 / 2.374 / 2.343 ns | 08, 2616bb6, `make clock-report` |
+| insertion delay, the same, fast | at most 3.0 ns | 1.117 / 1.113 / 1.117 ns | 08, 2616bb6, `make clock-report` |
+| skew within a domain, slow | at most 0.6 ns | 0.229 / 0.096 / 0.091 ns | 08, 2616bb6, `make clock-report` |
+| skew where clk_core meets clk_div2 / clk_div4, slow | at most 0.6 ns | 0.177 / 0.139 ns | 08, 2616bb6, `make clock-report` |
+| static IR drop, VDD / VSS | at most 3% | 0.081% / 0.076% (fed at all strap pins) | 08, 2616bb6, sign-off `ir` |
+| die area (outline goal) | at most 5,011,000 um2 | 5,010,629 um2, die 2733.12 x 1833.30 um, core 1.498:1 | 08, 2616bb6, sign-off `goals` |
+| utilization | 62% of the frozen placed area | 61.9% placed | 08, 2616bb6, sign-off |
+| synthesized cells | at most 300,000 (1.5 x 200,000) | 123,901 | 08, 2616bb6, sign-off `size` |
+| placed instances | about 100,000 planned | 142,035 | 08, 2616bb6, sign-off |
+| global-route overflow, router violations, antennas, unrouted nets | none | 0, 0, 0, 0 | 08, 2616bb6, `make check-stages` |
+| DRC (without extra rules), LVS, routing, equivalence, gate simulation | clean | pass | 08, 2616bb6, sign-off |
+| mutants, all modules / control logic | 26 of 30 / 14 of 20 | 27 / 16 | 08, 2616bb6, sign-off `mutants` |
+| coverage, lines / branches | at least 90% | 97.8% / 94.6% | 08, 2616bb6, sign-off `coverage` |
+| random-start reset run | every seed | 32 of 32 seeds | 08, 2616bb6, `make reset-seeds` |
+| timing model against the block, port slack | within 10 ps | 4.5 ps worst (slow), 1.3 ps (fast) | 08, 2616bb6, `make model-check` |
+| committed views against rebuilt ones | equal | LEF and both Liberty models | 08, 2616bb6, sign-off `rebuilt` |
+| power, workload at 130 MHz | none | 159.6 mW | 08, 2616bb6, sign-off `power` |
+
+The runs are listed in [runs/runs.rst](runs/runs.rst), whose records hold excerpts of the
+reports. Run 08's record is [runs/08_clean_signoff.rst](runs/08_clean_signoff.rst) and its
+clock report [runs/08_clock_report.txt](runs/08_clock_report.txt).
 
 ## Status
 
-The block is signed off. The whole sign-off of the routed layout (run 06, on the state of
-commit 692b8fd, whose RTL is that of the freeze at commit 7775905) ends in SIGNOFF PASS. Of
-its checks 29 passed, frozen, rebuilt, levels and faults had nothing to judge, and record
-was written rather than compared; the figures are in `runs/signoff.csv`. The project's own
-stage check passes as well, with no global-route overflow, and `signoff/pending` is empty.
-The outline is derived from the frozen design's placed area.
+Closed:
 
-| target | limit | measured | source |
-|---|---|---|---|
-| sustained event rate | at least 4.0 events/us | 4.051 | run 06, testbench workload run |
-| setup, func, slow / typical / fast | no negative slack | +0.732 / +2.164 / +2.738 ns | run 06, sign-off `slack` |
-| hold, func, slow / typical / fast | no negative slack | +0.293 / +0.168 / +0.067 ns | run 06, sign-off `slack` |
-| setup, shift, slow | no negative slack | +15.35 ns | run 06, sign-off `slack` |
-| hold, shift, slow / typical / fast | no negative slack | +0.293 / +0.168 / +0.067 ns | run 06, sign-off `slack` |
-| insertion delay, clk_core / clk_div2 / clk_div4, slow | at most 3.0 ns | 2.311 / 2.311 / 2.273 ns | run 06, `make clock-report` |
-| skew within a domain, slow | at most 0.6 ns | 0.266 / 0.099 / 0.091 ns | run 06, `make clock-report` |
-| skew where clk_core meets clk_div2 / clk_div4, slow | at most 0.6 ns | 0.185 / 0.152 ns | run 06, `make clock-report` |
-| static IR drop | at most 3% | 0.081% (fed at all block pins) | run 06, sign-off `ir` |
-| outline (die area goal) | at most 5,011,000 um2: 1.5:1 at 62% of the frozen placed area | die 2733.12 x 1833.30 um (5.01 mm2), core 1.498:1, 61.9% placed | run 06 |
-| synthesized cells | at most 300,000 (1.5 x 200,000) | 123,901 | run 06, sign-off `size` |
-| placed instances | about 100,000 planned | 142,035 | run 06, sign-off |
-| router violations, antennas, unrouted nets | none | 0, 0, 0 | run 06, `make check-stages` |
-| global-route overflow | none | 0 | run 06, `make check-stages` |
-| DRC (without extra rules), LVS, routing, equivalence, gate simulation | clean | pass | run 06 |
-| mutants, all modules / control logic | 26 of 30 / 14 of 20 | 27 / 16 | run 06, sign-off `mutants` |
-| coverage, lines / branches | at least 90% | 97.6% / 94.4% | run 06, sign-off `coverage` |
-| power, workload at 130 MHz | none | 159.6 mW | run 06, sign-off `power` |
+- Sign-off. Run 08 ends in SIGNOFF PASS, with 30 checks passed and frozen, levels and
+  faults having nothing to judge, and every script of the project that `make signoff` runs
+  passes: the floorplan and scan check, the stage check, the clock report at both corners,
+  the equivalence proof, the four-state reset simulation and the scan shift simulation of
+  the routed netlist, the random-start reset run over 32 seeds, the hand-off views and their
+  read-back check, and the timing model check. Every sign-off figure of run 06 repeated.
+  The clock report and the stage check moved by a few tens of picoseconds because their
+  extraction now takes the technology LEF's via resistances. `signoff/pending` has no rows.
 
-Figures come from the runs listed in [runs/runs.rst](runs/runs.rst), whose records hold
-excerpts of the reports; the clock report of the layout is
-[runs/06_clock_report.txt](runs/06_clock_report.txt). The sign-off command is the machine's
-`signoff`; it is the project's only sign-off, and the project's own scripts cover what it
-does not measure: the clock report per domain (`scripts/clock_report.py`), the floorplan and
-scan check, the stage check, a four-state reset simulation, a shift simulation through every
-chain, an equivalence proof of the routed netlist and the random-start reset run over 32
-seeds. The level is flat, so flat timing across a hierarchy does not apply. The DRC deck
-runs without the kit's extra rules (`[decks] extra_rules = false`), as a release of this
-size does. Signal wires run on Metal2 to Metal5, with Metal1 left to the cells' pins and
-rails, within the requirements' range of Metal1 to Metal5.
+Open items are listed at the end of this file. None of them is a miss of a limit.
+
+The sign-off command is the machine's `signoff`. It is the project's only sign-off, and the
+project's own scripts cover what it does not measure. The level is flat, so flat timing
+across a hierarchy does not apply. The DRC deck runs without the kit's extra rules
+(`[decks] extra_rules = false`), as a release of this size does. Signal wires run on Metal2
+to Metal5, with Metal1 left to the cells' pins and rails, within the requirements' range of
+Metal1 to Metal5.
+
+## Release
+
+Release 1.0 is the first state of the repository that chip integration can take as it
+stands: the commit at which `signoff run signoff/mulloway_acq.toml --release` passes from a
+clean checkout, with nothing open. It is tagged `v1.0`, and its release run is recorded as
+run 09 in [runs/runs.rst](runs/runs.rst).
+
+## Hand-off views
+
+`make views` builds every view into `build/views/` from the final database, each in a
+tool session of its own:
+
+| view | file |
+|---|---|
+| GDS, the merged stream that sign-off reads | `mulloway_acq.gds` |
+| abstract with antenna areas on every signal pin, supply pins on the TopMetal1 straps, TopMetal2 free | `mulloway_acq.lef` |
+| timing model, slow_1p08V_125C and maximum RC / fast_1p32V_m40C and minimum RC | `mulloway_acq_slow.lib`, `mulloway_acq_fast.lib` |
+| routed netlist, without and with supply pins | `mulloway_acq.v`, `mulloway_acq.pg.v` |
+| parasitics, maximum RC slow / minimum RC fast | `mulloway_acq_slow.spef`, `mulloway_acq_fast.spef` |
+| constraints of the func and shift modes, with every exception's reason | `func.sdc`, `shift.sdc` |
+| insertion delay and skew by domain at both corners | `clock_report.txt` |
+
+The abstract and both Liberty models are also committed in `views/`, and sign-off's
+`rebuilt` check compares them with the built ones. [views/README.rst](views/README.rst)
+describes each view and how it was made, and the integration notes
+([doc/integration.rst](doc/integration.rst)) tell the chip team how to use them.
 
 ## Building and testing
 
@@ -82,27 +125,37 @@ It runs, in this order:
 8. the equivalence proof, the four-state reset simulation and the scan shift simulation of
    the routed netlist,
 9. the testbench's reset run from a random start state for 32 simulator seeds
-   (`make reset-seeds`).
+   (`make reset-seeds`),
+10. the hand-off views with their read-back check (`make views`), the timing model check
+    (`make model-check`) and sign-off's comparison of the committed views with the built
+    ones (`make rebuilt-views`).
 
 `.ci/run` installs what it needs and calls `make ci`, which took 12 minutes on 15 cores
-from a clean clone at commit 26f5f64, with the same stage and clock figures as run 06. `make signoff` builds the GDS and the hand-off views, runs
-the project's own checks and then the whole sign-off.
+from a clean clone at commit 26f5f64, before its last step and the random-start reset run
+were added. `make signoff` builds the GDS and the hand-off
+views, runs the project's own checks and then the whole sign-off; `SIGNOFF_FLAGS=--record`
+records its figures in `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the
+release bars.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make
 global-route`, `make route`, `make gds`, `make clock-report`, `make stage-report`, `make
-picture`, `make views` (the hand-off views in `build/views/`, described in
-[views/README.rst](views/README.rst)), `make views-layout` (the same without the Liberty
-models), `make cases` (regenerates `tests/cases` from the model), `make function`
-(sign-off's function checks) and `make frozen-area` (records the placed area from which
-the floorplan derives the outline; run once at an RTL freeze). Results go to `build/`,
-which may be a link to a cache folder. Stages run again when the content of their inputs
-changes. The thread count (`THREADS`, 8 by default) is one of those inputs, because
-placement and routing repeat exactly only at a fixed count.
+picture`, `make views-layout` (the views without the Liberty models), `make timing-models`,
+`make store-timing-models` and `make abstract` (copy the built models and abstract into
+`views/`), `make cases` (regenerates `tests/cases` from the model), `make function`
+(sign-off's function checks), `make verify-faults` (the equivalence, reset and scan checks on
+bad inputs) and `make frozen-area` (records the placed area from which the floorplan derives
+the outline; run once at an RTL freeze). Results go to `build/`, which may be a link to a
+cache folder. Stages run again when the content of their inputs changes. The thread count
+(`THREADS`, 8 by default) is one of those inputs, because placement and routing repeat
+exactly only at a fixed count.
 
-Needed on the machine: the `signoff` command (the project's sign-off), the synthesis,
-place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
-OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Verilator,
-KLayout and Python 3.11 with NumPy and pytest.
+## Tools
+
+The synthesis, place-and-route, simulation and equivalence tools, their versions and the
+step that each runs are named in [tools/README.rst](tools/README.rst), and everything that
+names them stands in `tools/`. Also needed on the machine: the `signoff` command (the
+project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in
+`$PDK_ROOT`, Verilator, KLayout and Python 3.11 with NumPy and pytest.
 
 ## Layout of the repository
 
@@ -121,7 +174,8 @@ KLayout and Python 3.11 with NumPy and pytest.
 | `doc/` | specification, interface description, integration notes, design review |
 | `runs/` | the run table and records |
 
-## Known gaps
+## Open items
+
 
 - Seven mutants survive sign-off's mutant check, the same in run 06 and in the mutant run
   on commit 8c48e6c, which drew the same mutants and caught 27 of 30 and 16 of 20. Each was
@@ -190,4 +244,10 @@ KLayout and Python 3.11 with NumPy and pytest.
   chip's supply points may not match.
 - The hand-off SPEF corners carry the kit's Magic-derived RC spread onto the platform's
   nominal rules, and are not correlated with sign-off's corners or with silicon.
-- Not run: the kit's extra DRC rules and metal density fill.
+- The netlist with supply pins has not been through an LVS run of its own; sign-off's LVS
+  compares the GDS with the flow's netlist.
+- The timing models hold the func mode only. The chip times scan shift from the netlist
+  and SPEF views with `shift.sdc`.
+- Sign-off's bench runs the random-start reset case for one simulator seed; `make
+  reset-seeds` runs it for 32.
+- Not run: the kit's extra DRC rules and metal density fill, which are left to the chip.
