@@ -3,6 +3,11 @@ LANES := 8
 THREADS := 8
 BUILD := build/flow
 
+# where the build machine keeps the flow scripts and the kit; values in the environment win
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
 include tools/tools.mk
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))

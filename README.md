@@ -155,7 +155,9 @@ The synthesis, place-and-route, simulation and equivalence tools, their versions
 step that each runs are named in [tools/README.rst](tools/README.rst), and everything that
 names them stands in `tools/`. Also needed on the machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in
-`$PDK_ROOT`, Verilator, KLayout and Python 3.11 with NumPy and pytest.
+`$PDK_ROOT`, Verilator, KLayout and Python 3.11 with NumPy and pytest. The Makefile takes
+`$FLOW_HOME` and `$PDK_ROOT` from the environment and falls back to `/opt/orfs/flow` and
+`/opt/pdk`, where the build machine keeps them.
 
 ## Layout of the repository
 
