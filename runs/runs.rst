@@ -98,3 +98,13 @@ wires. Area is the placed cell area without the memories.
      - 0
      - 2,399,606
      - ``08_clean_signoff.rst``
+   * - 09
+     - 7775905
+     - ``make signoff`` from a clean checkout, release bars
+     - +0.732 (func)
+     - 0
+     - +0.067 (fast)
+     - 0
+     - 0
+     - 2,399,606
+     - ``09_release.rst``

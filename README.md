@@ -21,7 +21,8 @@ from the placed DEF, with each unit in its own colour and the memories in grey.
 
 Every figure below comes from run 08, `make signoff SIGNOFF_FLAGS=--record` from a clean
 clone of commit 2616bb6 with an empty `build/` at 8 threads. Its RTL is that of the freeze at
-commit 7775905, and its layout equals that of run 06.
+commit 7775905, and its layout equals that of run 06. The release run 09 (commit b584499,
+release bars) measured every sign-off figure again and found each equal to its record.
 
 | target | limit | measured | run, commit, source |
 |---|---|---|---|
@@ -56,6 +57,9 @@ clock report [runs/08_clock_report.txt](runs/08_clock_report.txt).
 
 Closed:
 
+- Release 1.0. Run 09, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit
+  b584499, ends in SIGNOFF PASS under the release bars with 31 checks passed and nothing
+  open; see the release section below.
 - Sign-off. Run 08 ends in SIGNOFF PASS, with 30 checks passed and frozen, levels and
   faults having nothing to judge, and every script of the project that `make signoff` runs
   passes: the floorplan and scan check, the stage check, the clock report at both corners,
@@ -77,9 +81,16 @@ Metal1 to Metal5.
 ## Release
 
 Release 1.0 is the first state of the repository that chip integration can take as it
-stands: the commit at which `signoff run signoff/mulloway_acq.toml --release` passes from a
-clean checkout, with nothing open. It is tagged `v1.0`, and its release run is recorded as
-run 09 in [runs/runs.rst](runs/runs.rst).
+stands: commit b584499, tagged `v1.0`. At that commit `make signoff SIGNOFF_FLAGS=--release`,
+which runs `signoff run signoff/mulloway_acq.toml --release`, passed from a clean clone with
+an empty `build/` at 8 threads, in 36 minutes: SIGNOFF PASS, 31 checks passed, nothing open,
+and every recorded figure measured again and equal to its record. The run is recorded in
+[runs/09_release.rst](runs/09_release.rst), with the view list and sizes. Its drc check ran
+without the kit's extra rules and density, which the release bars allow for a block of over
+10,000 cells; the integration notes leave both to the chip.
+
+The commits after the tag record the release run and let the Makefile find the flow and the
+kit where the environment names neither; they change no design, constraint or layout file.
 
 ## Hand-off views
 
@@ -130,9 +141,9 @@ It runs, in this order:
     (`make model-check`) and sign-off's comparison of the committed views with the built
     ones (`make rebuilt-views`).
 
-`.ci/run` installs what it needs and calls `make ci`, which took 12 minutes on 15 cores
-from a clean clone at commit 26f5f64, before its last step and the random-start reset run
-were added. `make signoff` builds the GDS and the hand-off
+`.ci/run` installs what it needs and calls `make ci`, which took 22.5 minutes on 15 cores
+from a clean clone at commit 3760744, with an environment holding only PATH and an empty
+HOME, while the release run shared the machine. `make signoff` builds the GDS and the hand-off
 views, runs the project's own checks and then the whole sign-off; `SIGNOFF_FLAGS=--record`
 records its figures in `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the
 release bars.
@@ -252,4 +263,11 @@ project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit i
   and SPEF views with `shift.sdc`.
 - Sign-off's bench runs the random-start reset case for one simulator seed; `make
   reset-seeds` runs it for 32.
+- The shift-mode hold repair on the routed design (`flow/eco_hold.tcl`) extracts with the
+  flow's via resistances, not the technology LEF's that the clock report, the stage check
+  and the views take. Its own slack figures are therefore not those of sign-off, which times
+  the result independently.
+- The multiplexer that selects the direct reset in test mode is built of gates and can
+  glitch when `test_mode` and a reset change together; the integration notes ask the chip's
+  test controller to change them apart.
 - Not run: the kit's extra DRC rules and metal density fill, which are left to the chip.
