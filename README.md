@@ -141,9 +141,9 @@ It runs, in this order:
     (`make model-check`) and sign-off's comparison of the committed views with the built
     ones (`make rebuilt-views`).
 
-`.ci/run` installs what it needs and calls `make ci`, which took 22.5 minutes on 15 cores
-from a clean clone at commit 3760744, with an environment holding only PATH and an empty
-HOME, while the release run shared the machine. `make signoff` builds the GDS and the hand-off
+`.ci/run` installs what it needs and calls `make ci`, which took 15.5 minutes on 15 cores
+from a clean clone at commit 037edaa, with an environment holding only PATH and an empty
+HOME and nothing else running. `make signoff` builds the GDS and the hand-off
 views, runs the project's own checks and then the whole sign-off; `SIGNOFF_FLAGS=--record`
 records its figures in `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the
 release bars.
