@@ -69,7 +69,7 @@ Closed:
   The clock report and the stage check moved by a few tens of picoseconds because their
   extraction now takes the technology LEF's via resistances. `signoff/pending` has no rows.
 
-Open items are listed at the end of this file. None of them is a miss of a limit.
+The open items are listed below. None of them is a miss of a limit.
 
 The sign-off command is the machine's `signoff`. It is the project's only sign-off, and the
 project's own scripts cover what it does not measure. The level is flat, so flat timing
@@ -77,6 +77,90 @@ across a hierarchy does not apply. The DRC deck runs without the kit's extra rul
 (`[decks] extra_rules = false`), as a release of this size does. Signal wires run on Metal2
 to Metal5, with Metal1 left to the cells' pins and rails, within the requirements' range of
 Metal1 to Metal5.
+
+## Open items
+
+- Seven mutants survive sign-off's mutant check, the same in run 06 and in the mutant run
+  on commit 8c48e6c, which drew the same mutants and caught 27 of 30 and 16 of 20. Each was
+  applied to sign-off's mutated netlist and run beside the unmutated netlist on all ten
+  bench runs, on twelve random-start seeds of the reset run, and on directed cases that
+  restart the acquisition while a batch is scored (20 timings) or while the first batch
+  runs (367 timings, six of which cut a seed access in every lane). None gave a difference
+  at the ports, so the restart cases were not kept, and none of the seven has a test from
+  the specification that could catch it, for these reasons (sign-off's own proof did not
+  finish on them):
+  - `u_scorer.survivor_pending` stuck at 0 where it holds, so that it stays high for one
+    cycle only. The flag is set only in a cycle with `slot_is_read` high, and
+    `div4_ending` toggles opposite to `slot_is_read` from reset, so it is low then. In the
+    next cycle `div4_ending` is high and `handover_ack` is still low, because a survivor is
+    declared only while the handover is idle, and the design clears the flag after one
+    cycle as well. `ho_ready` plays no part in this clear.
+  - bit 1 of the slot index inverted for the variance when a lane seeds its prefetch
+    buffer. The mutant's seed access writes zero to slots 2, 3, 0 and 1 instead of 0 to 3 in four
+    consecutive cycles. The buffer is read only at the next pass boundary, after
+    `prefetch_ready`, and a start that cuts the access short repeats it in full.
+  - `g_lane[7].u_lane.slot_b` without reset. The lane's first word boundary sets it to 0 at
+    the eighth clk_core edge after the release. Before that it reaches only the slot tags
+    of the update pipeline, which nothing reads until the first pass of a batch, and no
+    batch can start that early.
+  - `u_scorer.start` stuck at 0 for `entry_background`. At a start the register takes the
+    background count of a record whose loop beat arrives in that cycle (once in each reset
+    run), but `entry_valid` is still cleared, and the value reaches the table and the ranking
+    only with a valid flag.
+  - `u_scorer.next_lane` bit 2 stuck at 0 in the arbiter's upper fallback branch. That
+    branch is taken only when no lane offers an eligible beat and the granted lane has
+    given its last record of the batch. The lanes present each pass's records in the same
+    cycle, and a lane that still owes a record holds a beat, so the branch is never taken
+    (no bench run reached it).
+  - a lane's `flush || flush_pending` stuck at 0 for `rec_tag`. During a flush the tag may
+    be loaded while `rec_valid` is cleared, but it is loaded again with every beat that
+    sets `rec_valid`, and the scorer takes a tag only from a valid beat.
+  - `u_clocks.u_phase_reset.first_stage` stuck at 1. `ts_div2_phase` is first high after
+    the second clk_core edge of the release instead of the third, so the core domains
+    leave reset one cycle earlier, which the specification allows (within eight cycles).
+    What the mutant removes is the synchronizer's protection against metastability, which
+    an RTL simulation cannot show.
+- The mutant that inverts `confirm_count == 2'd2` in the register port is caught by only one
+  or two errors in each reset run.
+- The RTL check rests two of 67,622 compare points (`u_update.partial_sum_u2[31]` of lanes
+  2 and 4 in run 06) on 20,000 random cycles instead of a proof.
+- The reset runs compare handover records in full only where the model knows the traffic:
+  the generated reset case, played after the first reset and taken after the hk resets, and
+  played again after the core reset with a record pending and after every fourth and the
+  last reset of the core and combined sweeps. The survivor of the random traffic that runs through the hk
+  sweep is dropped by a core reset uncompared, so no record is compared that was computed
+  while hk resets arrived. Survivors of the score-table sweep are left pending.
+- The loop frequency settles high by about 0x30 to 0x50 units because the gain shifts round
+  down (54 and 78 units, or 13.7 and 19.7 ppm, in the handover_hold case). The tracker's
+  phase `ho_phase + ho_freq * t` is right at the survivor's last event, and its error grows
+  with the slots that pass before the record is taken. The case's first record, taken 4,117
+  slots late, is 0.056 slot off. The error reaches 0.1 slot after 4,900 to 7,300 slots and
+  half a slot after 25,000 to 37,000, about 1 ms at a 25 ns slot.
+  `python3 model/handover_error.py` computed these figures from the true slot phase of the
+  clock that generated the case, taking each record at the last timestamp offered before the
+  take.
+- A register read takes about 420 ns, and a score-table read can wait a whole short batch
+  under full load.
+- The locked size ceiling (200,000 cells) is twice the plan, so the size check does not hold
+  the planned 100,000 placed instances.
+- The static drop is fed at all 108 TopMetal1 pin shapes of each supply at once, which the
+  chip's supply points may not match.
+- The hand-off SPEF corners carry the kit's Magic-derived RC spread onto the platform's
+  nominal rules, and are not correlated with sign-off's corners or with silicon.
+- The netlist with supply pins has not been through an LVS run of its own; sign-off's LVS
+  compares the GDS with the flow's netlist.
+- The timing models hold the func mode only. The chip times scan shift from the netlist
+  and SPEF views with `shift.sdc`.
+- Sign-off's bench runs the random-start reset case for one simulator seed; `make
+  reset-seeds` runs it for 32.
+- The shift-mode hold repair on the routed design (`flow/eco_hold.tcl`) extracts with the
+  flow's via resistances, not the technology LEF's that the clock report, the stage check
+  and the views take. Its own slack figures are therefore not those of sign-off, which times
+  the result independently.
+- The multiplexer that selects the direct reset in test mode is built of gates and can
+  glitch when `test_mode` and a reset change together; the integration notes ask the chip's
+  test controller to change them apart.
+- Not run: the kit's extra DRC rules and metal density fill, which are left to the chip.
 
 ## Release
 
@@ -186,88 +270,3 @@ project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit i
 | `views/` | the committed hand-off views and their description |
 | `doc/` | specification, interface description, integration notes, design review |
 | `runs/` | the run table and records |
-
-## Open items
-
-
-- Seven mutants survive sign-off's mutant check, the same in run 06 and in the mutant run
-  on commit 8c48e6c, which drew the same mutants and caught 27 of 30 and 16 of 20. Each was
-  applied to sign-off's mutated netlist and run beside the unmutated netlist on all ten
-  bench runs, on twelve random-start seeds of the reset run, and on directed cases that
-  restart the acquisition while a batch is scored (20 timings) or while the first batch
-  runs (367 timings, six of which cut a seed access in every lane). None gave a difference
-  at the ports, so the restart cases were not kept, and none of the seven has a test from
-  the specification that could catch it, for these reasons (sign-off's own proof did not
-  finish on them):
-  - `u_scorer.survivor_pending` stuck at 0 where it holds, so that it stays high for one
-    cycle only. The flag is set only in a cycle with `slot_is_read` high, and
-    `div4_ending` toggles opposite to `slot_is_read` from reset, so it is low then. In the
-    next cycle `div4_ending` is high and `handover_ack` is still low, because a survivor is
-    declared only while the handover is idle, and the design clears the flag after one
-    cycle as well. `ho_ready` plays no part in this clear.
-  - bit 1 of the slot index inverted for the variance when a lane seeds its prefetch
-    buffer. The mutant's seed access writes zero to slots 2, 3, 0 and 1 instead of 0 to 3 in four
-    consecutive cycles. The buffer is read only at the next pass boundary, after
-    `prefetch_ready`, and a start that cuts the access short repeats it in full.
-  - `g_lane[7].u_lane.slot_b` without reset. The lane's first word boundary sets it to 0 at
-    the eighth clk_core edge after the release. Before that it reaches only the slot tags
-    of the update pipeline, which nothing reads until the first pass of a batch, and no
-    batch can start that early.
-  - `u_scorer.start` stuck at 0 for `entry_background`. At a start the register takes the
-    background count of a record whose loop beat arrives in that cycle (once in each reset
-    run), but `entry_valid` is still cleared, and the value reaches the table and the ranking
-    only with a valid flag.
-  - `u_scorer.next_lane` bit 2 stuck at 0 in the arbiter's upper fallback branch. That
-    branch is taken only when no lane offers an eligible beat and the granted lane has
-    given its last record of the batch. The lanes present each pass's records in the same
-    cycle, and a lane that still owes a record holds a beat, so the branch is never taken
-    (no bench run reached it).
-  - a lane's `flush || flush_pending` stuck at 0 for `rec_tag`. During a flush the tag may
-    be loaded while `rec_valid` is cleared, but it is loaded again with every beat that
-    sets `rec_valid`, and the scorer takes a tag only from a valid beat.
-  - `u_clocks.u_phase_reset.first_stage` stuck at 1. `ts_div2_phase` is first high after
-    the second clk_core edge of the release instead of the third, so the core domains
-    leave reset one cycle earlier, which the specification allows (within eight cycles).
-    What the mutant removes is the synchronizer's protection against metastability, which
-    an RTL simulation cannot show.
-- The mutant that inverts `confirm_count == 2'd2` in the register port is caught by only one
-  or two errors in each reset run.
-- The RTL check rests two of 67,622 compare points (`u_update.partial_sum_u2[31]` of lanes
-  2 and 4 in run 06) on 20,000 random cycles instead of a proof.
-- The reset runs compare handover records in full only where the model knows the traffic:
-  the generated reset case, played after the first reset and taken after the hk resets, and
-  played again after the core reset with a record pending and after every fourth and the
-  last reset of the core and combined sweeps. The survivor of the random traffic that runs through the hk
-  sweep is dropped by a core reset uncompared, so no record is compared that was computed
-  while hk resets arrived. Survivors of the score-table sweep are left pending.
-- The loop frequency settles high by about 0x30 to 0x50 units because the gain shifts round
-  down (54 and 78 units, or 13.7 and 19.7 ppm, in the handover_hold case). The tracker's
-  phase `ho_phase + ho_freq * t` is right at the survivor's last event, and its error grows
-  with the slots that pass before the record is taken. The case's first record, taken 4,117
-  slots late, is 0.056 slot off. The error reaches 0.1 slot after 4,900 to 7,300 slots and
-  half a slot after 25,000 to 37,000, about 1 ms at a 25 ns slot.
-  `python3 model/handover_error.py` computed these figures from the true slot phase of the
-  clock that generated the case, taking each record at the last timestamp offered before the
-  take.
-- A register read takes about 420 ns, and a score-table read can wait a whole short batch
-  under full load.
-- The locked size ceiling (200,000 cells) is twice the plan, so the size check does not hold
-  the planned 100,000 placed instances.
-- The static drop is fed at all 108 TopMetal1 pin shapes of each supply at once, which the
-  chip's supply points may not match.
-- The hand-off SPEF corners carry the kit's Magic-derived RC spread onto the platform's
-  nominal rules, and are not correlated with sign-off's corners or with silicon.
-- The netlist with supply pins has not been through an LVS run of its own; sign-off's LVS
-  compares the GDS with the flow's netlist.
-- The timing models hold the func mode only. The chip times scan shift from the netlist
-  and SPEF views with `shift.sdc`.
-- Sign-off's bench runs the random-start reset case for one simulator seed; `make
-  reset-seeds` runs it for 32.
-- The shift-mode hold repair on the routed design (`flow/eco_hold.tcl`) extracts with the
-  flow's via resistances, not the technology LEF's that the clock report, the stage check
-  and the views take. Its own slack figures are therefore not those of sign-off, which times
-  the result independently.
-- The multiplexer that selects the direct reset in test mode is built of gates and can
-  glitch when `test_mode` and a reset change together; the integration notes ask the chip's
-  test controller to change them apart.
-- Not run: the kit's extra DRC rules and metal density fill, which are left to the chip.
