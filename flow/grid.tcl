@@ -20,8 +20,17 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # memory grids
 # the memories bring their supplies up as Metal4 columns, so Metal5 straps cross them and
 # join the columns to the TopMetal1 straps above
-define_pdn_grid -name memories -voltage_domains CORE -macro -halo 2.0 \
-  -cells {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
-add_pdn_stripe -grid memories -layer Metal5 -width 1.8 -pitch 15.12 -offset 9.45
-add_pdn_connect -grid memories -layers {Metal4 Metal5}
-add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
+define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo 2.0
+
+# lanes 1, 3, 5 and 7 have a TopMetal1 strap across or just past one side (x 817 and 2594),
+# so their grids reach 5 um to the sides and take it in whole; at 2 um the core Metal5 straps
+# ended under it in slivers too narrow for a via. the other memories keep 2 um, because a
+# wider halo takes in straps that stand clear of them and cuts their core ties
+define_pdn_grid -name memories_wide -voltage_domains CORE -macro -halo {5 2} \
+  -instances {{g_lane\\\[[1357]\\\]\.u_lane\.u_state_memory\.u_macro$}}
+
+foreach grid {memories memories_wide} {
+  add_pdn_stripe -grid $grid -layer Metal5 -width 1.8 -pitch 15.12 -offset 9.45
+  add_pdn_connect -grid $grid -layers {Metal4 Metal5}
+  add_pdn_connect -grid $grid -layers {Metal5 TopMetal1}
+}
