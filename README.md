@@ -131,6 +131,25 @@ Metal1 to Metal5.
     the design's bench alone and still counts it as a survivor. The gate activity check
     misses one fault of its own: a group seed enable without its start term, since no run
     starts an acquisition in a cycle in which the group seed steps.
+
+    The gate activity testbench is not one of sign-off's extra benches, because it cannot
+    work there. The mutant check simulates the RTL as Yosys reads it, flattened into the
+    single module `mulloway_acq`, so the checkers that the testbench binds into `acq_lane`
+    and `acq_sequencer` attach to nothing. With the testbench listed under `[[extra_bench]]`
+    at commit e20773f, `signoff run --only bench,mutants` stopped before any mutant was
+    run: its run with no mutant on failed, with all 242 clock gates lacking a checker.
+    The checkers also read the gates' enables inside the design, which sign-off's rules for
+    a testbench exclude, and a testbench that reads only the ports cannot see this mutant.
+    The run time would not allow all ten runs either. The design's testbench takes 21.5 s
+    of the 40 s that sign-off allows for all runs together (its bench check at e20773f).
+    Nine runs of the gate activity testbench, built with Verilator from the same RTL, took
+    18.3 s. That leaves 0.2 s for the tenth, the second reset run, which takes 5.8 s in the
+    design's testbench alone.
+    A release run would not count an extra bench in any case. From a random start state
+    (the second reset run, with `+verilator+rand+reset+2`) the gate activity checker fails
+    in its first clk_core cycle, because it compares each gated broadcast register with an
+    ungated copy that starts from another value. `make gate-activity` runs that case from
+    unknown values only, and it passes there.
 - In release 1.0's draw, the mutant that inverts `confirm_count == 2'd2` in the register port
   was caught by only one or two errors in each reset run.
 - The RTL check rests four of 64,046 compare points (`u_update.partial_sum_u2[31]` of lanes
