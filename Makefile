@@ -25,6 +25,8 @@ HIER_NETLIST := $(SYNTH_DIR)/$(DESIGN).hier.v
 PLAN_DIR := $(BUILD)/floorplan
 RESULTS := $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base
 LOGS := $(BUILD)/logs/ihp-sg13g2/$(DESIGN)/base
+SPARE_BUILD := $(BUILD)/spares
+SPARE_LIST := $(SPARE_BUILD)/spares.txt
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(abspath $(BUILD)) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS)
@@ -130,7 +132,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(ORFS) do-place
 
 # clock tree
-$(STAMPS)/cts: FORCE $(RESULTS)/3_place.odb flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl \
+$(STAMPS)/cts: FORCE $(RESULTS)/3_place.odb flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/spares.tcl flow/spares.txt \
   constraints/func.sdc tools/tools.mk
 	$(call stamp,$(THREADS) $(CTS_ARGS))
 
@@ -147,7 +149,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/global-route
 	$(ORFS) do-5_1_grt
 
 # detailed route, antenna repair and fill cells
-$(STAMPS)/route: FORCE $(RESULTS)/5_1_grt.odb flow/config.mk
+$(STAMPS)/route: FORCE $(RESULTS)/5_1_grt.odb flow/config.mk flow/decap.tcl
 	$(call stamp,$(THREADS))
 
 $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route
@@ -171,7 +173,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco
 	OUTPUT=$(abspath $(RESULTS))/5_4_eco.odb $(STEP_TIME) -o $(LOGS)/5_4_eco.time $(LAYOUT_SCRIPT) flow/eco_hold.tcl \
 	  > $(LOGS)/5_4_eco.log 2>&1 || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }
 	cat $(LOGS)/5_4_eco.time >> $(LOGS)/5_4_eco.log
-	@grep -h "FLW-0771\|^before\|^after" $(LOGS)/5_4_eco.log
+	@grep -h "FLW-0771\|FLW-0773\|^before\|^after" $(LOGS)/5_4_eco.log
 	rm -f $(RESULTS)/5_4_eco.spef
 	cp $(RESULTS)/5_4_eco.odb $@
 	$(ORFS) do-5_route.sdc
@@ -266,9 +268,9 @@ VIEW_DATABASE := $(RESULTS)/6_final.odb
 KIT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
 SDC_PROCEDURES := /opt/signoff/sdc.tcl
 
-.PHONY: views views-layout abstract
+.PHONY: views views-layout abstract spare-list
 
-views: views-layout $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+views: views-layout $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_spares.txt
 
 views-layout: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pg.v \
   $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef $(VIEWS)/func.sdc $(VIEWS)/shift.sdc \
@@ -277,6 +279,14 @@ views-layout: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v
 # the committed copy of the abstract, which sign-off compares with a fresh one
 abstract: $(VIEWS)/$(DESIGN).lef
 	cp $< views/$(DESIGN).lef
+
+# spare cells for metal-only fixes, and their committed copy
+$(VIEWS)/$(DESIGN)_spares.txt: $(SPARE_LIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+spare-list: $(VIEWS)/$(DESIGN)_spares.txt
+	cp $< views/$(DESIGN)_spares.txt
 
 $(VIEW_STAMPS)/database: FORCE $(VIEW_DATABASE)
 	$(call stamp,)
@@ -297,16 +307,16 @@ $(VIEWS)/$(DESIGN).lef: $(VIEW_STAMPS)/lef
 
 # netlists, for timing and with supplies for the chip's LVS
 $(VIEW_STAMPS)/netlist: FORCE $(VIEW_STAMPS)/database scripts/write_view_netlist.tcl
-	$(call stamp,)
+	$(call stamp,$(FILL_CELLS))
 
 $(VIEWS)/$(DESIGN).v: $(VIEW_STAMPS)/netlist
 	@mkdir -p $(VIEW_LOGS)
-	DATABASE=$(abspath $(VIEW_DATABASE)) SUPPLIES=0 NETLIST=$(abspath $@) $(VIEW_SCRIPT) scripts/write_view_netlist.tcl \
+	DATABASE=$(abspath $(VIEW_DATABASE)) FILL_CELLS="$(FILL_CELLS)" SUPPLIES=0 NETLIST=$(abspath $@) $(VIEW_SCRIPT) scripts/write_view_netlist.tcl \
 	  > $(VIEW_LOGS)/netlist.log 2>&1 || { tail -20 $(VIEW_LOGS)/netlist.log; exit 1; }
 
 $(VIEWS)/$(DESIGN).pg.v: $(VIEW_STAMPS)/netlist
 	@mkdir -p $(VIEW_LOGS)
-	DATABASE=$(abspath $(VIEW_DATABASE)) SUPPLIES=1 NETLIST=$(abspath $@) $(VIEW_SCRIPT) scripts/write_view_netlist.tcl \
+	DATABASE=$(abspath $(VIEW_DATABASE)) FILL_CELLS="$(FILL_CELLS)" SUPPLIES=1 NETLIST=$(abspath $@) $(VIEW_SCRIPT) scripts/write_view_netlist.tcl \
 	  > $(VIEW_LOGS)/netlist_supplies.log 2>&1 || { tail -20 $(VIEW_LOGS)/netlist_supplies.log; exit 1; }
 
 # parasitics, maximum RC at the slow corner and minimum RC at the fast one
@@ -504,6 +514,74 @@ power-report-fault: $(POWER_TRACE) $(POWER_TRACE_LOG) scripts/power_report.py
 	if $(call power_report,$(POWER_BUILD)/instances_cut.tsv,$(POWER_BUILD)/power_report_cut.txt) > /dev/null; \
 	then echo "the fault was not found"; exit 1; else echo "the fault was found"; fi
 
+# spare cells and decap
+# the spares of the routed database held to their plan, with the decap cells by region, and
+# the droop at a clk_core edge from the power table of a sign-off run (POWER_DIR)
+CELL_CAPACITANCE := flow/cell_capacitance.txt
+TYP_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+KIT_SPICE := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/spice/sg13g2_stdcell.spice
+KIT_MODELS_SPICE := $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice
+DROOP_BUDGET_MV := 24
+DROOP_REPORT ?= build/reports/droop.txt
+SPARE_CHECK = $(PYTHON) scripts/check_spares.py --list $(1) --def $(2) --spares flow/spares.txt \
+  --plan $(PLAN_DIR)/plan.tcl --liberty $(TYP_LIBERTY) --capacitance $(CELL_CAPACITANCE) -o $(3)
+
+.PHONY: spare-check spare-check-fault spare-reach cell-capacitance cell-capacitance-check droop
+
+$(STAMPS)/spares: FORCE $(RESULTS)/6_final.odb scripts/spare_list.tcl
+	$(call stamp,)
+
+$(SPARE_LIST): $(STAMPS)/spares
+	@mkdir -p $(@D)
+	DATABASE=$(abspath $(RESULTS)/6_final.odb) OUTPUT=$(abspath $@) $(LAYOUT_SCRIPT) scripts/spare_list.tcl \
+	  > $(SPARE_BUILD)/list.log 2>&1 || { tail -20 $(SPARE_BUILD)/list.log; exit 1; }
+
+spare-check: $(SPARE_LIST) $(RESULTS)/6_final.def flow/spares.txt scripts/check_spares.py $(CELL_CAPACITANCE)
+	$(call SPARE_CHECK,$(SPARE_LIST),$(RESULTS)/6_final.def,$(SPARE_BUILD)/check.txt) > $(SPARE_BUILD)/check.log \
+	  || { cat $(SPARE_BUILD)/check.log; exit 1; }
+	@sed -n '/^spares by region/,$$p' $(SPARE_BUILD)/check.txt
+
+# the check must fail on a cluster moved out of its lane and on a spare output that drives a net
+spare-check-fault: $(SPARE_LIST) $(RESULTS)/6_final.def scripts/spare_faults.py
+	$(PYTHON) scripts/spare_faults.py --def $(RESULTS)/6_final.def --list $(SPARE_LIST) --output $(SPARE_BUILD)/faults
+	for fault in moved loaded; do \
+	  if $(call SPARE_CHECK,$(SPARE_BUILD)/faults/$$fault.txt,$(SPARE_BUILD)/faults/$$fault.def,$(SPARE_BUILD)/faults/$$fault.check) \
+	    > $(SPARE_BUILD)/faults/$$fault.log; then echo "$$fault: the fault was not found"; exit 1; fi; \
+	  echo "$$fault: the fault was found"; grep -m 2 '^FAIL' $(SPARE_BUILD)/faults/$$fault.check; \
+	done
+
+# the delay that a spare at the reach of the plan adds to a path at the slow corner, with the
+# platform's signal wire
+SIGNAL_WIRE := $(shell sed -n 's/^set_wire_rc -signal -resistance \(\S*\) -capacitance \(\S*\)/\1 \2/p' $(PLATFORM_DIR)/setRC.tcl)
+SPARE_REACH := $(shell sed -n 's/^reach //p' flow/spares.txt)
+
+spare-reach: scripts/spare_reach.py flow/spares.txt
+	@mkdir -p build/reports
+	$(PYTHON) scripts/spare_reach.py --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --distance $(SPARE_REACH) --wire-kohm-per-um $(word 1,$(SIGNAL_WIRE)) --wire-pf-per-um $(word 2,$(SIGNAL_WIRE)) \
+	  -o build/reports/spare_reach.txt
+
+# capacitance of every kit cell between the supplies, from its transistor netlist
+CELL_CAPACITANCE_RUN = $(PYTHON) scripts/cell_capacitance.py --pdk-root $(PDK_ROOT) --netlist $(KIT_SPICE) \
+  --liberty $(TYP_LIBERTY) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --models $(KIT_MODELS_SPICE)/models \
+  --spiceinit $(KIT_MODELS_SPICE)/.spiceinit -o $(1)
+
+cell-capacitance:
+	$(call CELL_CAPACITANCE_RUN,$(CELL_CAPACITANCE))
+
+cell-capacitance-check:
+	@mkdir -p $(SPARE_BUILD)
+	$(call CELL_CAPACITANCE_RUN,$(SPARE_BUILD)/cell_capacitance.txt)
+	cmp $(CELL_CAPACITANCE) $(SPARE_BUILD)/cell_capacitance.txt
+
+droop: $(POWER_DIR)/power/instances.tsv $(POWER_DIR)/layout/final.v $(POWER_DIR)/layout/final.def \
+  scripts/droop_estimate.py $(CELL_CAPACITANCE)
+	@mkdir -p $(dir $(DROOP_REPORT))
+	$(PYTHON) scripts/droop_estimate.py --power $(POWER_DIR)/power/instances.tsv --netlist $(POWER_DIR)/layout/final.v \
+	  --def $(POWER_DIR)/layout/final.def --liberty $(POWER_LIBERTY) --capacitance $(CELL_CAPACITANCE) \
+	  --plan $(PLAN_DIR)/plan.tcl --period-ns $$(sed -n 's/^set core_period *//p' constraints/func.sdc) \
+	  --budget-mv $(DROOP_BUDGET_MV) --name "make droop POWER_DIR=$(POWER_DIR)" -o $(DROOP_REPORT)
+
 # verification
 SIGNOFF_CONFIG := signoff/mulloway_acq.toml
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG)
@@ -546,11 +624,12 @@ test: model-test function
 SIGNOFF_FLAGS ?=
 
 signoff: gds views check-floorplan check-stages clock-report model-check equiv xcheck scan-sim reset-seeds \
-  gate-activity
+  gate-activity spare-check
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory droop
 
 ci: test gds check-floorplan placed-checks early check-stages clock-report equiv xcheck scan-sim \
-  reset-seeds gate-activity views model-check rebuilt-views
+  reset-seeds gate-activity spare-check cell-capacitance-check views model-check rebuilt-views
 
 # simulation and equivalence checks of the routed netlist
 VERIFY_DATABASE := $(RESULTS)/6_final.odb

@@ -63,8 +63,12 @@ export HOLD_SLACK_MARGIN = 0.1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 
 # detailed route
+# decap goes into the free sites before the router, which then keeps Metal1 clean around it
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export DECAP_RESERVE_SITES = 9
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# fill cells alone, since the decap cells break Metal1 spacing
+# the rest of the free sites
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

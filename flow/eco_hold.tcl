@@ -41,7 +41,22 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
-remove_fillers
+# fill cells only: the decap cells are spacers to the placer as well, and stay
+proc decap_count {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match decap_* [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+set decap [decap_count $block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+  }
+}
 global_route -start_incremental
 repair_timing -hold -hold_margin $margin -skip_pin_swap -skip_gate_cloning
 
@@ -91,6 +106,10 @@ check_antennas
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+if {[decap_count $block] != $decap} {
+  utl::error FLW 772 "hold repair: [decap_count $block] decap cells left of $decap"
+}
+utl::info FLW 773 "hold repair: all $decap decap cells kept"
 
 # result
 # the database is written ahead of the extraction, which drops the router's patches

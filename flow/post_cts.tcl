@@ -23,6 +23,8 @@ while {[mean_latency clk_core] - [mean_latency clk_hk] > 0.1 && $added < 24} {
 utl::info FLW 761 [format "clk_hk root: %d buffers, mean latency %.3f ns against %.3f ns of clk_core" \
   $added [mean_latency clk_hk] [mean_latency clk_core]]
 
+source $::env(FLOW_DIR)/spares.tcl
+
 # port budgets against the built tree
 # the constraints place each port delay at the mean clock arrival of its registers, which
 # exists only now, so they are read again before any timing repair

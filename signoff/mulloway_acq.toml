@@ -128,3 +128,7 @@ built = "build/views/mulloway_acq_slow.lib"
 [[rebuilt]]
 committed = "views/mulloway_acq_fast.lib"
 built = "build/views/mulloway_acq_fast.lib"
+
+[[rebuilt]]
+committed = "views/mulloway_acq_spares.txt"
+built = "build/views/mulloway_acq_spares.txt"
