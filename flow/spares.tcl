@@ -59,7 +59,7 @@ foreach entry $centres {
             }
             if {$tied == $tie_pins} {
               set tie [odb::dbInst_create $block [$db findMaster $tie_cell] ${cluster}_tie_$ties]
-              set tie_net [odb::dbNet_create $block ${cluster}_tie_$ties]
+              set tie_net [odb::dbNet_create $block ${cluster}_tie_net_$ties]
               $tie setLocation $x $y
               $tie setPlacementStatus PLACED
               foreach output [$tie getITerms] {
@@ -82,9 +82,20 @@ foreach entry $centres {
 global_connect
 
 # legal places, held from here on
-# dont_touch keeps the repairs off them, and a firm place keeps every later legalization
-# from moving them away from their grid
+# the placed cells are locked while the spares are legalized, so the spares take free sites
+# and no logic cell moves for them; dont_touch keeps the repairs off the spares, and a firm
+# place keeps every later legalization from moving them
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 set count 0
 foreach spare $spares {
   set_dont_touch [get_cells [$spare getName]]
