@@ -526,7 +526,7 @@ DROOP_REPORT ?= build/reports/droop.txt
 SPARE_CHECK = $(PYTHON) scripts/check_spares.py --list $(1) --def $(2) --spares flow/spares.txt \
   --plan $(PLAN_DIR)/plan.tcl --liberty $(TYP_LIBERTY) --capacitance $(CELL_CAPACITANCE) -o $(3)
 
-.PHONY: spare-check spare-check-fault spare-reach cell-capacitance cell-capacitance-check droop
+.PHONY: spare-check spare-check-fault spare-reach spef-connectivity spef-connectivity-fault cell-capacitance cell-capacitance-check droop
 
 $(STAMPS)/spares: FORCE $(RESULTS)/6_final.odb scripts/spare_list.tcl
 	$(call stamp,)
@@ -561,6 +561,20 @@ spare-reach: scripts/spare_reach.py flow/spares.txt
 	  --distance $(SPARE_REACH) --wire-kohm-per-um $(word 1,$(SIGNAL_WIRE)) --wire-pf-per-um $(word 2,$(SIGNAL_WIRE)) \
 	  -o build/reports/spare_reach.txt
 
+# every net of the view parasitics joined by its resistors, the project's stand-in for
+# sign-off's parasitics check on the one net where sign-off's extraction splits it
+spef-connectivity: $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef scripts/spef_connectivity.py
+	@mkdir -p build/reports
+	$(PYTHON) scripts/spef_connectivity.py $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef \
+	  -o build/reports/spef_connectivity.txt
+
+# the check must fail on a copy with one resistor of a net taken out
+spef-connectivity-fault: $(VIEWS)/$(DESIGN)_slow.spef scripts/spef_connectivity.py
+	@mkdir -p build/reports
+	awk '/^\*RES/ && !done {print; getline; done = 1; next} {print}' $< > build/reports/spef_cut.spef
+	if $(PYTHON) scripts/spef_connectivity.py build/reports/spef_cut.spef -o build/reports/spef_cut.txt > /dev/null; \
+	then echo "the fault was not found"; exit 1; else echo "the fault was found"; grep -m 1 '^FAIL' build/reports/spef_cut.txt; fi
+
 # capacitance of every kit cell between the supplies, from its transistor netlist
 CELL_CAPACITANCE_RUN = $(PYTHON) scripts/cell_capacitance.py --pdk-root $(PDK_ROOT) --netlist $(KIT_SPICE) \
   --liberty $(TYP_LIBERTY) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --models $(KIT_MODELS_SPICE)/models \
@@ -587,7 +601,7 @@ SIGNOFF_CONFIG := signoff/mulloway_acq.toml
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG)
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test ci signoff cases model-test function early placed-checks check-stages picture rebuilt-views
+.PHONY: test ci signoff cases model-test function early placed-checks check-stages picture picture-routed rebuilt-views
 
 cases:
 	$(PYTHON) model/cases.py
@@ -617,6 +631,10 @@ rebuilt-views: views
 picture: $(BUILD)/placed.def
 	$(PYTHON) scripts/layout_picture.py --def $(BUILD)/placed.def --lef $(LEFS) -o $(BUILD)/placed.png
 
+# the routed layout, with the decap cells pale and the spares black
+picture-routed: $(RESULTS)/6_final.def
+	$(PYTHON) scripts/layout_picture.py --def $< --lef $(LEFS) -o $(BUILD)/routed.png
+
 test: model-test function
 
 # the whole sign-off of the built layout, after the project's own checks
@@ -624,12 +642,12 @@ test: model-test function
 SIGNOFF_FLAGS ?=
 
 signoff: gds views check-floorplan check-stages clock-report model-check equiv xcheck scan-sim reset-seeds \
-  gate-activity spare-check
+  gate-activity spare-check spef-connectivity
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory droop
 
 ci: test gds check-floorplan placed-checks early check-stages clock-report equiv xcheck scan-sim \
-  reset-seeds gate-activity spare-check cell-capacitance-check views model-check rebuilt-views
+  reset-seeds gate-activity spare-check cell-capacitance-check views spef-connectivity model-check rebuilt-views
 
 # simulation and equivalence checks of the routed netlist
 VERIFY_DATABASE := $(RESULTS)/6_final.odb

@@ -9,6 +9,8 @@ import zlib
 import numpy as np
 
 UNIT_COLOURS = [
+    (r"^spare_", (0, 0, 0)),
+    (r"^decap_", (236, 226, 196)),
     (r"^g_lane\[(\d)\]", None),
     (r"^u_sequencer", (230, 160, 40)),
     (r"^u_ingest", (60, 170, 220)),
@@ -109,6 +111,8 @@ def main():
     ordered = sorted(cells, key=lambda cell: cell[1].startswith("RM_IHPSG13"))
     missing = set()
     for name, master, x, y, orient in ordered:
+        if master.startswith("sg13g2_fill"):
+            continue
         if master not in sizes:
             missing.add(master)
             continue
