@@ -228,3 +228,122 @@ figure. The plan carries each fix below.
      - minor
      - The count and the load rates are corrected.
      - the gate enables' duty in the workload, from the power analysis of release 1.1
+
+Decoupling and spare-cell review
+--------------------------------
+
+The plan of release 1.2 for decap and spare cells (the specification's sections Spare cells
+and Power grid and decoupling) was reviewed against the requirements and the kit's own
+views alone, through the cases of one clk_core edge in the densest lane against the decap
+in reach, the hold repair after routing with the decap in place, a spare flip-flop wired
+into a fix at the fast corner, a spare gate's leakage and input tie under scan, the router's
+access to pins between decap cells, and power and static drop with the decap's leakage. The
+plan as reviewed had 13 spares in each of 96 clusters, one tie cell a cluster and a reach
+of 250 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The estimate's own figures give 129 to 136 mV in each lane, more than the whole
+       margin of 120 mV, and the plan gave no figure. The memories' charge, 22 to 31 pC
+       for one access of a lane memory, is left out, and counting all of the registers'
+       charge at the rising edge overstates it by up to two, which still leaves about
+       65 mV.
+     - serious
+     - The memories' charge joins the charge at the edge, the droop is given in mV by
+       region and worst tile for both releases, and the upper bound is named as one. The
+       miss is listed with its figures. A transient or dynamic drop analysis was not run,
+       since none of the tools here does one on the block, and no Liberty below 1.08 V exists
+       to carry the droop into timing. Both stay open.
+     - ``make droop`` after every sign-off run, and the table of runs 13 and 14
+   * - D2
+     - The requirements limit the static drop to 3% on each rail, so the budget of 60 + 36 +
+       24 mV counted one rail only. With 3% on each it sums to 156 mV against 120 mV, and the
+       block had no share of its own.
+     - moderate
+     - The budget holds VDD and VSS together to 3%, and states the block's measured share
+       (0.2% a rail at most) beside it. The sign-off limit stays the requirements' 3% on
+       each rail, which the block meets with margin; a tighter locked limit is not the
+       block's to set.
+     - sign-off ``ir`` on VDD and VSS
+   * - D3
+     - The decap cells are spacers to the placer, like fill cells. A hold repair that
+       removes fillers first takes all 92,500 decap cells out without an error, and later
+       legalizations may move them.
+     - serious
+     - The hold repair removes the fill cells by name, the decap cells are placed firm, and
+       the repair stops with an error if their count changes. The nine free sites take one
+       ``sg13g2_dlygate4sd3_1``, two buffers or an antenna diode.
+     - the repair's log line of the decap count (FLW-0773), the spare check's decap count,
+       and sign-off ``placement``
+   * - D4
+     - The reach of 250 um took 6.8 ps/fF for every drive-1 driver and left out the spare's
+       own delay and the slew into 43 fF. With the Liberty tables a fix at 250 um adds 0.73
+       to 1.48 ns, more than the worst path's 0.61 ns.
+     - serious
+     - The reach is 180 um, derived from the Liberty tables with slews by ``make
+       spare-reach`` (at most 1.14 ns), and stated against the spread of setup slack (97.5%
+       of endpoints above 1.2 ns). The lanes have four by four clusters and the spine sixteen
+       by three.
+     - the spare check's spacing rule; ``make spare-reach``
+   * - D5
+     - A four-bit read-only register needs about eight three-input gates and four
+       multiplexers, which used every spare within reach of the register file.
+     - moderate
+     - The spine clusters hold two three-input NANDs, a three-input NOR, two multiplexers and
+       a delay cell, and three of them lie within reach of most of the register file.
+     - the spare check's count by kind and region
+   * - D6
+     - A spare flip-flop on a leaf 0.15 ns later than the register that feeds it fails hold
+       at the fast corner, and the pool had no delay cell. The added clock pin delays the
+       leaf's other sinks by 12 to 25 ps at the fast corner and up to 110 ps at the slow one
+       behind a drive-2 buffer.
+     - moderate
+     - Every cluster holds a ``sg13g2_dlygate4sd3_1``. A fix takes a leaf with fewer than
+       eight sinks behind a buffer of drive 4 or more, and checks setup, hold, recovery and
+       removal over the tapped leaf and reset net at both corners.
+     - the spare check's count by kind; a trial fix was not run
+   * - D7
+     - One tie cell drove 25 inputs, above the fanout limit of 8, and a metal cut of one pin
+       could leave others floating if the tie net ran through that pin.
+     - moderate
+     - Each tie cell takes at most eight pins, so a cluster has three (lane) or four (spine)
+       ties, and a fix reroutes the tie net it cuts.
+     - the spare check (pins per tie net, every spare input on a tie net of its own
+       cluster)
+   * - D8
+     - ``dont_touch`` stops the repairs but not the legalizer, so spares can move off their
+       grid. Timing reports the spare flip-flops' clock pins as unclocked.
+     - minor
+     - The spares are held firm after their one legalization. The unclocked spare
+       flip-flops are expected and named in the plan. Sign-off's ``constrained`` check
+       passes with them.
+     - the spare check's cluster spread and centres; sign-off ``constrained``
+   * - D9
+     - Decap placed after global routing takes Metal1 that the global router may have
+       counted, and pin access between decap cells is not checked.
+     - minor
+     - Signal routing starts at Metal2, so Metal1 is not a routing layer. The router's
+       checks are run on the decap layout.
+     - sign-off ``routing`` (no open, short or rule violation) and the router's own count
+       of violations (0)
+   * - D10
+     - The review found 3.07 fF for ``sg13g2_nand2_1`` against the plan's 4.3 fF.
+     - minor
+     - Not a fault of the plan: the review's deck put the supply on input B and tied the
+       output and VDD to ground. With every input at VSS, the output open and VDD at the
+       source, as ``make cell-capacitance`` does, the cell gives 4.30 fF. The decap figures
+       agreed.
+     - ``make cell-capacitance-check`` in CI, which compares the committed table with a fresh
+       one
+
+The review found no fault in the decap's leakage (about 69 uW typical, 256 uW at the fast
+corner, under 0.3% of the block's current) or in the spares' leakage (about 1 uW in all at
+the slow corner).
