@@ -1,16 +1,16 @@
 name,figure,value
 mulloway_acq,bench_events_per_us,4.051
-mulloway_acq,cell_area_um2,2.23744e+06
+mulloway_acq,cell_area_um2,2.28478e+06
 mulloway_acq,core_area_um2,4.91214e+06
 mulloway_acq,die_area_um2,5.01063e+06
 mulloway_acq,excepted_endpoints,252
 mulloway_acq,exceptions,14
-mulloway_acq,hold_slack_ns,0.061095
+mulloway_acq,hold_slack_ns,0.074628
 mulloway_acq,max_delays_ns,7.692
 mulloway_acq,multicycles,3
 mulloway_acq,period_ns,7.692
-mulloway_acq,power_mw,101.243
-mulloway_acq,setup_slack_ns,0.60988
+mulloway_acq,power_mw,101.377
+mulloway_acq,setup_slack_ns,0.644342
 mulloway_acq,synth_cells,99879
 mulloway_acq,timed_endpoints,105054
-mulloway_acq,wire_length_um,7.5523e+06
+mulloway_acq,wire_length_um,7.51811e+06
