@@ -5,7 +5,32 @@ Mulloway-ACQ enters the chip as one hard block, ``mulloway_acq``, in IHP SG13G2.
 Metal1 to TopMetal1 and leaves TopMetal2 to the chip. The timestamps enter on the west
 edge, the handover record leaves on the east edge, the register port sits at the north
 centre and the clocks, resets and scan ports at the south centre. The figures below come
-from the layout of release 1.1 as run 11 signed it off, unless another run is named.
+from the layout of release 1.2 as run 13 signed it off, unless another run is named.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds decoupling capacitance and spare cells to the layout of release 1.1 and
+keeps its RTL, and so its function, exactly. For the chip:
+
+* The outline, the memory places and every pin are release 1.0's. The abstract differs from
+  release 1.1's only in its antenna figures.
+* About 60% of the free sites hold decap cells (run 13: 90,907 cells, 3.04 nF at the typical
+  corner). Their leakage is 67.8 uW at the typical corner and 251.7 uW at the fast one.
+* 2,000 spare cells in 176 clusters are ready for metal-only fixes. Their list is a hand-off
+  view (``mulloway_acq_spares.txt``), described under Spare cells below.
+* The memory grids of lanes 1, 3, 5 and 7 reach 5 um beyond the memory's sides, so every
+  crossing of Metal5 and TopMetal1 has its via. The TopMetal1 straps, which are the supply
+  pins, are unchanged.
+* The netlist with supply pins lists the decap cells, which hold devices, so the chip's LVS
+  sees them. Fill cells are left out as before.
+* The placement and clock tree differ slightly from release 1.1's. The workload power is
+  101.4 mW (101.2), the insertion delay at the slow corner 2.226 ns on clk_core (2.138) and
+  1.040 ns at the fast corner (1.015), the skew 0.233 ns (0.256). The timing models are
+  written again and their arcs move with these figures.
+* The droop at a clk_core edge is estimated for the first time, and the estimate misses its
+  budget. The chip's supply design must take the block's charge at the edge into account
+  (see Supplies).
 
 Changes in release 1.1
 ----------------------
@@ -132,7 +157,7 @@ net. TopMetal2 is free over the whole block for that grid and for the chip's wir
 The limit on static drop is 3% on VDD and on VSS. The block and the chip split it between
 them, because their drops add. The block's own share is given below.
 
-.. list-table:: Static drop of the block (run 11, sign-off ``ir``)
+.. list-table:: Static drop of the block (run 13, sign-off ``ir``)
    :header-rows: 1
 
    * - net
@@ -140,21 +165,41 @@ them, because their drops add. The block's own share is given below.
      - where
      - left to the chip
    * - VDD
-     - 0.082% (0.979 mV)
-     - clock buffer at (762.00, 953.07) um
-     - 2.92%
+     - 0.136% (1.63 mV)
+     - buffer at (936.07, 763.28) um
+     - 2.86%
    * - VSS
-     - 0.088% (1.052 mV)
-     - clock buffer at (2626.74, 33.71) um
+     - 0.076% (0.91 mV)
+     - lane 7 register at (2620.26, 49.44) um
      - 2.92%
 
 The analysis is static, at 1.2 V, with the instance power of the testbench's workload run
-(101.2 mW at the typical corner, sign-off ``power`` of run 11, about 84 mA). That leaves
+(101.4 mW at the typical corner, sign-off ``power`` of run 13, about 84 mA). That leaves
 the chip about 2.9% (35 mV) for its grid down to the block's TopMetal1 straps. The block's
 figure treats all 108 TopMetal1 pin shapes of each supply as ideal sources at once, so each
 strap is held at the supply along its whole length. It is therefore optimistic when the chip
 feeds fewer points, and the drop along the TopMetal1 straps between the chip's vias belongs
-in the chip's analysis. Dynamic drop was not analysed.
+in the chip's analysis. The specification's droop budget holds VDD and VSS together to 3%,
+since a cell sees their sum.
+
+Decoupling and droop
+~~~~~~~~~~~~~~~~~~~~
+
+About 60% of the block's free sites hold decap cells: 90,907 cells (80,456
+``sg13g2_decap_8`` and 10,451 ``sg13g2_decap_4``, 1.10 mm2) with 3.04 nF at the typical
+corner, 0.24 to 0.26 nF in each lane fence and 0.85 nF in the spine. With the cells that do
+not switch, each lane holds about 0.42 nF. The decap leaks 67.8 uW at the typical corner and
+251.7 uW at the fast corner.
+
+At each clk_core edge a lane draws about 55 pC for its registers, clock gates, clock tree and
+memory, and the block 527 pC (``make droop``, run 13). Drawn from the block's own
+capacitance alone, that would drop the supply by 130 to 135 mV in the lanes, against the
+24 mV that the specification budgets for the droop at an edge (section Power grid and
+decoupling). The block cannot hold that charge by itself: a lane would need 2.3 nF, and its
+whole fence holds 1.3 nF as decap. The estimate leaves out the package and the chip's grid
+and decap, which deliver part of the charge within the edge, and the timing of the current.
+The chip's dynamic drop analysis must therefore take the block's charge at the clock edge
+into account. No dynamic drop analysis of the block was run.
 
 Clocks
 ------
@@ -171,13 +216,13 @@ The table gives the latest and earliest arrival of the rising edge at each domai
 from the edge at the block pin, divider gate and root multiplexer included. Skew is the
 spread over the domain's flip-flops. The clk_core row counts every register on the clk_core
 tree, those of the divided clocks included. The figures are those of
-``runs/11_clock_report.txt``, written by ``make clock-report`` on the routed layout of run 11,
+``runs/13_clock_report.txt``, written by ``make clock-report`` on the routed layout of run 13,
 with the technology LEF's via resistances. The 244 clock gates (the two dividers and 242 in
-front of register banks) see the clock between 0.735 and 1.659 ns at the slow corner and
-between 0.360 and 0.804 ns at the fast corner, ahead of the registers that they clock, and
+front of register banks) see the clock between 0.863 and 1.830 ns at the slow corner and
+between 0.425 and 0.875 ns at the fast corner, ahead of the registers that they clock, and
 count toward neither figure.
 
-.. list-table:: Insertion delay and skew (ns, run 11)
+.. list-table:: Insertion delay and skew (ns, run 13)
    :header-rows: 1
 
    * - domain
@@ -192,43 +237,43 @@ count toward neither figure.
    * - clk_core
      - 20,584
      - 10
-     - 1.723
-     - 2.138
-     - 0.256
-     - 0.831
-     - 1.015
-     - 0.104
+     - 1.837
+     - 2.226
+     - 0.233
+     - 0.863
+     - 1.040
+     - 0.117
    * - clk_div2
      - 1,612
      - 2
-     - 1.728
-     - 2.137
-     - 0.159
-     - 0.845
-     - 0.969
-     - 0.043
+     - 1.844
+     - 2.226
+     - 0.091
+     - 0.908
+     - 1.040
+     - 0.039
    * - clk_div4
      - 559
      - 0
-     - 2.013
-     - 2.138
-     - 0.126
-     - 0.943
-     - 1.015
-     - 0.071
+     - 2.056
+     - 2.152
+     - 0.097
+     - 0.963
+     - 1.014
+     - 0.051
    * - clk_hk
      - 93
      - 0
-     - 1.970
-     - 2.044
-     - 0.075
-     - 0.900
-     - 0.909
-     - 0.009
+     - 2.068
+     - 2.090
+     - 0.022
+     - 0.953
+     - 0.963
+     - 0.010
 
 Where clk_core meets a divided clock, the skew between launching and capturing registers is
-at most 0.164 ns (clk_div2) and 0.158 ns (clk_div4) at the slow corner and 0.052 and
-0.050 ns at the fast corner. The limits are 3.0 ns of insertion delay and 0.6 ns of skew.
+at most 0.200 ns (clk_div2) and 0.126 ns (clk_div4) at the slow corner and 0.096 and
+0.072 ns at the fast corner. The limits are 3.0 ns of insertion delay and 0.6 ns of skew.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -284,7 +329,7 @@ about 2.34 ns after the edge at the ``clk_core`` pin at the slow corner.
 The reset pins are bounded to one clk_core period (7.692 ns) without a hold check, because
 they assert asynchronously and are released through synchronizers.
 
-.. list-table:: Mean clock arrival at the registers (ns, run 11, sign-off ``clocks``)
+.. list-table:: Mean clock arrival at the registers (ns, run 13, sign-off ``clocks``)
    :header-rows: 1
 
    * - clock
@@ -293,30 +338,36 @@ they assert asynchronously and are released through synchronizers.
      - fast
      - port registers, largest distance from the mean at the slow corner
    * - clk_core
-     - 1.984
-     - 1.278
-     - 0.870
-     - 0.064 (29 registers)
+     - 2.059
+     - 1.313
+     - 0.878
+     - 0.046 (29 registers)
    * - clk_div2
-     - 2.016
-     - 1.291
-     - 0.860
-     - 0.063 (35 registers)
+     - 2.149
+     - 1.377
+     - 0.922
+     - 0.035 (35 registers)
    * - clk_div4
-     - 2.048
-     - 1.320
-     - 0.893
-     - 0.045 (108 registers)
+     - 2.064
+     - 1.325
+     - 0.895
+     - 0.035 (108 registers)
    * - clk_hk
-     - 2.002
-     - 1.258
-     - 0.836
-     - 0.057 (85 registers)
+     - 2.033
+     - 1.300
+     - 0.890
+     - 0.014 (85 registers)
    * - scan_clk, shift
-     - 2.594
-     - 1.650
-     - 1.123
-     - 0.100 (257 registers)
+     - 2.908
+     - 1.792
+     - 1.153
+     - 0.788 (257 registers)
+
+In scan shift the register port's registers see scan_clk up to 0.79 ns after the mean at the
+slow corner (release 1.1: 0.10 ns), within the 1.2 ns that the shift budgets allow. The
+clk_hk root carries ten delay buffers in release 1.2 against seven, so that clk_hk ends with
+the longer clk_core tree in the func mode, and in shift those buffers lie on scan_clk's path
+to the port registers.
 
 The sign-off extracts its own parasitics at maximum RC, so its arrivals can differ from the
 clock report's, which uses the flow's nominal rules, by a few tens of picoseconds.
@@ -574,6 +625,24 @@ at every corner (setup +14.06 ns at the slow corner and hold +0.061 ns at the fa
 in run 11). The clock gates are open throughout the shift, since their test enable is
 ``scan_en``.
 
+Spare cells
+-----------
+
+2,000 spare cells stand in 176 clusters for fixes that change only metal and vias: 16 in each
+lane fence (four by four) and 48 in the spine (sixteen by three), so every logic cell lies
+within 180 um of a cluster. A lane cluster holds one each of ``sg13g2_inv_2``,
+``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_nand3_1``, ``sg13g2_nor3_1``,
+``sg13g2_mux2_1``, ``sg13g2_dfrbp_1``, ``sg13g2_dlygate4sd3_1``, ``sg13g2_tiehi`` and
+``sg13g2_tielo``. A spine cluster holds two inverters, two of each two-input gate, two
+three-input NANDs, two multiplexers and one of the rest. Every input is tied low by a
+``sg13g2_tielo`` of the cluster (one for every eight pins), every output is open, and every
+spare, tie and tie net is ``dont_touch``. The spare flip-flops are on no clock tree and in no
+scan chain. ``views/mulloway_acq_spares.txt`` lists each spare and tie with its cell, place,
+orientation, region and ``dont_touch`` flag. The specification (section Spare cells) gives
+the fixes that the pool was sized for, the delay that a fix at full reach adds (at most
+1.14 ns at the slow corner) and how a spare flip-flop is clocked and checked in a fix.
+``make spare-check`` holds the layout to the plan.
+
 Views
 -----
 
@@ -602,14 +671,17 @@ Views
      - constraints of the two modes
    * - ``clock_report.txt``
      - insertion delay and skew by domain at both corners
+   * - ``mulloway_acq_spares.txt``
+     - the spare cells and their ties, with cell, place, orientation, region and
+       ``dont_touch``
 
-The LEF and both Liberty files are also committed under ``views/``, and the sign-off's
-``rebuilt`` check compares them with the built ones. ``views/README.rst`` says how each view
+The LEF, both Liberty files and the spare list are also committed under ``views/``, and the
+sign-off's ``rebuilt`` check compares them with the built ones. ``views/README.rst`` says how each view
 was made. The parasitics carry the kit's spread between its minimum, nominal and maximum
 extraction rules onto the flow's nominal rules, with the technology LEF's via resistances,
 so the slow corner raises wire resistance as well as capacitance. The views alone therefore
-give a slow-corner setup slack of +0.492 ns in the func mode, against +0.610 ns in the
-sign-off, whose corners scale capacitance only.
+give a slow-corner setup slack of +0.531 ns in the func mode, against +0.644 ns in the
+sign-off, whose corners scale capacitance only (run 13).
 
 The pins, the outline and the memory places are those of release 1.0 and are held by the
 floorplan check, so the abstract of a later layout may differ from release 1.0's only in its
@@ -633,7 +705,8 @@ Not run or not checked
        density are left to the chip.
    * - static drop with the chip's feed points
      - The block's figure assumes feeding at all 108 TopMetal1 pin shapes of each supply at
-       once (see Supplies). Dynamic drop was not analysed.
+       once (see Supplies). Dynamic drop was not analysed, and the droop estimate misses its
+       budget (see Decoupling and droop).
    * - capture in test mode
      - The sign-off times functional operation with ``test_mode`` and ``scan_en`` low and
        the shift with both high. Capture with ``test_mode`` high has no mode of its own. It
