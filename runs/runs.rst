@@ -138,3 +138,23 @@ wires. Area is the placed cell area without the memories.
      - 0
      - 2,237,440
      - ``12_release_1_1.rst``
+   * - 13
+     - cdd8cb3
+     - ``make signoff``, recorded, decap and spares
+     - +0.644 (func)
+     - 0
+     - +0.075 (func and shift, fast)
+     - 0
+     - 0
+     - 2,284,783
+     - ``13_decap_and_spares.rst``
+   * - 14
+     - cdd8cb3
+     - ``make signoff`` from a clean checkout, release bars
+     - +0.644 (func)
+     - 0
+     - +0.075 (func and shift, fast)
+     - 0
+     - 0
+     - 2,284,783
+     - ``14_release_1_2.rst``
