@@ -8,6 +8,9 @@ SIMULATOR_EXE := /usr/local/bin/poppy
 SIMULATE = $(SIMULATOR_EXE) sim --threads $(THREADS) --seed 1 -nospecify
 
 # inputs
+# the RTL that the checks compare with, which a metal-only change replaces by its patched copy
+CHECK_RTL ?= $(RTL_FILES)
+
 # the last database of the flow, placed now and routed later, and the chain record beside it
 VERIFY_DATABASE ?= $(RESULTS)/3_place.odb
 SCAN_RECORD ?= $(dir $(VERIFY_DATABASE))scan_chains.txt
@@ -43,10 +46,10 @@ $(CHECK_NETLIST) $(CHECKS)/equiv/in/netlist.v &: $(CHECKS)/stamps/netlist
 	  || { tail -20 $(CHECKS)/netlist/write.log; exit 1; }
 
 # equivalence
-$(CHECKS)/equiv/in/reference.v: $(RTL_FILES) tools/verify.mk
+$(CHECKS)/equiv/in/reference.v: $(CHECK_RTL) tools/verify.mk
 	@mkdir -p $(@D)
 	$(SYNTHESIS_EXE) ref --top $(DESIGN) -G LANES=$(LANES) $(foreach lib,$(VERIFY_LIBERTY),--lib $(lib)) \
-	  --remove-port scan_out --findings $(CHECKS)/equiv/reference.findings -o $@ $(RTL_FILES) \
+	  --remove-port scan_out --findings $(CHECKS)/equiv/reference.findings -o $@ $(CHECK_RTL) \
 	  > $(CHECKS)/equiv/reference.log 2>&1 || { tail -20 $(CHECKS)/equiv/reference.log; exit 1; }
 
 # the checker refuses a path through a link and inputs in its own folder, so it runs in the
@@ -88,8 +91,8 @@ mkdir -p $(CHECKS)/xcheck && printf '%s\n' $(1) $(SRAM_MODELS) $(KIT_MODELS)/sg1
 done; exit $$failed
 endef
 
-xcheck: $(CHECK_NETLIST) $(XCHECK_BENCH) $(RTL_FILES)
-	$(call reset_states,$(RTL_FILES),rtl)
+xcheck: $(CHECK_NETLIST) $(XCHECK_BENCH) $(CHECK_RTL)
+	$(call reset_states,$(CHECK_RTL),rtl)
 	$(call reset_states,$(CHECK_NETLIST),netlist)
 
 # scan shift
@@ -127,7 +130,8 @@ scan-sim: $(CHECKS)/scan/cells.v $(CHECKS)/scan/lengths.txt $(CHECK_NETLIST) $(S
 TESTBENCH_FILES ?= tb/tb_port_checks.sv tb/tb_mulloway_acq.sv
 RESET_SEEDS := $(shell seq 1 32)
 RESET_JOBS := 4
-RESET_RUN := +test=reset +seed=2 +verilator+rand+reset+2
+CASE_ARGS ?=
+RESET_RUN := +test=reset +seed=2 +verilator+rand+reset+2 $(CASE_ARGS)
 RESET_RUN_LIMIT_S := 120
 RESET_DIR := $(CHECKS)/reset_seeds
 
@@ -141,13 +145,13 @@ endef
 
 # the build is redone on every call, since it takes about a second and the files may be
 # swapped for others on the command line
-reset-seeds: $(RTL_FILES) $(TESTBENCH_FILES) scripts/liberty_models.py
+reset-seeds: $(CHECK_RTL) $(TESTBENCH_FILES) scripts/liberty_models.py
 	rm -rf $(RESET_DIR) && mkdir -p $(RESET_DIR)
-	$(PYTHON) scripts/liberty_models.py $(STDCELL_LIBERTY) --netlist $(RTL_FILES) -o $(RESET_DIR)/cells.v
+	$(PYTHON) scripts/liberty_models.py $(STDCELL_LIBERTY) --netlist $(CHECK_RTL) -o $(RESET_DIR)/cells.v
 	$(SIMULATOR_EXE) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(RESET_JOBS) \
 	  --Mdir $(RESET_DIR)/obj --top-module tb_mulloway_acq -o bench \
-	  $(RESET_DIR)/cells.v $(SRAM_MODELS) $(RTL_FILES) $(TESTBENCH_FILES) > $(RESET_DIR)/build.log 2>&1 \
+	  $(RESET_DIR)/cells.v $(SRAM_MODELS) $(CHECK_RTL) $(TESTBENCH_FILES) > $(RESET_DIR)/build.log 2>&1 \
 	  || { tail -20 $(RESET_DIR)/build.log; exit 1; }
 	@start=$$(date +%s); \
 	printf '%s\n' $(RESET_SEEDS) | xargs -P $(RESET_JOBS) -I{} sh -c '$(reset_seed)' seed {}; \
@@ -198,16 +202,16 @@ endef
 
 define gate_run
 log=$(1)/$(2).log; begin=$$(date +%s); \
-$(SIMULATE) -f $(1)/bench.f --top tb_gate_activity $(GATE_RUN_$(2)) > $$log 2>&1; status=$$?; \
+$(SIMULATE) -f $(1)/bench.f --top tb_gate_activity $(GATE_RUN_$(2)) $(CASE_ARGS) > $$log 2>&1; status=$$?; \
 if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && grep -q "^GATE ACTIVITY PASS" $$log; then result=pass; \
 else result="FAIL (exit $$status)"; failed=$$((failed + 1)); fi; \
 echo "$(2): $$result after $$(( $$(date +%s) - begin )) s, $$(grep -h "^BENCH\|^GATE" $$log | paste -s -d ' ')"; \
 grep -h -m 5 "ERROR" $$log;
 endef
 
-gate-activity: $(RTL_FILES) $(TESTBENCH_FILES) $(GATE_BENCH) scripts/liberty_models.py
+gate-activity: $(CHECK_RTL) $(TESTBENCH_FILES) $(GATE_BENCH) scripts/liberty_models.py
 	rm -rf $(GATE_DIR)
-	$(call gate_bench,$(GATE_DIR),$(RTL_FILES))
+	$(call gate_bench,$(GATE_DIR),$(CHECK_RTL))
 	@start=$$(date +%s); failed=0; \
 	$(foreach run,$(GATE_RUNS),$(call gate_run,$(GATE_DIR),$(run))) \
 	echo "gate activity: $$(( $(words $(GATE_RUNS)) - failed )) of $(words $(GATE_RUNS)) runs passed, $$(( $$(date +%s) - start )) s"; \
@@ -263,3 +267,26 @@ endef
 
 gate-activity-fault: $(RTL_FILES) $(TESTBENCH_FILES) $(GATE_BENCH) scripts/liberty_models.py
 	@$(foreach fault,$(GATE_FAULTS),( $(call gate_fault,$(fault)) ) || exit 1;)
+
+# the metal-only change
+# the same checks on the change's routed database and the patched copy of the sources, in a
+# folder of their own; the proof must fail with release 1.2's routed netlist against the
+# patched RTL, at the read data bit that the change alters
+ECO_CHECKS = $(ECO)/checks
+ECO_CHECK_VARS = VERIFY_DATABASE=$(ECO_RESULTS)/6_final.odb CHECKS=$(ECO_CHECKS) CHECK_RTL="$(ECO_RTL)" \
+  TESTBENCH_FILES="$(ECO_COPY)/tb/tb_port_checks.sv $(ECO_COPY)/tb/tb_mulloway_acq.sv" \
+  CASE_ARGS=+cases=$(ECO_COPY)/tests/cases
+
+.PHONY: eco-equiv eco-xcheck eco-scan-sim eco-reset-seeds eco-gate-activity eco-equiv-fault
+
+eco-equiv eco-xcheck eco-scan-sim eco-reset-seeds eco-gate-activity: eco-sources eco
+	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) $(ECO_CHECK_VARS)
+
+eco-equiv-fault: eco-sources $(CHECKS)/equiv/in/netlist.v
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(ECO_CHECKS)/equiv/in/reference.v
+	@mkdir -p $(ECO_CHECKS)/equiv_base/in
+	cp $(ECO_CHECKS)/equiv/in/reference.v $(ECO_CHECKS)/equiv/in/reference.v.boxes $(ECO_CHECKS)/equiv_base/in/
+	cp $(CHECKS)/equiv/in/netlist.v $(ECO_CHECKS)/equiv_base/in/
+	if ( $(call equivalence,$(ECO_CHECKS)/equiv_base) ); then echo "release 1.2 was found equal"; exit 1; \
+	else echo "release 1.2 differs from the patched RTL"; \
+	  grep -h -o 'file_read_data[^" ,]*' $(ECO_CHECKS)/equiv_base/report.json | sort -u | head -5; fi
