@@ -25,6 +25,7 @@ HIER_NETLIST := $(SYNTH_DIR)/$(DESIGN).hier.v
 PLAN_DIR := $(BUILD)/floorplan
 RESULTS := $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base
 LOGS := $(BUILD)/logs/ihp-sg13g2/$(DESIGN)/base
+ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/$(DESIGN)/eco
 SPARE_BUILD := $(BUILD)/spares
 SPARE_LIST := $(SPARE_BUILD)/spares.txt
 
@@ -192,20 +193,22 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 # insertion delay and skew of each domain at both corners, on the routed design unless
 # another stage is named
 CLOCK_REPORT_STAGE ?= 6_final
-CLOCK_REPORT := $(BUILD)/reports/clock_report.txt
+CLOCK_REPORT_RESULTS ?= $(RESULTS)
+CLOCK_REPORTS ?= $(BUILD)/reports
+CLOCK_REPORT := $(CLOCK_REPORTS)/clock_report.txt
 
-clock-report: $(RESULTS)/$(CLOCK_REPORT_STAGE).odb scripts/clock_latency.tcl scripts/cut_resistance.tcl \
+clock-report: $(CLOCK_REPORT_RESULTS)/$(CLOCK_REPORT_STAGE).odb scripts/clock_latency.tcl scripts/cut_resistance.tcl \
   scripts/clock_report.py constraints/func.sdc
-	@mkdir -p $(BUILD)/reports
+	@mkdir -p $(CLOCK_REPORTS)
 	for corner in slow fast; do \
 	  CORNER=$$corner DATABASE=$(abspath $<) SDC=$(abspath constraints/func.sdc) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
-	  ROUTED=$(if $(filter 5_% 6_%,$(CLOCK_REPORT_STAGE)),1,0) OUTPUT=$(abspath $(BUILD)/reports/clock_latency_$$corner.txt) \
-	  OUTPUT_SPEF=$(abspath $(BUILD)/reports/clock_latency.spef) \
-	  $(LAYOUT_SCRIPT) scripts/clock_latency.tcl > $(BUILD)/reports/clock_latency_$$corner.log 2>&1 \
-	    || { tail -20 $(BUILD)/reports/clock_latency_$$corner.log; exit 1; }; \
+	  ROUTED=$(if $(filter 5_% 6_%,$(CLOCK_REPORT_STAGE)),1,0) OUTPUT=$(abspath $(CLOCK_REPORTS)/clock_latency_$$corner.txt) \
+	  OUTPUT_SPEF=$(abspath $(CLOCK_REPORTS)/clock_latency.spef) \
+	  $(LAYOUT_SCRIPT) scripts/clock_latency.tcl > $(CLOCK_REPORTS)/clock_latency_$$corner.log 2>&1 \
+	    || { tail -20 $(CLOCK_REPORTS)/clock_latency_$$corner.log; exit 1; }; \
 	done
-	rm -f $(BUILD)/reports/clock_latency.spef
-	$(PYTHON) scripts/clock_report.py $(BUILD)/reports/clock_latency_slow.txt $(BUILD)/reports/clock_latency_fast.txt \
+	rm -f $(CLOCK_REPORTS)/clock_latency.spef
+	$(PYTHON) scripts/clock_report.py $(CLOCK_REPORTS)/clock_latency_slow.txt $(CLOCK_REPORTS)/clock_latency_fast.txt \
 	  -o $(CLOCK_REPORT)
 
 # stage reports
@@ -264,7 +267,8 @@ include tools/views.mk
 VIEWS := build/views
 VIEW_STAMPS := $(VIEWS)/stamps
 VIEW_LOGS := $(VIEWS)/logs
-VIEW_DATABASE := $(RESULTS)/6_final.odb
+VIEW_RESULTS := $(ECO_RESULTS)
+VIEW_DATABASE := $(VIEW_RESULTS)/6_final.odb
 KIT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
 SDC_PROCEDURES := /opt/signoff/sdc.tcl
 
@@ -280,10 +284,11 @@ views-layout: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v
 abstract: $(VIEWS)/$(DESIGN).lef
 	cp $< views/$(DESIGN).lef
 
-# spare cells for metal-only fixes, and their committed copy
-$(VIEWS)/$(DESIGN)_spares.txt: $(SPARE_LIST)
+# spare cells for metal-only fixes, with those that the change uses, and their committed copy
+$(VIEWS)/$(DESIGN)_spares.txt: FORCE
+	$(MAKE) --no-print-directory eco-spare-list
 	@mkdir -p $(@D)
-	cp $< $@
+	cmp -s $(ECO_SPARE_BUILD)/spares.txt $@ || cp $(ECO_SPARE_BUILD)/spares.txt $@
 
 spare-list: $(VIEWS)/$(DESIGN)_spares.txt
 	cp $< views/$(DESIGN)_spares.txt
@@ -292,7 +297,7 @@ $(VIEW_STAMPS)/database: FORCE $(VIEW_DATABASE)
 	$(call stamp,)
 
 # stream
-$(VIEWS)/$(DESIGN).gds: $(RESULTS)/6_final.gds
+$(VIEWS)/$(DESIGN).gds: $(VIEW_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -363,8 +368,9 @@ $(VIEW_STAMPS)/clock_report: FORCE $(VIEW_STAMPS)/database scripts/clock_latency
 	$(call stamp,)
 
 $(VIEWS)/clock_report.txt: $(VIEW_STAMPS)/clock_report
-	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_STAGE=6_final
-	cp $(CLOCK_REPORT) $@
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_STAGE=6_final CLOCK_REPORT_RESULTS=$(VIEW_RESULTS) \
+	  CLOCK_REPORTS=$(VIEWS)/clock
+	cp $(VIEWS)/clock/clock_report.txt $@
 
 # the views read back alone
 # the abstract and both netlists against each other and the kit's LEF, then every mode and
@@ -411,7 +417,7 @@ $(MODEL_BUILD)/func_model.sdc: constraints/func.sdc
 	grep -v '^set_driving_cell' $< > $@
 	test $$(grep -c '^set_driving_cell' $<) -gt 0 && ! grep -q 'set_driving_cell' $@
 
-$(MODEL_BUILD)/%.lib: $(RESULTS)/6_final.odb $(MODEL_BUILD)/func_model.sdc $(VIEWS)/$(DESIGN)_%.spef \
+$(MODEL_BUILD)/%.lib: $(VIEW_DATABASE) $(MODEL_BUILD)/func_model.sdc $(VIEWS)/$(DESIGN)_%.spef \
   scripts/timing_model.tcl
 	@mkdir -p $(@D)
 	CORNER=$* DATABASE=$(abspath $<) SDC=$(abspath $(MODEL_BUILD)/func_model.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -430,14 +436,14 @@ $(VIEWS)/$(DESIGN)_%.lib: $(MODEL_BUILD)/%.lib scripts/liberty_note.py
 
 # port timing of the block on the model's parasitics, with the func constraints as they
 # stand and with those of the model, without drivers
-$(MODEL_BUILD)/driven/block_%.txt $(MODEL_BUILD)/driven/block_%.tcl: $(RESULTS)/6_final.odb $(VIEWS)/$(DESIGN)_%.spef \
+$(MODEL_BUILD)/driven/block_%.txt $(MODEL_BUILD)/driven/block_%.tcl: $(VIEW_DATABASE) $(VIEWS)/$(DESIGN)_%.spef \
   constraints/func.sdc scripts/port_timing.tcl
 	@mkdir -p $(@D)
 	CORNER=$* DATABASE=$(abspath $<) SDC=$(abspath constraints/func.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
 	SPEF=$(abspath $(VIEWS)/$(DESIGN)_$*.spef) OUTPUT=$(abspath $(@D)/block_$*.txt) OUTPUT_TCL=$(abspath $(@D)/block_$*.tcl) \
 	$(VIEW_SCRIPT) scripts/port_timing.tcl > $(@D)/block_$*.log 2>&1 || { tail -20 $(@D)/block_$*.log; exit 1; }
 
-$(MODEL_BUILD)/undriven/block_%.txt $(MODEL_BUILD)/undriven/block_%.tcl: $(RESULTS)/6_final.odb $(VIEWS)/$(DESIGN)_%.spef \
+$(MODEL_BUILD)/undriven/block_%.txt $(MODEL_BUILD)/undriven/block_%.tcl: $(VIEW_DATABASE) $(VIEWS)/$(DESIGN)_%.spef \
   $(MODEL_BUILD)/func_model.sdc scripts/port_timing.tcl
 	@mkdir -p $(@D)
 	CORNER=$* DATABASE=$(abspath $<) SDC=$(abspath $(MODEL_BUILD)/func_model.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -528,23 +534,29 @@ SPARE_CHECK = $(PYTHON) scripts/check_spares.py --list $(1) --def $(2) --spares 
 
 .PHONY: spare-check spare-check-fault spare-reach spef-connectivity spef-connectivity-fault cell-capacitance cell-capacitance-check droop
 
-$(STAMPS)/spares: FORCE $(RESULTS)/6_final.odb scripts/spare_list.tcl
+# the layout that the list and the check read, release 1.2's unless given
+SPARE_DATABASE := $(RESULTS)/6_final.odb
+SPARE_LAYOUT := $(RESULTS)/6_final.def
+SPARE_STAMP := $(STAMPS)/spares
+
+$(SPARE_STAMP): FORCE $(SPARE_DATABASE) scripts/spare_list.tcl
 	$(call stamp,)
 
-$(SPARE_LIST): $(STAMPS)/spares
+$(SPARE_LIST): $(SPARE_STAMP)
 	@mkdir -p $(@D)
-	DATABASE=$(abspath $(RESULTS)/6_final.odb) OUTPUT=$(abspath $@) $(LAYOUT_SCRIPT) scripts/spare_list.tcl \
+	DATABASE=$(abspath $(SPARE_DATABASE)) OUTPUT=$(abspath $@) $(LAYOUT_SCRIPT) scripts/spare_list.tcl \
 	  > $(SPARE_BUILD)/list.log 2>&1 || { tail -20 $(SPARE_BUILD)/list.log; exit 1; }
 
-spare-check: $(SPARE_LIST) $(RESULTS)/6_final.def flow/spares.txt scripts/check_spares.py $(CELL_CAPACITANCE)
-	$(call SPARE_CHECK,$(SPARE_LIST),$(RESULTS)/6_final.def,$(SPARE_BUILD)/check.txt) > $(SPARE_BUILD)/check.log \
+spare-check: $(SPARE_LIST) $(SPARE_LAYOUT) flow/spares.txt scripts/check_spares.py $(CELL_CAPACITANCE)
+	$(call SPARE_CHECK,$(SPARE_LIST),$(SPARE_LAYOUT),$(SPARE_BUILD)/check.txt) > $(SPARE_BUILD)/check.log \
 	  || { cat $(SPARE_BUILD)/check.log; exit 1; }
-	@sed -n '/^spares by region/,$$p' $(SPARE_BUILD)/check.txt
+	@sed -n '/^used spares/,$$p' $(SPARE_BUILD)/check.txt
 
-# the check must fail on a cluster moved out of its lane and on a spare output that drives a net
-spare-check-fault: $(SPARE_LIST) $(RESULTS)/6_final.def scripts/spare_faults.py
-	$(PYTHON) scripts/spare_faults.py --def $(RESULTS)/6_final.def --list $(SPARE_LIST) --output $(SPARE_BUILD)/faults
-	for fault in moved loaded; do \
+# the check must fail on a cluster moved out of its lane, on a spare output that drives a net
+# and on a spare listed with the wrong use
+spare-check-fault: $(SPARE_LIST) $(SPARE_LAYOUT) scripts/spare_faults.py
+	$(PYTHON) scripts/spare_faults.py --def $(SPARE_LAYOUT) --list $(SPARE_LIST) --output $(SPARE_BUILD)/faults
+	for fault in moved loaded listed; do \
 	  if $(call SPARE_CHECK,$(SPARE_BUILD)/faults/$$fault.txt,$(SPARE_BUILD)/faults/$$fault.def,$(SPARE_BUILD)/faults/$$fault.check) \
 	    > $(SPARE_BUILD)/faults/$$fault.log; then echo "$$fault: the fault was not found"; exit 1; fi; \
 	  echo "$$fault: the fault was found"; grep -m 2 '^FAIL' $(SPARE_BUILD)/faults/$$fault.check; \
@@ -652,3 +664,134 @@ ci: test gds check-floorplan placed-checks early check-stages clock-report equiv
 # simulation and equivalence checks of the routed netlist
 VERIFY_DATABASE := $(RESULTS)/6_final.odb
 include tools/verify.mk
+
+# metal-only change of release 1.3
+# the patches in eco/ apply to a copy of the sources, which the change's own sign-off
+# configuration reads; the sources of release 1.2 stay as they are
+ECO := build/eco
+ECO_COPY := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL = $(patsubst rtl/%,$(ECO_COPY)/rtl/%,$(RTL_FILES))
+ECO_DESIGN := $(ECO)/design.json
+ECO_SYNTH := $(ECO)/synth
+ECO_NETLIST := $(ECO_SYNTH)/$(DESIGN).v
+
+.PHONY: eco-sources eco-synth
+
+eco-sources: $(ECO_DESIGN)
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO)/stamps/sources: FORCE $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard tests/cases/*) \
+  $(wildcard model/*.py) design.json scripts/eco_design.py
+	$(call stamp,)
+
+# the cases are written again by the copy's model, so that a patch of the model reaches them
+$(ECO_DESIGN): $(ECO)/stamps/sources
+	rm -rf $(ECO_COPY)
+	mkdir -p $(ECO_COPY)/tests
+	cp -r rtl tb model $(ECO_COPY)/
+	cp -r tests/cases $(ECO_COPY)/tests/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_COPY) < $$patch || exit 1; done
+	cd $(ECO_COPY) && $(PYTHON) model/cases.py > /dev/null
+	$(PYTHON) scripts/eco_design.py design.json --copy $(ECO_COPY) --plusarg +cases=$(ECO_COPY)/tests/cases -o $@
+
+$(ECO)/stamps/synth: FORCE $(ECO_DESIGN) $(SYNTHESIS_SCRIPT) tools/tools.mk constraints/func.sdc
+	$(call stamp,$(LANES) $(MACROS) $(SYNTHESIS_DONT_USE) $(shell cat $(ECO_RTL) | sha256sum))
+
+$(ECO_NETLIST): $(ECO)/stamps/synth
+	@mkdir -p $(ECO_SYNTH)
+	SYNTH_THREADS=$(THREADS) LANES=$(LANES) RTL_FILES="$(ECO_RTL)" MACROS="$(MACROS)" \
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SYNTH_DONT_USE="$(SYNTHESIS_DONT_USE)" \
+	SYNTH_SDC=constraints/func.sdc SYNTH_REPORTS=$(ECO_SYNTH) SYNTH_OUTPUT=$(ECO_NETLIST) \
+	SYNTH_HIER_OUTPUT=$(ECO_SYNTH)/$(DESIGN).hier.v $(SYNTHESIS) > $(ECO_SYNTH)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(ECO_SYNTH)/synth.log
+
+# the change on release 1.2's routed database
+# the netlist is changed on the database, then a session from the layout text routes the
+# changed nets with every other wire held as a special wire, and the new wires are put into
+# the patched layout; the flow's final report and stream then run as a variant of their own
+ECO_LOGS := $(BUILD)/logs/ihp-sg13g2/$(DESIGN)/eco
+ECO_WORK := $(ECO)/layout
+ECO_BOTTOM_LAYER := Metal2
+ECO_TOP_LAYER := Metal3
+ECO_ALLOWED_LAYERS := Metal1 Via1 Metal2 Via2 Metal3
+ECO_HELD_LAYERS := Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1
+
+include tools/eco.mk
+
+.PHONY: eco eco-layout
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+eco-layout: $(ECO_RESULTS)/6_final.def
+
+$(ECO)/stamps/change: FORCE $(RESULTS)/6_final.odb flow/eco_revision.tcl flow/spares.txt
+	$(call stamp,)
+
+$(ECO_WORK)/patched.def $(ECO_WORK)/changes.txt &: $(ECO)/stamps/change
+	@mkdir -p $(ECO_WORK)
+	START_DATABASE=$(abspath $(RESULTS)/6_final.odb) SPARE_PLAN=flow/spares.txt CHANGES=$(abspath $(ECO_WORK)/changes.txt) \
+	PATCHED_DEF=$(abspath $(ECO_WORK)/patched.def) $(LAYOUT_SCRIPT) flow/eco_revision.tcl > $(ECO_WORK)/change.log 2>&1 \
+	  || { tail -20 $(ECO_WORK)/change.log; exit 1; }
+	@grep -h "^gate" $(ECO_WORK)/changes.txt
+
+$(ECO)/stamps/route: FORCE $(ECO_WORK)/patched.def $(ECO_WORK)/changes.txt flow/eco_route.tcl
+	$(call stamp,$(THREADS) $(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER))
+
+$(ECO_WORK)/routed.def: $(ECO)/stamps/route
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(LEFS)" PATCHED_DEF=$(abspath $(ECO_WORK)/patched.def) \
+	CHANGES=$(abspath $(ECO_WORK)/changes.txt) ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
+	CONGESTION_REPORT=$(abspath $(ECO_WORK)/congestion.rpt) ROUTE_DRC_REPORT=$(abspath $(ECO_WORK)/route_drc.rpt) \
+	ANTENNA_REPORT=$(abspath $(ECO_WORK)/route_antenna.rpt) ROUTED_DEF=$(abspath $@) \
+	$(LAYOUT_SCRIPT) flow/eco_route.tcl > $(ECO_WORK)/route.log 2>&1 || { tail -20 $(ECO_WORK)/route.log; exit 1; }
+	@grep -h "^held" $(ECO_WORK)/route.log
+
+$(ECO)/stamps/splice: FORCE $(ECO_WORK)/routed.def $(ECO_WORK)/patched.def $(RESULTS)/6_final.def scripts/eco_splice.py
+	$(call stamp,$(ECO_HELD_LAYERS) $(ECO_ALLOWED_LAYERS))
+
+$(ECO_WORK)/final.def: $(ECO)/stamps/splice
+	$(PYTHON) scripts/eco_splice.py --start $(RESULTS)/6_final.def --patched $(ECO_WORK)/patched.def \
+	  --routed $(ECO_WORK)/routed.def --changes $(ECO_WORK)/changes.txt --held $(ECO_HELD_LAYERS) \
+	  --allowed $(ECO_ALLOWED_LAYERS) --report $(ECO_WORK)/splice.txt -o $@
+	@tail -1 $(ECO_WORK)/splice.txt
+
+$(ECO)/stamps/finish: FORCE $(ECO_WORK)/final.def flow/eco_finish.tcl $(ROUTER_CHECK) $(RESULTS)/5_route.sdc
+	$(call stamp,$(THREADS))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO)/stamps/finish
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(LEFS)" FINAL_DEF=$(abspath $(ECO_WORK)/final.def) ROUTE_DRC_REPORT=$(abspath $(ECO_WORK)/final_drc.rpt) \
+	ANTENNA_REPORT=$(abspath $(ECO_WORK)/final_antenna.rpt) ROUTER_CHECK=$(abspath $(ROUTER_CHECK)) OUTPUT=$(abspath $@) \
+	$(LAYOUT_SCRIPT) flow/eco_finish.tcl > $(ECO_WORK)/finish.log 2>&1 || { tail -20 $(ECO_WORK)/finish.log; exit 1; }
+	@grep -h "left free\|wiring faults\|ANT-0002" $(ECO_WORK)/finish.log
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+$(ECO)/stamps/final: FORCE $(ECO_RESULTS)/6_1_fill.odb flow/config.mk
+	$(call stamp,$(THREADS))
+
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v &: $(ECO)/stamps/final
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ORFS) FLOW_VARIANT=eco do-gds
+
+# spare list and check of the change
+# the spare rules run again on the change's layout, into a folder of their own; this make
+# brings that layout up to date, so the inner one takes it as it stands
+ECO_SPARE_BUILD := $(ECO)/spares
+ECO_SPARE_LAYOUT := $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def
+ECO_SPARE_FLAGS = --no-print-directory SPARE_DATABASE=$(word 1,$(ECO_SPARE_LAYOUT)) \
+  SPARE_LAYOUT=$(word 2,$(ECO_SPARE_LAYOUT)) SPARE_BUILD=$(ECO_SPARE_BUILD) SPARE_STAMP=$(ECO)/stamps/spares \
+  $(addprefix -o ,$(ECO_SPARE_LAYOUT))
+
+.PHONY: eco-spare-list eco-spare-check eco-spare-check-fault
+
+eco-spare-list: $(ECO_SPARE_LAYOUT)
+	$(MAKE) $(ECO_SPARE_FLAGS) $(ECO_SPARE_BUILD)/spares.txt
+
+eco-spare-check eco-spare-check-fault: eco-%: $(ECO_SPARE_LAYOUT)
+	$(MAKE) $(ECO_SPARE_FLAGS) $*
