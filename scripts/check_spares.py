@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cells of the routed layout held to their plan, and the decap cells by region."""
+"""Spare cells of the routed layout held to their plan and to their listed use, and the decap cells by region."""
 
 import argparse
 import re
@@ -63,9 +63,10 @@ def read_list(path):
         words = line.split()
         if not words or words[0].startswith("#") or words[0] == "instance":
             continue
-        if len(words) != 7 or words[6] not in ("yes", "no"):
+        if len(words) != 8 or words[6] not in ("yes", "no"):
             raise InputError(f"{path}:{number}: line not understood: {line!r}")
-        rows[words[0]] = {"cell": words[1], "region": words[5], "dont_touch": words[6] == "yes"}
+        rows[words[0]] = {"cell": words[1], "region": words[5], "dont_touch": words[6] == "yes",
+                          "use": words[7].replace("\\", "")}
     if not rows:
         raise InputError(f"{path}: no spare cell")
     return rows
@@ -159,8 +160,9 @@ def main():
     faults = []
     lines = [f"spare and decap check of {args.layout}", f"plan: {args.spares}, regions of {args.plan}", ""]
 
-    # names, cells and dont_touch
-    clusters = defaultdict(lambda: {"members": {}, "ties": []})
+    # names, cells, listed use and dont_touch
+    # a used spare is one that the list gives a net for; it keeps its cluster and kind
+    clusters = defaultdict(lambda: {"members": {}, "ties": [], "used": {}})
     placed_spares = {name: entry for name, entry in places.items() if name.startswith("spare_")}
     if set(placed_spares) != set(listed):
         faults.append(f"the layout has {len(placed_spares)} spare cells and ties, the list {len(listed)}")
@@ -183,7 +185,20 @@ def main():
             if cell != kinds[plan][kind][0]:
                 faults.append(f"{name}: a {cell}, where the plan has {kinds[plan][kind][0]}")
         clusters[cluster]["region"] = region
-        if name in listed and not listed[name]["dont_touch"]:
+        if name not in listed:
+            continue
+        row = listed[name]
+        if row["cell"] != cell:
+            faults.append(f"{name}: listed as {row['cell']}, where the layout has {cell}")
+        if is_tie != (row["use"] == "tie"):
+            faults.append(f"{name}: listed with use {row['use']}")
+        elif not is_tie and row["use"] != "free":
+            if name in clusters[cluster]["members"]:
+                clusters[cluster]["used"][name] = row["use"]
+            if row["dont_touch"]:
+                faults.append(f"{name}: used for {row['use']} and still dont_touch")
+            continue
+        if not row["dont_touch"]:
             faults.append(f"{name}: not dont_touch")
 
     # count by kind and region, and each cluster's centre in its region
@@ -200,21 +215,40 @@ def main():
             faults.append(f"{cluster}: region {region} is not in the plan")
         elif not inside(regions[region], *centre):
             faults.append(f"{cluster}: centre at ({centre[0]:.1f}, {centre[1]:.1f}) um lies outside {region}")
-        counts = defaultdict(int)
-        for kind in data["members"].values():
-            counts[kind] += 1
+        free = defaultdict(int)
+        used = defaultdict(int)
+        for name, kind in data["members"].items():
+            (used if name in data["used"] else free)[kind] += 1
         for kind, (_, count) in kinds["spine" if region == "spine" else "lane"].items():
-            if counts[kind] != count:
-                faults.append(f"{cluster}: {counts[kind]} of kind {kind}, where the plan has {count}")
+            if free[kind] != count - used[kind]:
+                faults.append(f"{cluster}: {free[kind]} free of kind {kind}, where the plan has {count} "
+                              f"and {used[kind]} are used")
         if not data["ties"]:
             faults.append(f"{cluster}: no tie cell")
+
+    # used spares
+    used_rows = sorted((name, data["members"][name], cluster, function)
+                       for cluster, data in clusters.items() for name, function in data["used"].items())
+    if used_rows:
+        lines.append("used spares")
+        lines.append(f"{'instance':<36}{'kind':<10}{'cluster':<20}function")
+        lines += [f"{name:<36}{kind:<10}{cluster:<20}{function}" for name, kind, cluster, function in used_rows]
+    else:
+        lines.append("used spares: none")
+    lines.append("")
+
     table = defaultdict(lambda: defaultdict(int))
+    used_by_region = defaultdict(int)
     for cluster, data in clusters.items():
-        for kind in data["members"].values():
-            table[data["region"]][kind] += 1
-    lines.append("spares by region and kind")
+        for name, kind in data["members"].items():
+            if name in data["used"]:
+                used_by_region[data["region"]] += 1
+            else:
+                table[data["region"]][kind] += 1
+    lines.append("free spares by region and kind")
     names = list(kinds["lane"]) + [kind for kind in kinds["spine"] if kind not in kinds["lane"]]
-    header = f"{'region':<8}{'clusters':>9}" + "".join(f"{kind:>9}" for kind in names) + f"{'total':>7}{'ties':>6}"
+    header = (f"{'region':<8}{'clusters':>9}" + "".join(f"{kind:>9}" for kind in names)
+              + f"{'free':>7}{'used':>6}{'ties':>6}")
     lines.append(header)
     total = 0
     for region in sorted(regions, key=lambda name: (name == "spine", name)):
@@ -226,17 +260,30 @@ def main():
         row = [table[region][kind] for kind in names]
         ties = sum(len(data["ties"]) for data in clusters.values() if data["region"] == region)
         total += sum(row)
-        lines.append(f"{region:<8}{found:>9}" + "".join(f"{count:>9}" for count in row) + f"{sum(row):>7}{ties:>6}")
+        lines.append(f"{region:<8}{found:>9}" + "".join(f"{count:>9}" for count in row)
+                     + f"{sum(row):>7}{used_by_region[region]:>6}{ties:>6}")
+    lines.append(f"{'total':<8}{len(clusters):>9}"
+                 + "".join(f"{sum(table[region][kind] for region in table):>9}" for kind in names)
+                 + f"{total:>7}{len(used_rows):>6}{sum(len(data['ties']) for data in clusters.values()):>6}")
     logic = [name for name, (cell, _, _) in places.items()
              if not name.startswith("spare_") and cell in cells and cells[cell].pins_of("output")]
-    lines.append(f"{total} spares and {sum(len(data['ties']) for data in clusters.values())} ties "
-                 f"in {len(clusters)} clusters, "
-                 f"{100 * total / len(logic):.2f}% of the {len(logic)} logic cells; "
+    lines.append(f"{total} free and {len(used_rows)} used spares "
+                 f"and {sum(len(data['ties']) for data in clusters.values())} ties in {len(clusters)} clusters, "
+                 f"{100 * (total + len(used_rows)) / len(logic):.2f}% of the {len(logic)} logic cells; "
                  f"widest spread of a cluster {spread:.1f} um")
 
     # tied inputs and unloaded outputs
-    # every input of a spare is on its own cluster's tie net, which reaches nothing else, and
-    # no output of a spare is on any net
+    # every input of a free spare is on its own cluster's tie net, which reaches nothing
+    # else, and no output of a free spare is on any net; a used spare drives the net that
+    # the list gives, which has loads and no other driver, and no input of it is open
+    def drives(instance, pin):
+        cell = cells.get(places.get(instance, ("",))[0])
+        return cell is not None and pin in cell.pins_of("output")
+
+    def may_drive(instance, pin):
+        cell = cells.get(places.get(instance, ("",))[0])
+        return instance == "PIN" or cell is None or pin in cell.pins_of("output")
+
     pins_of = defaultdict(list)
     for net, pins in nets.items():
         for instance, pin in pins:
@@ -262,6 +309,28 @@ def main():
                 faults.append(f"{name}: cell {places[name][0]} is in no Liberty file")
                 continue
             connected = dict(pins_of[name])
+            if name in data["used"]:
+                function = data["used"][name]
+                driven = sorted({connected[pin] for pin in cell.pins_of("output") if pin in connected})
+                if not driven:
+                    faults.append(f"{name}: listed as driving {function}, but its output is open")
+                elif ",".join(driven) != function:
+                    faults.append(f"{name}: listed as driving {function}, but its output is on {','.join(driven)}")
+                for pin in cell.pins_of("output"):
+                    if pin not in connected:
+                        continue
+                    others = [entry for entry in nets[connected[pin]] if entry != (name, pin)]
+                    drivers = [entry for entry in others if drives(*entry)]
+                    if drivers:
+                        faults.append(f"{name}/{pin}: {connected[pin]} is driven also by {'/'.join(drivers[0])}")
+                    if len(others) == len(drivers):
+                        faults.append(f"{name}/{pin}: {connected[pin]} has no load")
+                for pin in cell.pins_of("input"):
+                    if pin not in connected:
+                        faults.append(f"{name}/{pin}: open on a used spare")
+                    elif not any(may_drive(*entry) for entry in nets[connected[pin]]):
+                        faults.append(f"{name}/{pin}: on {connected[pin]}, which has no driver")
+                continue
             for pin in cell.pins_of("input"):
                 if connected.get(pin) not in tie_nets:
                     faults.append(f"{name}/{pin}: on {connected.get(pin, 'no net')}, not on a tie net of {cluster}")
@@ -275,16 +344,21 @@ def main():
                 faults.append(f"{name}: a scan cell")
 
     # spacing
-    # the centre of a full cluster within reach of every logic cell
-    full = [centres[cluster] for cluster, data in clusters.items()
-            if data["ties"] and set(data["members"].values()) >= set(kinds["lane"])]
+    # the centre of a full cluster within reach of every logic cell; a cluster is full while
+    # every kind of the plan stands in it, used or free, with its ties, because a metal-only
+    # fix leaves the placed grid as it is
+    full = {cluster: centres[cluster] for cluster, data in clusters.items()
+            if data["ties"] and set(data["members"].values()) >= set(kinds["lane"])}
     farthest = (0.0, None)
     beyond = 0
+    nearest = {}
     for name in logic:
         _, x, y = places[name]
         x /= scale
         y /= scale
-        distance = min((abs(x - cx) + abs(y - cy) for cx, cy in full), default=float("inf"))
+        distance, cluster = min(((abs(x - cx) + abs(y - cy), cluster) for cluster, (cx, cy) in full.items()),
+                                default=(float("inf"), None))
+        nearest[name] = (x, y, cluster, distance)
         if distance > farthest[0]:
             farthest = (distance, name)
         if distance > reach:
@@ -293,7 +367,36 @@ def main():
         faults.append(f"{beyond} logic cells lie beyond {reach:.0f} um of a full cluster, "
                       f"the farthest {farthest[1]} at {farthest[0]:.1f} um")
     lines.append(f"farthest logic cell from a full cluster: {farthest[1]} at {farthest[0]:.1f} um "
-                 f"(reach {reach:.0f} um)")
+                 f"(reach {reach:.0f} um, {len(full)} full clusters"
+                 + (", their used spares counted in)" if used_rows else ")"))
+
+    # reach of the free spares
+    # a kind that fixes have used up in some full cluster is reached only from the others;
+    # this is reported for the next fix and is no fault, since the plan's reach is a rule
+    # of the placed grid
+    spent = defaultdict(list)
+    for cluster in full:
+        data = clusters[cluster]
+        free_kinds = {kind for name, kind in data["members"].items() if name not in data["used"]}
+        for kind in kinds["lane"]:
+            if kind not in free_kinds:
+                spent[kind].append(cluster)
+    if spent:
+        lines += ["", "reach of a free spare, for each kind used up in a full cluster",
+                  f"{'kind':<10}{'clusters':>9}{'beyond':>8}  {'farthest logic cell':<28}{'um':>7}  used up in"]
+    for kind in sorted(spent, key=list(kinds["lane"]).index):
+        others = {cluster: centre for cluster, centre in full.items() if cluster not in spent[kind]}
+        kind_farthest = (0.0, None)
+        kind_beyond = 0
+        for name, (x, y, cluster, distance) in nearest.items():
+            if cluster in spent[kind]:
+                distance = min((abs(x - cx) + abs(y - cy) for cx, cy in others.values()), default=float("inf"))
+            if distance > kind_farthest[0]:
+                kind_farthest = (distance, name)
+            if distance > reach:
+                kind_beyond += 1
+        lines.append(f"{kind:<10}{len(others):>9}{kind_beyond:>8}  {kind_farthest[1] or '-':<28}{kind_farthest[0]:>7.1f}"
+                     f"  {' '.join(sorted(spent[kind]))}")
 
     # decap by region
     decap = defaultdict(lambda: [0, 0.0, 0.0])

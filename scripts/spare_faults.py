@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Bad copies of a routed layout for the spare check: a cluster moved out of its lane, and a loaded spare output."""
+"""Bad copies of a routed layout and its spare list for the spare check: a cluster moved out of its lane, a loaded
+spare output, and a spare listed with the wrong use."""
 
 import argparse
 import re
@@ -11,6 +12,7 @@ CLUSTER = "spare_lane0_1_1_"
 SPARE_OUTPUT = ("spare_lane0_1_1_nand2_0", "Y")
 SHIFT_UM = 700
 PLACED = re.compile(r"(\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \))")
+LIST_ROW = "%-36s %-16s %10s %10s %-6s %-7s %-10s %s"
 
 
 def main():
@@ -47,8 +49,8 @@ def main():
         if line.startswith("NETS "):
             in_nets = True
         elif in_nets and not done and line.lstrip().startswith("- ") and "spare_" not in line and "( " in line:
-            name = line.split()[1]
-            line = line.replace(f"- {name} ", f"- {name} ( {SPARE_OUTPUT[0]} {SPARE_OUTPUT[1]} ) ", 1)
+            signal = line.split()[1]
+            line = line.replace(f"- {signal} ", f"- {signal} ( {SPARE_OUTPUT[0]} {SPARE_OUTPUT[1]} ) ", 1)
             done = True
         loaded.append(line)
     if not done:
@@ -58,8 +60,34 @@ def main():
 
     for fault in ("moved", "loaded"):
         shutil.copyfile(args.list, folder / f"{fault}.txt")
+
+    # the first used spare listed as free, as a list of release 1.2 would have it, or where
+    # no spare is used, the spare above listed as driving that signal net; dont_touch follows
+    # the false use, so only the layout's connections can show the fault
+    rows = Path(args.list).read_text().splitlines(keepends=True)
+    spares = [index for index, row in enumerate(rows)
+              if row.split() and not row.startswith("#") and row.split()[0] != "instance"]
+    if any(len(rows[index].split()) != 8 for index in spares):
+        print(f"spare faults: ERROR: {args.list} has rows without a use column", file=sys.stderr)
+        return 1
+    used = [index for index in spares if rows[index].split()[7] not in ("free", "tie")]
+    if used:
+        index, use, dont_touch = used[0], "free", "yes"
+    else:
+        index = next((index for index in spares if rows[index].split()[0] == SPARE_OUTPUT[0]), None)
+        use, dont_touch = signal.replace("\\", ""), "no"
+    if index is None:
+        print(f"spare faults: ERROR: neither a used spare nor {SPARE_OUTPUT[0]} in {args.list}", file=sys.stderr)
+        return 1
+    words = rows[index].split()
+    listed_as = f"{words[0]}, which drives {words[7]}, listed as free" if used else f"{words[0]} listed as driving {use}"
+    words[6:8] = [dont_touch, use]
+    rows[index] = LIST_ROW % tuple(words) + "\n"
+    (folder / "listed.txt").write_text("".join(rows))
+    shutil.copyfile(args.layout, folder / "listed.def")
+
     print(f"spare faults: {count} cells of {CLUSTER} moved {SHIFT_UM} um east; "
-          f"{SPARE_OUTPUT[0]}/{SPARE_OUTPUT[1]} put on a signal net")
+          f"{SPARE_OUTPUT[0]}/{SPARE_OUTPUT[1]} put on a signal net; {listed_as}")
     return 0
 
 
