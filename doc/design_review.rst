@@ -347,3 +347,108 @@ of 250 um.
 The review found no fault in the decap's leakage (about 69 uW typical, 256 uW at the fast
 corner, under 0.3% of the block's current) or in the spares' leakage (about 1 uW in all at
 the slow corner).
+
+Metal revision review
+---------------------
+
+The plan of release 1.3's metal-only change (the specification's metal revision section,
+with the register map, resets and spare cells) was reviewed by a reviewer who had no part
+in it and had only the requirements and the plan. The cases worked through were the six
+one-bit aliases of 0x0009, a write to 0x0009, a read in the first cycle after each reset, a
+read during each reset, hold at the fast corner without a new cell, antennas without a
+diode, the cut tie inputs, scan, the reach and timing of the new wires, and the net and
+mask counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan put the new paths on clk_core. The register file, its address registers and
+       the read data register are on clk_div4, so the plan's timing claim named the wrong
+       cycle.
+     - moderate
+     - The plan names clk_div4 and its 30.769 ns cycle, and gives the slack of the new and
+       old paths from an extraction of both layouts.
+     - ``flow/eco_paths.tcl`` on both layouts; sign-off ``slack`` of the change
+   * - E2
+     - "The new gates only add delay to the shortest path" is false: the address registers
+       reach the D pin through new paths that skip the old inverter and multiplexer. A delay
+       cell, the only remedy, would also break the bound of 41 rerouted nets.
+     - moderate
+     - The plan gives the fast-corner hold of the new paths (0.493 ns) beside the register's
+       old one, and states that a delay cell would cost one cut and one new net.
+     - ``flow/eco_paths.tcl`` at the fast corner; sign-off ``slack`` (hold, every corner)
+   * - E3
+     - Two connections exceed the reach of 180 um (182.8 and 304.6 um), and the spare-reach
+       table has no ``nor3_1`` row and stops at 180 um, so it cannot support the timing.
+     - moderate
+     - The plan names both connections and sets their delay against the extracted timing
+       (27.0 ns of setup slack through the address NOR), not against the reach table.
+     - ``flow/eco_paths.tcl`` at the slow corner
+   * - E4
+     - The plan said that the RTL carries the new entry, which would rebuild release 1.2
+       with REVISION in its base layers.
+     - moderate
+     - The entry is a patch in ``eco/`` to a copy of the RTL; release 1.2's RTL is
+       unchanged, and its rebuilt routed layout equals the one before the change.
+     - the change's ``eqcheck`` proof against the patched copy; the rebuilt layout's
+       checksum in the run record
+   * - E5
+     - The mask list assumed without saying so that every removed wire lies below Via3, and
+       was silent on metal fill.
+     - moderate
+     - The plan states that the removed wires (``_0427_``, tie nets) lie on Metal1 and
+       Metal2 and that the block carries no metal fill.
+     - the splice check of held layers for each changed net; sign-off ``frozen`` (every
+       held layer unchanged)
+   * - E6
+     - "In either reset the register file is out of PERFORM" is false for ``hk_rst_n``,
+       which the register file sees through a synchronizer: a PERFORM in the cycle before
+       loads the read data register while ``hk_ack`` stays low.
+     - minor
+     - Reworded. The outcome at the ports is release 1.2's and the RTL's: the request is
+       performed again after the reset.
+     - ``test=registers`` of the patched bench (reads of 0x0009 raised during each reset);
+       the change's equivalence proof
+   * - E7
+     - The old paths' cost was given as about 0.2 ns; with 255 um of new wire it is larger.
+     - minor
+     - The plan gives the extracted figure: setup into the register from 10.934 to
+       10.051 ns at the slow corner.
+     - ``flow/eco_paths.tcl``
+   * - E8
+     - The clusters' counts were wrong (spine_6_2 gives two spares and spine_7_2 four), and
+       the spare plan's three register-file clusters hold nine three-input gates, not six.
+     - minor
+     - Corrected.
+     - the spare check's table of used spares
+   * - E9
+     - The 17 tapped nets each gain a load, and the plan gave no fanout figure against the
+       Liberty limit of 8.
+     - minor
+     - The plan states at most seven loads on a tapped net after the change.
+     - sign-off ``electrical`` (fanout) of the change
+   * - E10
+     - An all-layer release after 1.3 that keeps the register would read 1 like 1.3, or 0
+       like releases 1.0 to 1.2.
+     - minor
+     - No change in this release. The integration notes tell software to read REVISION
+       together with the release; a later all-layer release defines the field again.
+     - the integration notes
+   * - E11
+     - The antenna figure was 49 um2 where the rule gives 200 times 0.2457 um2, about
+       49.1 um2; the reviewer read 50.
+     - minor
+     - Not a fault of the plan; the figure stands.
+     - sign-off ``antenna``; the router's antenna check (0 violations)
+
+The review found that the decode gives 1 at 0x0009 alone over all 65,536 addresses, that a
+write to 0x0009 leaves the register file as before, that reads after each reset return 1
+once performed, that the cut tie nets keep at most eight pins, that scan shift is
+unchanged and capture differs only for a read of 0x0009, and that the 41 nets add up.
