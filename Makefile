@@ -611,9 +611,13 @@ droop: $(POWER_DIR)/power/instances.tsv $(POWER_DIR)/layout/final.v $(POWER_DIR)
 # verification
 SIGNOFF_CONFIG := signoff/mulloway_acq.toml
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG)
+ECO_SIGNOFF_CONFIG := signoff/mulloway_acq_eco.toml
+ECO_SIGNOFF_RUN = signoff run $(ECO_SIGNOFF_CONFIG)
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+ECO_FUNCTION_CHECKS ?= lock,design,bench
 
-.PHONY: test ci signoff cases model-test function early placed-checks check-stages picture picture-routed rebuilt-views
+.PHONY: test ci signoff cases model-test function eco-function early placed-checks check-stages picture picture-routed \
+  rebuilt-views base-spef-connectivity
 
 cases:
 	$(PYTHON) model/cases.py
@@ -624,6 +628,10 @@ model-test:
 
 function:
 	$(SIGNOFF_RUN) --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+# the bench runs of the patched copy
+eco-function: eco-sources
+	$(ECO_SIGNOFF_RUN) --only $(ECO_FUNCTION_CHECKS) --out build/signoff/eco_function
 
 early: $(BUILD)/placed.def
 	$(SIGNOFF_RUN) --early $(BUILD)/placed.def --out build/signoff/early
@@ -636,9 +644,13 @@ placed-checks: $(BUILD)/placed.def
 check-stages: stage-report
 	$(PYTHON) scripts/check_stages.py $(BUILD)/reports/stages.txt
 
-# the committed views against fresh ones
+# the committed views of release 1.3 against fresh ones
 rebuilt-views: views
-	$(SIGNOFF_RUN) --only rebuilt --out build/signoff/rebuilt
+	$(ECO_SIGNOFF_RUN) --only rebuilt --out build/signoff/rebuilt
+
+# the view parasitics of release 1.2's layout, whose hand-off views are no longer built
+base-spef-connectivity:
+	$(MAKE) --no-print-directory spef-connectivity VIEWS=build/views_1_2 VIEW_RESULTS=$(RESULTS)
 
 picture: $(BUILD)/placed.def
 	$(PYTHON) scripts/layout_picture.py --def $(BUILD)/placed.def --lef $(LEFS) -o $(BUILD)/placed.png
@@ -649,17 +661,25 @@ picture-routed: $(RESULTS)/6_final.def
 
 test: model-test function
 
-# the whole sign-off of the built layout, after the project's own checks
+# the whole sign-off of release 1.2's layout and of the change's, after the project's own
+# checks on both; both run, and the droop estimate follows each, even when one fails
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, and --release applies the release bars
 SIGNOFF_FLAGS ?=
 
 signoff: gds views check-floorplan check-stages clock-report model-check equiv xcheck scan-sim reset-seeds \
-  gate-activity spare-check spef-connectivity
-	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory droop
+  gate-activity spare-check spef-connectivity base-spef-connectivity eco-synth eco-equiv eco-xcheck \
+  eco-scan-sim eco-reset-seeds eco-gate-activity eco-spare-check
+	status=0; \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
+	$(ECO_SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory droop || status=1; \
+	$(MAKE) --no-print-directory droop POWER_DIR=build/signoff/mulloway_acq_eco DROOP_REPORT=build/reports/droop_eco.txt \
+	  || status=1; \
+	exit $$status
 
 ci: test gds check-floorplan placed-checks early check-stages clock-report equiv xcheck scan-sim \
-  reset-seeds gate-activity spare-check cell-capacitance-check views spef-connectivity model-check rebuilt-views
+  reset-seeds gate-activity spare-check cell-capacitance-check eco eco-equiv eco-spare-check eco-function views \
+  spef-connectivity model-check rebuilt-views
 
 # simulation and equivalence checks of the routed netlist
 VERIFY_DATABASE := $(RESULTS)/6_final.odb

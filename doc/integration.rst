@@ -5,7 +5,35 @@ Mulloway-ACQ enters the chip as one hard block, ``mulloway_acq``, in IHP SG13G2.
 Metal1 to TopMetal1 and leaves TopMetal2 to the chip. The timestamps enter on the west
 edge, the handover record leaves on the east edge, the register port sits at the north
 centre and the clocks, resets and scan ports at the south centre. The figures below come
-from the layout of release 1.2 as run 13 signed it off, unless another run is named.
+from the layout of release 1.2 as run 13 signed it off, unless another run is named or
+they concern release 1.3.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 is a metal-only change of release 1.2. It adds the read-only register REVISION
+at 0x0009, which reads 1 (bits 3:0) from this release on and 0 in releases 1.0 to 1.2, where
+the address is unused. Nothing else changes at the ports: the pins, their shapes and order,
+the outline, the memory places, the clock tree and the placement of every cell are release
+1.2's, and a read of any other address returns what it returned in release 1.2.
+
+* The masks that change are Metal1, Via1, Metal2, Via2 and Metal3. The base layers and
+  Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1 are release 1.2's (sign-off's frozen
+  check of the change).
+* The change uses 13 of the 2,000 spare cells, in four clusters of the spine, and reroutes
+  41 nets. The spare list marks the used spares with the net that each now drives.
+* The abstract equals release 1.2's but for the order of its pins. The timing models are
+  written again from the change's layout. Their values move by 13 ps at most at the slow
+  corner (a figure of 6.35 ns on ``clk_hk``) and by 1 ps at the fast corner, and the tables
+  of four pins have other index points. The clock report moves by up to 6 ps (clk_div4 insertion
+  at the slow corner 2.158 ns, against 2.152), since the new wires run beside clock wires in
+  the spine.
+* Test patterns come from release 1.3's netlist: a capture with the register file in its
+  PERFORM state at address 0x0009 captures a 1 in read data bit 0.
+
+Software tells the releases apart by REVISION: 0 means release 1.0, 1.1 or 1.2, and 1 means
+release 1.3. ID is the same in all of them. A later release that changes the base layers
+defines the field again in its own notes.
 
 Changes in release 1.2
 ----------------------
@@ -638,7 +666,9 @@ three-input NANDs, two multiplexers and one of the rest. Every input is tied low
 ``sg13g2_tielo`` of the cluster (one for every eight pins), every output is open, and every
 spare, tie and tie net is ``dont_touch``. The spare flip-flops are on no clock tree and in no
 scan chain. ``views/mulloway_acq_spares.txt`` lists each spare and tie with its cell, place,
-orientation, region and ``dont_touch`` flag. The specification (section Spare cells) gives
+orientation, region, ``dont_touch`` flag and use: ``free``, ``tie``, or for a spare that a
+change has used, the net that it now drives (13 spares in release 1.3, which are no longer
+``dont_touch``). The specification (section Spare cells) gives
 the fixes that the pool was sized for, the delay that a fix at full reach adds (at most
 1.14 ns at the slow corner) and how a spare flip-flop is clocked and checked in a fix.
 ``make spare-check`` holds the layout to the plan.
@@ -646,7 +676,8 @@ the fixes that the pool was sized for, the delay that a fix at full reach adds (
 Views
 -----
 
-``make views`` builds the hand-off views into ``build/views/``.
+``make views`` builds the hand-off views of release 1.3 into ``build/views/``, from the
+layout of the metal-only change.
 
 .. list-table::
    :header-rows: 1
@@ -672,8 +703,8 @@ Views
    * - ``clock_report.txt``
      - insertion delay and skew by domain at both corners
    * - ``mulloway_acq_spares.txt``
-     - the spare cells and their ties, with cell, place, orientation, region and
-       ``dont_touch``
+     - the spare cells and their ties, with cell, place, orientation, region,
+       ``dont_touch`` and use
 
 The LEF, both Liberty files and the spare list are also committed under ``views/``, and the
 sign-off's ``rebuilt`` check compares them with the built ones. ``views/README.rst`` says how each view

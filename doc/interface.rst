@@ -207,6 +207,11 @@ An access follows four phases:
 3. The controller lowers ``hk_req``.
 4. The block lowers ``hk_ack``. The next request may rise after that.
 
+The register map is in the specification. Release 1.3 adds the read-only register REVISION
+at 0x0009, which reads 0x00000001 from that release on and 0 in releases 1.0 to 1.2, where
+the address is unused; a write to it is acknowledged and changes nothing. Every register
+decodes all 16 address bits.
+
 All port signals are timed on clk_hk with 20 ns budgets. Inside the block, each access
 crosses to the clk_div4 register file and back through two-flop synchronizers, so an access
 takes about 420 ns (measured in the testbench's register run) from ``hk_req`` to ``hk_ack``. A score-table read can wait in

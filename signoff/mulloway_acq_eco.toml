@@ -147,7 +147,7 @@ from = ["u_regs.u_port.*"]
 to = ["scan_out"]
 reason = "the last register of the chain that ends in the clk_hk registers drives its scan_out port, which carries no data in functional operation; which port register comes last follows the stitching by location"
 
-# hand-off views, committed and written again by make views
+# hand-off views of release 1.3, committed and written again by make views from the change's layout
 [[rebuilt]]
 committed = "views/mulloway_acq.lef"
 built = "build/views/mulloway_acq.lef"
