@@ -270,8 +270,9 @@ gate-activity-fault: $(RTL_FILES) $(TESTBENCH_FILES) $(GATE_BENCH) scripts/liber
 
 # the metal-only change
 # the same checks on the change's routed database and the patched copy of the sources, in a
-# folder of their own; the proof must fail with release 1.2's routed netlist against the
-# patched RTL, at the read data bit that the change alters
+# folder of their own; the proof must find release 1.2's routed netlist unequal to the
+# patched RTL (exit 1), at the read data bit that the change alters, and an answer of none
+# (exit 2) fails the target
 ECO_CHECKS = $(ECO)/checks
 ECO_CHECK_VARS = VERIFY_DATABASE=$(ECO_RESULTS)/6_final.odb CHECKS=$(ECO_CHECKS) CHECK_RTL="$(ECO_RTL)" \
   TESTBENCH_FILES="$(ECO_COPY)/tb/tb_port_checks.sv $(ECO_COPY)/tb/tb_mulloway_acq.sv" \
@@ -287,6 +288,6 @@ eco-equiv-fault: eco-sources $(CHECKS)/equiv/in/netlist.v
 	@mkdir -p $(ECO_CHECKS)/equiv_base/in
 	cp $(ECO_CHECKS)/equiv/in/reference.v $(ECO_CHECKS)/equiv/in/reference.v.boxes $(ECO_CHECKS)/equiv_base/in/
 	cp $(CHECKS)/equiv/in/netlist.v $(ECO_CHECKS)/equiv_base/in/
-	if ( $(call equivalence,$(ECO_CHECKS)/equiv_base) ); then echo "release 1.2 was found equal"; exit 1; \
-	else echo "release 1.2 differs from the patched RTL"; \
-	  grep -h -o 'file_read_data[^" ,]*' $(ECO_CHECKS)/equiv_base/report.json | sort -u | head -5; fi
+	( $(call equivalence,$(ECO_CHECKS)/equiv_base) ); status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the proof did not find release 1.2 unequal (exit $$status)"; exit 1; fi; \
+	grep -h -o 'file_read_data[^" ,]*' $(ECO_CHECKS)/equiv_base/report.json | sort -u | head -5
