@@ -278,7 +278,7 @@ ECO_CHECK_VARS = VERIFY_DATABASE=$(ECO_RESULTS)/6_final.odb CHECKS=$(ECO_CHECKS)
   TESTBENCH_FILES="$(ECO_COPY)/tb/tb_port_checks.sv $(ECO_COPY)/tb/tb_mulloway_acq.sv" \
   CASE_ARGS=+cases=$(ECO_COPY)/tests/cases
 
-.PHONY: eco-equiv eco-xcheck eco-scan-sim eco-reset-seeds eco-gate-activity eco-equiv-fault
+.PHONY: eco-equiv eco-xcheck eco-scan-sim eco-reset-seeds eco-gate-activity eco-equiv-fault eco-bench-base
 
 eco-equiv eco-xcheck eco-scan-sim eco-reset-seeds eco-gate-activity: eco-sources eco
 	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) $(ECO_CHECK_VARS)
@@ -291,3 +291,18 @@ eco-equiv-fault: eco-sources $(CHECKS)/equiv/in/netlist.v
 	( $(call equivalence,$(ECO_CHECKS)/equiv_base) ); status=$$?; \
 	if [ $$status -ne 1 ]; then echo "the proof did not find release 1.2 unequal (exit $$status)"; exit 1; fi; \
 	grep -h -o 'file_read_data[^" ,]*' $(ECO_CHECKS)/equiv_base/report.json | sort -u | head -5
+
+# the patched bench's register run on release 1.2's routed netlist, with the simulator's
+# cell models, must fail at the reads of REVISION; the proof above gives no answer on that
+# pair, so this run shows the difference at the read data bit instead
+eco-bench-base: eco-sources $(CHECK_NETLIST) scripts/liberty_models.py
+	@mkdir -p $(ECO_CHECKS)/base_bench
+	$(PYTHON) scripts/liberty_models.py $(STDCELL_LIBERTY) --netlist $(CHECK_NETLIST) \
+	  -o $(ECO_CHECKS)/base_bench/cells.v > /dev/null
+	printf '%s\n' $(ECO_CHECKS)/base_bench/cells.v $(SRAM_MODELS) $(CHECK_NETLIST) \
+	  $(ECO_COPY)/tb/tb_port_checks.sv $(ECO_COPY)/tb/tb_mulloway_acq.sv > $(ECO_CHECKS)/base_bench/bench.f
+	$(SIMULATE) -f $(ECO_CHECKS)/base_bench/bench.f --top tb_mulloway_acq +test=registers \
+	  +cases=$(ECO_COPY)/tests/cases > $(ECO_CHECKS)/base_bench/registers.log 2>&1; \
+	misses=$$(grep -c 'register 0x0009 reads 0x00000000, expected 0x00000001' $(ECO_CHECKS)/base_bench/registers.log); \
+	echo "release 1.2's netlist: $$misses reads of REVISION returned 0 where 1 was expected"; \
+	grep -q '^BENCH FAIL' $(ECO_CHECKS)/base_bench/registers.log && [ $$misses -gt 0 ]
