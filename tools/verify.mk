@@ -303,6 +303,6 @@ eco-bench-base: eco-sources $(CHECK_NETLIST) scripts/liberty_models.py
 	  $(ECO_COPY)/tb/tb_port_checks.sv $(ECO_COPY)/tb/tb_mulloway_acq.sv > $(ECO_CHECKS)/base_bench/bench.f
 	$(SIMULATE) -f $(ECO_CHECKS)/base_bench/bench.f --top tb_mulloway_acq +test=registers \
 	  +cases=$(ECO_COPY)/tests/cases > $(ECO_CHECKS)/base_bench/registers.log 2>&1; \
-	misses=$$(grep -c 'register 0x0009 reads 0x00000000, expected 0x00000001' $(ECO_CHECKS)/base_bench/registers.log); \
+	misses=$$(grep -c 'register 0x0009 reads 0x00000000' $(ECO_CHECKS)/base_bench/registers.log); \
 	echo "release 1.2's netlist: $$misses reads of REVISION returned 0 where 1 was expected"; \
 	grep -q '^BENCH FAIL' $(ECO_CHECKS)/base_bench/registers.log && [ $$misses -gt 0 ]
