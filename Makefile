@@ -617,7 +617,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ECO_FUNCTION_CHECKS ?= lock,design,bench
 
 .PHONY: test ci signoff cases model-test function eco-function early placed-checks check-stages picture picture-routed \
-  rebuilt-views base-spef-connectivity
+  picture-eco rebuilt-views base-spef-connectivity
 
 cases:
 	$(PYTHON) model/cases.py
@@ -659,6 +659,11 @@ picture: $(BUILD)/placed.def
 picture-routed: $(RESULTS)/6_final.def
 	$(PYTHON) scripts/layout_picture.py --def $< --lef $(LEFS) -o $(BUILD)/routed.png
 
+# the change's layout, with the spares that it uses in red
+picture-eco: $(ECO_RESULTS)/6_final.def $(ECO_WORK)/changes.txt
+	awk '$$1 == "gate" {print $$4}' $(ECO_WORK)/changes.txt > $(ECO_WORK)/used_spares.txt
+	$(PYTHON) scripts/layout_picture.py --def $< --lef $(LEFS) --mark $(ECO_WORK)/used_spares.txt -o $(ECO)/routed.png
+
 test: model-test function
 
 # the whole sign-off of release 1.2's layout and of the change's, after the project's own
@@ -668,7 +673,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: gds views check-floorplan check-stages clock-report model-check equiv xcheck scan-sim reset-seeds \
   gate-activity spare-check spef-connectivity base-spef-connectivity eco-synth eco-equiv eco-xcheck \
-  eco-scan-sim eco-reset-seeds eco-gate-activity eco-spare-check
+  eco-scan-sim eco-reset-seeds eco-gate-activity eco-spare-check eco-bench-base
 	status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(ECO_SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \

@@ -25,6 +25,8 @@ MACRO_COLOUR = (60, 60, 60)
 OTHER_COLOUR = (170, 170, 170)
 BACKGROUND = (255, 255, 255)
 CORE_EDGE = (0, 0, 0)
+MARK_COLOUR = (230, 0, 0)
+MARK_SIZE = 9
 
 
 def read_lef_sizes(paths):
@@ -96,6 +98,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--mark", help="file with one instance name a line, drawn as red squares on top")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -126,6 +129,20 @@ def main():
         image[max(top, 0):bottom, max(left, 0):right] = colour_of(name, master, sizes)
     if missing:
         raise SystemExit(f"no LEF size for {sorted(missing)[:5]}")
+
+    # marked cells, as squares large enough to see at this scale
+    if args.mark:
+        wanted = {line.strip().replace("\\", "") for line in open(args.mark) if line.strip()}
+        places = {name: (x, y) for name, _, x, y, _ in cells}
+        absent = sorted(wanted - set(places))
+        if absent:
+            raise SystemExit(f"{args.mark}: not in the layout: {absent[:5]}")
+        half = MARK_SIZE // 2
+        for name in wanted:
+            x, y = places[name]
+            column = int((x - die[0]) * scale)
+            row = height - int((y - die[1]) * scale)
+            image[max(row - half, 0):row + half + 1, max(column - half, 0):column + half + 1] = MARK_COLOUR
 
     image[0, :] = image[-1, :] = CORE_EDGE
     image[:, 0] = image[:, -1] = CORE_EDGE
