@@ -158,3 +158,14 @@ wires. Area is the placed cell area without the memories.
      - 0
      - 2,284,783
      - ``14_release_1_2.rst``
+   * - 15
+     - cdd8cb3 and ``eco/``
+     - metal-only change of release 1.3 on release 1.2's routed layout, its own sign-off,
+       recorded
+     - +0.644 (func)
+     - 0
+     - +0.075 (func and shift, fast)
+     - 0
+     - 0
+     - 2,284,783
+     - ``15_metal_revision.rst``

@@ -14,3 +14,18 @@ mulloway_acq,setup_slack_ns,0.644342
 mulloway_acq,synth_cells,99879
 mulloway_acq,timed_endpoints,105054
 mulloway_acq,wire_length_um,7.51811e+06
+mulloway_acq_eco,bench_events_per_us,4.051
+mulloway_acq_eco,cell_area_um2,2.28478e+06
+mulloway_acq_eco,core_area_um2,4.91214e+06
+mulloway_acq_eco,die_area_um2,5.01063e+06
+mulloway_acq_eco,excepted_endpoints,252
+mulloway_acq_eco,exceptions,14
+mulloway_acq_eco,hold_slack_ns,0.074628
+mulloway_acq_eco,max_delays_ns,7.692
+mulloway_acq_eco,multicycles,3
+mulloway_acq_eco,period_ns,7.692
+mulloway_acq_eco,power_mw,101.377
+mulloway_acq_eco,setup_slack_ns,0.644342
+mulloway_acq_eco,synth_cells,99883
+mulloway_acq_eco,timed_endpoints,105054
+mulloway_acq_eco,wire_length_um,7.52058e+06

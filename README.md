@@ -7,102 +7,111 @@ after every batch of 64 events, and hands the survivor's phase, frequency and co
 the slot tracker. It is one flat block, `mulloway_acq`, in IHP SG13G2 with ten SRAM macros,
 a 130 MHz `clk_core` and on-block /2 and /4 clocks.
 
-![routed design, cells coloured by unit, decap pale, spares black](runs/routed.png)
+![routed design, cells coloured by unit, decap pale, spares black, the spares used by release 1.3 red](runs/routed_1_3.png)
 
-The picture shows the routed layout of release 1.2 (run 13): lanes 0 to 3 north and 4 to 7
+The picture shows the routed layout of release 1.3 (run 15), which is release 1.2's with a
+metal-only change: lanes 0 to 3 north and 4 to 7
 south, each with its state memory on the die edge facing inward, the event buffer halfway up
 the west end of the spine with ingest around it, the score table at its centre with the
 scorer around it, the register file above the table's west half, the sequencer's broadcast
 registers along the lane edges, and the handover unit at the east end by its pins. Decap
 cells (pale) fill most of the free sites, and the spare-cell clusters are the black specks
-on an even grid. It was drawn by `scripts/layout_picture.py` (`make picture-routed`) from
-the routed DEF, with each unit in its own colour and the memories in grey.
+on an even grid. The four red squares are the spine clusters whose spares release 1.3 uses.
+It was drawn by `scripts/layout_picture.py` (`make picture-eco`) from the routed DEF, with
+each unit in its own colour and the memories in grey; `runs/routed.png` is release 1.2's.
 
-Release 1.2 keeps release 1.1's RTL, and so its function, and release 1.0's outline, memory
+Release 1.3 adds the read-only register REVISION at 0x0009, which reads 1, by a change of
+the Metal1 to Metal3 and Via1 and Via2 masks alone, built from 13 of release 1.2's spare
+cells (the specification's section Metal revision). Its RTL and testbench changes are
+patches in `eco/`, applied to a copy, so that release 1.2's sources and layout rebuild
+unchanged; the change is a script on release 1.2's routed database with its own sign-off
+configuration, `signoff/mulloway_acq_eco.toml`. Release 1.2 keeps release 1.1's RTL, and so its function, and release 1.0's outline, memory
 places and pins. It adds decap cells in the free sites and 2,000 spare cells for metal-only
 fixes (the specification's sections Spare cells and Power grid and decoupling). Release 1.1
 added clock gates and took the workload power from 159.6 mW to 101.2 mW.
 
 ## Targets
 
-Every figure below comes from run 13, `make signoff SIGNOFF_FLAGS=--record` at commit
-f4ed137 (RTL at commit cdd8cb3, release 1.1's) at 8 threads, unless the row names another
-source. The release run 14 (commit 13f0d88, release bars, clean clone) is recorded in
-[runs/14_release_1_2.rst](runs/14_release_1_2.rst). The figures of releases 1.0 and 1.1 are
-in the run table.
+Every figure below is release 1.3's and comes from run 15, `signoff run
+signoff/mulloway_acq_eco.toml --record` on the change's layout at commit e2109bd (8 threads),
+and the project's checks on the same build, unless the row names another source. The change
+leaves release 1.2's worst paths, power and drop as they were, so most figures equal run 13's
+(release 1.2); the release run of 1.3 is recorded in the release section below.
 
 | target | limit | measured | run, commit, source |
 |---|---|---|---|
-| sustained event rate | at least 4.0 events/us | 4.051 | 13, f4ed137, testbench workload run |
-| workload power at 130 MHz (goal of release 1.1) | at most 120 mW | 101.38 mW (release 1.1: 101.24) | 13, f4ed137, sign-off `power` and `goals` |
-| setup, func, slow / typical / fast | no negative slack | +0.644 / +2.133 / +2.432 ns | 13, f4ed137, sign-off `slack` |
-| hold, func, slow / typical / fast | no negative slack | +0.233 / +0.145 / +0.075 ns | 13, f4ed137, sign-off `slack` |
-| setup, shift, slow | no negative slack | +14.796 ns | 13, f4ed137, sign-off `slack` |
-| hold, shift, slow / typical / fast | no negative slack | +0.233 / +0.145 / +0.075 ns | 13, f4ed137, sign-off `slack` |
-| insertion delay, clk_core / clk_div2 / clk_div4, slow | at most 3.0 ns | 2.226 / 2.226 / 2.152 ns | 13, f4ed137, `make clock-report` |
-| insertion delay, the same, fast | at most 3.0 ns | 1.040 / 1.040 / 1.014 ns | 13, f4ed137, `make clock-report` |
-| skew within a domain, slow | at most 0.6 ns | 0.233 / 0.091 / 0.097 ns | 13, f4ed137, `make clock-report` |
-| skew where clk_core meets clk_div2 / clk_div4, slow | at most 0.6 ns | 0.200 / 0.126 ns | 13, f4ed137, `make clock-report` |
-| static IR drop, VDD / VSS | at most 3% | 0.136% / 0.076% (fed at all strap pins) | 13, f4ed137, sign-off `ir` |
-| droop at a clk_core edge (release 1.2) | at most 24 mV | 130 to 135 mV in the lanes, 75 spine, 129 scorer: **missed**, listed | 13, f4ed137, `make droop` |
-| spare cells | the plan: 2,000 in 176 clusters, reach 180 um | as planned, farthest logic cell 178.5 um | 13, f4ed137, `make spare-check` |
-| die area (outline goal) | at most 5,011,000 um2 | 5,010,629 um2, die 2733.12 x 1833.30 um, core 1.498:1 | 13, f4ed137, sign-off `goals` |
-| outline, memory places and pins | those of release 1.0 | equal: 10 memories, 263 signal pins, 216 supply shapes | 13, f4ed137, `make check-floorplan` |
-| utilization | 62% of the frozen placed area | 59.5% with spares and repairs, about 82% with decap as well | 13, f4ed137, sign-off `placement` |
-| synthesized cells | at most 300,000 (1.5 x 200,000) | 99,879 | 13, f4ed137, sign-off `size` |
-| placed instances | about 100,000 planned | 121,534 without fill and decap | 13, f4ed137, sign-off |
-| global-route overflow, router violations, antennas, unrouted nets | none | 0, 0, 0, 0 | 13, f4ed137, `make check-stages` |
-| DRC (without extra rules), LVS, routing, equivalence, gate simulation | clean | pass | 13, f4ed137, sign-off |
-| parasitics of every loaded net | every net | 119,973 of 119,974 in sign-off (one spare tie net split by its extraction, a `tool:` row); 119,974 in the flow's views | 13, f4ed137, sign-off `parasitics`, `make spef-connectivity` |
-| mutants, all modules / control logic | 26 of 30 / 14 of 20 | 27 / 15 | 13, f4ed137, sign-off `mutants` |
-| coverage, lines / branches | at least 90% | 97.5% / 94.2% | 13, f4ed137, sign-off `coverage` |
-| random-start reset run | every seed | 32 of 32 seeds | 13, f4ed137, `make reset-seeds` |
-| clock gate openings against the data flow | every run | 10 of 10 runs | 13, f4ed137, `make gate-activity` |
-| timing model against the block, port slack | within 10 ps | 4.2 ps worst (slow), 1.3 ps (fast) | 13, f4ed137, `make model-check` |
-| committed views against rebuilt ones | equal | LEF, both Liberty models and the spare list | 13, f4ed137, sign-off `rebuilt` |
-| CI | under 30 minutes | 19 min 31 s, beside the release run | CI at commit 13f0d88 |
+| REVISION at 0x0009, every other address as in release 1.2 | the specification's register map | reads 1; its 16 one-bit neighbours and a write to it as in release 1.2; the first read after each reset returns 1 | 15, e2109bd, patched bench `test=registers` on RTL and both netlists |
+| cells added, removed, moved, resized | none | 0, 0, 0, 0 | 15, e2109bd, sign-off `frozen` |
+| ports, clock tree, placement, base layers, pins, pin order, outline | unchanged | 0 changes each | 15, e2109bd, sign-off `frozen` |
+| masks Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1 | unchanged | 0 changes each; only Metal1 to Metal3, Via1 and Via2 change | 15, e2109bd, sign-off `frozen`; `scripts/eco_splice.py` |
+| rerouted nets | at most the plan's 41 | 41 | 15, e2109bd, sign-off `frozen` and `goals` |
+| equivalence of the routed netlist with the patched RTL | proved | proved (11 s); sign-off `equiv` and `rtl` pass | 15, e2109bd, `make eco-equiv` |
+| sustained event rate | at least 4.0 events/us | 4.051 | 15, e2109bd, testbench workload run |
+| workload power at 130 MHz (goal of release 1.1) | at most 120 mW | 101.38 mW (release 1.2: 101.38) | 15, e2109bd, sign-off `power` and `goals` |
+| setup, func, slow / typical / fast | no negative slack | +0.644 / +2.133 / +2.432 ns | 15, e2109bd, sign-off `slack` |
+| hold, func, slow / typical / fast | no negative slack | +0.233 / +0.145 / +0.075 ns | 15, e2109bd, sign-off `slack` |
+| setup, shift, slow | no negative slack | +14.796 ns | 15, e2109bd, sign-off `slack` |
+| hold, shift, slow / typical / fast | no negative slack | +0.233 / +0.145 / +0.075 ns | 15, e2109bd, sign-off `slack` |
+| paths through the new gates, setup slow / hold fast | no negative slack | +27.012 / +0.493 ns; into the changed register +10.051 / +0.434 ns (release 1.2: +10.934 / +0.270) | 15, e2109bd, `flow/eco_paths.tcl` |
+| insertion delay, clk_core / clk_div2 / clk_div4, slow | at most 3.0 ns | 2.227 / 2.227 / 2.158 ns | 15, e2109bd, clock report of `make views` |
+| insertion delay, the same, fast | at most 3.0 ns | 1.040 / 1.040 / 1.014 ns | 15, e2109bd, clock report of `make views` |
+| skew within a domain, slow | at most 0.6 ns | 0.233 / 0.091 / 0.102 ns | 15, e2109bd, clock report of `make views` |
+| skew where clk_core meets clk_div2 / clk_div4, slow | at most 0.6 ns | 0.200 / 0.131 ns | 15, e2109bd, clock report of `make views` |
+| static IR drop, VDD / VSS | at most 3% | 0.136% / 0.076% (fed at all strap pins) | 15, e2109bd, sign-off `ir` |
+| droop at a clk_core edge (release 1.2) | at most 24 mV | 130 to 135 mV in the lanes, 75 spine, 129 scorer: **missed**, listed | 15, e2109bd, `make droop` |
+| spare cells | the plan, less the used ones | 13 used in 4 spine clusters, 1,987 free as planned, farthest logic cell 178.5 um from a full cluster | 15, e2109bd, `make eco-spare-check` |
+| die area (outline goal) | at most 5,011,000 um2 | 5,010,629 um2, die 2733.12 x 1833.30 um | 15, e2109bd, sign-off `goals` |
+| synthesized cells | at most 300,000 (1.5 x 200,000) | 99,883 (the patched RTL) | 15, e2109bd, sign-off `size` |
+| DRC (without extra rules), LVS, routing, antennas, gate simulation | clean | pass | 15, e2109bd, sign-off |
+| parasitics of every loaded net | every net | 119,986 of 119,987 in sign-off (the same spare tie net as in release 1.2 split by its extraction, a `tool:` row); every net in the flow's views | 15, e2109bd, sign-off `parasitics`, `make spef-connectivity` |
+| mutants, all modules / control logic | 26 of 30 / 14 of 20 | 27 / 15 | 15, e2109bd, sign-off `mutants` |
+| coverage, lines / branches | at least 90% | 97.5% / 94.2% | 15, e2109bd, sign-off `coverage` |
+| four-state reset, scan shift of the change's netlist | every order, every chain | 5 of 5 orders on RTL and netlist, 16 chains, 2,648 shifts | 15, e2109bd, `make eco-xcheck eco-scan-sim` |
+| committed views against rebuilt ones | equal | LEF, both Liberty models and the spare list of release 1.3 | 15, e2109bd, sign-off `rebuilt` |
+| CI | under 30 minutes | 25 min 38 s, beside run 15 | CI at commit e2109bd |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), whose records hold excerpts of the
-reports. Run 13's record is [runs/13_decap_and_spares.rst](runs/13_decap_and_spares.rst),
-with the before-and-after table of releases 1.1 and 1.2, and its clock report
-[runs/13_clock_report.txt](runs/13_clock_report.txt).
+reports. Run 15's record is [runs/15_metal_revision.rst](runs/15_metal_revision.rst), with
+the mapping onto spares, the rerouted nets and the paths through the new gates before and
+after. Run 13's record [runs/13_decap_and_spares.rst](runs/13_decap_and_spares.rst) holds
+release 1.2's figures, with its clock report [runs/13_clock_report.txt](runs/13_clock_report.txt).
 
 ## Status
 
 Closed:
 
-- The decap and spare-cell plan of release 1.2, its review (findings D1 to D10 in
-  [doc/design_review.rst](doc/design_review.rst)) and its layout. Run 13 passes 29 of
-  sign-off's checks with frozen, levels, faults and record having nothing to judge, and every
-  script of the project that `make signoff` ran passes: the floorplan and scan check, the
-  stage check, the clock report at both corners, the equivalence proof, the four-state reset
-  and scan shift simulations of the routed netlist, the random-start reset run over 32
-  seeds, the gate activity check, the spare check, the view parasitics' connectivity, the
-  hand-off views with their read-back check and the timing model check.
-- The four findings of the review of release 1.1: decap (finding 1) and spares (finding 2)
-  as above; the 16 crossings of Metal5 and TopMetal1 without vias (finding 3) are gone, since
-  the memory grids of lanes 1, 3, 5 and 7 reach 5 um to the sides (`flow/grid.tcl`; the
-  specification's section Power grid and decoupling gives the cause); the gate activity
-  testbench (finding 4) cannot be one of sign-off's extra benches, for the reasons under Open
-  items.
-- Releases 1.1 (commit c13782f, run 12) and 1.0 (commit b584499, run 09), each under the
-  release bars from a clean clone; see the release section below.
+- The metal-only change of release 1.3: its plan in the specification (section Metal
+  revision), reviewed (findings E1 to E11 in [doc/design_review.rst](doc/design_review.rst)),
+  the patches in `eco/`, the change script on release 1.2's routed database, its own
+  sign-off configuration and the views of release 1.3. Run 15 passes 30 of sign-off's checks
+  on the change, with levels, faults and record having nothing to judge; the frozen check
+  finds no cell added, removed, moved or resized and no change from Via3 up, and 41 rerouted
+  nets. The project's checks on the change pass: equivalence with the patched RTL, the
+  four-state reset and scan shift simulations, the spare check with its faults, the splice
+  check of held layers, and the patched bench on the RTL and both netlists.
+- Release 1.2's layout rebuilds unchanged from this checkout (the same DEF checksum in every
+  rebuild, and its abstract, spare list and clock report equal to run 13's).
+- The decap and spare plan of release 1.2 and its layout (run 13), and the findings of the
+  review of release 1.1 (see the records of runs 13 and 14).
+- Releases 1.2 (commit 13f0d88, run 14, not signed off for the `tool:` row below), 1.1
+  (commit c13782f, run 12) and 1.0 (commit b584499, run 09); see the release section below.
 
 Open, listed in `signoff/pending`:
 
-- `mulloway_acq:parasitics:*`, a fault of the sign-off command: its extraction leaves one
-  spare cluster's tie net (`spare_lane5_3_3_tie_net_1`, 9 pins) in two parts at every corner,
+- `mulloway_acq:parasitics:*` and `mulloway_acq_eco:parasitics:*`, a fault of the sign-off
+  command: its extraction leaves one spare cluster's tie net (`spare_lane5_3_3_tie_net_1`,
+  9 pins, which the change does not touch) in two parts at every corner, on both layouts,
   while the router, sign-off's routing and LVS checks and the flow's extraction of the same
-  layout find the net whole. `make spef-connectivity`, which holds every net of both view
-  SPEFs to a resistor network that joins all of its pins and fails on a copy with one
-  resistor taken out, stands in. Sign-off therefore ends in SIGNOFF FAIL on run 13 (the row
-  was added after it) and on the release run 14, whose release bars allow no open item, so
-  release 1.2 is not signed off.
+  layouts find the net whole. It was tried again on release 1.2's layout in this session
+  with the same result. `make spef-connectivity` (and `make base-spef-connectivity` for
+  release 1.2's layout), which holds every net of both view SPEFs to a resistor network that
+  joins all of its pins and fails on a copy with one resistor taken out, stands in. The
+  release bars allow no open item, so neither release 1.2 nor release 1.3 is signed off.
 - `droop_at_clock_edge`, a target of release 1.2 missed after three attempts: the estimate
-  gives 130 to 135 mV at a clk_core edge in the lanes against a budget of 24 mV. A lane draws
-  about 55 pC at the edge and would need 2.3 nF, while its whole fence holds 1.3 nF as decap.
-  The specification says what would reach it, and the integration notes ask the chip's
-  dynamic drop analysis to take the block's charge at the edge into account.
+  gives 130 to 135 mV at a clk_core edge in the lanes against a budget of 24 mV, the same on
+  release 1.3's layout. A lane draws about 55 pC at the edge and would need 2.3 nF, while its
+  whole fence holds 1.3 nF as decap. The integration notes ask the chip's dynamic drop
+  analysis to take the block's charge at the edge into account.
 
 Every limit of the specification is met.
 
@@ -115,15 +124,39 @@ Metal1 to Metal5.
 
 ## Open items
 
+- The release of `core_rst_n` reaches the lanes through a chain, not a designed tree. The
+  worst recovery path (func, slow corner, group asynchronous) runs from
+  `u_clocks.release_q` through the test-mode reset multiplexer and 34 buffers that the
+  repair steps named (rebuffer, load_slew, fanout: 17 of drive 1, 12 of drive 2, 5 of
+  drive 8) to `g_lane[2].u_lane.u_update.frequency_u3[26]`, 5.3 ns of the 7.692 ns cycle,
+  with a slack of +1.406 ns (run 15's sign-off report). It is met, but it is where a faster
+  speed grade would fail first, and a metal-only change cannot alter it. The specification
+  (section Resets) says what an all-layer release would do.
+- The proof of release 1.2's routed netlist against the patched RTL, which was to fail at the
+  read data bit, gave no answer (exit 2) in five jobs, since the difference reaches a port
+  only through a whole register handshake across clk_hk; `make eco-equiv-fault` therefore
+  fails and is left out of `make signoff`. The patched bench's register run on that netlist
+  (`make eco-bench-base`) shows the difference instead: 19 reads of REVISION return 0.
+- On release 1.3's layout the router's own check counts 10 joints of the kind "Tie", where
+  a new branch meets the old wire of its address net at the driver's pin, and its wiring
+  check one ring through a pin; sign-off's routing, DRC and LVS checks pass.
+- Two connections of the change exceed the spare plan's reach of 180 um (182.8 and 304.6 um),
+  because the address registers stand up to 550 um apart. The new paths keep 27 ns of setup
+  slack, and the old paths into the changed register lose 0.88 ns (10.934 to 10.051 ns).
+- The change's clock report moves by up to 6 ps against release 1.2's (clk_div4 insertion
+  2.158 ns against 2.152 at the slow corner), with every clock wire unchanged: the new wires
+  couple to clock wires in the spine.
+- No test patterns exist for either release. Capture patterns of release 1.3 differ from
+  release 1.2's where the register file performs a read of 0x0009.
 - The droop estimate is a bound for planning, not a dynamic drop analysis: it takes a
   cycle's whole register and clock-tree charge at the rising edge and leaves out the package,
   the chip's grid and decap, the block grid's resistance and the timing of the current. No
   dynamic drop analysis was run. Its worst 75.6 um tiles (up to 911 mV, beside the memories
   and at clock-buffer clusters) are far above the region figures.
-- No trial metal-only fix was run on the spare cells. The reach rests on the Liberty tables
-  (`make spare-reach`), not on a routed fix, and a fix on one of the 2.5% of setup endpoints
-  with less than 1.2 ns of slack may need a nearer cluster or an all-layer change. The
-  farthest logic cell stands at 178.5 um of the 180 um reach.
+- Only one metal-only fix has been made with the spares, the one of release 1.3. The reach of
+  the rest rests on the Liberty tables (`make spare-reach`); a fix on one of the 2.5% of
+  setup endpoints with less than 1.2 ns of slack may need a nearer cluster or an all-layer
+  change. The farthest logic cell stands at 178.5 um of the 180 um reach.
 - The wider memory grids of finding 3 changed the global placement a little (the global
   placer reads the grid's routing blockages), and the new clock tree is longer: 2.226 ns of
   insertion delay at the slow corner against 2.138 ns, with ten delay buffers at the clk_hk
@@ -286,8 +319,8 @@ is.
 
 ## Hand-off views
 
-`make views` builds every view into `build/views/` from the final database, each in a
-tool session of its own:
+`make views` builds every view of release 1.3 into `build/views/` from the change's final
+database, each in a tool session of its own:
 
 | view | file |
 |---|---|
@@ -298,7 +331,7 @@ tool session of its own:
 | parasitics, maximum RC slow / minimum RC fast | `mulloway_acq_slow.spef`, `mulloway_acq_fast.spef` |
 | constraints of the func and shift modes, with every exception's reason | `func.sdc`, `shift.sdc` |
 | insertion delay and skew by domain at both corners | `clock_report.txt` |
-| spare cells and their ties, with cell, place, orientation, region and dont_touch | `mulloway_acq_spares.txt` |
+| spare cells and their ties, with cell, place, orientation, region, dont_touch and use | `mulloway_acq_spares.txt` |
 
 The abstract, both Liberty models and the spare list are also committed in `views/`, and sign-off's
 `rebuilt` check compares them with the built ones. [views/README.rst](views/README.rst)
@@ -338,17 +371,31 @@ It runs, in this order:
     tied inputs, open outputs, dont_touch, no clock or scan pin) and counts the decap by
     region, and the comparison of the committed cell capacitance table with one simulated
     again (`make cell-capacitance-check`),
-11. the hand-off views with their read-back check (`make views`), the connectivity of every
-    net of both SPEF views (`make spef-connectivity`), the timing model check (`make
-    model-check`) and sign-off's comparison of the committed views with the built ones
-    (`make rebuilt-views`).
+11. the metal-only change of release 1.3 on the routed layout (`make eco`: the patched
+    copy of the sources, the change script, the router session, the splice with its check of
+    held layers, the router's check of the finished layout, the final report and GDS), the
+    proof of its netlist against the patched RTL (`make eco-equiv`), its spare check (`make
+    eco-spare-check`) and `signoff run signoff/mulloway_acq_eco.toml --only
+    lock,design,bench` on the patched copy (`make eco-function`),
+12. the hand-off views of release 1.3 with their read-back check (`make views`), the
+    connectivity of every net of both SPEF views (`make spef-connectivity`), the timing
+    model check (`make model-check`) and sign-off's comparison of the committed views with
+    the built ones (`make rebuilt-views`).
 
-`.ci/run` installs what it needs and calls `make ci`, which took 19 min 31 s on 15 cores from a
-clean clone at commit 13f0d88, with an environment holding only PATH and an empty HOME,
-beside the release run of 8 threads. `make signoff` builds the GDS and the hand-off
-views, runs the project's own checks and then the whole sign-off; `SIGNOFF_FLAGS=--record`
-records its figures in `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the
-release bars.
+`.ci/run` installs what it needs and calls `make ci`, which took 25 min 38 s on 15 cores from a
+clean clone at commit e2109bd, with an environment holding only PATH and an empty HOME,
+beside a sign-off run of 8 threads. CI leaves to `make signoff` the sign-off's checks of the
+change other than lock, design and bench, the project's reset, gate-activity and scan runs
+on the change, and the proof that fails on release 1.2's netlist.
+
+`make signoff` builds release 1.2's layout and the change, the hand-off views, runs the
+project's own checks on both layouts (on release 1.2's: the floorplan, stage and clock
+reports, equivalence, reset and scan simulations, random-start reset, gate activity, spare
+check and view parasitics; on the change's: the same but the floorplan and stage checks,
+whose placement and stages the change keeps, and `make eco-bench-base`) and then both
+sign-offs and both droop estimates, and fails if any of them fails. `SIGNOFF_FLAGS=--record`
+records the figures in `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release
+bars.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make
 global-route`, `make route`, `make gds`, `make clock-report`, `make stage-report`, `make
@@ -364,7 +411,10 @@ must fail), `make droop` (the droop estimate by region from the same sign-off fo
 (the spare and SPEF checks on bad inputs, which must fail), `make spare-reach` (the delay
 that a spare at the reach adds to a path), `make spare-list` (copies the built spare list
 into `views/`), `make cell-capacitance` (simulates every kit cell's capacitance between the
-supplies into `flow/cell_capacitance.txt`), `make picture-routed` and `make frozen-area` (records the placed area from which the floorplan derives
+supplies into `flow/cell_capacitance.txt`), `make picture-routed`, `make picture-eco` (the change's layout with its used spares in
+red), `make eco-synth` (synthesis of the patched copy, which the change's sign-off compares
+with), `make eco-equiv-fault` and `make eco-bench-base` (release 1.2's netlist against the
+patched RTL and bench) and `make frozen-area` (records the placed area from which the floorplan derives
 the outline; run once at an RTL freeze). Results go to `build/`, which may be a link to a
 cache folder. Stages run again when the content of their inputs changes. The thread count
 (`THREADS`, 8 by default) is one of those inputs, because placement and routing repeat
@@ -389,10 +439,11 @@ project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit i
 | `model/` | the Python reference model, the case generator, the weight-table generator and the handover phase and frequency error scripts |
 | `tests/` | the model's self-test; `tests/cases` holds the generated stimulus and expectations |
 | `constraints/` | the SDC of the `func` and `shift` modes |
-| `flow/` | flow settings and OpenROAD scripts: floorplan, memories, grid, scan, placement |
+| `flow/` | flow settings and OpenROAD scripts: floorplan, memories, grid, scan, placement, and the metal-only change (`eco_*.tcl`) |
+| `eco/` | the RTL, testbench and model changes of release 1.3 as patches to a copy |
 | `tools/` | everything that names the tools: make include, synthesis script, versions |
 | `scripts/` | the project's own checks, the hand-off view scripts and the layout picture |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of release 1.2's layout and of the change, the locked limits and the pending list |
 | `views/` | the committed hand-off views and their description |
 | `doc/` | specification, interface description, integration notes, design review |
 | `runs/` | the run table and records |
