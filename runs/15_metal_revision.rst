@@ -118,8 +118,12 @@ proof of release 1.2's routed netlist against the patched RTL, which was to fail
 data bit, ended without an answer (exit 2) in each of five jobs (``tools/README.rst`` gives
 them); the patched bench's register run on release 1.2's routed netlist fails instead, with
 19 reads of REVISION returning 0 (``make eco-bench-base``). The four-state reset check (five
-reset orders, RTL and netlist), the scan shift of all 16 chains (2,648 shifts) and the spare
-check (13 used, 1,987 free, the three faults found) pass on the change. The patched bench
+reset orders, RTL and netlist), the scan shift of all 16 chains (2,648 shifts), the
+random-start reset run (32 of 32 seeds), the gate activity runs (10 of 10) and the spare
+check (13 used, 1,987 free) pass on the change. ``make eco-spare-check-fault`` found all three
+of its faults on the change's layout: a cluster moved out of its region, a free spare's
+output loaded, and a used spare listed as free (``spare_spine_6_2_nand3_0/A: on
+revision_zero_1_2, not on a tie net of spare_spine_6_2``). The patched bench
 passes every run (registers run 1.5 s), and fails on release 1.2's RTL at the first read of
 0x0009 and on RTL that aliases 0x1009, 0x0019, 0x0008, 0x0109, 0x8009 or 0x000B to it.
 

@@ -169,3 +169,13 @@ wires. Area is the placed cell area without the memories.
      - 0
      - 2,284,783
      - ``15_metal_revision.rst``
+   * - 16
+     - cdd8cb3 and ``eco/``
+     - ``make signoff`` of both layouts from a clean checkout, release bars
+     - +0.644 (func)
+     - 0
+     - +0.075 (func and shift, fast)
+     - 0
+     - 0
+     - 2,284,783
+     - ``16_release_1_3.rst``

@@ -293,6 +293,17 @@ Each release is named by its commit on main. The repository carries no tags.
 | 1.0 | b584499 | 09, [runs/09_release.rst](runs/09_release.rst) | SIGNOFF PASS, 31 checks, nothing open | 159.6 mW | first release |
 | 1.1 | c13782f | 12, [runs/12_release_1_1.rst](runs/12_release_1_1.rst) | SIGNOFF PASS, 31 checks, nothing open | 101.2 mW | clock gates on the banks that hold; function, outline, memory places and pins unchanged |
 | 1.2 | 13f0d88 | 14, [runs/14_release_1_2.rst](runs/14_release_1_2.rst) | SIGNOFF FAIL, 30 checks pass, parasitics fails on the listed `tool:` item: not signed off | 101.4 mW | decap and 2,000 spare cells; RTL, outline, memory places and pins unchanged |
+| 1.3 | 657f7a0 | 16, [runs/16_release_1_3.rst](runs/16_release_1_3.rst) | change: SIGNOFF FAIL, 31 checks pass; release 1.2's layout: 29 pass; each fails only on the listed `tool:` parasitics item: not signed off | 101.4 mW | REVISION at 0x0009 by a metal-only change (Metal1 to Metal3, Via1, Via2) with 13 spare cells; no cell, pin or other mask changed |
+
+Release 1.3 (commit 657f7a0) ran `make signoff SIGNOFF_FLAGS=--release` from a clean clone
+with an empty `build/` at 8 threads (run 16) in 67 minutes, which runs both configurations.
+The change's sign-off passed 31 checks, among them frozen, rebuilt, goals and record, and
+release 1.2's layout passed 29; each failed only `parasitics`, on the one net that
+`signoff/pending` lists as a fault of the command, so both verdicts are SIGNOFF FAIL and
+release 1.3 is not signed off. Both routed DEFs equal run 15's byte for byte, and every
+recorded figure lies within its record. The project's checks passed on both layouts. CI
+passed at the same commit in 21 min 15 s. The commits after it record the run and change no
+design, constraint or layout file. Releases 1.0, 1.1 and 1.2 stay buildable at their commits.
 
 Release 1.2 (commit 13f0d88) ran `make signoff SIGNOFF_FLAGS=--release` from a clean clone
 with an empty `build/` at 8 threads (run 14) in 35 minutes: 30 checks passed and sign-off's parasitics check failed on
