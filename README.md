@@ -68,7 +68,7 @@ leaves release 1.2's worst paths, power and drop as they were, so most figures e
 | coverage, lines / branches | at least 90% | 97.5% / 94.2% | 15, e2109bd, sign-off `coverage` |
 | four-state reset, scan shift of the change's netlist | every order, every chain | 5 of 5 orders on RTL and netlist, 16 chains, 2,648 shifts | 15, e2109bd, `make eco-xcheck eco-scan-sim` |
 | committed views against rebuilt ones | equal | LEF, both Liberty models and the spare list of release 1.3 | 15, e2109bd, sign-off `rebuilt` |
-| CI | under 30 minutes | 25 min 38 s, beside run 15 | CI at commit e2109bd |
+| CI | under 30 minutes | 21 min 15 s at the release commit, beside run 16 (25 min 38 s at e2109bd, beside run 15) | CI at commits 657f7a0 and e2109bd |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), whose records hold excerpts of the
 reports. Run 15's record is [runs/15_metal_revision.rst](runs/15_metal_revision.rst), with
@@ -393,9 +393,9 @@ It runs, in this order:
     model check (`make model-check`) and sign-off's comparison of the committed views with
     the built ones (`make rebuilt-views`).
 
-`.ci/run` installs what it needs and calls `make ci`, which took 25 min 38 s on 15 cores from a
-clean clone at commit e2109bd, with an environment holding only PATH and an empty HOME,
-beside a sign-off run of 8 threads. CI leaves to `make signoff` the sign-off's checks of the
+`.ci/run` installs what it needs and calls `make ci`, which took 21 min 15 s on 15 cores from a
+clean clone at commit 657f7a0, with an environment holding only PATH and an empty HOME,
+beside the release run of 8 threads. CI leaves to `make signoff` the sign-off's checks of the
 change other than lock, design and bench, the project's reset, gate-activity and scan runs
 on the change, and the proof that fails on release 1.2's netlist.
 
