@@ -61,7 +61,7 @@ EQUIVALENCE_LIBERTY = $(subst $(space),$(comma)$(space),$(foreach lib,$(VERIFY_L
 
 define equivalence
 sed -e "s|@TOP@|$(DESIGN)|" -e "s|@BUDGET@|$(EQUIVALENCE_BUDGET_S)|" -e "s|@THREADS@|$(THREADS)|" \
-  -e "s|@LIBERTY@|$(EQUIVALENCE_LIBERTY)|" tools/equiv.yaml > $(1)/job.yaml \
+  -e "s|@LIBERTY@|$(EQUIVALENCE_LIBERTY)|" $(if $(2),$(2),tools/equiv.yaml) > $(1)/job.yaml \
 && cd $$(realpath $(1)) && rm -f report.json eqcheck.log && start=$$(date +%s) \
 && { $(EQUIVALENCE_EXE) --config job.yaml > run.log 2>&1; status=$$?; } \
 && { grep -h "Verdict" run.log | sed 's/.*\[eqcheck\] //'; \
@@ -270,9 +270,10 @@ gate-activity-fault: $(RTL_FILES) $(TESTBENCH_FILES) $(GATE_BENCH) scripts/liber
 
 # the metal-only change
 # the same checks on the change's routed database and the patched copy of the sources, in a
-# folder of their own; the proof must find release 1.2's routed netlist unequal to the
-# patched RTL (exit 1), at the read data bit that the change alters, and an answer of none
-# (exit 2) fails the target
+# folder of their own; release 1.2's routed netlist must then differ from the change's,
+# which the first proof ties to the patched RTL, at the read data bit that the change alters
+# alone (exit 1). Against the patched RTL directly the proof gives no answer on that pair,
+# since the difference reaches a port only through a whole register handshake.
 ECO_CHECKS = $(ECO)/checks
 ECO_CHECK_VARS = VERIFY_DATABASE=$(ECO_RESULTS)/6_final.odb CHECKS=$(ECO_CHECKS) CHECK_RTL="$(ECO_RTL)" \
   TESTBENCH_FILES="$(ECO_COPY)/tb/tb_port_checks.sv $(ECO_COPY)/tb/tb_mulloway_acq.sv" \
@@ -283,14 +284,15 @@ ECO_CHECK_VARS = VERIFY_DATABASE=$(ECO_RESULTS)/6_final.odb CHECKS=$(ECO_CHECKS)
 eco-equiv eco-xcheck eco-scan-sim eco-reset-seeds eco-gate-activity: eco-sources eco
 	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) $(ECO_CHECK_VARS)
 
-eco-equiv-fault: eco-sources $(CHECKS)/equiv/in/netlist.v
-	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(ECO_CHECKS)/equiv/in/reference.v
+eco-equiv-fault: eco-equiv $(CHECKS)/equiv/in/netlist.v tools/equiv_netlists.yaml
 	@mkdir -p $(ECO_CHECKS)/equiv_base/in
-	cp $(ECO_CHECKS)/equiv/in/reference.v $(ECO_CHECKS)/equiv/in/reference.v.boxes $(ECO_CHECKS)/equiv_base/in/
-	cp $(CHECKS)/equiv/in/netlist.v $(ECO_CHECKS)/equiv_base/in/
-	( $(call equivalence,$(ECO_CHECKS)/equiv_base) ); status=$$?; \
+	cp $(ECO_CHECKS)/equiv/in/netlist.v $(ECO_CHECKS)/equiv_base/in/golden.v
+	cp $(ECO_CHECKS)/equiv/in/reference.v.boxes $(ECO_CHECKS)/equiv_base/in/
+	cp $(CHECKS)/equiv/in/netlist.v $(ECO_CHECKS)/equiv_base/in/netlist.v
+	( $(call equivalence,$(ECO_CHECKS)/equiv_base,tools/equiv_netlists.yaml) ); status=$$?; \
 	if [ $$status -ne 1 ]; then echo "the proof did not find release 1.2 unequal (exit $$status)"; exit 1; fi; \
-	grep -h -o 'file_read_data[^" ,]*' $(ECO_CHECKS)/equiv_base/report.json | sort -u | head -5
+	grep -h "points that differ" $(ECO_CHECKS)/equiv_base/run.log | sed 's/.*diagnosis: //'; \
+	[ "$$(grep -h "points that differ" $(ECO_CHECKS)/equiv_base/run.log | grep -o '(1): u_regs.u_file.file_read_data\[0\]')" != "" ]
 
 # the patched bench's register run on release 1.2's routed netlist, with the simulator's
 # cell models, must fail at the reads of REVISION; the proof above gives no answer on that
