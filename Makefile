@@ -672,7 +672,7 @@ test: model-test function
 SIGNOFF_FLAGS ?=
 
 signoff: gds views check-floorplan check-stages clock-report model-check equiv xcheck scan-sim reset-seeds \
-  gate-activity spare-check spef-connectivity base-spef-connectivity eco-synth eco-equiv eco-xcheck \
+  gate-activity spare-check spef-connectivity base-spef-connectivity eco-synth eco-equiv eco-equiv-fault eco-xcheck \
   eco-scan-sim eco-reset-seeds eco-gate-activity eco-spare-check eco-bench-base
 	status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
@@ -683,7 +683,7 @@ signoff: gds views check-floorplan check-stages clock-report model-check equiv x
 	exit $$status
 
 ci: test gds check-floorplan placed-checks early check-stages clock-report equiv xcheck scan-sim \
-  reset-seeds gate-activity spare-check cell-capacitance-check eco eco-equiv eco-spare-check eco-function views \
+  reset-seeds gate-activity spare-check cell-capacitance-check eco eco-equiv eco-equiv-fault eco-spare-check eco-function views \
   spef-connectivity model-check rebuilt-views
 
 # simulation and equivalence checks of the routed netlist

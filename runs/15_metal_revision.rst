@@ -116,8 +116,11 @@ Checks of the project on the change
 The equivalence proof of the routed netlist against the patched RTL passed in 11 s. The
 proof of release 1.2's routed netlist against the patched RTL, which was to fail at the read
 data bit, ended without an answer (exit 2) in each of five jobs (``tools/README.rst`` gives
-them); the patched bench's register run on release 1.2's routed netlist fails instead, with
-19 reads of REVISION returning 0 (``make eco-bench-base``). The four-state reset check (five
+them). Release 1.2's routed netlist against the change's, with the registers paired, ended
+unequal (exit 1) in 3 s at ``u_regs.u_file.file_read_data[0]`` alone (``make
+eco-equiv-fault``, run after the release commit), and the patched bench's register run on
+release 1.2's routed netlist fails with 19 reads of REVISION returning 0 (``make
+eco-bench-base``). The four-state reset check (five
 reset orders, RTL and netlist), the scan shift of all 16 chains (2,648 shifts), the
 random-start reset run (32 of 32 seeds), the gate activity runs (10 of 10) and the spare
 check (13 used, 1,987 free) pass on the change. ``make eco-spare-check-fault`` found all three

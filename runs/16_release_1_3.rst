@@ -65,4 +65,5 @@ estimates gave run 13's figures and miss their budget, as listed, so ``make sign
 with an error after both sign-offs, as it must while items are open.
 
 Not run: a dynamic drop analysis, the kit's extra DRC rules and density, test pattern
-generation. ``make eco-equiv-fault`` is not part of the run (its proof gives no answer).
+generation. ``make eco-equiv-fault`` was not part of the run; its proof of release 1.2's
+netlist against the change's came after the release commit (run 15's record).

@@ -132,11 +132,11 @@ Metal1 to Metal5.
   with a slack of +1.406 ns (run 15's sign-off report). It is met, but it is where a faster
   speed grade would fail first, and a metal-only change cannot alter it. The specification
   (section Resets) says what an all-layer release would do.
-- The proof of release 1.2's routed netlist against the patched RTL, which was to fail at the
-  read data bit, gave no answer (exit 2) in five jobs, since the difference reaches a port
-  only through a whole register handshake across clk_hk; `make eco-equiv-fault` therefore
-  fails and is left out of `make signoff`. The patched bench's register run on that netlist
-  (`make eco-bench-base`) shows the difference instead: 19 reads of REVISION return 0.
+- The proof of release 1.2's routed netlist against the patched RTL gave no answer (exit 2)
+  in five jobs, since the difference reaches a port only through a whole register handshake
+  across clk_hk. `make eco-equiv-fault` shows the failure through the change's netlist
+  instead: release 1.2's routed netlist differs from it at `file_read_data[0]` alone (exit
+  1), and the change's netlist is proved equal to the patched RTL.
 - On release 1.3's layout the router's own check counts 10 joints of the kind "Tie", where
   a new branch meets the old wire of its address net at the driver's pin, and its wiring
   check one ring through a pin; sign-off's routing, DRC and LVS checks pass.
@@ -303,7 +303,9 @@ release 1.2's layout passed 29; each failed only `parasitics`, on the one net th
 release 1.3 is not signed off. Both routed DEFs equal run 15's byte for byte, and every
 recorded figure lies within its record. The project's checks passed on both layouts. CI
 passed at the same commit in 21 min 15 s. The commits after it record the run and change no
-design, constraint or layout file. Releases 1.0, 1.1 and 1.2 stay buildable at their commits.
+design, constraint or layout file; one of them adds the proof of release 1.2's netlist
+against the change's (`make eco-equiv-fault`) to `make signoff` and CI. Releases 1.0, 1.1
+and 1.2 stay buildable at their commits.
 
 Release 1.2 (commit 13f0d88) ran `make signoff SIGNOFF_FLAGS=--release` from a clean clone
 with an empty `build/` at 8 threads (run 14) in 35 minutes: 30 checks passed and sign-off's parasitics check failed on
@@ -385,7 +387,9 @@ It runs, in this order:
 11. the metal-only change of release 1.3 on the routed layout (`make eco`: the patched
     copy of the sources, the change script, the router session, the splice with its check of
     held layers, the router's check of the finished layout, the final report and GDS), the
-    proof of its netlist against the patched RTL (`make eco-equiv`), its spare check (`make
+    proof of its netlist against the patched RTL (`make eco-equiv`) and of release 1.2's
+    netlist against it, which must find the read data bit alone (`make eco-equiv-fault`),
+    its spare check (`make
     eco-spare-check`) and `signoff run signoff/mulloway_acq_eco.toml --only
     lock,design,bench` on the patched copy (`make eco-function`),
 12. the hand-off views of release 1.3 with their read-back check (`make views`), the
@@ -396,14 +400,15 @@ It runs, in this order:
 `.ci/run` installs what it needs and calls `make ci`, which took 21 min 15 s on 15 cores from a
 clean clone at commit 657f7a0, with an environment holding only PATH and an empty HOME,
 beside the release run of 8 threads. CI leaves to `make signoff` the sign-off's checks of the
-change other than lock, design and bench, the project's reset, gate-activity and scan runs
-on the change, and the proof that fails on release 1.2's netlist.
+change other than lock, design and bench, and the project's reset, gate-activity, scan and
+patched-bench runs on the change, which would take CI past 30 minutes.
 
 `make signoff` builds release 1.2's layout and the change, the hand-off views, runs the
 project's own checks on both layouts (on release 1.2's: the floorplan, stage and clock
 reports, equivalence, reset and scan simulations, random-start reset, gate activity, spare
 check and view parasitics; on the change's: the same but the floorplan and stage checks,
-whose placement and stages the change keeps, and `make eco-bench-base`) and then both
+whose placement and stages the change keeps, and `make eco-equiv-fault` and `make
+eco-bench-base`) and then both
 sign-offs and both droop estimates, and fails if any of them fails. `SIGNOFF_FLAGS=--record`
 records the figures in `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release
 bars.
@@ -424,8 +429,7 @@ that a spare at the reach adds to a path), `make spare-list` (copies the built s
 into `views/`), `make cell-capacitance` (simulates every kit cell's capacitance between the
 supplies into `flow/cell_capacitance.txt`), `make picture-routed`, `make picture-eco` (the change's layout with its used spares in
 red), `make eco-synth` (synthesis of the patched copy, which the change's sign-off compares
-with), `make eco-equiv-fault` and `make eco-bench-base` (release 1.2's netlist against the
-patched RTL and bench) and `make frozen-area` (records the placed area from which the floorplan derives
+with), `make eco-bench-base` (the patched bench on release 1.2's netlist) and `make frozen-area` (records the placed area from which the floorplan derives
 the outline; run once at an RTL freeze). Results go to `build/`, which may be a link to a
 cache folder. Stages run again when the content of their inputs changes. The thread count
 (`THREADS`, 8 by default) is one of those inputs, because placement and routing repeat
