@@ -397,7 +397,7 @@ mask counts.
      - moderate
      - The entry is a patch in ``eco/`` to a copy of the RTL; release 1.2's RTL is
        unchanged, and its rebuilt routed layout equals the one before the change.
-     - the change's ``eqcheck`` proof against the patched copy; the rebuilt layout's
+     - the change's equivalence proof against the patched copy (``make eco-equiv``); the rebuilt layout's
        checksum in the run record
    * - E5
      - The mask list assumed without saying so that every removed wire lies below Via3, and
