@@ -10,8 +10,7 @@ a 130 MHz `clk_core` and on-block /2 and /4 clocks.
 ![routed design, cells coloured by unit, decap pale, spares black, the spares used by release 1.3 red](runs/routed_1_3.png)
 
 The picture shows the routed layout of release 1.3 (run 15), which is release 1.2's with a
-metal-only change: lanes 0 to 3 north and 4 to 7
-south, each with its state memory on the die edge facing inward, the event buffer halfway up
+metal-only change: lanes 0 to 3 north and 4 to 7 south, each with its state memory on the die edge facing inward, the event buffer halfway up
 the west end of the spine with ingest around it, the score table at its centre with the
 scorer around it, the register file above the table's west half, the sequencer's broadcast
 registers along the lane edges, and the handover unit at the east end by its pins. Decap
@@ -25,7 +24,9 @@ the Metal1 to Metal3 and Via1 and Via2 masks alone, built from 13 of release 1.2
 cells (the specification's section Metal revision). Its RTL and testbench changes are
 patches in `eco/`, applied to a copy, so that release 1.2's sources and layout rebuild
 unchanged; the change is a script on release 1.2's routed database with its own sign-off
-configuration, `signoff/mulloway_acq_eco.toml`. Release 1.2 keeps release 1.1's RTL, and so its function, and release 1.0's outline, memory
+configuration, `signoff/mulloway_acq_eco.toml`.
+
+Release 1.2 keeps release 1.1's RTL, and so its function, and release 1.0's outline, memory
 places and pins. It adds decap cells in the free sites and 2,000 spare cells for metal-only
 fixes (the specification's sections Spare cells and Power grid and decoupling). Release 1.1
 added clock gates and took the workload power from 159.6 mW to 101.2 mW.
