@@ -16,6 +16,7 @@ LANES = 8
 BATCH_EVENTS = 64
 
 ID_VALUE = 0x4D414351
+REVISION_VALUE = 1
 
 ID = 0x0000
 CTRL = 0x0001
@@ -26,6 +27,7 @@ DROPS = 0x0005
 BEST = 0x0006
 BEST_METRIC = 0x0007
 RIVAL_METRIC = 0x0008
+REVISION = 0x0009
 KP_SHIFT = 0x0010
 KF_SHIFT = 0x0011
 WINDOW = 0x0012
@@ -60,6 +62,7 @@ WRITABLE = {
 NAMES = {
     ID: "ID", CTRL: "CTRL", STATUS: "STATUS", BATCHES: "BATCHES", EVENTS: "EVENTS",
     DROPS: "DROPS", BEST: "BEST", BEST_METRIC: "BEST_METRIC", RIVAL_METRIC: "RIVAL_METRIC",
+    REVISION: "REVISION",
     KP_SHIFT: "KP_SHIFT", KF_SHIFT: "KF_SHIFT", WINDOW: "WINDOW", DECAY: "DECAY",
     F_CENTER: "F_CENTER", F_STEP: "F_STEP", TIMEOUT: "TIMEOUT",
     COUNT_BATCHES: "COUNT_BATCHES", SCORE_SHIFT: "SCORE_SHIFT", MARGIN: "MARGIN",
@@ -322,6 +325,8 @@ class Mulloway:
         """Value and mask of the bits that the specification fixes (mask 0: undefined)."""
         if address == ID:
             return ID_VALUE, MASK32
+        if address == REVISION:
+            return REVISION_VALUE, MASK32
         if address in WRITABLE:
             return self.registers[address], MASK32
         if address == STATUS:

@@ -137,9 +137,11 @@ def test_register_widths():
     acquisition = model.Mulloway()
     acquisition.write(model.KP_SHIFT, 0xFFFFFFE3)
     acquisition.write(model.ID, 0)
+    acquisition.write(model.REVISION, 0xFFFFFFFF)
     assert acquisition.read(model.KP_SHIFT) == (0x03, model.MASK32)
     assert acquisition.read(model.ID) == (0x4D414351, model.MASK32)
-    assert acquisition.read(0x0009) == (0, model.MASK32)
+    assert acquisition.read(model.REVISION) == (1, model.MASK32)
+    assert acquisition.read(0x000A) == (0, model.MASK32)
 
 
 def test_lanes_match_one_by_one():
