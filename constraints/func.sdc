@@ -5,10 +5,24 @@ source /opt/signoff/sdc.tcl
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
+# speed grade
+# clk_core's period comes from the configuration of the grade: 7.692 ns (130 MHz, the
+# specification's) or 6.667 ns (150 MHz); the divided clocks, the crossing and reset bounds
+# and the budgets that count in clk_core periods follow from it
+if {![info exists ::env(CORE_PERIOD_NS)]} {
+  error "CORE_PERIOD_NS is not set: the speed grade's clk_core period in ns"
+}
+set core_period $::env(CORE_PERIOD_NS)
+
+# setup uncertainty: 3% of each period, never below the specification's figures for the
+# 130 MHz grade (0.23, 0.4615 and 0.923 ns on clk_core, clk_div2 and clk_div4)
+proc setup_uncertainty {period least} {
+  return [expr {max(0.03 * $period, $least)}]
+}
+
 # clk_core
-set core_period 7.692
 create_clock -name clk_core -period $core_period [get_ports clk_core]
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]
+set_clock_uncertainty -setup [setup_uncertainty $core_period 0.23] [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # clk_div2 and clk_div4
@@ -17,13 +31,13 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 set div2_gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1 && full_name =~ *u_div2_gate*"]
 create_generated_clock -name clk_div2 -source [get_ports clk_core] -master_clock clk_core \
   -edges {1 2 5} [get_pins -of_objects $div2_gate -filter "direction == output"]
-set_clock_uncertainty -setup [expr {0.03 * 2 * $core_period}] [get_clocks clk_div2]
+set_clock_uncertainty -setup [setup_uncertainty [expr {2 * $core_period}] 0.4615] [get_clocks clk_div2]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_div2]
 
 set div4_gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1 && full_name =~ *u_div4_gate*"]
 create_generated_clock -name clk_div4 -source [get_ports clk_core] -master_clock clk_core \
   -edges {1 2 9} [get_pins -of_objects $div4_gate -filter "direction == output"]
-set_clock_uncertainty -setup [expr {0.03 * 4 * $core_period}] [get_clocks clk_div4]
+set_clock_uncertainty -setup [setup_uncertainty [expr {4 * $core_period}] 0.923] [get_clocks clk_div4]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_div4]
 
 # clk_hk

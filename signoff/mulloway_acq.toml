@@ -12,9 +12,11 @@ synth = "$netlist"
 def = "$layout"
 gds = "$stream"
 
+# the specification's speed grade: clk_core at 130 MHz
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_NS = "7.692" }
 
 [[mode]]
 name = "shift"
