@@ -1,0 +1,53 @@
+set platform $::env(PLATFORM_DIR)
+set corner $::env(CORNER)
+set memories {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set memory_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+# one corner a session
+if {$corner eq "slow"} {
+  read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  set memory_suffix slow_1p08V_125C
+} else {
+  read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  set memory_suffix fast_1p32V_m55C
+}
+foreach memory $memories {
+  read_liberty $memory_views/${memory}_$memory_suffix.lib
+}
+
+read_db $::env(DATABASE)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+# parasitics as far as the stage has them
+set stage [file rootname [file tail $::env(DATABASE)]]
+if {[string match 6_* $stage] || [string match 5_2* $stage] || [string match 5_3* $stage] || [string match 5_r* $stage]} {
+  source scripts/cut_resistance.tcl
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(OUTPUT_SPEF)
+  read_spef $::env(OUTPUT_SPEF)
+} elseif {[string match 5_1* $stage]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+# every endpoint below the slack bound, with its worst path
+set delay [expr {$corner eq "slow" ? "max" : "min"}]
+set bound $::env(SLACK_BOUND)
+set output [open $::env(OUTPUT) w]
+puts $output "stage $stage corner $corner delay $delay bound $bound"
+foreach path [find_timing_paths -path_delay $delay -group_path_count 200000 -endpoint_path_count 1 \
+    -slack_max $bound] {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  set start_name [expr {[get_property $start is_port] ? "port:[get_full_name $start]" : [get_full_name $start]}]
+  set end_name [expr {[get_property $end is_port] ? "port:[get_full_name $end]" : [get_full_name $end]}]
+  set start_clock [get_property [get_property $path startpoint_clock] full_name]
+  set end_clock [get_property [get_property $path endpoint_clock] full_name]
+  set levels [llength [get_property $path points]]
+  puts $output [format "%.3f %s %s %s %s %d" [get_property $path slack] $start_clock $end_clock $start_name $end_name $levels]
+}
+close $output
