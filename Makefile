@@ -25,7 +25,6 @@ HIER_NETLIST := $(SYNTH_DIR)/$(DESIGN).hier.v
 PLAN_DIR := $(BUILD)/floorplan
 RESULTS := $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base
 LOGS := $(BUILD)/logs/ihp-sg13g2/$(DESIGN)/base
-ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/$(DESIGN)/eco
 SPARE_BUILD := $(BUILD)/spares
 SPARE_LIST := $(SPARE_BUILD)/spares.txt
 
@@ -267,7 +266,7 @@ include tools/views.mk
 VIEWS := build/views
 VIEW_STAMPS := $(VIEWS)/stamps
 VIEW_LOGS := $(VIEWS)/logs
-VIEW_RESULTS := $(ECO_RESULTS)
+VIEW_RESULTS := $(RESULTS)
 VIEW_DATABASE := $(VIEW_RESULTS)/6_final.odb
 KIT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
 SDC_PROCEDURES := /opt/signoff/sdc.tcl
@@ -284,11 +283,10 @@ views-layout: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v
 abstract: $(VIEWS)/$(DESIGN).lef
 	cp $< views/$(DESIGN).lef
 
-# spare cells for metal-only fixes, with those that the change uses, and their committed copy
-$(VIEWS)/$(DESIGN)_spares.txt: FORCE
-	$(MAKE) --no-print-directory eco-spare-list
+# spare cells for metal-only fixes, and their committed copy
+$(VIEWS)/$(DESIGN)_spares.txt: $(SPARE_LIST)
 	@mkdir -p $(@D)
-	cmp -s $(ECO_SPARE_BUILD)/spares.txt $@ || cp $(ECO_SPARE_BUILD)/spares.txt $@
+	cp $< $@
 
 spare-list: $(VIEWS)/$(DESIGN)_spares.txt
 	cp $< views/$(DESIGN)_spares.txt
@@ -534,7 +532,7 @@ SPARE_CHECK = $(PYTHON) scripts/check_spares.py --list $(1) --def $(2) --spares 
 
 .PHONY: spare-check spare-check-fault spare-reach spef-connectivity spef-connectivity-fault cell-capacitance cell-capacitance-check droop
 
-# the layout that the list and the check read, release 1.2's unless given
+# the layout that the list and the check read, the final one unless given
 SPARE_DATABASE := $(RESULTS)/6_final.odb
 SPARE_LAYOUT := $(RESULTS)/6_final.def
 SPARE_STAMP := $(STAMPS)/spares
@@ -611,13 +609,9 @@ droop: $(POWER_DIR)/power/instances.tsv $(POWER_DIR)/layout/final.v $(POWER_DIR)
 # verification
 SIGNOFF_CONFIG := signoff/mulloway_acq.toml
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG)
-ECO_SIGNOFF_CONFIG := signoff/mulloway_acq_eco.toml
-ECO_SIGNOFF_RUN = signoff run $(ECO_SIGNOFF_CONFIG)
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-ECO_FUNCTION_CHECKS ?= lock,design,bench
 
-.PHONY: test ci signoff cases model-test function eco-function early placed-checks check-stages picture picture-routed \
-  picture-eco rebuilt-views base-spef-connectivity
+.PHONY: test ci signoff cases model-test function early placed-checks check-stages picture picture-routed rebuilt-views
 
 cases:
 	$(PYTHON) model/cases.py
@@ -628,10 +622,6 @@ model-test:
 
 function:
 	$(SIGNOFF_RUN) --only $(FUNCTION_CHECKS) --out build/signoff/function
-
-# the bench runs of the patched copy
-eco-function: eco-sources
-	$(ECO_SIGNOFF_RUN) --only $(ECO_FUNCTION_CHECKS) --out build/signoff/eco_function
 
 early: $(BUILD)/placed.def
 	$(SIGNOFF_RUN) --early $(BUILD)/placed.def --out build/signoff/early
@@ -644,13 +634,9 @@ placed-checks: $(BUILD)/placed.def
 check-stages: stage-report
 	$(PYTHON) scripts/check_stages.py $(BUILD)/reports/stages.txt
 
-# the committed views of release 1.3 against fresh ones
+# the committed views against fresh ones
 rebuilt-views: views
-	$(ECO_SIGNOFF_RUN) --only rebuilt --out build/signoff/rebuilt
-
-# the view parasitics of release 1.2's layout, whose hand-off views are no longer built
-base-spef-connectivity:
-	$(MAKE) --no-print-directory spef-connectivity VIEWS=build/views_1_2 VIEW_RESULTS=$(RESULTS)
+	$(SIGNOFF_RUN) --only rebuilt --out build/signoff/rebuilt
 
 picture: $(BUILD)/placed.def
 	$(PYTHON) scripts/layout_picture.py --def $(BUILD)/placed.def --lef $(LEFS) -o $(BUILD)/placed.png
@@ -659,164 +645,23 @@ picture: $(BUILD)/placed.def
 picture-routed: $(RESULTS)/6_final.def
 	$(PYTHON) scripts/layout_picture.py --def $< --lef $(LEFS) -o $(BUILD)/routed.png
 
-# the change's layout, with the spares that it uses in red
-picture-eco: $(ECO_RESULTS)/6_final.def $(ECO_WORK)/changes.txt
-	awk '$$1 == "gate" {print $$4}' $(ECO_WORK)/changes.txt > $(ECO_WORK)/used_spares.txt
-	$(PYTHON) scripts/layout_picture.py --def $< --lef $(LEFS) --mark $(ECO_WORK)/used_spares.txt -o $(ECO)/routed.png
-
 test: model-test function
 
-# the whole sign-off of release 1.2's layout and of the change's, after the project's own
-# checks on both; both run, and the droop estimate follows each, even when one fails
+# the whole sign-off after the project's own checks; the droop estimate follows it, even when
+# it fails
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, and --release applies the release bars
 SIGNOFF_FLAGS ?=
 
 signoff: gds views check-floorplan check-stages clock-report model-check equiv xcheck scan-sim reset-seeds \
-  gate-activity spare-check spef-connectivity base-spef-connectivity eco-synth eco-equiv eco-equiv-fault eco-xcheck \
-  eco-scan-sim eco-reset-seeds eco-gate-activity eco-spare-check eco-bench-base
+  gate-activity spare-check spef-connectivity
 	status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
-	$(ECO_SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory droop || status=1; \
-	$(MAKE) --no-print-directory droop POWER_DIR=build/signoff/mulloway_acq_eco DROOP_REPORT=build/reports/droop_eco.txt \
-	  || status=1; \
 	exit $$status
 
 ci: test gds check-floorplan placed-checks early check-stages clock-report equiv xcheck scan-sim \
-  reset-seeds gate-activity spare-check cell-capacitance-check eco eco-equiv eco-equiv-fault eco-spare-check eco-function views \
-  spef-connectivity model-check rebuilt-views
+  reset-seeds gate-activity spare-check cell-capacitance-check views spef-connectivity model-check rebuilt-views
 
 # simulation and equivalence checks of the routed netlist
 VERIFY_DATABASE := $(RESULTS)/6_final.odb
 include tools/verify.mk
-
-# metal-only change of release 1.3
-# the patches in eco/ apply to a copy of the sources, which the change's own sign-off
-# configuration reads; the sources of release 1.2 stay as they are
-ECO := build/eco
-ECO_COPY := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL = $(patsubst rtl/%,$(ECO_COPY)/rtl/%,$(RTL_FILES))
-ECO_DESIGN := $(ECO)/design.json
-ECO_SYNTH := $(ECO)/synth
-ECO_NETLIST := $(ECO_SYNTH)/$(DESIGN).v
-
-.PHONY: eco-sources eco-synth
-
-eco-sources: $(ECO_DESIGN)
-
-eco-synth: $(ECO_NETLIST)
-
-$(ECO)/stamps/sources: FORCE $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard tests/cases/*) \
-  $(wildcard model/*.py) design.json scripts/eco_design.py
-	$(call stamp,)
-
-# the cases are written again by the copy's model, so that a patch of the model reaches them
-$(ECO_DESIGN): $(ECO)/stamps/sources
-	rm -rf $(ECO_COPY)
-	mkdir -p $(ECO_COPY)/tests
-	cp -r rtl tb model $(ECO_COPY)/
-	cp -r tests/cases $(ECO_COPY)/tests/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_COPY) < $$patch || exit 1; done
-	cd $(ECO_COPY) && $(PYTHON) model/cases.py > /dev/null
-	$(PYTHON) scripts/eco_design.py design.json --copy $(ECO_COPY) --plusarg +cases=$(ECO_COPY)/tests/cases -o $@
-
-$(ECO)/stamps/synth: FORCE $(ECO_DESIGN) $(SYNTHESIS_SCRIPT) tools/tools.mk constraints/func.sdc
-	$(call stamp,$(LANES) $(MACROS) $(SYNTHESIS_DONT_USE) $(shell cat $(ECO_RTL) | sha256sum))
-
-$(ECO_NETLIST): $(ECO)/stamps/synth
-	@mkdir -p $(ECO_SYNTH)
-	SYNTH_THREADS=$(THREADS) LANES=$(LANES) RTL_FILES="$(ECO_RTL)" MACROS="$(MACROS)" \
-	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SYNTH_DONT_USE="$(SYNTHESIS_DONT_USE)" \
-	SYNTH_SDC=constraints/func.sdc SYNTH_REPORTS=$(ECO_SYNTH) SYNTH_OUTPUT=$(ECO_NETLIST) \
-	SYNTH_HIER_OUTPUT=$(ECO_SYNTH)/$(DESIGN).hier.v $(SYNTHESIS) > $(ECO_SYNTH)/synth.log 2>&1 \
-	  || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(ECO_SYNTH)/synth.log
-
-# the change on release 1.2's routed database
-# the netlist is changed on the database, then a session from the layout text routes the
-# changed nets with every other wire held as a special wire, and the new wires are put into
-# the patched layout; the flow's final report and stream then run as a variant of their own
-ECO_LOGS := $(BUILD)/logs/ihp-sg13g2/$(DESIGN)/eco
-ECO_WORK := $(ECO)/layout
-ECO_BOTTOM_LAYER := Metal2
-ECO_TOP_LAYER := Metal3
-ECO_ALLOWED_LAYERS := Metal1 Via1 Metal2 Via2 Metal3
-ECO_HELD_LAYERS := Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1
-
-include tools/eco.mk
-
-.PHONY: eco eco-layout
-
-eco: $(ECO_RESULTS)/6_final.gds
-
-eco-layout: $(ECO_RESULTS)/6_final.def
-
-$(ECO)/stamps/change: FORCE $(RESULTS)/6_final.odb flow/eco_revision.tcl flow/spares.txt
-	$(call stamp,)
-
-$(ECO_WORK)/patched.def $(ECO_WORK)/changes.txt &: $(ECO)/stamps/change
-	@mkdir -p $(ECO_WORK)
-	START_DATABASE=$(abspath $(RESULTS)/6_final.odb) SPARE_PLAN=flow/spares.txt CHANGES=$(abspath $(ECO_WORK)/changes.txt) \
-	PATCHED_DEF=$(abspath $(ECO_WORK)/patched.def) $(LAYOUT_SCRIPT) flow/eco_revision.tcl > $(ECO_WORK)/change.log 2>&1 \
-	  || { tail -20 $(ECO_WORK)/change.log; exit 1; }
-	@grep -h "^gate" $(ECO_WORK)/changes.txt
-
-$(ECO)/stamps/route: FORCE $(ECO_WORK)/patched.def $(ECO_WORK)/changes.txt flow/eco_route.tcl
-	$(call stamp,$(THREADS) $(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER))
-
-$(ECO_WORK)/routed.def: $(ECO)/stamps/route
-	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(LEFS)" PATCHED_DEF=$(abspath $(ECO_WORK)/patched.def) \
-	CHANGES=$(abspath $(ECO_WORK)/changes.txt) ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
-	CONGESTION_REPORT=$(abspath $(ECO_WORK)/congestion.rpt) ROUTE_DRC_REPORT=$(abspath $(ECO_WORK)/route_drc.rpt) \
-	ANTENNA_REPORT=$(abspath $(ECO_WORK)/route_antenna.rpt) ROUTED_DEF=$(abspath $@) \
-	$(LAYOUT_SCRIPT) flow/eco_route.tcl > $(ECO_WORK)/route.log 2>&1 || { tail -20 $(ECO_WORK)/route.log; exit 1; }
-	@grep -h "^held" $(ECO_WORK)/route.log
-
-$(ECO)/stamps/splice: FORCE $(ECO_WORK)/routed.def $(ECO_WORK)/patched.def $(RESULTS)/6_final.def scripts/eco_splice.py
-	$(call stamp,$(ECO_HELD_LAYERS) $(ECO_ALLOWED_LAYERS))
-
-$(ECO_WORK)/final.def: $(ECO)/stamps/splice
-	$(PYTHON) scripts/eco_splice.py --start $(RESULTS)/6_final.def --patched $(ECO_WORK)/patched.def \
-	  --routed $(ECO_WORK)/routed.def --changes $(ECO_WORK)/changes.txt --held $(ECO_HELD_LAYERS) \
-	  --allowed $(ECO_ALLOWED_LAYERS) --report $(ECO_WORK)/splice.txt -o $@
-	@tail -1 $(ECO_WORK)/splice.txt
-
-$(ECO)/stamps/finish: FORCE $(ECO_WORK)/final.def flow/eco_finish.tcl $(ROUTER_CHECK) $(RESULTS)/5_route.sdc
-	$(call stamp,$(THREADS))
-
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO)/stamps/finish
-	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(LEFS)" FINAL_DEF=$(abspath $(ECO_WORK)/final.def) ROUTE_DRC_REPORT=$(abspath $(ECO_WORK)/final_drc.rpt) \
-	ANTENNA_REPORT=$(abspath $(ECO_WORK)/final_antenna.rpt) ROUTER_CHECK=$(abspath $(ROUTER_CHECK)) OUTPUT=$(abspath $@) \
-	$(LAYOUT_SCRIPT) flow/eco_finish.tcl > $(ECO_WORK)/finish.log 2>&1 || { tail -20 $(ECO_WORK)/finish.log; exit 1; }
-	@grep -h "left free\|wiring faults\|ANT-0002" $(ECO_WORK)/finish.log
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
-
-$(ECO)/stamps/final: FORCE $(ECO_RESULTS)/6_1_fill.odb flow/config.mk
-	$(call stamp,$(THREADS))
-
-$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v &: $(ECO)/stamps/final
-	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
-	$(ORFS) FLOW_VARIANT=eco do-gds
-
-# spare list and check of the change
-# the spare rules run again on the change's layout, into a folder of their own; this make
-# brings that layout up to date, so the inner one takes it as it stands
-ECO_SPARE_BUILD := $(ECO)/spares
-ECO_SPARE_LAYOUT := $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def
-ECO_SPARE_FLAGS = --no-print-directory SPARE_DATABASE=$(word 1,$(ECO_SPARE_LAYOUT)) \
-  SPARE_LAYOUT=$(word 2,$(ECO_SPARE_LAYOUT)) SPARE_BUILD=$(ECO_SPARE_BUILD) SPARE_STAMP=$(ECO)/stamps/spares \
-  $(addprefix -o ,$(ECO_SPARE_LAYOUT))
-
-.PHONY: eco-spare-list eco-spare-check eco-spare-check-fault
-
-eco-spare-list: $(ECO_SPARE_LAYOUT)
-	$(MAKE) $(ECO_SPARE_FLAGS) $(ECO_SPARE_BUILD)/spares.txt
-
-eco-spare-check eco-spare-check-fault: eco-%: $(ECO_SPARE_LAYOUT)
-	$(MAKE) $(ECO_SPARE_FLAGS) $*

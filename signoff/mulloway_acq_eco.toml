@@ -1,165 +1,0 @@
-include = "signoff/mulloway_acq.limits.toml"
-name = "mulloway_acq_eco"
-design = "build/eco/design.json"
-patience = 3
-
-[vars]
-netlist = "build/eco/synth/mulloway_acq.v"
-layout = "build/flow/results/ihp-sg13g2/mulloway_acq/eco/6_final.def"
-stream = "build/flow/results/ihp-sg13g2/mulloway_acq/eco/6_final.gds"
-start = "build/flow/results/ihp-sg13g2/mulloway_acq/base/6_final.def"
-
-[files]
-synth = "$netlist"
-def = "$layout"
-gds = "$stream"
-
-# a metal-only change: cells, their places, the clock tree and the pins stay, and the masks
-# from Via3 up are those of release 1.2
-[frozen]
-start = "$start"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# the plan's changed nets: 16 address bits and the read enable gain a branch, the read data
-# bit's old next state feeds the new inverter, 13 nets are new and 10 tie nets lose pins
-[[goal]]
-figure = "nets_rerouted"
-max = 41
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# budgets of the ports that the specification's limits leave to the implementation
-[[timing.port]]
-name = ["ts_div2_phase", "ho_div4_phase"]
-modes = ["func"]
-output_ns = [0.0, 3.846]
-
-[[timing.port]]
-name = ["scan_in"]
-modes = ["func"]
-input_ns = [0.0, 3.846]
-
-[[timing.port]]
-name = ["scan_out"]
-modes = ["func"]
-output_ns = [0.0, 3.846]
-
-[[timing.port]]
-name = ["scan_in", "ts_valid", "ts_data", "ho_ready", "hk_req", "hk_we", "hk_addr", "hk_wdata"]
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-
-[[timing.port]]
-name = ["scan_out", "ts_div2_phase", "ho_div4_phase", "ho_valid", "ho_phase", "ho_freq", "ho_sig_rate", "ho_bkg_rate", "ho_index", "hk_ack", "hk_rdata"]
-modes = ["shift"]
-output_ns = [0.0, 20.0]
-
-# workload power of release 1.2, at the constraints' period
-[[goal]]
-figure = "power_mw"
-max = 120
-
-# the extra rules run on one core for over half an hour at this size; a release over
-# 10,000 cells leaves them out as well
-[decks]
-extra_rules = false
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops and chains are added in the layout; the RTL declares the ports, ties scan_out low and leaves scan_in unread"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup"]
-reason = "lockup latch between the clk_hk registers and the rest of their scan chain"
-
-# register port crossing
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.u_port.port_request", "u_regs.u_file.file_acknowledge"]
-reason = "four-phase request and acknowledge levels between clk_hk and clk_div4, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.u_port.port_address", "u_regs.u_port.port_write", "u_regs.u_port.port_write_data"]
-to = ["u_regs.u_file.access_address", "u_regs.u_file.access_write", "u_regs.u_file.access_write_data"]
-reason = "address and data are held stable while the request is high and are taken only after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.u_file.file_read_data"]
-to = ["u_regs.u_port.hk_rdata"]
-reason = "read data are held stable while the acknowledge is high and are taken only after the synchronized acknowledge"
-
-# resets
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["core_rst_n"]
-to = ["u_clocks.u_phase_reset.first_stage", "u_clocks.u_phase_reset.second_stage", "u_clocks.u_core_state_hk.first_stage"]
-reason = "core reset: asserted at once, released through the clk_core synchronizer; its level reaches the clk_hk side through a two-flop synchronizer as a synchronous clear"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["hk_rst_n"]
-to = ["u_clocks.u_hk_reset.first_stage", "u_clocks.u_hk_reset.second_stage", "u_clocks.u_hk_state_div4.first_stage"]
-reason = "register port reset: asserted at once, released through the clk_hk synchronizer; its level reaches the clk_div4 side through a two-flop synchronizer as a synchronous clear"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_regs.u_port.*"]
-to = ["scan_out"]
-reason = "the last register of the chain that ends in the clk_hk registers drives its scan_out port, which carries no data in functional operation; which port register comes last follows the stitching by location"
-
-# hand-off views of release 1.3, committed and written again by make views from the change's layout
-[[rebuilt]]
-committed = "views/mulloway_acq.lef"
-built = "build/views/mulloway_acq.lef"
-
-[[rebuilt]]
-committed = "views/mulloway_acq_slow.lib"
-built = "build/views/mulloway_acq_slow.lib"
-
-[[rebuilt]]
-committed = "views/mulloway_acq_fast.lib"
-built = "build/views/mulloway_acq_fast.lib"
-
-[[rebuilt]]
-committed = "views/mulloway_acq_spares.txt"
-built = "build/views/mulloway_acq_spares.txt"
