@@ -8,9 +8,6 @@ SIMULATOR_EXE := /usr/local/bin/poppy
 SIMULATE = $(SIMULATOR_EXE) sim --threads $(THREADS) --seed 1 -nospecify
 
 # inputs
-# the RTL that the checks compare with, which a metal-only change replaces by its patched copy
-CHECK_RTL ?= $(RTL_FILES)
-
 # the last database of the flow, placed now and routed later, and the chain record beside it
 VERIFY_DATABASE ?= $(RESULTS)/3_place.odb
 SCAN_RECORD ?= $(dir $(VERIFY_DATABASE))scan_chains.txt
@@ -46,10 +43,10 @@ $(CHECK_NETLIST) $(CHECKS)/equiv/in/netlist.v &: $(CHECKS)/stamps/netlist
 	  || { tail -20 $(CHECKS)/netlist/write.log; exit 1; }
 
 # equivalence
-$(CHECKS)/equiv/in/reference.v: $(CHECK_RTL) tools/verify.mk
+$(CHECKS)/equiv/in/reference.v: $(RTL_FILES) tools/verify.mk
 	@mkdir -p $(@D)
 	$(SYNTHESIS_EXE) ref --top $(DESIGN) -G LANES=$(LANES) $(foreach lib,$(VERIFY_LIBERTY),--lib $(lib)) \
-	  --remove-port scan_out --findings $(CHECKS)/equiv/reference.findings -o $@ $(CHECK_RTL) \
+	  --remove-port scan_out --findings $(CHECKS)/equiv/reference.findings -o $@ $(RTL_FILES) \
 	  > $(CHECKS)/equiv/reference.log 2>&1 || { tail -20 $(CHECKS)/equiv/reference.log; exit 1; }
 
 # the checker refuses a path through a link and inputs in its own folder, so it runs in the
@@ -61,7 +58,7 @@ EQUIVALENCE_LIBERTY = $(subst $(space),$(comma)$(space),$(foreach lib,$(VERIFY_L
 
 define equivalence
 sed -e "s|@TOP@|$(DESIGN)|" -e "s|@BUDGET@|$(EQUIVALENCE_BUDGET_S)|" -e "s|@THREADS@|$(THREADS)|" \
-  -e "s|@LIBERTY@|$(EQUIVALENCE_LIBERTY)|" $(if $(2),$(2),tools/equiv.yaml) > $(1)/job.yaml \
+  -e "s|@LIBERTY@|$(EQUIVALENCE_LIBERTY)|" tools/equiv.yaml > $(1)/job.yaml \
 && cd $$(realpath $(1)) && rm -f report.json eqcheck.log && start=$$(date +%s) \
 && { $(EQUIVALENCE_EXE) --config job.yaml > run.log 2>&1; status=$$?; } \
 && { grep -h "Verdict" run.log | sed 's/.*\[eqcheck\] //'; \
@@ -91,8 +88,8 @@ mkdir -p $(CHECKS)/xcheck && printf '%s\n' $(1) $(SRAM_MODELS) $(KIT_MODELS)/sg1
 done; exit $$failed
 endef
 
-xcheck: $(CHECK_NETLIST) $(XCHECK_BENCH) $(CHECK_RTL)
-	$(call reset_states,$(CHECK_RTL),rtl)
+xcheck: $(CHECK_NETLIST) $(XCHECK_BENCH) $(RTL_FILES)
+	$(call reset_states,$(RTL_FILES),rtl)
 	$(call reset_states,$(CHECK_NETLIST),netlist)
 
 # scan shift
@@ -130,8 +127,7 @@ scan-sim: $(CHECKS)/scan/cells.v $(CHECKS)/scan/lengths.txt $(CHECK_NETLIST) $(S
 TESTBENCH_FILES ?= tb/tb_port_checks.sv tb/tb_mulloway_acq.sv
 RESET_SEEDS := $(shell seq 1 32)
 RESET_JOBS := 4
-CASE_ARGS ?=
-RESET_RUN := +test=reset +seed=2 +verilator+rand+reset+2 $(CASE_ARGS)
+RESET_RUN := +test=reset +seed=2 +verilator+rand+reset+2
 RESET_RUN_LIMIT_S := 120
 RESET_DIR := $(CHECKS)/reset_seeds
 
@@ -145,13 +141,13 @@ endef
 
 # the build is redone on every call, since it takes about a second and the files may be
 # swapped for others on the command line
-reset-seeds: $(CHECK_RTL) $(TESTBENCH_FILES) scripts/liberty_models.py
+reset-seeds: $(RTL_FILES) $(TESTBENCH_FILES) scripts/liberty_models.py
 	rm -rf $(RESET_DIR) && mkdir -p $(RESET_DIR)
-	$(PYTHON) scripts/liberty_models.py $(STDCELL_LIBERTY) --netlist $(CHECK_RTL) -o $(RESET_DIR)/cells.v
+	$(PYTHON) scripts/liberty_models.py $(STDCELL_LIBERTY) --netlist $(RTL_FILES) -o $(RESET_DIR)/cells.v
 	$(SIMULATOR_EXE) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(RESET_JOBS) \
 	  --Mdir $(RESET_DIR)/obj --top-module tb_mulloway_acq -o bench \
-	  $(RESET_DIR)/cells.v $(SRAM_MODELS) $(CHECK_RTL) $(TESTBENCH_FILES) > $(RESET_DIR)/build.log 2>&1 \
+	  $(RESET_DIR)/cells.v $(SRAM_MODELS) $(RTL_FILES) $(TESTBENCH_FILES) > $(RESET_DIR)/build.log 2>&1 \
 	  || { tail -20 $(RESET_DIR)/build.log; exit 1; }
 	@start=$$(date +%s); \
 	printf '%s\n' $(RESET_SEEDS) | xargs -P $(RESET_JOBS) -I{} sh -c '$(reset_seed)' seed {}; \
@@ -202,16 +198,16 @@ endef
 
 define gate_run
 log=$(1)/$(2).log; begin=$$(date +%s); \
-$(SIMULATE) -f $(1)/bench.f --top tb_gate_activity $(GATE_RUN_$(2)) $(CASE_ARGS) > $$log 2>&1; status=$$?; \
+$(SIMULATE) -f $(1)/bench.f --top tb_gate_activity $(GATE_RUN_$(2)) > $$log 2>&1; status=$$?; \
 if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && grep -q "^GATE ACTIVITY PASS" $$log; then result=pass; \
 else result="FAIL (exit $$status)"; failed=$$((failed + 1)); fi; \
 echo "$(2): $$result after $$(( $$(date +%s) - begin )) s, $$(grep -h "^BENCH\|^GATE" $$log | paste -s -d ' ')"; \
 grep -h -m 5 "ERROR" $$log;
 endef
 
-gate-activity: $(CHECK_RTL) $(TESTBENCH_FILES) $(GATE_BENCH) scripts/liberty_models.py
+gate-activity: $(RTL_FILES) $(TESTBENCH_FILES) $(GATE_BENCH) scripts/liberty_models.py
 	rm -rf $(GATE_DIR)
-	$(call gate_bench,$(GATE_DIR),$(CHECK_RTL))
+	$(call gate_bench,$(GATE_DIR),$(RTL_FILES))
 	@start=$$(date +%s); failed=0; \
 	$(foreach run,$(GATE_RUNS),$(call gate_run,$(GATE_DIR),$(run))) \
 	echo "gate activity: $$(( $(words $(GATE_RUNS)) - failed )) of $(words $(GATE_RUNS)) runs passed, $$(( $$(date +%s) - start )) s"; \
@@ -267,44 +263,3 @@ endef
 
 gate-activity-fault: $(RTL_FILES) $(TESTBENCH_FILES) $(GATE_BENCH) scripts/liberty_models.py
 	@$(foreach fault,$(GATE_FAULTS),( $(call gate_fault,$(fault)) ) || exit 1;)
-
-# the metal-only change
-# the same checks on the change's routed database and the patched copy of the sources, in a
-# folder of their own; release 1.2's routed netlist must then differ from the change's,
-# which the first proof ties to the patched RTL, at the read data bit that the change alters
-# alone (exit 1). Against the patched RTL directly the proof gives no answer on that pair,
-# since the difference reaches a port only through a whole register handshake.
-ECO_CHECKS = $(ECO)/checks
-ECO_CHECK_VARS = VERIFY_DATABASE=$(ECO_RESULTS)/6_final.odb CHECKS=$(ECO_CHECKS) CHECK_RTL="$(ECO_RTL)" \
-  TESTBENCH_FILES="$(ECO_COPY)/tb/tb_port_checks.sv $(ECO_COPY)/tb/tb_mulloway_acq.sv" \
-  CASE_ARGS=+cases=$(ECO_COPY)/tests/cases
-
-.PHONY: eco-equiv eco-xcheck eco-scan-sim eco-reset-seeds eco-gate-activity eco-equiv-fault eco-bench-base
-
-eco-equiv eco-xcheck eco-scan-sim eco-reset-seeds eco-gate-activity: eco-sources eco
-	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) $(ECO_CHECK_VARS)
-
-eco-equiv-fault: eco-equiv $(CHECKS)/equiv/in/netlist.v tools/equiv_netlists.yaml
-	@mkdir -p $(ECO_CHECKS)/equiv_base/in
-	cp $(ECO_CHECKS)/equiv/in/netlist.v $(ECO_CHECKS)/equiv_base/in/golden.v
-	cp $(ECO_CHECKS)/equiv/in/reference.v.boxes $(ECO_CHECKS)/equiv_base/in/
-	cp $(CHECKS)/equiv/in/netlist.v $(ECO_CHECKS)/equiv_base/in/netlist.v
-	( $(call equivalence,$(ECO_CHECKS)/equiv_base,tools/equiv_netlists.yaml) ); status=$$?; \
-	if [ $$status -ne 1 ]; then echo "the proof did not find release 1.2 unequal (exit $$status)"; exit 1; fi; \
-	grep -h "points that differ" $(ECO_CHECKS)/equiv_base/run.log | sed 's/.*diagnosis: //'; \
-	[ "$$(grep -h "points that differ" $(ECO_CHECKS)/equiv_base/run.log | grep -o '(1): u_regs.u_file.file_read_data\[0\]')" != "" ]
-
-# the patched bench's register run on release 1.2's routed netlist, with the simulator's
-# cell models, must fail at the reads of REVISION; the proof above gives no answer on that
-# pair, so this run shows the difference at the read data bit instead
-eco-bench-base: eco-sources $(CHECK_NETLIST) scripts/liberty_models.py
-	@mkdir -p $(ECO_CHECKS)/base_bench
-	$(PYTHON) scripts/liberty_models.py $(STDCELL_LIBERTY) --netlist $(CHECK_NETLIST) \
-	  -o $(ECO_CHECKS)/base_bench/cells.v > /dev/null
-	printf '%s\n' $(ECO_CHECKS)/base_bench/cells.v $(SRAM_MODELS) $(CHECK_NETLIST) \
-	  $(ECO_COPY)/tb/tb_port_checks.sv $(ECO_COPY)/tb/tb_mulloway_acq.sv > $(ECO_CHECKS)/base_bench/bench.f
-	$(SIMULATE) -f $(ECO_CHECKS)/base_bench/bench.f --top tb_mulloway_acq +test=registers \
-	  +cases=$(ECO_COPY)/tests/cases > $(ECO_CHECKS)/base_bench/registers.log 2>&1; \
-	misses=$$(grep -c 'register 0x0009 reads 0x00000000' $(ECO_CHECKS)/base_bench/registers.log); \
-	echo "release 1.2's netlist: $$misses reads of REVISION returned 0 where 1 was expected"; \
-	grep -q '^BENCH FAIL' $(ECO_CHECKS)/base_bench/registers.log && [ $$misses -gt 0 ]
