@@ -20,3 +20,7 @@ LAYOUT_SCRIPT = $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit
 # bounds it, -max_slew keeps the clock pins under the typical-corner limit of 150 ps, and
 # -no_gate_clones keeps one root multiplexer a clock, where laypnr made up to eleven copies
 export CTS_ARGS := -sink_clustering_size 8 -max_skew 0.3 -max_slew 0.15 -no_gate_clones
+
+# router check
+# the router's own rule check and its wiring check of a routed database
+ROUTER_CHECK := tools/router_check.tcl
