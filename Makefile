@@ -255,6 +255,44 @@ check-floorplan: $(BUILD)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/placed.def --config flow/config.mk \
 	  --plan $(PLAN_DIR)/plan.tcl --places $(RELEASE_PLACES) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(LEFS)
 
+# router check
+# the router's own rule check and wiring check of the final database; any violation or
+# fault fails, and so does a line of the router's output that the check cannot read. The
+# rule report is named by its real path, since the router writes none through a link.
+ROUTER_REPORTS := build/reports
+ROUTER_FAULT := $(ROUTER_REPORTS)/router_fault
+
+.PHONY: router-check router-check-fault
+
+router-check: $(RESULTS)/6_final.odb $(ROUTER_CHECK)
+	@mkdir -p $(ROUTER_REPORTS)
+	rm -f $(ROUTER_REPORTS)/router_check.txt
+	DATABASE=$(abspath $<) ROUTE_DRC_REPORT=$$(realpath -m $(ROUTER_REPORTS)/router_drc.rpt) \
+	OUTPUT=$(abspath $(ROUTER_REPORTS)/router_check.txt) $(LAYOUT_SCRIPT) $(ROUTER_CHECK) \
+	  > $(ROUTER_REPORTS)/router_check.log 2>&1 || { tail -30 $(ROUTER_REPORTS)/router_check.log; exit 1; }
+	@cat $(ROUTER_REPORTS)/router_check.txt
+
+# the check must fail on a copy of the final DEF with one wire segment of the first signal
+# net taken out, and list an open on that net
+router-check-fault: $(RESULTS)/6_final.def $(ROUTER_CHECK)
+	@mkdir -p $(ROUTER_FAULT)
+	rm -f $(ROUTER_FAULT)/net.txt $(ROUTER_FAULT)/router_check.txt
+	awk -v net_file=$(ROUTER_FAULT)/net.txt ' \
+	  /^NETS / {nets = 1} /^END NETS/ {nets = 0} \
+	  nets && /^    - / {name = $$2; signal = /USE SIGNAL/} \
+	  nets && signal && !cut && /^      NEW Metal[0-9] \( [0-9]+ [0-9]+ \) \( [0-9*]+ [0-9*]+ \)$$/ \
+	    {print name > net_file; cut = 1; next} \
+	  {print}' $< > $(ROUTER_FAULT)/cut.def
+	test -s $(ROUTER_FAULT)/net.txt || { echo "the fault could not be applied"; exit 1; }
+	if TECH_LEF=$(TECH_LEF) CELL_LEFS="$(LEFS)" DEF=$(abspath $(ROUTER_FAULT)/cut.def) \
+	  ROUTE_DRC_REPORT=$$(realpath -m $(ROUTER_FAULT)/router_drc.rpt) OUTPUT=$(abspath $(ROUTER_FAULT)/router_check.txt) \
+	  $(LAYOUT_SCRIPT) $(ROUTER_CHECK) > $(ROUTER_FAULT)/router_check.log 2>&1; \
+	then echo "the fault was not found"; exit 1; fi
+	net=$$(cat $(ROUTER_FAULT)/net.txt); \
+	if grep -q -F "Open $$net " $(ROUTER_FAULT)/router_check.txt; then echo "the fault was found: an open on $$net"; \
+	else echo "the check failed without an open on $$net"; tail -20 $(ROUTER_FAULT)/router_check.log; exit 1; fi
+	@grep -v '^\(Open\|DeadEnd\|Loop\|Tie\) ' $(ROUTER_FAULT)/router_check.txt
+
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports $(STAMPS) $(PLAN_DIR) $(SYNTH_DIR)
 
@@ -652,14 +690,14 @@ test: model-test function
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, and --release applies the release bars
 SIGNOFF_FLAGS ?=
 
-signoff: gds views check-floorplan check-stages clock-report model-check equiv xcheck scan-sim reset-seeds \
+signoff: gds views router-check check-floorplan check-stages clock-report model-check equiv xcheck scan-sim reset-seeds \
   gate-activity spare-check spef-connectivity
 	status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory droop || status=1; \
 	exit $$status
 
-ci: test gds check-floorplan placed-checks early check-stages clock-report equiv xcheck scan-sim \
+ci: test gds router-check check-floorplan placed-checks early check-stages clock-report equiv xcheck scan-sim \
   reset-seeds gate-activity spare-check cell-capacitance-check views spef-connectivity model-check rebuilt-views
 
 # simulation and equivalence checks of the routed netlist
