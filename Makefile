@@ -18,6 +18,15 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 PYTHON := python3 -B
 
+# speed grade of the layout
+# clk_core's period in ns, which the func constraints read from the environment; the layout
+# is built at 150 MHz and signed off at both grades, each sign-off configuration giving the
+# period of its own grade
+CORE_PERIOD_NS ?= 6.667
+export CORE_PERIOD_NS
+GRADE_PERIOD_130 := 7.692
+GRADE_PERIOD_150 := 6.667
+
 STAMPS := $(BUILD)/stamps
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
@@ -66,7 +75,7 @@ FORCE:
 
 # synthesis
 $(STAMPS)/synth: FORCE $(RTL_FILES) $(SYNTHESIS_SCRIPT) tools/tools.mk constraints/func.sdc
-	$(call stamp,$(LANES) $(MACROS) $(SYNTHESIS_DONT_USE) $(RTL_FILES))
+	$(call stamp,$(LANES) $(MACROS) $(SYNTHESIS_DONT_USE) $(RTL_FILES) $(CORE_PERIOD_NS))
 
 $(NETLIST) $(HIER_NETLIST) &: $(STAMPS)/synth
 	@mkdir -p $(SYNTH_DIR)
@@ -78,7 +87,7 @@ $(NETLIST) $(HIER_NETLIST) &: $(STAMPS)/synth
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
 $(STAMPS)/reports: FORCE flow/unit_area.py flow/place_report.tcl flow/write_def.tcl constraints/func.sdc
-	$(call stamp,)
+	$(call stamp,$(CORE_PERIOD_NS))
 
 $(SYNTH_DIR)/unit_area.txt: $(HIER_NETLIST) $(STAMPS)/reports
 	$(PYTHON) flow/unit_area.py $(HIER_NETLIST) --lef $(LEFS) -o $@ \
@@ -116,7 +125,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(HIER_NETLIST) constraints/func.sdc flow/config.
   flow/grid.tcl tools/tools.mk
 
 $(STAMPS)/floorplan: FORCE $(FLOORPLAN_INPUTS)
-	$(call stamp,$(THREADS))
+	$(call stamp,$(THREADS) $(CORE_PERIOD_NS))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(PYTHON) flow/floorplan.py $(HIER_NETLIST) --lef $(LEFS) --placed-area flow/frozen_area.txt --places $(RELEASE_PLACES) \
@@ -126,7 +135,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 # placement
 $(STAMPS)/place: FORCE $(RESULTS)/2_floorplan.odb flow/config.mk flow/pins.tcl flow/adopt_cells.tcl flow/scan_stitch.tcl \
   flow/post_global_place.tcl constraints/func.sdc
-	$(call stamp,$(THREADS))
+	$(call stamp,$(THREADS) $(CORE_PERIOD_NS))
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(ORFS) do-place
@@ -134,7 +143,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place
 # clock tree
 $(STAMPS)/cts: FORCE $(RESULTS)/3_place.odb flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/spares.tcl flow/spares.txt \
   constraints/func.sdc tools/tools.mk
-	$(call stamp,$(THREADS) $(CTS_ARGS))
+	$(call stamp,$(THREADS) $(CORE_PERIOD_NS) $(CTS_ARGS))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(ORFS) do-cts
@@ -143,14 +152,14 @@ $(RESULTS)/4_1_cts.odb: $(RESULTS)/4_cts.odb ;
 
 # global route
 $(STAMPS)/global-route: FORCE $(RESULTS)/4_cts.odb flow/config.mk flow/route_layers.tcl flow/post_global_route.tcl
-	$(call stamp,$(THREADS))
+	$(call stamp,$(THREADS) $(CORE_PERIOD_NS))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/global-route
 	$(ORFS) do-5_1_grt
 
 # detailed route, antenna repair and fill cells
 $(STAMPS)/route: FORCE $(RESULTS)/5_1_grt.odb flow/config.mk flow/decap.tcl
-	$(call stamp,$(THREADS))
+	$(call stamp,$(THREADS) $(CORE_PERIOD_NS))
 
 $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route
 	$(ORFS) do-5_2_route do-5_3_fillcell
@@ -164,7 +173,7 @@ ROUTING_BOTTOM := $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/config
 ROUTING_TOP := $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/config.mk)
 
 $(STAMPS)/eco: FORCE $(RESULTS)/5_3_fillcell.odb flow/eco_hold.tcl flow/route_layers.tcl constraints/shift.sdc
-	$(call stamp,$(THREADS) $(ECO_HOLD_MARGIN) $(FILL_CELLS))
+	$(call stamp,$(THREADS) $(CORE_PERIOD_NS) $(ECO_HOLD_MARGIN) $(FILL_CELLS))
 
 $(RESULTS)/5_route.odb: $(STAMPS)/eco
 	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(RESULTS)) SHIFT_SDC=$(abspath constraints/shift.sdc) \
@@ -180,7 +189,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco
 
 # final database, DEF, netlist and GDS
 $(STAMPS)/final: FORCE $(RESULTS)/5_route.odb flow/config.mk
-	$(call stamp,$(THREADS))
+	$(call stamp,$(THREADS) $(CORE_PERIOD_NS))
 
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(STAMPS)/final
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -558,7 +567,8 @@ power-report-fault: $(POWER_TRACE) $(POWER_TRACE_LOG) scripts/power_report.py
 
 # spare cells and decap
 # the spares of the routed database held to their plan, with the decap cells by region, and
-# the droop at a clk_core edge from the power table of a sign-off run (POWER_DIR)
+# the droop at a clk_core edge from the power table of a sign-off run (POWER_DIR), whose
+# grade CORE_PERIOD_NS must name
 CELL_CAPACITANCE := flow/cell_capacitance.txt
 TYP_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 KIT_SPICE := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/spice/sg13g2_stdcell.spice
@@ -641,12 +651,16 @@ droop: $(POWER_DIR)/power/instances.tsv $(POWER_DIR)/layout/final.v $(POWER_DIR)
 	@mkdir -p $(dir $(DROOP_REPORT))
 	$(PYTHON) scripts/droop_estimate.py --power $(POWER_DIR)/power/instances.tsv --netlist $(POWER_DIR)/layout/final.v \
 	  --def $(POWER_DIR)/layout/final.def --liberty $(POWER_LIBERTY) --capacitance $(CELL_CAPACITANCE) \
-	  --plan $(PLAN_DIR)/plan.tcl --period-ns $$(sed -n 's/^set core_period *//p' constraints/func.sdc) \
+	  --plan $(PLAN_DIR)/plan.tcl --period-ns $(CORE_PERIOD_NS) \
 	  --budget-mv $(DROOP_BUDGET_MV) --name "make droop POWER_DIR=$(POWER_DIR)" -o $(DROOP_REPORT)
 
 # verification
+# one sign-off for each grade; each configuration sets clk_core's period of its own, so the
+# layout's is kept out of the command's environment
 SIGNOFF_CONFIG := signoff/mulloway_acq.toml
-SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG)
+SIGNOFF_150_CONFIG := signoff/mulloway_acq_150.toml
+SIGNOFF_RUN = env -u CORE_PERIOD_NS signoff run $(SIGNOFF_CONFIG)
+SIGNOFF_150_RUN = env -u CORE_PERIOD_NS signoff run $(SIGNOFF_150_CONFIG)
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test ci signoff cases model-test function early placed-checks check-stages picture picture-routed rebuilt-views
@@ -685,8 +699,8 @@ picture-routed: $(RESULTS)/6_final.def
 
 test: model-test function
 
-# the whole sign-off after the project's own checks; the droop estimate follows it, even when
-# it fails
+# the whole sign-off at both grades after the project's own checks; both run, and the droop
+# estimate follows each, even when one fails
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, and --release applies the release bars
 SIGNOFF_FLAGS ?=
 
@@ -694,7 +708,10 @@ signoff: gds views router-check check-floorplan check-stages clock-report model-
   gate-activity spare-check spef-connectivity
 	status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory droop || status=1; \
+	$(SIGNOFF_150_RUN) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory droop CORE_PERIOD_NS=$(GRADE_PERIOD_130) || status=1; \
+	$(MAKE) --no-print-directory droop CORE_PERIOD_NS=$(GRADE_PERIOD_150) POWER_DIR=build/signoff/mulloway_acq_150 \
+	  DROOP_REPORT=build/reports/droop_150.txt || status=1; \
 	exit $$status
 
 ci: test gds router-check check-floorplan placed-checks early check-stages clock-report equiv xcheck scan-sim \

@@ -3,7 +3,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # clk_core and clk_hk at the block's pins
-set core_period 7.692
+# clk_core's period is that of the speed grade, as in the func constraints
+if {![info exists ::env(CORE_PERIOD_NS)]} {
+  error "CORE_PERIOD_NS is not set: the speed grade's clk_core period in ns"
+}
+set core_period $::env(CORE_PERIOD_NS)
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
