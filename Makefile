@@ -317,13 +317,14 @@ VIEW_RESULTS := $(RESULTS)
 VIEW_DATABASE := $(VIEW_RESULTS)/6_final.odb
 KIT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
 SDC_PROCEDURES := /opt/signoff/sdc.tcl
+VIEW_MODES := func_130 func_150 shift
 
 .PHONY: views views-layout abstract spare-list
 
 views: views-layout $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_spares.txt
 
 views-layout: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pg.v \
-  $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef $(VIEWS)/func.sdc $(VIEWS)/shift.sdc \
+  $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(mode).sdc) \
   $(VIEWS)/clock_report.txt $(VIEWS)/check.txt
 
 # the committed copy of the abstract, which sign-off compares with a fresh one
@@ -376,7 +377,7 @@ KIT_CORNER_slow := max
 KIT_CORNER_fast := min
 
 .SECONDARY: $(VIEWS)/rules/slow.rules $(VIEWS)/rules/fast.rules $(VIEW_STAMPS)/spef_slow $(VIEW_STAMPS)/spef_fast \
-  $(VIEW_STAMPS)/sdc_func $(VIEW_STAMPS)/sdc_shift
+  $(foreach mode,$(VIEW_MODES),$(VIEW_STAMPS)/sdc_$(mode))
 
 $(VIEWS)/rules/%.rules: scripts/corner_rules.py $(PLATFORM_DIR)/rcx_patterns.rules
 	@mkdir -p $(@D)
@@ -394,23 +395,34 @@ $(VIEWS)/$(DESIGN)_%.spef: $(VIEW_STAMPS)/spef_%
 	  || { tail -20 $(VIEW_LOGS)/spef_$*.log; exit 1; }
 
 # constraints, with the port budgets' reference registers resolved on the routed design
-$(VIEW_STAMPS)/sdc_%: FORCE $(VIEW_STAMPS)/database scripts/handoff_sdc.tcl constraints/%.sdc $(SDC_PROCEDURES) \
-  $(VIEW_STAMPS)/spef_slow $(VIEW_STAMPS)/spef_fast
-	$(call stamp,)
+# the func constraints are written once for each speed grade, with clk_core's period of the
+# grade in place of the environment variable that the block's constraints read
+SDC_SOURCE_func_130 := constraints/func.sdc
+SDC_SOURCE_func_150 := constraints/func.sdc
+SDC_SOURCE_shift := constraints/shift.sdc
+SDC_PERIOD_func_130 := $(GRADE_PERIOD_130)
+SDC_PERIOD_func_150 := $(GRADE_PERIOD_150)
+SDC_PERIOD_shift := $(CORE_PERIOD_NS)
 
-$(VIEWS)/%.sdc: $(VIEW_STAMPS)/sdc_% $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef
+$(foreach mode,$(VIEW_MODES),$(VIEW_STAMPS)/sdc_$(mode)): $(VIEW_STAMPS)/sdc_%: FORCE $(VIEW_STAMPS)/database \
+  scripts/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc $(SDC_PROCEDURES) $(VIEW_STAMPS)/spef_slow \
+  $(VIEW_STAMPS)/spef_fast
+	$(call stamp,$(SDC_SOURCE_$*) $(SDC_PERIOD_$*))
+
+$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(mode).sdc): $(VIEWS)/%.sdc: $(VIEW_STAMPS)/sdc_% $(VIEWS)/$(DESIGN)_slow.spef \
+  $(VIEWS)/$(DESIGN)_fast.spef
 	@mkdir -p $(VIEW_LOGS)
-	DATABASE=$(abspath $(VIEW_DATABASE)) SDC=$(abspath constraints/$*.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
-	SLOW_SPEF=$(abspath $(VIEWS)/$(DESIGN)_slow.spef) FAST_SPEF=$(abspath $(VIEWS)/$(DESIGN)_fast.spef) \
-	OUTPUT=$(abspath $@) $(VIEW_SCRIPT) scripts/handoff_sdc.tcl > $(VIEW_LOGS)/sdc_$*.log 2>&1 \
-	  || { tail -20 $(VIEW_LOGS)/sdc_$*.log; exit 1; }
+	CORE_PERIOD_NS=$(SDC_PERIOD_$*) DATABASE=$(abspath $(VIEW_DATABASE)) SDC=$(abspath $(SDC_SOURCE_$*)) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SLOW_SPEF=$(abspath $(VIEWS)/$(DESIGN)_slow.spef) \
+	FAST_SPEF=$(abspath $(VIEWS)/$(DESIGN)_fast.spef) OUTPUT=$(abspath $@) $(VIEW_SCRIPT) scripts/handoff_sdc.tcl \
+	  > $(VIEW_LOGS)/sdc_$*.log 2>&1 || { tail -20 $(VIEW_LOGS)/sdc_$*.log; exit 1; }
 	@grep -h "reference pin" $(VIEW_LOGS)/sdc_$*.log
 
-# clock report of the routed design
+# clock report of the routed design, at the layout's grade
+# insertion delay and skew do not depend on the period, and the report's limits are fixed
 $(VIEW_STAMPS)/clock_report: FORCE $(VIEW_STAMPS)/database scripts/clock_latency.tcl scripts/cut_resistance.tcl \
-  scripts/clock_report.py \
-  constraints/func.sdc
-	$(call stamp,)
+  scripts/clock_report.py constraints/func.sdc
+	$(call stamp,$(CORE_PERIOD_NS))
 
 $(VIEWS)/clock_report.txt: $(VIEW_STAMPS)/clock_report
 	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_STAGE=6_final CLOCK_REPORT_RESULTS=$(VIEW_RESULTS) \
@@ -419,25 +431,32 @@ $(VIEWS)/clock_report.txt: $(VIEW_STAMPS)/clock_report
 
 # the views read back alone
 # the abstract and both netlists against each other and the kit's LEF, then every mode and
-# corner timed from the netlist, parasitics and constraints alone
-$(VIEWS)/check.txt: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pg.v $(VIEWS)/func.sdc \
-  $(VIEWS)/shift.sdc $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef scripts/check_views.py scripts/read_views.tcl
+# corner timed from the netlist, parasitics and constraints alone, the func mode at both
+# grades; the sessions run without CORE_PERIOD_NS, so a constraint file that still reads it
+# fails, and every session runs before a failure is reported
+$(VIEWS)/check.txt: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pg.v \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(mode).sdc) $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef \
+  scripts/check_views.py scripts/read_views.tcl
 	$(PYTHON) scripts/check_views.py $(VIEWS)/$(DESIGN).lef --netlist $(VIEWS)/$(DESIGN).v \
 	  --supply-netlist $(VIEWS)/$(DESIGN).pg.v --lef $(LEFS) > $@.new || { cat $@.new; exit 1; }
-	for mode in func shift; do for corner in slow fast; do \
-	  MODE=$$mode CORNER=$$corner NETLIST=$(abspath $(VIEWS)/$(DESIGN).v) SDC=$(abspath $(VIEWS)/$$mode.sdc) \
-	  SPEF=$(abspath $(VIEWS)/$(DESIGN)_$$corner.spef) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(VIEW_SCRIPT) scripts/read_views.tcl > $(VIEW_LOGS)/read_$${mode}_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEW_LOGS)/read_$${mode}_$$corner.log; exit 1; }; \
-	  grep -h "^views" $(VIEW_LOGS)/read_$${mode}_$$corner.log >> $@.new; \
-	done; done
+	failed=0; \
+	for mode in $(VIEW_MODES); do for corner in slow fast; do \
+	  log=$(VIEW_LOGS)/read_$${mode}_$$corner.log; \
+	  env -u CORE_PERIOD_NS MODE=$$mode CORNER=$$corner NETLIST=$(abspath $(VIEWS)/$(DESIGN).v) \
+	  SDC=$(abspath $(VIEWS)/$$mode.sdc) SPEF=$(abspath $(VIEWS)/$(DESIGN)_$$corner.spef) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(VIEW_SCRIPT) scripts/read_views.tcl > $$log 2>&1 || { tail -20 $$log; failed=1; }; \
+	  grep -h "^views" $$log >> $@.new || echo "views $$mode $$corner: no result" >> $@.new; \
+	done; done; \
+	if [ $$failed -ne 0 ]; then cat $@.new; exit 1; fi
 	mv $@.new $@
 	@cat $@
 
 # timing models
 # a Liberty model of the block for the chip top at each corner, from the routed database and
 # the SPEF view of the corner in a session of its own, and the check of each against the
-# block's own port timing on the same parasitics
+# block's own port timing on the same parasitics. There is one set, at the layout's grade
+# (CORE_PERIOD_NS): the setup, hold and clock-to-output arcs do not depend on the grade, but
+# each clock's minimum_period, its period less its worst slack, does.
 MODEL_BUILD := build/timing_model
 RC_slow := maximum RC
 RC_fast := minimum RC

@@ -60,8 +60,29 @@ if {[regexp {at_mean_arrival|/opt/signoff} $text]} {
   utl::error FLW 925 "the hand-off copy of $::env(SDC) still needs sign-off's SDC procedures"
 }
 
+# environment
+# the hand-off copy holds the values that this session reads from the environment (clk_core's
+# period of the speed grade), so it reads without them
+set values {}
+foreach {read name} [regexp -all -inline {\$::env\((\w+)\)} $text] {
+  if {![info exists ::env($name)]} {
+    utl::error FLW 926 "$::env(SDC) reads $name from the environment, where it is not set"
+  }
+  dict set values $name $::env($name)
+}
+set grade ""
+dict for {name value} $values {
+  regsub -all [format {if \{!\[info exists ::env\(%s\)\]\} \{[^{}]*\}\n} $name] $text {} text
+  set text [string map [list "\$::env($name)" $value] $text]
+  append grade " with $name=$value"
+  utl::info FLW 927 "$name written in as $value"
+}
+if {[string first ::env $text] >= 0} {
+  utl::error FLW 928 "the hand-off copy of $::env(SDC) still reads the environment"
+}
+
 set output [open $::env(OUTPUT) w]
-puts $output "# [file tail $::env(SDC)] as the block is signed off, written by scripts/handoff_sdc.tcl (make views)"
+puts $output "# [file tail $::env(SDC)] as the block is signed off$grade, written by scripts/handoff_sdc.tcl (make views)"
 puts -nonewline $output $text
 puts $output "\n# built clock tree"
 puts $output {set_propagated_clock [all_clocks]}
