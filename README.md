@@ -10,21 +10,22 @@ a 130 MHz `clk_core` and on-block /2 and /4 clocks.
 ![routed design, cells coloured by unit, decap pale, spares black, the spares used by release 1.3 red](runs/routed_1_3.png)
 
 The picture shows the routed layout of release 1.3 (run 15), which is release 1.2's with a
-metal-only change: lanes 0 to 3 north and 4 to 7 south, each with its state memory on the die edge facing inward, the event buffer halfway up
-the west end of the spine with ingest around it, the score table at its centre with the
-scorer around it, the register file above the table's west half, the sequencer's broadcast
-registers along the lane edges, and the handover unit at the east end by its pins. Decap
-cells (pale) fill most of the free sites, and the spare-cell clusters are the black specks
-on an even grid. The four red squares are the spine clusters whose spares release 1.3 uses.
-It was drawn by `scripts/layout_picture.py` (`make picture-eco`) from the routed DEF, with
+metal-only change: lanes 0 to 3 north and 4 to 7 south, each with its state memory on the
+die edge facing inward, the event buffer halfway up the west end of the spine with ingest
+around it, the score table at its centre with the scorer around it, the register file above
+the table's west half, the sequencer's broadcast registers along the lane edges, and the
+handover unit at the east end by its pins. Decap cells (pale) fill most of the free sites,
+and the spare-cell clusters are the black specks on an even grid. The four red squares are
+the spine clusters whose spares release 1.3 uses. It was drawn by
+`scripts/layout_picture.py` (`make picture-eco` at commit 657f7a0) from the routed DEF, with
 each unit in its own colour and the memories in grey; `runs/routed.png` is release 1.2's.
 
-Release 1.3 adds the read-only register REVISION at 0x0009, which reads 1, by a change of
+Release 1.3 added the read-only register REVISION at 0x0009, which reads 1, by a change of
 the Metal1 to Metal3 and Via1 and Via2 masks alone, built from 13 of release 1.2's spare
-cells (the specification's section Metal revision). Its RTL and testbench changes are
-patches in `eco/`, applied to a copy, so that release 1.2's sources and layout rebuild
-unchanged; the change is a script on release 1.2's routed database with its own sign-off
-configuration, `signoff/mulloway_acq_eco.toml`.
+cells (the specification's section Metal revision). It is built at its own commit (see the
+release section). The sources on main now hold REVISION in the RTL itself. Their layout is
+built once, at the 150 MHz speed grade, and signed off at 130 MHz
+(`signoff/mulloway_acq.toml`) and at 150 MHz (`signoff/mulloway_acq_150.toml`).
 
 Release 1.2 keeps release 1.1's RTL, and so its function, and release 1.0's outline, memory
 places and pins. It adds decap cells in the free sites and 2,000 spare cells for metal-only
@@ -90,8 +91,9 @@ Closed:
   nets. The project's checks on the change pass: equivalence with the patched RTL, the
   four-state reset and scan shift simulations, the spare check with its faults, the splice
   check of held layers, and the patched bench on the RTL and both netlists.
-- Release 1.2's layout rebuilds unchanged from this checkout (the same DEF checksum in every
-  rebuild, and its abstract, spare list and clock report equal to run 13's).
+- Release 1.2's layout rebuilt unchanged from the checkout of release 1.3, commit 657f7a0
+  (the same DEF checksum in every rebuild, and its abstract, spare list and clock report
+  equal to run 13's).
 - The decap and spare plan of release 1.2 and its layout (run 13), and the findings of the
   review of release 1.1 (see the records of runs 13 and 14).
 - Releases 1.2 (commit 13f0d88, run 14, not signed off for the `tool:` row below), 1.1
@@ -99,15 +101,15 @@ Closed:
 
 Open, listed in `signoff/pending`:
 
-- `mulloway_acq:parasitics:*` and `mulloway_acq_eco:parasitics:*`, a fault of the sign-off
-  command: its extraction leaves one spare cluster's tie net (`spare_lane5_3_3_tie_net_1`,
-  9 pins, which the change does not touch) in two parts at every corner, on both layouts,
-  while the router, sign-off's routing and LVS checks and the flow's extraction of the same
-  layouts find the net whole. It was tried again on release 1.2's layout in this session
-  with the same result. `make spef-connectivity` (and `make base-spef-connectivity` for
-  release 1.2's layout), which holds every net of both view SPEFs to a resistor network that
-  joins all of its pins and fails on a copy with one resistor taken out, stands in. The
-  release bars allow no open item, so neither release 1.2 nor release 1.3 is signed off.
+- `mulloway_acq:parasitics:*`, a fault of the sign-off command: on the layouts of releases
+  1.2 and 1.3 its extraction leaves one spare cluster's tie net
+  (`spare_lane5_3_3_tie_net_1`, 9 pins, which the change does not touch) in two parts at
+  every corner, while the router, sign-off's routing and LVS checks and the flow's
+  extraction of the same layouts find the net whole. `make spef-connectivity`, which holds
+  every net of both view SPEFs to a resistor network that joins all of its pins and fails on
+  a copy with one resistor taken out, stands in. The release bars allow no open item, so
+  neither release 1.2 nor release 1.3 is signed off. The row has not been judged on the
+  layout of the current sources.
 - `droop_at_clock_edge`, a target of release 1.2 missed after three attempts: the estimate
   gives 130 to 135 mV at a clk_core edge in the lanes against a budget of 24 mV, the same on
   release 1.3's layout. A lane draws about 55 pC at the edge and would need 2.3 nF, while its
@@ -135,9 +137,10 @@ Metal1 to Metal5.
   (section Resets) says what an all-layer release would do.
 - The proof of release 1.2's routed netlist against the patched RTL gave no answer (exit 2)
   in five jobs, since the difference reaches a port only through a whole register handshake
-  across clk_hk. `make eco-equiv-fault` shows the failure through the change's netlist
-  instead: release 1.2's routed netlist differs from it at `file_read_data[0]` alone (exit
-  1), and the change's netlist is proved equal to the patched RTL.
+  across clk_hk. `make eco-equiv-fault` (commit 657f7a0) shows the failure through the
+  change's netlist instead: release 1.2's routed netlist differs from it at
+  `file_read_data[0]` alone (exit 1), and the change's netlist is proved equal to the patched
+  RTL.
 - On release 1.3's layout the router's own check counts 10 joints of the kind "Tie", where
   a new branch meets the old wire of its address net at the driver's pin, and its wiring
   check one ring through a pin; sign-off's routing, DRC and LVS checks pass.
@@ -289,12 +292,12 @@ Metal1 to Metal5.
 
 Each release is named by its commit on main. The repository carries no tags.
 
-| release | commit | release run | verdict | workload power | what changed |
-|---|---|---|---|---|---|
-| 1.0 | b584499 | 09, [runs/09_release.rst](runs/09_release.rst) | SIGNOFF PASS, 31 checks, nothing open | 159.6 mW | first release |
-| 1.1 | c13782f | 12, [runs/12_release_1_1.rst](runs/12_release_1_1.rst) | SIGNOFF PASS, 31 checks, nothing open | 101.2 mW | clock gates on the banks that hold; function, outline, memory places and pins unchanged |
-| 1.2 | 13f0d88 | 14, [runs/14_release_1_2.rst](runs/14_release_1_2.rst) | SIGNOFF FAIL, 30 checks pass, parasitics fails on the listed `tool:` item: not signed off | 101.4 mW | decap and 2,000 spare cells; RTL, outline, memory places and pins unchanged |
-| 1.3 | 657f7a0 | 16, [runs/16_release_1_3.rst](runs/16_release_1_3.rst) | change: SIGNOFF FAIL, 31 checks pass; release 1.2's layout: 29 pass; each fails only on the listed `tool:` parasitics item: not signed off | 101.4 mW | REVISION at 0x0009 by a metal-only change (Metal1 to Metal3, Via1, Via2) with 13 spare cells; no cell, pin or other mask changed |
+| release | commit | built by | release run | verdict | workload power | what changed |
+|---|---|---|---|---|---|---|
+| 1.0 | b584499 | `git checkout b584499 && make gds` | 09, [runs/09_release.rst](runs/09_release.rst) | SIGNOFF PASS, 31 checks, nothing open | 159.6 mW | first release |
+| 1.1 | c13782f | `git checkout c13782f && make gds` | 12, [runs/12_release_1_1.rst](runs/12_release_1_1.rst) | SIGNOFF PASS, 31 checks, nothing open | 101.2 mW | clock gates on the banks that hold; function, outline, memory places and pins unchanged |
+| 1.2 | 13f0d88 | `git checkout 13f0d88 && make gds` | 14, [runs/14_release_1_2.rst](runs/14_release_1_2.rst) | SIGNOFF FAIL, 30 checks pass, parasitics fails on the listed `tool:` item: not signed off | 101.4 mW | decap and 2,000 spare cells; RTL, outline, memory places and pins unchanged |
+| 1.3 | 657f7a0 | `git checkout 657f7a0 && make eco` | 16, [runs/16_release_1_3.rst](runs/16_release_1_3.rst) | change: SIGNOFF FAIL, 31 checks pass; release 1.2's layout: 29 pass; each fails only on the listed `tool:` parasitics item: not signed off | 101.4 mW | REVISION at 0x0009 by a metal-only change (Metal1 to Metal3, Via1, Via2) with 13 spare cells; no cell, pin or other mask changed |
 
 Release 1.3 (commit 657f7a0) ran `make signoff SIGNOFF_FLAGS=--release` from a clean clone
 with an empty `build/` at 8 threads (run 16) in 67 minutes, which runs both configurations.
@@ -333,8 +336,8 @@ is.
 
 ## Hand-off views
 
-`make views` builds every view of release 1.3 into `build/views/` from the change's final
-database, each in a tool session of its own:
+`make views` builds every view into `build/views/` from the final database of the flow, at
+the layout's speed grade, each in a tool session of its own:
 
 | view | file |
 |---|---|
@@ -343,12 +346,14 @@ database, each in a tool session of its own:
 | timing model, slow_1p08V_125C and maximum RC / fast_1p32V_m40C and minimum RC | `mulloway_acq_slow.lib`, `mulloway_acq_fast.lib` |
 | routed netlist, without and with supply pins | `mulloway_acq.v`, `mulloway_acq.pg.v` |
 | parasitics, maximum RC slow / minimum RC fast | `mulloway_acq_slow.spef`, `mulloway_acq_fast.spef` |
-| constraints of the func and shift modes, with every exception's reason | `func.sdc`, `shift.sdc` |
+| constraints of the func mode at 130 MHz and at 150 MHz and of the shift mode, with every exception's reason | `func_130.sdc`, `func_150.sdc`, `shift.sdc` |
 | insertion delay and skew by domain at both corners | `clock_report.txt` |
 | spare cells and their ties, with cell, place, orientation, region, dont_touch and use | `mulloway_acq_spares.txt` |
 
 The abstract, both Liberty models and the spare list are also committed in `views/`, and sign-off's
-`rebuilt` check compares them with the built ones. [views/README.rst](views/README.rst)
+`rebuilt` check compares them with the built ones. The committed copies are still release
+1.3's, so that check fails until the views of the layout of the current sources are stored
+(`make abstract store-timing-models spare-list`). [views/README.rst](views/README.rst)
 describes each view and how it was made, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) tell the chip team how to use them.
 
@@ -363,7 +368,8 @@ It runs, in this order:
 1. the model's self-test and the weight-table check,
 2. `signoff run signoff/mulloway_acq.toml --only lock,design,bench,coverage,mutants`,
 3. synthesis and the whole flow at full size through detailed routing, the shift-mode hold
-   repair on the routed design, fill and the GDS,
+   repair on the routed design, fill and the GDS, at the layout's speed grade of 150 MHz,
+   and the router's own rule and wiring check of the final database (`make router-check`),
 4. the floorplan and scan check (`scripts/check_floorplan.py`) on the placed DEF, which also
    holds the outline, the memory places and every pin to those of release 1.0, and sign-off's
    placement, macro and grid checks on the same DEF,
@@ -385,34 +391,23 @@ It runs, in this order:
     tied inputs, open outputs, dont_touch, no clock or scan pin) and counts the decap by
     region, and the comparison of the committed cell capacitance table with one simulated
     again (`make cell-capacitance-check`),
-11. the metal-only change of release 1.3 on the routed layout (`make eco`: the patched
-    copy of the sources, the change script, the router session, the splice with its check of
-    held layers, the router's check of the finished layout, the final report and GDS), the
-    proof of its netlist against the patched RTL (`make eco-equiv`) and of release 1.2's
-    netlist against it, which must find the read data bit alone (`make eco-equiv-fault`),
-    its spare check (`make
-    eco-spare-check`) and `signoff run signoff/mulloway_acq_eco.toml --only
-    lock,design,bench` on the patched copy (`make eco-function`),
-12. the hand-off views of release 1.3 with their read-back check (`make views`), the
-    connectivity of every net of both SPEF views (`make spef-connectivity`), the timing
-    model check (`make model-check`) and sign-off's comparison of the committed views with
-    the built ones (`make rebuilt-views`).
+11. the hand-off views with their read-back check, which times the func mode at both
+    grades (`make views`), the connectivity of every net of both SPEF views (`make
+    spef-connectivity`), the timing model check (`make model-check`) and sign-off's
+    comparison of the committed views with the built ones (`make rebuilt-views`).
 
 `.ci/run` installs what it needs and calls `make ci`, which took 21 min 15 s on 15 cores from a
 clean clone at commit 657f7a0, with an environment holding only PATH and an empty HOME,
-beside the release run of 8 threads. CI leaves to `make signoff` the sign-off's checks of the
-change other than lock, design and bench, and the project's reset, gate-activity, scan and
-patched-bench runs on the change, which would take CI past 30 minutes.
+beside the release run of 8 threads. That list held the metal-only change, which CI no
+longer builds, and CI has not been timed since.
 
-`make signoff` builds release 1.2's layout and the change, the hand-off views, runs the
-project's own checks on both layouts (on release 1.2's: the floorplan, stage and clock
-reports, equivalence, reset and scan simulations, random-start reset, gate activity, spare
-check and view parasitics; on the change's: the same but the floorplan and stage checks,
-whose placement and stages the change keeps, and `make eco-equiv-fault` and `make
-eco-bench-base`) and then both
-sign-offs and both droop estimates, and fails if any of them fails. `SIGNOFF_FLAGS=--record`
-records the figures in `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release
-bars.
+`make signoff` builds the layout and the hand-off views, runs the project's own checks on
+them (the router check, the floorplan, stage and clock reports, the model check,
+equivalence, reset and scan simulations, random-start reset, gate activity, spare check and
+view parasitics) and then the sign-off at 130 MHz (`signoff/mulloway_acq.toml`) and at 150
+MHz (`signoff/mulloway_acq_150.toml`), each followed by the droop estimate at its own
+period, and fails if any of them fails. `SIGNOFF_FLAGS=--record` records the figures in
+`runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make
 global-route`, `make route`, `make gds`, `make clock-report`, `make stage-report`, `make
@@ -420,21 +415,23 @@ picture`, `make views-layout` (the views without the Liberty models), `make timi
 `make store-timing-models` and `make abstract` (copy the built models and abstract into
 `views/`), `make cases` (regenerates `tests/cases` from the model), `make function`
 (sign-off's function checks), `make verify-faults` (the equivalence, reset, scan and gate
-activity checks on bad inputs), `make power-report` (power by unit and class and the saving of
-gating each register bank, from a sign-off folder given as `POWER_DIR`, by default
+activity checks on bad inputs), `make power-report` (power by unit and class and the saving
+of gating each register bank, from a sign-off folder given as `POWER_DIR`, by default
 `build/signoff/mulloway_acq`; `make power-report-fault` runs it on a cut power table, which
-must fail), `make droop` (the droop estimate by region from the same sign-off folder, run by
-`make signoff` after the sign-off), `make spare-check-fault` and `make spef-connectivity-fault`
-(the spare and SPEF checks on bad inputs, which must fail), `make spare-reach` (the delay
-that a spare at the reach adds to a path), `make spare-list` (copies the built spare list
-into `views/`), `make cell-capacitance` (simulates every kit cell's capacitance between the
-supplies into `flow/cell_capacitance.txt`), `make picture-routed`, `make picture-eco` (the change's layout with its used spares in
-red), `make eco-synth` (synthesis of the patched copy, which the change's sign-off compares
-with), `make eco-bench-base` (the patched bench on release 1.2's netlist) and `make frozen-area` (records the placed area from which the floorplan derives
-the outline; run once at an RTL freeze). Results go to `build/`, which may be a link to a
-cache folder. Stages run again when the content of their inputs changes. The thread count
-(`THREADS`, 8 by default) is one of those inputs, because placement and routing repeat
-exactly only at a fixed count.
+must fail), `make droop` (the droop estimate by region from the same sign-off folder, at the
+period `CORE_PERIOD_NS`, run by `make signoff` after each sign-off), `make
+router-check-fault` (the router check on a copy of the final DEF with one wire segment cut,
+which must fail), `make spare-check-fault` and `make spef-connectivity-fault` (the spare and
+SPEF checks on bad inputs, which must fail), `make spare-reach` (the delay that a spare at
+the reach adds to a path), `make spare-list` (copies the built spare list into `views/`),
+`make cell-capacitance` (simulates every kit cell's capacitance between the supplies into
+`flow/cell_capacitance.txt`), `make picture-routed` and `make frozen-area` (records the
+placed area from which the floorplan derives the outline; run once at an RTL freeze).
+Results go to `build/`, which may be a link to a cache folder. Stages run again when the
+content of their inputs changes. The thread count (`THREADS`, 8 by default) is one of those
+inputs, because placement and routing repeat exactly only at a fixed count. So is the speed
+grade of the layout, clk_core's period `CORE_PERIOD_NS` (6.667 ns unless given), which the
+func constraints read.
 
 ## Tools
 
@@ -455,11 +452,10 @@ project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit i
 | `model/` | the Python reference model, the case generator, the weight-table generator and the handover phase and frequency error scripts |
 | `tests/` | the model's self-test; `tests/cases` holds the generated stimulus and expectations |
 | `constraints/` | the SDC of the `func` and `shift` modes |
-| `flow/` | flow settings and OpenROAD scripts: floorplan, memories, grid, scan, placement, and the metal-only change (`eco_*.tcl`) |
-| `eco/` | the RTL, testbench and model changes of release 1.3 as patches to a copy |
+| `flow/` | flow settings and OpenROAD scripts: floorplan, memories, grid, scan, placement, and the shift-mode hold repair on the routed design (`eco_hold.tcl`) |
 | `tools/` | everything that names the tools: make include, synthesis script, versions |
 | `scripts/` | the project's own checks, the hand-off view scripts and the layout picture |
-| `signoff/` | sign-off configurations of release 1.2's layout and of the change, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of the 130 MHz and 150 MHz grades, the locked limits and the pending list |
 | `views/` | the committed hand-off views and their description |
 | `doc/` | specification, interface description, integration notes, design review |
 | `runs/` | the run table and records |
