@@ -128,3 +128,21 @@ modes = ["func"]
 from = ["u_regs.u_port.*"]
 to = ["scan_out"]
 reason = "the last register of the chain that ends in the clk_hk registers drives its scan_out port, which carries no data in functional operation; which port register comes last follows the stitching by location"
+
+
+# hand-off views, committed and written again by make views from the final layout
+[[rebuilt]]
+committed = "views/mulloway_acq.lef"
+built = "build/views/mulloway_acq.lef"
+
+[[rebuilt]]
+committed = "views/mulloway_acq_slow.lib"
+built = "build/views/mulloway_acq_slow.lib"
+
+[[rebuilt]]
+committed = "views/mulloway_acq_fast.lib"
+built = "build/views/mulloway_acq_fast.lib"
+
+[[rebuilt]]
+committed = "views/mulloway_acq_spares.txt"
+built = "build/views/mulloway_acq_spares.txt"
