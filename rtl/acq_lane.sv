@@ -2,7 +2,8 @@ module acq_lane #(
   parameter int LANE_INDEX = 0
 ) (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        common_rst_n,
+  input  logic        test_mode,
   input  logic        scan_en,
 
   input  logic        lane_start,
@@ -30,6 +31,23 @@ module acq_lane #(
 
   localparam logic [1:0] KIND_EVENT = 2'd1;
   localparam logic [1:0] KIND_PREDICT = 2'd2;
+
+  // reset release
+  // the common release is registered again in the lane, so the lane's reset net starts
+  // inside its fence and the lane leaves reset one clk_core cycle after the spine; test
+  // mode bypasses the register like the synchronizers
+  logic release_q;
+  logic rst_n;
+
+  always_ff @(posedge clk or negedge common_rst_n) begin
+    if (!common_rst_n) begin
+      release_q <= 1'b0;
+    end else begin
+      release_q <= 1'b1;
+    end
+  end
+
+  assign rst_n = test_mode ? common_rst_n : release_q;
 
   // word capture
   // the broadcast is registered once more here, and this copy also shows the next word's

@@ -227,7 +227,8 @@ module mulloway_acq #(
       .LANE_INDEX (i)
     ) u_lane (
       .clk              (core_clk),
-      .rst_n            (rst_n),
+      .common_rst_n     (rst_n),
+      .test_mode        (test_mode),
       .scan_en          (scan_en),
       .lane_start       (lane_start[i]),
       .lane_f_center    (lane_f_center[i]),
