@@ -134,7 +134,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 
 # placement
 $(STAMPS)/place: FORCE $(RESULTS)/2_floorplan.odb flow/config.mk flow/pins.tcl flow/adopt_cells.tcl flow/scan_stitch.tcl \
-  flow/post_global_place.tcl constraints/func.sdc
+  flow/post_global_place.tcl flow/release_tree.tcl constraints/func.sdc
 	$(call stamp,$(THREADS) $(CORE_PERIOD_NS))
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place
@@ -682,7 +682,7 @@ SIGNOFF_RUN = env -u CORE_PERIOD_NS signoff run $(SIGNOFF_CONFIG)
 SIGNOFF_150_RUN = env -u CORE_PERIOD_NS signoff run $(SIGNOFF_150_CONFIG)
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test ci signoff cases model-test function early placed-checks check-stages picture picture-routed rebuilt-views
+.PHONY: test ci signoff cases model-test function function-150 early placed-checks check-stages picture picture-routed rebuilt-views
 
 cases:
 	$(PYTHON) model/cases.py
@@ -693,6 +693,10 @@ model-test:
 
 function:
 	$(SIGNOFF_RUN) --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+# the bench at the 150 MHz grade's period
+function-150:
+	$(SIGNOFF_150_RUN) --only lock,design,bench --out build/signoff/function_150
 
 early: $(BUILD)/placed.def
 	$(SIGNOFF_RUN) --early $(BUILD)/placed.def --out build/signoff/early
@@ -716,7 +720,7 @@ picture: $(BUILD)/placed.def
 picture-routed: $(RESULTS)/6_final.def
 	$(PYTHON) scripts/layout_picture.py --def $< --lef $(LEFS) -o $(BUILD)/routed.png
 
-test: model-test function
+test: model-test function function-150
 
 # the whole sign-off at both grades after the project's own checks; both run, and the droop
 # estimate follows each, even when one fails

@@ -12,4 +12,5 @@ foreach entry $plan_pinned {
   }
 }
 
+source $::env(FLOW_DIR)/release_tree.tcl
 source $::env(FLOW_DIR)/adopt_cells.tcl
