@@ -18,16 +18,35 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 
 # cluster centres
-# an even grid over each lane fence and over the spine; the legalizer takes the cells of a
-# centre on a memory or its halo to the nearest free sites, which for the score table are in
-# the channel between the spine and the southern lanes
+# an even grid over each row of lane fences, four columns in each fence, and over the
+# spine; the columns share one pitch across the 20 um channels between fences, so the
+# logic that stands in a channel is no farther from a cluster than logic inside a fence
+# (a grid on each fence alone left register port cells in the northern channel at 182 um);
+# the legalizer takes the cells of a centre on a memory or its halo to the nearest free
+# sites, which for the score table are in the channel between the spine and the southern lanes
 set centres {}
 foreach entry $plan_regions {
   lassign $entry unit box
   regexp {g_lane\[(\d+)\]} $unit -> lane
-  lappend centres [list lane$lane lane $box]
+  set row_left [lindex $box 0]
+  set row_right [lindex $box 2]
+  set fences 0
+  set before 0
+  foreach other $plan_regions {
+    set other_box [lindex $other 1]
+    if {[lindex $other_box 1] != [lindex $box 1]} {
+      continue
+    }
+    set row_left [expr {min($row_left, [lindex $other_box 0])}]
+    set row_right [expr {max($row_right, [lindex $other_box 2])}]
+    incr fences
+    if {[lindex $other_box 0] < [lindex $box 0]} {
+      incr before
+    }
+  }
+  lappend centres [list lane$lane lane $box [list $row_left $row_right $fences $before]]
 }
-lappend centres [list spine spine $plan_spine]
+lappend centres [list spine spine $plan_spine {}]
 
 # clusters
 # inputs go to tie cells of the cluster, a new one after every few pins, so a fix that cuts
@@ -36,12 +55,18 @@ lappend centres [list spine spine $plan_spine]
 # placement; outputs stay open
 set spares {}
 foreach entry $centres {
-  lassign $entry region plan box
+  lassign $entry region plan box lane_row
   lassign $box left bottom right top
   lassign [dict get $grids $plan] columns rows
   for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
-      set x [expr {round(($left + ($column + 0.5) * ($right - $left) / $columns) * $dbu)}]
+      if {$lane_row eq ""} {
+        set x [expr {round(($left + ($column + 0.5) * ($right - $left) / $columns) * $dbu)}]
+      } else {
+        lassign $lane_row row_left row_right fences before
+        set pitch [expr {($row_right - $row_left) / ($fences * $columns)}]
+        set x [expr {round(($row_left + ($before * $columns + $column + 0.5) * $pitch) * $dbu)}]
+      }
       set y [expr {round(($bottom + ($row + 0.5) * ($top - $bottom) / $rows) * $dbu)}]
       set cluster spare_${region}_${column}_${row}
       set ties 0
