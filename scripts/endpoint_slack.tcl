@@ -51,3 +51,43 @@ foreach path [find_timing_paths -path_delay $delay -group_path_count 200000 -end
   puts $output [format "%.3f %s %s %s %s %d" [get_property $path slack] $start_clock $end_clock $start_name $end_name $levels]
 }
 close $output
+
+# recovery (slow) or removal (fast) of the reset pins, by domain, with the lanes apart
+if {[info exists ::env(RECOVERY_OUTPUT)]} {
+  set output [open $::env(RECOVERY_OUTPUT) w]
+  puts $output "stage $stage corner $corner delay $delay"
+  foreach clock {clk_core clk_div2 clk_div4 clk_hk} {
+    set registers [all_registers -clock $clock]
+    foreach part {lanes spine} {
+      set pattern [expr {$part eq "lanes" ? "g_lane*" : "*"}]
+      set pins {}
+      foreach pin [get_pins -quiet -of_objects $registers -filter "name == RESET_B"] {
+        set name [get_full_name $pin]
+        if {($part eq "lanes") == [string match g_lane* $name]} {
+          lappend pins $pin
+        }
+      }
+      if {[llength $pins] == 0} {
+        continue
+      }
+      set paths [find_timing_paths -path_delay $delay -to $pins -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $paths] == 0} {
+        puts $output [format "%s %s %d pins no path" $clock $part [llength $pins]]
+        continue
+      }
+      set path [lindex $paths 0]
+      set start [get_full_name [get_property $path startpoint]]
+      set end [get_full_name [get_property $path endpoint]]
+      set depth 0
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+          incr depth
+        }
+      }
+      puts $output [format "%s %s %d pins slack %.3f cells %d %s -> %s" $clock $part [llength $pins] \
+        [get_property $path slack] $depth $start $end]
+    }
+  }
+  close $output
+}
