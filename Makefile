@@ -244,6 +244,45 @@ stage-report: $(foreach stage,$(REPORTED_STAGES),$(RESULTS)/$(stage).odb) flow/s
 	$(PYTHON) scripts/stage_summary.py --reports $(BUILD)/reports --logs $(LOGS) --stages $(REPORTED_STAGES) \
 	  --shift 6_final -o $(BUILD)/reports/stages.txt
 
+# failing endpoints by path class, and the reset release by domain
+# every endpoint under PATH_BOUND at both corners of one grade (CORE_PERIOD_NS), grouped by
+# class, and the recovery and removal of the reset pins at both grades, on a stage database
+PATH_STAGE ?= 6_final
+PATH_RESULTS ?= $(RESULTS)
+PATH_BOUND ?= 0.0
+PATH_REPORTS := $(BUILD)/reports/paths
+GRADE_PERIODS := 7.692 6.667
+
+# one session at the period $$period, corner $$corner and bound $$bound of the shell
+define endpoint_session
+CORE_PERIOD_NS=$$period CORNER=$$corner DATABASE=$(abspath $(PATH_RESULTS)/$(PATH_STAGE).odb) \
+SDC_FILE=$(abspath constraints/func.sdc) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SLACK_BOUND=$$bound \
+OUTPUT=$(abspath $(PATH_REPORTS))/endpoints_$${period}_$$corner.txt \
+RECOVERY_OUTPUT=$(abspath $(PATH_REPORTS))/release_$${period}_$$corner.txt \
+OUTPUT_SPEF=$(abspath $(PATH_REPORTS))/$${period}_$$corner.spef \
+$(LAYOUT_SCRIPT) scripts/endpoint_slack.tcl > $(PATH_REPORTS)/endpoints_$${period}_$$corner.log 2>&1 \
+  || { tail -20 $(PATH_REPORTS)/endpoints_$${period}_$$corner.log; exit 1; }; \
+rm -f $(PATH_REPORTS)/$${period}_$$corner.spef
+endef
+
+.PHONY: path-classes reset-release
+
+path-classes: $(PATH_RESULTS)/$(PATH_STAGE).odb scripts/endpoint_slack.tcl scripts/endpoint_classes.py constraints/func.sdc
+	@mkdir -p $(PATH_REPORTS)
+	period=$(CORE_PERIOD_NS); bound=$(PATH_BOUND); for corner in slow fast; do $(endpoint_session); done
+	$(PYTHON) scripts/endpoint_classes.py $(PATH_REPORTS)/endpoints_$(CORE_PERIOD_NS)_slow.txt \
+	  $(PATH_REPORTS)/endpoints_$(CORE_PERIOD_NS)_fast.txt --bound $(PATH_BOUND) -o $(PATH_REPORTS)/classes_$(CORE_PERIOD_NS).txt
+
+# the release of each domain must keep its recovery and removal at both grades
+reset-release: $(PATH_RESULTS)/$(PATH_STAGE).odb scripts/endpoint_slack.tcl constraints/func.sdc
+	@mkdir -p $(PATH_REPORTS)
+	bound=-1000; for period in $(GRADE_PERIODS); do for corner in slow fast; do $(endpoint_session); done; done
+	for period in $(GRADE_PERIODS); do for corner in slow fast; do \
+	  sed "1s/^/period $$period ns, /" $(PATH_REPORTS)/release_$${period}_$$corner.txt; \
+	done; done > $(BUILD)/reports/reset_release.txt
+	@cat $(BUILD)/reports/reset_release.txt
+	@! grep -q "no path\|slack -" $(BUILD)/reports/reset_release.txt
+
 $(BUILD)/place_timing.txt: $(RESULTS)/3_place.odb $(STAMPS)/reports
 	rm -f $@
 	for stage in 3_3_place_gp 3_5_place_dp; do \

@@ -116,8 +116,9 @@ set_max_delay -ignore_clock_latency $core_period -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # event buffer read
-# a read of port B is captured two clk_core cycles later by a register that is enabled only
-# in that cycle, and reads are at least four cycles apart, which the testbench asserts
+# a read of port B is captured two clk_core cycles later by u_sequencer.capture_data, whose
+# enable read_delay_second is high only in that cycle, and reads are at least four cycles
+# apart (the sequencer's read_spacing assertion), so the macro output holds until then
 set event_buffer [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"]
 set read_data [get_pins [get_full_name $event_buffer]/B_DOUT*]
 set_multicycle_path -setup 2 -through $read_data
