@@ -56,8 +56,18 @@ close $output
 if {[info exists ::env(RECOVERY_OUTPUT)]} {
   set output [open $::env(RECOVERY_OUTPUT) w]
   puts $output "stage $stage corner $corner delay $delay"
+  # registers of the divided clocks also count as clk_core's, so they are taken out there
+  set divided [dict create]
+  foreach register [all_registers -clock {clk_div2 clk_div4}] {
+    dict set divided [get_full_name $register] 1
+  }
   foreach clock {clk_core clk_div2 clk_div4 clk_hk} {
     set registers [all_registers -clock $clock]
+    if {$clock eq "clk_core"} {
+      set registers [lmap register $registers {
+        expr {[dict exists $divided [get_full_name $register]] ? [continue] : $register}
+      }]
+    }
     foreach part {lanes spine} {
       set pattern [expr {$part eq "lanes" ? "g_lane*" : "*"}]
       set pins {}
