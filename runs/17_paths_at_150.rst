@@ -56,38 +56,11 @@ one (cells counted from the release register's output):
    clk_hk   spine    93 pins slack 4.985 cells  9 hk_rst_n -> u_clocks.u_hk_reset.first_stage
    fast: lanes +0.607, spine +0.192, clk_div2 +0.480, clk_hk +0.352
 
-The same RTL at 6.667 ns
-------------------------
-
-The sources of commit 9a0c4aa went through the whole flow with ``CORE_PERIOD_NS=6.667``
-(synthesis, placement, tree, repairs, routing; 8 threads). Synthesis reported its own
-estimate of the layout as 0.46 ns short of 6.667 ns (100,930 cells, 20,677 registers), and
-the placed and routed layout met it:
-
-.. code-block:: text
-
-   stage            setup slow         hold slow         hold fast overflow   drc antennas unrouted
-   4_1_cts         +0.560/0.00       +0.224/0.00       +0.090/0.00        -     -        -        -
-   5_1_grt         +0.567/0.00       +0.148/0.00       +0.042/0.00        1     -        -        -
-   6_final         +0.569/0.00       +0.213/0.00       +0.092/0.00        -     0        0        0
-   shift          +14.248/0.00       +0.213/0.00       +0.088/0.00
-
-   PASS  electrical   19 of 19 items passed
-   PASS  slack        36 of 36 items passed
-   PASS  clocks       19 of 19 items passed
-   figures: period_ns=6.667 setup_slack_ns=0.54091 hold_slack_ns=0.065282
-
-No endpoint of any class stays below +0.1 ns at the slow or fast corner with the flow's
-extraction. Sign-off's worst setup is +0.541 ns at the slow corner (typical +1.647, fast
-+1.904) and its worst hold +0.065 ns (fast, shift). The reset release kept +1.537 ns into the
-lanes, through 18 cells this time.
-
 What it decided
 ---------------
 
-All four failing classes are fixed at their cause by synthesis and repair at the grade's
-period, and no RTL stage moves. The reset release still runs through chains that the
-repairs build, so it gets the designed distribution of the specification's `Resets`
-section. Not settled here: the global route's last track of overflow at the east end of the
-score table (1 track on 1 edge), and the spare check's reach (one scorer cell at 180.4 um,
-found on the same kind of layout with the scripts that the next runs use).
+Every failing endpoint is arithmetic inside one clk_core cycle, in the lanes and the
+sequencer, and the netlist was built for 7.692 ns. Run 18 tries the same RTL synthesized
+and repaired at 6.667 ns. The classes count 344 endpoints with the flow's extraction against
+sign-off's 417: the two extractions differ by a few picoseconds on these paths, and in the
+flow's timing 428 endpoints lie below +0.03 ns.

@@ -180,12 +180,22 @@ wires. Area is the placed cell area without the memories.
      - 2,284,783
      - ``16_release_1_3.rst``
    * - 17
-     - cdd8cb3; 9a0c4aa
-     - release 1.2's routed layout timed at 6.667 ns; the sources of 9a0c4aa routed at 6.667 ns
-     - -0.380; +0.541 (150 MHz grade)
-     - -49.14; 0
-     - +0.075; +0.065 (fast)
-     - 0; 1
-     - 0; 0
-     - 2,284,783; not read
+     - cdd8cb3
+     - release 1.2's routed layout timed at 6.667 ns (150 MHz grade)
+     - -0.380
+     - -49.14
+     - +0.075 (fast)
+     - 0
+     - 0
+     - 2,284,783
      - ``17_paths_at_150.rst``
+   * - 18
+     - 9a0c4aa
+     - detailed route at 6.667 ns, same RTL synthesized and repaired for the grade
+     - +0.541 (150 MHz grade)
+     - 0
+     - +0.065 (shift, fast)
+     - 1
+     - 0
+     - not read
+     - ``18_trial_at_150.rst``
