@@ -265,7 +265,7 @@ $(LAYOUT_SCRIPT) scripts/endpoint_slack.tcl > $(PATH_REPORTS)/endpoints_$${perio
 rm -f $(PATH_REPORTS)/$${period}_$$corner.spef
 endef
 
-.PHONY: path-classes reset-release
+.PHONY: path-classes reset-release reset-release-fault
 
 path-classes: $(PATH_RESULTS)/$(PATH_STAGE).odb scripts/endpoint_slack.tcl scripts/endpoint_classes.py constraints/func.sdc
 	@mkdir -p $(PATH_REPORTS)
@@ -282,6 +282,13 @@ reset-release: $(PATH_RESULTS)/$(PATH_STAGE).odb scripts/endpoint_slack.tcl cons
 	done; done > $(BUILD)/reports/reset_release.txt
 	@cat $(BUILD)/reports/reset_release.txt
 	@! grep -q "no path\|slack -" $(BUILD)/reports/reset_release.txt
+
+# the check must fail at a period that the release cannot meet (2 ns)
+reset-release-fault: $(PATH_RESULTS)/$(PATH_STAGE).odb scripts/endpoint_slack.tcl constraints/func.sdc
+	@mkdir -p $(PATH_REPORTS)
+	bound=-1000; period=2.0; corner=slow; $(endpoint_session)
+	if ! grep -q "slack -" $(PATH_REPORTS)/release_2.0_slow.txt; then echo "the fault was not found"; exit 1; fi
+	@echo "the fault was found"; grep -m 1 "slack -" $(PATH_REPORTS)/release_2.0_slow.txt
 
 $(BUILD)/place_timing.txt: $(RESULTS)/3_place.odb $(STAMPS)/reports
 	rm -f $@
@@ -766,8 +773,8 @@ test: model-test function function-150
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, and --release applies the release bars
 SIGNOFF_FLAGS ?=
 
-signoff: gds views router-check check-floorplan check-stages clock-report model-check equiv xcheck scan-sim reset-seeds \
-  gate-activity spare-check spef-connectivity
+signoff: gds views router-check check-floorplan check-stages reset-release clock-report model-check equiv xcheck \
+  scan-sim reset-seeds gate-activity spare-check spef-connectivity
 	status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_150_RUN) $(SIGNOFF_FLAGS) || status=1; \
@@ -776,7 +783,7 @@ signoff: gds views router-check check-floorplan check-stages clock-report model-
 	  DROOP_REPORT=build/reports/droop_150.txt || status=1; \
 	exit $$status
 
-ci: test gds router-check check-floorplan placed-checks early check-stages clock-report equiv xcheck scan-sim \
+ci: test gds router-check check-floorplan placed-checks early check-stages reset-release reset-release-fault clock-report equiv xcheck scan-sim \
   reset-seeds gate-activity spare-check cell-capacitance-check views spef-connectivity model-check rebuilt-views
 
 # simulation and equivalence checks of the routed netlist

@@ -452,3 +452,177 @@ The review found that the decode gives 1 at 0x0009 alone over all 65,536 address
 write to 0x0009 leaves the register file as before, that reads after each reset return 1
 once performed, that the cut tie nets keep at most eight pins, that scan shift is
 unchanged and capture differs only for a read of 0x0009, and that the 41 nets add up.
+
+Speed grade review
+------------------
+
+The plan of release 2.0 (the specification's sections Speed grades and Paths at 150 MHz,
+with the changed Clocks, Resets, Throughput and Metal revision) was reviewed by a reviewer
+who had no part in it and had only the requirements and the specification. The cases worked
+through were a core reset released in each phase of the divided clocks at 150 MHz, an access
+in the first cycle after each reset, the crossings between clk_core and the divided clocks
+at 6.667 ns against hold at the fast corner, the multicycle path, the timestamp budget, the
+metric buses into the scorer, the four-cycle recurrence and the power at 150 MHz. Run 19 is
+the recorded sign-off of release 2.0's layout at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The release trees are held against the hold repair, and the plan gave them no
+       removal budget: into a divided-clock register at the fast corner the tree must
+       outlast the clock skew (up to 0.6 ns) and the removal time, and a miss could not be
+       repaired.
+     - high
+     - The plan states the removal budget and a report of it. Measured on the layout,
+       removal keeps +0.572 ns in the lanes, +0.716 ns into clk_div2, +0.760 ns into
+       clk_div4 and +0.612 ns in the spine at the fast corner, and recovery at least
+       +2.969 ns at the slow corner at 150 MHz. A miss would be met by a delay at the root
+       of the tree, before the held nets.
+     - ``make reset-release`` (fails on a negative slack) in ``make signoff``; sign-off's
+       ``slack`` (recovery and removal) at both grades
+   * - S2
+     - The plan said both that the layout is built once and that the fix is synthesis at the
+       grade's period, so the 130 MHz figures (power, area, spare reach, droop) would come
+       from a netlist that is not built.
+     - high
+     - The specification says that the one layout is synthesized, placed, repaired and
+       routed at 6.667 ns and signed off at both periods, and every 130 MHz figure is
+       measured on it.
+     - run 19: both sign-off configurations on the same routed layout
+   * - S3
+     - The trees had no drive or wire-length rule, and the spine's tree spans the core.
+     - moderate
+     - The tree buffers are ``sg13g2_buf_4`` next to the loads and ``sg13g2_buf_8`` above.
+       Slew, capacitance and fanout of every tree net are held to the same limits as every
+       other net.
+     - sign-off ``electrical`` at every corner, both grades
+   * - S4
+     - The requirements name only 130 MHz; the 150 MHz grade's goals, configuration and
+       hand-off were not defined, and TIMEOUT counts cycles.
+     - moderate
+     - The 150 MHz goals are the specification's own, in ``signoff/mulloway_acq_150.toml``
+       (6.667 ns, 4.6 events/us, 138 mW). The hand-off holds the constraints of each grade.
+       The specification gives TIMEOUT's default at both grades (63.0 and 54.6 us). The
+       grade is the chip's to record.
+     - ``make views`` (``func_130.sdc``, ``func_150.sdc``); run 19
+   * - S5
+     - The phase outputs and scan outputs keep half a clk_core period, 3.333 ns at 150 MHz,
+       against an insertion delay of up to 3.0 ns.
+     - moderate
+     - None needed: the insertion delay is 2.306 ns at the slow corner, and every port
+       path of the func mode keeps more than 1.0 ns of setup slack at 150 MHz (the scan
+       outputs +1.028 ns at worst, the phase outputs more than +1.2 ns). The minimum output
+       delay is 0.
+     - ``make path-classes PATH_BOUND=1.2``; sign-off ``slack`` of the 150 MHz configuration
+   * - S6
+     - The divider gates are open during reset, so the divided-clock memories see the
+       clk_core period, and a write that the reset cuts short could corrupt a word.
+     - moderate
+     - The specification states both. The memories' views set only a 0.4 ns minimum pulse
+       width, which the clk_core period meets; a word whose write the reset's assertion cuts
+       short is undefined until it is written again. The gates stay open, because the
+       registers of the divided clocks need edges in reset (release 1.0's reset design).
+     - the bench's reset runs (``test=reset``, seeds 1 and 2) at both grades
+   * - S7
+     - REVISION reads 1 on release 1.3 and on release 2.0, so software cannot tell them apart.
+     - moderate
+     - Not changed: release 2.0 keeps release 1.3's register map and function, and REVISION
+       its value. Software tells releases 1.0 to 1.2 (0) from the later ones (1); the
+       speed grade and the base-layer release are the chip's to record.
+     - the register case (``test=registers``)
+   * - S8
+     - The spare reach was sized on 130 MHz slack; at 150 MHz every slack is about 1 ns
+       smaller.
+     - moderate
+     - Measured at 150 MHz: 2,080 of the func mode's setup endpoints have less than 1.2 ns
+       (about 5%), 24 less than 0.6 ns. A fix on one of these uses a nearer cluster or a
+       stronger spare, and a metal-only fix must pass sign-off at both grades.
+     - ``make path-classes PATH_BOUND=1.2``
+   * - S9
+     - The droop estimate misses its budget and could take the 150 MHz grade's margin.
+     - moderate
+     - Listed as before: the estimate runs on the new layout at both periods, and the chip's
+       dynamic drop analysis decides. The margin at 150 MHz is +0.5 ns of setup slack.
+     - ``make droop`` at both grades in ``make signoff``; ``signoff/pending``
+   * - S10
+     - The multicycle's reason did not name the enable that holds the data, nor the hold
+       setting.
+     - moderate
+     - The constraint and the specification name ``u_sequencer.capture_data`` and its enable
+       ``read_delay_second``, setup 2 and hold 1, and the spacing assertion
+       ``read_spacing``, which is in the RTL and runs in every RTL simulation.
+     - the bench's runs; sign-off ``exceptions``
+   * - S11
+     - The 117 mW estimate scales release 1.2's netlist, not the one built at 6.667 ns.
+     - low
+     - The estimate stays an estimate; sign-off measures the power of the new layout at
+       both periods.
+     - run 19, ``power`` of both configurations
+   * - S12
+     - The uncertainty floor was said to be the 130 MHz grade's figures (0.231 ns) while the
+       150 MHz table gives 0.230 ns; the uncertainty of a crossing was not stated.
+     - low
+     - The floor is the specification's 0.23, 0.4615 and 0.923 ns, and a crossing takes the
+       capturing clock's figure.
+     - sign-off ``sdc`` (uncertainty at least the limits' figures)
+   * - S13
+     - Run 17 was cited for two results, and the classes summed to 344 against sign-off's
+       417.
+     - low
+     - Runs 17 and 18 are recorded apart, and the specification says that the classes count
+       the flow's extraction (344 below zero).
+     - ``runs/17_paths_at_150.rst``, ``runs/18_trial_at_150.rst``
+   * - S14
+     - The lane register's asynchronous clear and the edges at which each domain leaves
+       reset were not stated.
+     - low
+     - The specification gives the clear and the edges: the spine and divided domains take
+       their first edge out of reset at the sixth clk_core edge after the rise of
+       ``core_rst_n``, the lanes at the seventh (simulated on the RTL of ``acq_clocks``).
+     - the bench's reset runs; ``make reset-seeds`` (random start states, both resets)
+   * - S15
+     - The phase outputs across a core reset were not specified.
+     - low
+     - The specification says that both are low during the reset, follow the counter from
+       its release, and that the neighbours align again after each core reset.
+     - the bench's reset runs, which check the ports
+   * - S16
+     - A register access in the first cycle after each reset.
+     - note
+     - Handled by the plan: the request is a level and waits for the synchronizers.
+     - ``test=registers`` and the reset runs
+   * - S17
+     - clk_core to and from the divided clocks at 6.667 ns.
+     - note
+     - Handled apart from S1. The clock report gives the skew where the clocks meet
+       (at most 0.189 ns at the slow corner) against the 0.6 ns limit.
+     - ``make clock-report``; sign-off ``slack`` and ``clocks``
+   * - S18
+     - The timestamp budget of 6.9 ns in a 13.333 ns clk_div2 cycle.
+     - note
+     - Handled at the block: no port path of the func mode keeps less than 1.0 ns at 150
+       MHz.
+     - sign-off ``slack`` of the 150 MHz configuration
+   * - S19
+     - The eight metric buses into the scorer.
+     - note
+     - Handled: the paths from the lanes into the scorer, which cross from clk_core to
+       clk_div2, keep +0.792 ns at worst at the slow corner at 150 MHz.
+     - ``make path-classes PATH_BOUND=1.2``; ``test=traffic``
+   * - S20
+     - The four-cycle recurrence with four hypotheses in flight.
+     - note
+     - Handled: no stage moves.
+     - the bench's runs at both periods
+   * - S21
+     - The throughput figure must come from a run at 6.667 ns.
+     - note
+     - The 150 MHz configuration runs the bench with ``+period_ns=6.667``: 4.674 events/us.
+     - ``make function-150``; run 19

@@ -125,7 +125,7 @@ Ports
      - 1
      - none
      - south
-     - 130 MHz core clock
+     - core clock, 130 MHz or 150 MHz by speed grade
    * - ``clk_hk``
      - in
      - 1
@@ -181,7 +181,7 @@ Timestamp input
 The front end drives ``ts_valid`` and ``ts_data`` from clk_div2. Its launch edge is the
 clk_core edge that ends a cycle in which ``ts_div2_phase`` is high. The block registers both
 signals at that edge. The budget is 6.9 ns of input delay from the mean clock arrival at the
-block's registers. There is no backpressure. An event offered while ``core_rst_n`` is low,
+block's registers, at both speed grades (of a 15.385 or 13.333 ns clk_div2 cycle). There is no backpressure. An event offered while ``core_rst_n`` is low,
 while the core side is leaving reset, or while CTRL.RUN is 0 is ignored and counted nowhere.
 An event that finds the buffer full is dropped and counted in DROPS.
 
@@ -193,7 +193,7 @@ change only at a clk_div4 edge, that is at the clk_core edge that ends a cycle i
 ``ho_div4_phase`` is high. A record is taken at the first such edge with ``ho_valid`` and
 ``ho_ready`` both high. While ``ho_valid`` is high and the record has not been taken, the
 record does not change. ``ho_ready`` may be high without ``ho_valid``. The budget is 15.4 ns
-on the outputs and on ``ho_ready``. ``ho_valid`` is low during ``core_rst_n`` and falls
+on the outputs and on ``ho_ready`` at both speed grades. ``ho_valid`` is low during ``core_rst_n`` and falls
 there even with a record pending.
 
 Register port
@@ -207,10 +207,11 @@ An access follows four phases:
 3. The controller lowers ``hk_req``.
 4. The block lowers ``hk_ack``. The next request may rise after that.
 
-The register map is in the specification. Release 1.3 adds the read-only register REVISION
-at 0x0009, which reads 0x00000001 from that release on and 0 in releases 1.0 to 1.2, where
-the address is unused; a write to it is acknowledged and changes nothing. Every register
-decodes all 16 address bits.
+The register map is in the specification. The read-only register REVISION at 0x0009 reads
+0x00000001 in releases 1.3 and 2.0 and 0 in releases 1.0 to 1.2, where the address is
+unused; a write to it is acknowledged and changes nothing. Release 1.3 added it by a
+metal-only change, and release 2.0 has it in the RTL with the same value, because it keeps
+release 1.3's register map and function. Every register decodes all 16 address bits.
 
 All port signals are timed on clk_hk with 20 ns budgets. Inside the block, each access
 crosses to the clk_div4 register file and back through two-flop synchronizers, so an access
@@ -275,8 +276,11 @@ Resets
 ------
 
 Both resets assert asynchronously and must stay low for at least 160 ns with all clocks
-running. After ``core_rst_n`` rises, the related domains leave reset together within eight
-clk_core cycles, and the register port acknowledges again within about four clk_hk cycles.
+running. After ``core_rst_n`` rises, the spine and the divided domains take their first clock edge
+out of reset at the sixth clk_core edge and the lanes at the seventh, and the register port
+acknowledges again within about four clk_hk cycles. ``ts_div2_phase`` and ``ho_div4_phase``
+are low during ``core_rst_n`` and follow the new phase from the release on, so the
+neighbours align to them again after every core reset.
 The first access after either reset ends may be raised in the first clk_hk cycle; it is
 acknowledged once both sides have left reset.
 
