@@ -110,9 +110,11 @@ set_false_path -hold -from $core_clocks -to [get_clocks clk_hk]
 
 # reset pins
 # core_rst_n and hk_rst_n are asserted asynchronously and released through a reset
-# synchronizer on each clock, so they are bounded to one clk_core period without a hold check
+# synchronizer on each clock, so they are bounded to one clk_core period without a hold check;
+# the bound ends at the registers, since the pins' test-mode paths stop at the reset
+# multiplexers, whose test inputs the case analysis cuts off
 set reset_ports [get_ports {core_rst_n hk_rst_n}]
-set_max_delay -ignore_clock_latency $core_period -from $reset_ports
+set_max_delay -ignore_clock_latency $core_period -from $reset_ports -to [all_registers]
 set_false_path -hold -from $reset_ports
 
 # event buffer read

@@ -8,8 +8,15 @@ if {![info exists ::env(CORE_PERIOD_NS)]} {
   error "CORE_PERIOD_NS is not set: the speed grade's clk_core period in ns"
 }
 set core_period $::env(CORE_PERIOD_NS)
+
+# setup uncertainty as in the func constraints: 3% of each period, never below the
+# specification's figures
+proc setup_uncertainty {period least} {
+  return [expr {max(0.03 * $period, $least)}]
+}
+
 create_clock -name clk_core -period $core_period [get_ports clk_core]
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]
+set_clock_uncertainty -setup [setup_uncertainty $core_period 0.23] [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 set hk_period 40.0
@@ -28,9 +35,9 @@ foreach {port_clock block_clock} {clk_div2_port clk_div2 clk_div4_port clk_div4 
   set_clock_latency -max $::reference($block_clock,late) [get_clocks $port_clock]
   set_clock_latency -min $::reference($block_clock,early) [get_clocks $port_clock]
 }
-set_clock_uncertainty -setup [expr {0.03 * 4 * $core_period}] [get_clocks clk_div4_port]
+set_clock_uncertainty -setup [setup_uncertainty [expr {4 * $core_period}] 0.923] [get_clocks clk_div4_port]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_div4_port]
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core_port]
+set_clock_uncertainty -setup [setup_uncertainty $core_period 0.23] [get_clocks clk_core_port]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core_port]
 set_clock_uncertainty -setup [expr {0.03 * $hk_period}] [get_clocks clk_hk_port]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_hk_port]
@@ -40,12 +47,12 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_hk_port]
 # against clk_core; the neighbours' registers on those ports are enabled by the phase
 # outputs, so their paths take two and four clk_core cycles, with the divided clock's
 # uncertainty
-set_clock_uncertainty -setup [expr {0.03 * 2 * $core_period}] -from [get_clocks clk_div2_port] -to [get_clocks clk_core]
+set_clock_uncertainty -setup [setup_uncertainty [expr {2 * $core_period}] 0.4615] -from [get_clocks clk_div2_port] -to [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 -from [get_clocks clk_div2_port] -to [get_clocks clk_core]
 set_multicycle_path -setup -end 2 -from [get_clocks clk_div2_port] -to [get_clocks clk_core]
 set_multicycle_path -hold -end 1 -from [get_clocks clk_div2_port] -to [get_clocks clk_core]
 
-set_clock_uncertainty -setup [expr {0.03 * 4 * $core_period}] -from [get_clocks clk_div4_port] -to [get_clocks clk_core]
+set_clock_uncertainty -setup [setup_uncertainty [expr {4 * $core_period}] 0.923] -from [get_clocks clk_div4_port] -to [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 -from [get_clocks clk_div4_port] -to [get_clocks clk_core]
 set_multicycle_path -setup -end 4 -from [get_clocks clk_div4_port] -to [get_clocks clk_core]
 set_multicycle_path -hold -end 3 -from [get_clocks clk_div4_port] -to [get_clocks clk_core]
