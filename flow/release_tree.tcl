@@ -107,7 +107,8 @@ foreach pin [get_pins -of_objects [all_registers] -filter "name == RESET_B"] {
 }
 
 # the repairs' buffers go first, then each source with more loads than the fanout gets its tree,
-# and the others are held as they stand
+# and the others are held as they stand; the loads count every pin of the net, since the
+# phase counter's reset also drives the divider enables (nine loads, seven of them resets)
 set release_unique [dict create]
 foreach cell $release_repair {
   dict set release_unique [get_full_name $cell] $cell
@@ -120,10 +121,11 @@ utl::info FLW 781 "release trees: [dict size $release_unique] repair buffers rem
 set release_count 0
 dict for {source pins} $release_sources {
   set driver [get_pins $source]
-  if {[llength $pins] <= $::release_fanout} {
-    # a net of a few loads, such as the phase counter's reset, is held as it stands
+  set loads [llength [release_loads [get_nets -of_objects $driver]]]
+  if {$loads <= $::release_fanout} {
+    # a net of a few loads is held as it stands
     [sta::sta_to_db_net [get_nets -of_objects $driver]] setDoNotTouch 1
-    utl::info FLW 783 "release net from $source: [llength $pins] loads, held without a tree"
+    utl::info FLW 783 "release net from $source: $loads loads, held without a tree"
     continue
   }
   lassign [release_tree $release_count $driver] loads levels buffers
