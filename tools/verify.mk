@@ -23,7 +23,7 @@ SRAM_MODELS = $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: equiv xcheck scan-sim reset-seeds gate-activity verify-faults equiv-fault xcheck-fault scan-sim-fault \
+.PHONY: equiv xcheck scan-sim reset-seeds gate-activity verify-faults equiv-fault xcheck-fault xcheck-release-fault scan-sim-fault \
   gate-activity-fault
 
 # the flow writes the chain record beside the database
@@ -219,7 +219,7 @@ gate-activity: $(RTL_FILES) $(TESTBENCH_FILES) $(GATE_BENCH) scripts/liberty_mod
 # the RTL with a clock gate enable that opens too often for the gate activity
 FAULT_REGISTER := u_handover.ho_valid$$
 
-verify-faults: equiv-fault xcheck-fault scan-sim-fault gate-activity-fault
+verify-faults: equiv-fault xcheck-fault xcheck-release-fault scan-sim-fault gate-activity-fault
 
 equiv-fault: $(CHECKS)/equiv/in/reference.v $(CHECKS)/equiv/in/netlist.v tools/equiv.yaml
 	@mkdir -p $(CHECKS)/equiv_fault/in
@@ -234,6 +234,18 @@ xcheck-fault: $(CHECK_NETLIST) $(XCHECK_BENCH)
 	$(PYTHON) scripts/drop_reset.py $(CHECK_NETLIST) --instance '$(FAULT_REGISTER)' -o $(CHECKS)/xcheck/fault.v
 	if ( $(call reset_states,$(CHECKS)/xcheck/fault.v,fault) ); then echo "the fault was not found"; exit 1; \
 	else echo "the fault was found"; fi
+
+# the release fault is a mutant that survives the testbench: lane 6 takes its registers out of
+# reset at once, so they keep unknown values, which the four-state check must find
+XCHECK_RELEASE_EDIT := s/assign rst_n = test_mode ? common_rst_n : release_q;/assign rst_n = test_mode ? common_rst_n : ((LANE_INDEX == 6) ? 1'b1 : release_q);/
+
+xcheck-release-fault: $(RTL_FILES) $(XCHECK_BENCH)
+	rm -rf $(CHECKS)/xcheck_release && mkdir -p $(CHECKS)/xcheck_release/rtl
+	cp $(RTL_FILES) $(CHECKS)/xcheck_release/rtl/
+	sed -i "$(XCHECK_RELEASE_EDIT)" $(CHECKS)/xcheck_release/rtl/acq_lane.sv
+	if cmp -s rtl/acq_lane.sv $(CHECKS)/xcheck_release/rtl/acq_lane.sv; then echo "the release fault could not be applied"; exit 1; fi
+	if ( $(call reset_states,$(addprefix $(CHECKS)/xcheck_release/rtl/,$(notdir $(RTL_FILES))),release) ); then \
+	  echo "the fault was not found"; exit 1; else echo "the fault was found"; fi
 
 scan-sim-fault: $(CHECKS)/scan/cells.v $(CHECKS)/scan/lengths.txt $(CHECK_NETLIST) $(SCAN_BENCH)
 	awk '{ for (i = 1; i <= NF; i++) if (split($$i, word, "=") == 2 && word[1] == "+length3") $$i = word[1] "=" word[2] + 1; print }' \
