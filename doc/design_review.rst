@@ -481,9 +481,9 @@ the recorded sign-off of release 2.0's layout at both grades.
        repaired.
      - high
      - The plan states the removal budget and a report of it. Measured on the layout,
-       removal keeps +0.572 ns in the lanes, +0.716 ns into clk_div2, +0.760 ns into
-       clk_div4 and +0.612 ns in the spine at the fast corner, and recovery at least
-       +2.969 ns at the slow corner at 150 MHz. A miss would be met by a delay at the root
+       removal keeps +0.567 ns in the lanes, +0.679 ns into clk_div2, +0.685 ns into
+       clk_div4 and +0.382 ns in the spine at the fast corner, and recovery at least
+       +2.909 ns at the slow corner at 150 MHz (run 19). A miss would be met by a delay at the root
        of the tree, before the held nets.
      - ``make reset-release`` (fails on a negative slack) in ``make signoff``; sign-off's
        ``slack`` (recovery and removal) at both grades
@@ -516,10 +516,10 @@ the recorded sign-off of release 2.0's layout at both grades.
      - The phase outputs and scan outputs keep half a clk_core period, 3.333 ns at 150 MHz,
        against an insertion delay of up to 3.0 ns.
      - moderate
-     - None needed: the insertion delay is 2.306 ns at the slow corner, and every port
-       path of the func mode keeps more than 1.0 ns of setup slack at 150 MHz (the scan
-       outputs +1.028 ns at worst, the phase outputs more than +1.2 ns). The minimum output
-       delay is 0.
+     - None needed: every port path of the func mode keeps more than 0.97 ns of setup
+       slack at 150 MHz at the slow corner (the scan ports +0.974 ns at worst, the phase
+       outputs more than +1.2 ns), with the clock insertion delay of release 2.0's layout
+       included. The minimum output delay is 0.
      - ``make path-classes PATH_BOUND=1.2``; sign-off ``slack`` of the 150 MHz configuration
    * - S6
      - The divider gates are open during reset, so the divided-clock memories see the
@@ -541,8 +541,8 @@ the recorded sign-off of release 2.0's layout at both grades.
      - The spare reach was sized on 130 MHz slack; at 150 MHz every slack is about 1 ns
        smaller.
      - moderate
-     - Measured at 150 MHz: 2,080 of the func mode's setup endpoints have less than 1.2 ns
-       (about 5%), 24 less than 0.6 ns. A fix on one of these uses a nearer cluster or a
+     - Measured at 150 MHz: 1,975 of the func mode's setup endpoints have less than 1.2 ns
+       (about 5%), 10 less than 0.6 ns. A fix on one of these uses a nearer cluster or a
        stronger spare, and a metal-only fix must pass sign-off at both grades.
      - ``make path-classes PATH_BOUND=1.2``
    * - S9
@@ -602,19 +602,19 @@ the recorded sign-off of release 2.0's layout at both grades.
      - clk_core to and from the divided clocks at 6.667 ns.
      - note
      - Handled apart from S1. The clock report gives the skew where the clocks meet
-       (at most 0.189 ns at the slow corner) against the 0.6 ns limit.
+       (at most 0.185 ns at the slow corner) against the 0.6 ns limit.
      - ``make clock-report``; sign-off ``slack`` and ``clocks``
    * - S18
      - The timestamp budget of 6.9 ns in a 13.333 ns clk_div2 cycle.
      - note
-     - Handled at the block: no port path of the func mode keeps less than 1.0 ns at 150
+     - Handled at the block: no port path of the func mode keeps less than 0.97 ns at 150
        MHz.
      - sign-off ``slack`` of the 150 MHz configuration
    * - S19
      - The eight metric buses into the scorer.
      - note
      - Handled: the paths from the lanes into the scorer, which cross from clk_core to
-       clk_div2, keep +0.792 ns at worst at the slow corner at 150 MHz.
+       clk_div2, keep more than +1.2 ns at the slow corner at 150 MHz.
      - ``make path-classes PATH_BOUND=1.2``; ``test=traffic``
    * - S20
      - The four-cycle recurrence with four hypotheses in flight.

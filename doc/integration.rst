@@ -5,35 +5,63 @@ Mulloway-ACQ enters the chip as one hard block, ``mulloway_acq``, in IHP SG13G2.
 Metal1 to TopMetal1 and leaves TopMetal2 to the chip. The timestamps enter on the west
 edge, the handover record leaves on the east edge, the register port sits at the north
 centre and the clocks, resets and scan ports at the south centre. The figures below come
-from the layout of release 1.2 as run 13 signed it off, unless another run is named or
-they concern release 1.3.
+from the layout of release 2.0, built from the sources at commit 89232d0 (views of commit
+8108c22), unless another run or release is named. The sign-off figures are those of run 19,
+the recorded sign-off of that layout at both grades.
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 changes every layer. Its layout is built once from the sources at the 150 MHz
+speed grade and signed off at 130 MHz and at 150 MHz. The function and the register map are
+release 1.3's. For the chip:
+
+* The block runs at either of two speed grades. clk_core is 130 MHz (7.692 ns, the grade of
+  the specification's limits) or 150 MHz (6.667 ns), and clk_hk and scan_clk stay at 40 ns.
+  The setup uncertainty is 3% of each period but never less than 0.23, 0.4615 and 0.923 ns on
+  clk_core, clk_div2 and clk_div4, which are therefore the 150 MHz grade's figures, and the
+  hold uncertainty is 50 ps at both. The port budgets that are given in nanoseconds (6.9, 15.4
+  and 20 ns) are the same at both grades. The phase outputs and the scan ports in the func
+  mode take half a clk_core period (3.846 or 3.333 ns), and the bounds on the crossings to and
+  from clk_hk and on the reset pins one period (7.692 or 6.667 ns). The block's registers read
+  the same at both grades, so the chip chooses the grade and records it.
+* REVISION (0x0009) reads 1, as in release 1.3, and is now part of the RTL. Software can tell
+  releases 1.0 to 1.2 (0) from later releases (1), but not release 1.3 from release 2.0, nor
+  one grade from the other. The speed grade and the base-layer release are the chip's to
+  record, for example in its own ID register, fuses or part number.
+* The layout is synthesized, placed, repaired and routed again at 6.667 ns. The outline, the
+  memory places, the pins, the power grid, the decap plan and the number and kinds of spare
+  cells are release 1.2's. The abstract equals release 1.3's but for the order of its pins and
+  the antenna figures of its signal pins, which change on all 263 (``clk_core`` now reaches
+  1.4508 um2 of gate area, against 0.2262 um2).
+* The insertion delay at the slow corner is 2.203 ns on clk_core (release 1.2: 2.226 ns) and
+  1.043 ns at the fast corner (1.040 ns), with a skew of 0.230 ns (0.233 ns). The timing
+  models carry the new figures in their arcs.
+* Each lane registers the core reset release once more, so the lanes leave reset one
+  clk_core cycle after the spine: at the seventh clk_core edge after ``core_rst_n`` rises,
+  against the sixth for the spine and the divided domains. No port shows the extra cycle. The
+  release nets reach their registers through buffer trees that the flow builds and holds,
+  in place of the repair chains of up to 34 buffers of releases 1.0 to 1.3 (see Resets). The
+  net from the pin ``hk_rst_n`` to its synchronizer is a port net, gets no tree and keeps a
+  chain of 20 repair buffers. The eight lane registers join the scan chains.
+* The views hold the func constraints of each grade (``func_130.sdc`` and ``func_150.sdc``)
+  in place of ``func.sdc``. The timing models are one set, written at the layout's grade. Their
+  arcs do not depend on the grade, and only clk_core's ``minimum_period`` does (see Timing
+  model).
+* The lane spare clusters stand on one grid over each row of lane fences instead of a grid
+  on each fence, and no spare is used (see Spare cells).
 
 Changes in release 1.3
 ----------------------
 
-Release 1.3 is a metal-only change of release 1.2. It adds the read-only register REVISION
-at 0x0009, which reads 1 (bits 3:0) from this release on and 0 in releases 1.0 to 1.2, where
-the address is unused. Nothing else changes at the ports: the pins, their shapes and order,
-the outline, the memory places, the clock tree and the placement of every cell are release
-1.2's, and a read of any other address returns what it returned in release 1.2.
-
-* The masks that change are Metal1, Via1, Metal2, Via2 and Metal3. The base layers and
-  Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1 are release 1.2's (sign-off's frozen
-  check of the change).
-* The change uses 13 of the 2,000 spare cells, in four clusters of the spine, and reroutes
-  41 nets. The spare list marks the used spares with the net that each now drives.
-* The abstract equals release 1.2's but for the order of its pins. The timing models are
-  written again from the change's layout. Their values move by 13 ps at most at the slow
-  corner (a figure of 6.35 ns on ``clk_hk``) and by 1 ps at the fast corner, and the tables
-  of four pins have other index points. The clock report moves by up to 6 ps (clk_div4 insertion
-  at the slow corner 2.158 ns, against 2.152), since the new wires run beside clock wires in
-  the spine.
-* Test patterns come from release 1.3's netlist: a capture with the register file in its
-  PERFORM state at address 0x0009 captures a 1 in read data bit 0.
-
-Software tells the releases apart by REVISION: 0 means release 1.0, 1.1 or 1.2, and 1 means
-release 1.3. ID is the same in all of them. A later release that changes the base layers
-defines the field again in its own notes.
+Release 1.3 was a metal-only change of release 1.2 that added the read-only register REVISION
+at 0x0009, which reads 1 (bits 3:0) and reads 0 in releases 1.0 to 1.2, where the address is
+unused. It changed the Metal1, Via1, Metal2, Via2 and Metal3 masks, used 13 of the 2,000 spare
+cells in four clusters of the spine and rerouted 41 nets. The pins, the outline, the memory
+places, the clock tree and the place of every cell were release 1.2's. Its timing models
+moved by 13 ps at most at the slow corner and by 1 ps at the fast corner, and its clock report
+by up to 6 ps. The sources on main no longer build the change. Release 1.3 is built at its own
+commit, 657f7a0.
 
 Changes in release 1.2
 ----------------------
@@ -89,7 +117,7 @@ section Floorplan and size.
 Every signal pin is a rectangle at the die edge. North and south pins are on Metal2, east
 and west pins on Metal3. Positions are pin centres from the die's lower left corner.
 
-.. list-table:: Signal pins of releases 1.0 and 1.1
+.. list-table:: Signal pins of releases 1.0 to 2.0
    :header-rows: 1
 
    * - edge
@@ -185,57 +213,63 @@ net. TopMetal2 is free over the whole block for that grid and for the chip's wir
 The limit on static drop is 3% on VDD and on VSS. The block and the chip split it between
 them, because their drops add. The block's own share is given below.
 
-.. list-table:: Static drop of the block (run 13, sign-off ``ir``)
+.. list-table:: Static drop of the block (run 19, sign-off ``ir``)
    :header-rows: 1
 
    * - net
-     - worst drop
+     - worst drop at 130 MHz
+     - worst drop at 150 MHz
      - where
-     - left to the chip
+     - left to the chip at 150 MHz
    * - VDD
-     - 0.136% (1.63 mV)
-     - buffer at (936.07, 763.28) um
-     - 2.86%
+     - 0.133% (1.60 mV)
+     - 0.154% (1.85 mV)
+     - buffer at (762.00, 823.53) um
+     - 2.85%
    * - VSS
-     - 0.076% (0.91 mV)
-     - lane 7 register at (2620.26, 49.44) um
-     - 2.92%
+     - 0.062% (0.75 mV)
+     - 0.072% (0.86 mV)
+     - lane 3 register at (2707.62, 1765.56) um
+     - 2.93%
 
-The analysis is static, at 1.2 V, with the instance power of the testbench's workload run
-(101.4 mW at the typical corner, sign-off ``power`` of run 13, about 84 mA). That leaves
-the chip about 2.9% (35 mV) for its grid down to the block's TopMetal1 straps. The block's
-figure treats all 108 TopMetal1 pin shapes of each supply as ideal sources at once, so each
-strap is held at the supply along its whole length. It is therefore optimistic when the chip
-feeds fewer points, and the drop along the TopMetal1 straps between the chip's vias belongs
-in the chip's analysis. The specification's droop budget holds VDD and VSS together to 3%,
-since a cell sees their sum.
+The analysis is static, at 1.2 V, with the instance power of the testbench's workload run at
+each grade (101.8 mW at 130 MHz and 117.3 mW at 150 MHz at the typical corner, sign-off
+``power`` of run 19, about 85 and 98 mA). That leaves the chip about 2.8% (34 mV) for its grid
+down to the block's TopMetal1 straps. The block's figure treats all 108 TopMetal1 pin shapes of
+each supply as ideal sources at once, so each strap is held at the supply along its whole
+length. It is therefore optimistic when the chip feeds fewer points, and the drop along the
+TopMetal1 straps between the chip's vias belongs in the chip's analysis. The specification's
+droop budget holds VDD and VSS together to 3%, since a cell sees their sum.
 
 Decoupling and droop
 ~~~~~~~~~~~~~~~~~~~~
 
-About 60% of the block's free sites hold decap cells: 90,907 cells (80,456
-``sg13g2_decap_8`` and 10,451 ``sg13g2_decap_4``, 1.10 mm2) with 3.04 nF at the typical
-corner, 0.24 to 0.26 nF in each lane fence and 0.85 nF in the spine. With the cells that do
-not switch, each lane holds about 0.42 nF. The decap leaks 67.8 uW at the typical corner and
-251.7 uW at the fast corner.
+The decap plan is release 1.2's, about 60% of the block's free sites. In release 2.0's layout
+it is 88,162 cells (77,277 ``sg13g2_decap_8`` and 10,885 ``sg13g2_decap_4``, 1.06 mm2) with
+2.936 nF at the typical corner: 0.223 to 0.256 nF in each lane fence, 0.852 nF in the spine
+and 0.153 nF in the channels between the fences and the spine (spare and decap check of
+``make spare-check``). Release 1.2's layout (run 13) held 90,907 cells with 3.04 nF. There,
+with the cells that do not switch, each lane held about 0.42 nF, and the decap leaked 67.8 uW
+at the typical corner and 251.7 uW at the fast corner.
 
-At each clk_core edge a lane draws about 55 pC for its registers, clock gates, clock tree and
-memory, and the block 527 pC (``make droop``, run 13). Drawn from the block's own
+In run 13, at each clk_core edge a lane drew about 55 pC for its registers, clock gates,
+clock tree and memory, and the block 527 pC (``make droop``). Drawn from the block's own
 capacitance alone, that would drop the supply by 130 to 135 mV in the lanes, against the
 24 mV that the specification budgets for the droop at an edge (section Power grid and
 decoupling). The block cannot hold that charge by itself: a lane would need 2.3 nF, and its
 whole fence holds 1.3 nF as decap. The estimate leaves out the package and the chip's grid
 and decap, which deliver part of the charge within the edge, and the timing of the current.
-The chip's dynamic drop analysis must therefore take the block's charge at the clock edge
-into account. No dynamic drop analysis of the block was run.
+``make signoff`` makes the estimate again at the period of each grade. The chip's dynamic
+drop analysis must take the block's charge at the clock edge into account. No dynamic drop
+analysis of the block was run.
 
 Clocks
 ------
 
-``clk_core`` (130 MHz) and ``clk_hk`` (25 MHz, asynchronous) enter at the south pins, as does
-``scan_clk`` for scan shift. ``clk_div2`` and ``clk_div4`` are made inside the block by clock
-gates on ``clk_core``, so the chip delivers only the three pin clocks. The clocking is
-described in the specification, section Clocks.
+``clk_core`` (130 or 150 MHz by speed grade) and ``clk_hk`` (25 MHz, asynchronous) enter at
+the south pins, as does ``scan_clk`` for scan shift. ``clk_div2`` and ``clk_div4`` are made
+inside the block by clock gates on ``clk_core``, so the chip delivers only the three pin
+clocks. The clocking is described in the specification, sections Clocks and Speed grades.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -243,14 +277,15 @@ Insertion delay
 The table gives the latest and earliest arrival of the rising edge at each domain's sinks,
 from the edge at the block pin, divider gate and root multiplexer included. Skew is the
 spread over the domain's flip-flops. The clk_core row counts every register on the clk_core
-tree, those of the divided clocks included. The figures are those of
-``runs/13_clock_report.txt``, written by ``make clock-report`` on the routed layout of run 13,
-with the technology LEF's via resistances. The 244 clock gates (the two dividers and 242 in
-front of register banks) see the clock between 0.863 and 1.830 ns at the slow corner and
-between 0.425 and 0.875 ns at the fast corner, ahead of the registers that they clock, and
-count toward neither figure.
+tree, those of the divided clocks included. The figures are those of the clock report of
+release 2.0's layout (``make views``, views of commit 8108c22), which ``make clock-report``
+writes on the routed layout with the technology LEF's via resistances. The report is written
+at the layout's grade, and neither its figures nor its limits depend on the period. The 244
+clock gates (the two dividers and 242 in front of register banks) see the clock between 0.908
+and 1.802 ns at the slow corner and between 0.448 and 0.842 ns at the fast corner, ahead of
+the registers that they clock, and count toward neither figure.
 
-.. list-table:: Insertion delay and skew (ns, run 13)
+.. list-table:: Insertion delay and skew (ns, release 2.0)
    :header-rows: 1
 
    * - domain
@@ -263,45 +298,45 @@ count toward neither figure.
      - fast latest
      - fast skew
    * - clk_core
-     - 20,584
+     - 20,592
      - 10
-     - 1.837
-     - 2.226
-     - 0.233
-     - 0.863
-     - 1.040
-     - 0.117
+     - 1.776
+     - 2.203
+     - 0.230
+     - 0.843
+     - 1.043
+     - 0.126
    * - clk_div2
      - 1,612
      - 2
-     - 1.844
-     - 2.226
-     - 0.091
-     - 0.908
-     - 1.040
-     - 0.039
+     - 1.815
+     - 2.200
+     - 0.118
+     - 0.843
+     - 1.039
+     - 0.059
    * - clk_div4
      - 559
      - 0
-     - 2.056
-     - 2.152
-     - 0.097
-     - 0.963
-     - 1.014
-     - 0.051
+     - 2.060
+     - 2.198
+     - 0.138
+     - 0.952
+     - 1.041
+     - 0.089
    * - clk_hk
      - 93
      - 0
-     - 2.068
-     - 2.090
-     - 0.022
-     - 0.953
-     - 0.963
-     - 0.010
+     - 1.976
+     - 2.027
+     - 0.051
+     - 0.899
+     - 0.930
+     - 0.032
 
 Where clk_core meets a divided clock, the skew between launching and capturing registers is
-at most 0.200 ns (clk_div2) and 0.126 ns (clk_div4) at the slow corner and 0.096 and
-0.072 ns at the fast corner. The limits are 3.0 ns of insertion delay and 0.6 ns of skew.
+at most 0.185 ns (clk_div2) and 0.166 ns (clk_div4) at the slow corner and 0.109 and
+0.077 ns at the fast corner. The limits are 3.0 ns of insertion delay and 0.6 ns of skew.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -311,8 +346,10 @@ clock at the block's registers, not from the clock pin. The sign-off's Tcl proce
 ``at_mean_arrival``, which ``constraints/func.sdc`` and ``constraints/shift.sdc`` call, takes
 as reference the register whose arrival stays nearest to the domain's mean over all corners.
 An input delay of 6.9 ns on ``ts_data`` therefore means that the data must be stable at the
-pin no later than 6.9 ns after the clk_div2 edge reaches the block's registers, which is
-about 2.34 ns after the edge at the ``clk_core`` pin at the slow corner.
+pin no later than 6.9 ns after the clk_div2 edge reaches the block's registers, which at
+the slow corner is 1.8 to 2.2 ns after the edge at the ``clk_core`` pin (clk_div2 in the
+table above). The budgets are the same at both speed grades, except the half-period budgets
+of the phase and scan ports, for which the table gives both.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -336,7 +373,7 @@ about 2.34 ns after the edge at the ``clk_core`` pin at the slow corner.
    * - ``ts_div2_phase``, ``ho_div4_phase``
      - clk_core
      -
-     - 3.846 / 0
+     - 3.846 / 0 at 130 MHz, 3.333 / 0 at 150 MHz
    * - ``hk_req``, ``hk_we``, ``hk_addr``, ``hk_wdata``
      - clk_hk
      - 20 / 0
@@ -347,17 +384,18 @@ about 2.34 ns after the edge at the ``clk_core`` pin at the slow corner.
      - 20 / 0
    * - ``scan_in``, ``scan_out`` in functional operation
      - clk_core
-     - 3.846 / 0
-     - 3.846 / 0
+     - 3.846 / 0 at 130 MHz, 3.333 / 0 at 150 MHz
+     - 3.846 / 0 at 130 MHz, 3.333 / 0 at 150 MHz
    * - every data port in scan shift
      - scan_clk
      - 20 / 0
      - 20 / 0
 
-The reset pins are bounded to one clk_core period (7.692 ns) without a hold check, because
-they assert asynchronously and are released through synchronizers.
+The reset pins are bounded to one clk_core period (7.692 ns at 130 MHz, 6.667 ns at
+150 MHz) without a hold check, because they assert asynchronously and are released through
+synchronizers.
 
-.. list-table:: Mean clock arrival at the registers (ns, run 13, sign-off ``clocks``)
+.. list-table:: Mean clock arrival at the registers (ns, run 19, sign-off ``clocks``, both grades)
    :header-rows: 1
 
    * - clock
@@ -366,36 +404,38 @@ they assert asynchronously and are released through synchronizers.
      - fast
      - port registers, largest distance from the mean at the slow corner
    * - clk_core
-     - 2.059
-     - 1.313
-     - 0.878
-     - 0.046 (29 registers)
+     - 2.050
+     - 1.310
+     - 0.883
+     - 0.077 (29 registers)
    * - clk_div2
-     - 2.149
-     - 1.377
-     - 0.922
-     - 0.035 (35 registers)
+     - 2.104
+     - 1.358
+     - 0.921
+     - 0.053 (37 registers)
    * - clk_div4
-     - 2.064
-     - 1.325
-     - 0.895
-     - 0.035 (108 registers)
+     - 2.112
+     - 1.357
+     - 0.918
+     - 0.033 (106 registers)
    * - clk_hk
-     - 2.033
-     - 1.300
-     - 0.890
-     - 0.014 (85 registers)
+     - 1.989
+     - 1.257
+     - 0.843
+     - 0.037 (85 registers)
    * - scan_clk, shift
-     - 2.908
-     - 1.792
-     - 1.153
-     - 0.788 (257 registers)
+     - 3.507
+     - 2.127
+     - 1.352
+     - 0.258 (257 registers)
 
-In scan shift the register port's registers see scan_clk up to 0.79 ns after the mean at the
-slow corner (release 1.1: 0.10 ns), within the 1.2 ns that the shift budgets allow. The
-clk_hk root carries ten delay buffers in release 1.2 against seven, so that clk_hk ends with
-the longer clk_core tree in the func mode, and in shift those buffers lie on scan_clk's path
-to the port registers.
+The arrivals do not depend on the grade, and both sign-offs of run 19 give the same figures.
+In scan shift the register port's registers see scan_clk up to 0.26 ns before the mean at
+the slow corner in run 19 (run 13: 0.79 ns after it, release 1.1: 0.10 ns), within the
+1.2 ns that the shift budgets allow. The clk_hk root carries delay buffers (seven in release
+2.0, ten in release 1.2, seven in release 1.1), so that clk_hk ends with the longer clk_core
+tree in the func mode, and in shift those buffers lie on scan_clk's path to the port
+registers.
 
 The sign-off extracts its own parasitics at maximum RC, so its arrivals can differ from the
 clock report's, which uses the flow's nominal rules, by a few tens of picoseconds.
@@ -411,9 +451,8 @@ For the chip this has three consequences.
   on paths into the block, since the minimum delays are 0, and from its setup budget on
   paths out of it.
 * The chip should therefore balance the clocks of the block and its neighbours at their
-  registers, about 1.98 to 2.05 ns after the block pin at the slow corner and 0.84 to
-  0.89 ns at the fast corner, rather than at the pins. The front end and the tracker are
-  built to the same 3.0 ns insertion limit as the block.
+  registers, near the block's mean arrivals, rather than at the pins. The front end and the
+  tracker are built to the same 3.0 ns insertion limit as the block.
 
 Divider phase outputs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -423,14 +462,17 @@ edges. ``ts_div2_phase`` is high in each clk_core cycle that ends at a clk_div2 
 and ``ho_div4_phase`` in each that ends at a clk_div4 edge. Each comes from its own clk_core
 register in the block's clock unit, in step with the divider enables, and each neighbour
 samples it on a clk_core register of its own. The block and the neighbour take half a
-clk_core period each, hence the output budget of 3.846 ns.
+clk_core period each, hence the output budget of 3.846 ns at 130 MHz and 3.333 ns at
+150 MHz.
 
 The front end launches ``ts_valid`` and ``ts_data`` at the clk_core edge that ends a cycle in
 which ``ts_div2_phase`` is high. The tracker samples the record and ``ho_valid``, and drives
 ``ho_ready``, at the clk_core edge that ends a cycle in which ``ho_div4_phase`` is high. Both
-outputs are low while ``core_rst_n`` is low and begin to alternate when the phase counter
-leaves reset, within eight clk_core cycles of the release. The rules of each port are given
-in the interface description, sections Timestamp input and Handover output.
+outputs are low while ``core_rst_n`` is low and follow the phase counter from its release on,
+at the second clk_core edge after ``core_rst_n`` rises. The counter starts again after every
+core reset, so the neighbours must align to the outputs again after each one. The rules of
+each port are given in the interface description, sections Timestamp input and Handover
+output.
 
 Handover record
 ~~~~~~~~~~~~~~~
@@ -533,15 +575,24 @@ The block's timing model for the chip is ``views/mulloway_acq_slow.lib``
 (slow_1p08V_125C cells and memories, maximum RC) and ``views/mulloway_acq_fast.lib``
 (fast_1p32V_m40C cells, fast_1p32V_m55C memories, minimum RC). Each was written in a session
 of its own from the routed database and the SPEF view of its corner, with the func
-constraints less ``set_driving_cell``, so no driver of the clock port is counted into the
-arcs. The models hold the func mode only.
+constraints at the layout's grade (6.667 ns) less ``set_driving_cell``, so no driver of the
+clock port is counted into the arcs. The models hold the func mode only.
+
+The models are one set for both speed grades. Their setup, hold, clock-to-output and
+clock-tree arcs do not depend on the period. The only attributes that name a period are the
+``minimum_period`` of ``clk_core`` and of ``clk_hk``. That of ``clk_core`` (6.283 ns at the
+slow corner, which is 6.667 ns less the worst setup slack of the views at 150 MHz, and
+2.650 ns at the fast corner) was taken at 6.667 ns and is therefore the 150 MHz grade's
+figure. The periods of both grades lie above it. That of ``clk_hk`` (7.251 and 3.410 ns) lies
+far below its 40 ns period.
 
 ``clk_core`` and ``clk_hk`` are the model's clock pins, and their insertion delay is inside
 the arcs. ``clk_div2`` and ``clk_div4`` exist only inside the block, so every arc of the
 ``ts_*`` and ``ho_*`` ports refers to ``clk_core`` and includes the divider and its tree. The
 neighbours' registers on those ports are enabled by the phase outputs, so the chip must
-constrain them as multicycle paths of clk_core, with the divided clock's setup uncertainty
-(0.46 ns for the timestamps, 0.92 ns for the handover).
+constrain them as multicycle paths of clk_core, with the divided clock's setup uncertainty.
+That is 0.4615 ns for the timestamps and 0.923 ns for the handover at both grades, because 3%
+of the divided periods at 150 MHz (0.400 and 0.800 ns) lies below the specification's floor.
 
 .. list-table:: Multicycle paths at the chip for the divided-clock ports
    :header-rows: 1
@@ -568,22 +619,29 @@ The model's clock-to-output arcs are written without the 5% derate of the block'
 constraints, so the chip must apply the same ``set_timing_derate`` of 0.95 and 1.05. The
 reset pins and the path from the clk_hk registers to ``scan_out[15]`` are bounded in the block
 with ``set_max_delay -ignore_clock_latency``, which the model does not carry. At the chip the
-bound is one clk_core period less the block's clock arrival at the capturing register.
+bound is one clk_core period of the grade (7.692 or 6.667 ns) less the block's clock arrival
+at the capturing register.
 
 ``make model-check`` times a top whose only cell is the model, with the func budgets counted
 from virtual clocks whose latency is the block's arrival at each budget's reference register
-(slow corner, late: clk_core 2.127 ns, clk_div2 2.142 ns, clk_div4 2.174 ns, clk_hk 2.133 ns),
-and compares every port path's setup and hold slack with the block's own timing on the same
-parasitics. Both sides are compared without drivers, clock uncertainty and the block's credit
-for the clock path that a port register shares with the reference register, to a tolerance of
-10 ps. The tolerance covers the interpolation between the load points of the model's output
-tables. In the check of the committed views of release 1.1 the largest difference was 3.8 ps
-at the slow corner (``hk_rdata[1]``) and 1.4 ps at the fast corner, and no port path was on
-one side only. The difference as constrained is larger and is reported apart. The model
-cannot carry the common-path credit, so the top is pessimistic on outputs by up to 189 ps at
-the slow corner (the handover outputs and ``hk_rdata``). It also lumps each pin's internal
-net into the pin capacitance, which moved slack by up to 34 ps on functional ports and 63 ps
-on the scan ports in release 1.0's check.
+(release 2.0, slow corner, late: clk_core 2.210 ns, clk_div2 2.250 ns, clk_div4 2.247 ns,
+clk_hk 2.124 ns), and compares every port path's setup and hold slack with the block's own
+timing on the same parasitics, at the layout's grade. Both sides are compared without
+drivers, clock uncertainty and the block's credit for the clock path that a port register
+shares with the reference register, to a tolerance of 10 ps. The tolerance covers the
+interpolation between the load points of the model's output tables. The difference as
+constrained is larger and is reported apart.
+
+The check of release 2.0's views passes (``make model-check``). Every port path agrees within
+the tolerance and none is on one side only. The largest difference is 6.0 ps at the slow
+corner (setup of ``hk_rdata[3]``) and 1.4 ps at the fast corner (setup of ``hk_rdata[20]``).
+The reset pins agree to within 0.1 ps at both corners, since their bound in the block ends at
+the registers. In release 1.1's check the largest difference was 3.8 ps at the slow corner
+(``hk_rdata[1]``) and 1.4 ps at the fast corner. The model cannot carry the common-path
+credit, so the top is pessimistic on outputs by up to 192 ps at the slow corner (the handover
+outputs, and 188 ps on ``hk_rdata``). It also lumps each pin's internal net into the pin
+capacitance, which moved slack by up to 34 ps on functional ports and 63 ps on the scan ports
+in release 1.0's check.
 
 Resets
 ------
@@ -613,25 +671,98 @@ asserted alone or together. The behaviour is given in the specification, section
        write in flight has either taken effect in full or not at all. Acquisition, registers
        and handover continue.
 
-After ``core_rst_n`` rises, clk_core, clk_div2 and clk_div4 leave reset together within
-eight clk_core cycles, and the register port acknowledges again within about four clk_hk
-cycles. The first access after either reset may be raised in the first clk_hk cycle after
-it, and it is acknowledged once both sides are out of reset. In test mode (``test_mode``
-high) both reset pins reach the registers directly.
+After ``core_rst_n`` rises, the phase counter leaves reset at the second clk_core edge and
+the release register rises at the fifth. The spine's clk_core registers and both divided
+domains take their first clock edge out of reset at the sixth, which is also a clk_div2 and
+clk_div4 edge. Each lane registers the release once more and takes its first edge out of
+reset at the seventh. The register port acknowledges again within about four clk_hk cycles.
+The first access after either reset may be raised in the first clk_hk cycle after it, and it
+is acknowledged once both sides are out of reset. In test mode (``test_mode`` high) both
+reset pins reach the registers directly, past the synchronizers and the lanes' registers.
 
 The multiplexer that selects the direct reset in test mode is built of gates and can glitch
 when ``test_mode`` and a reset change together, so the chip's test controller must change
 them apart.
 
+Reset release
+~~~~~~~~~~~~~
+
+Every release net with more than eight loads, counting every pin of the net, reaches its
+registers through a tree of buffers that the flow builds after global placement and holds
+(``dont_touch``) through the timing repairs, so that every load sits the same number of
+buffers below its release register. By the flow log of release 2.0's layout, each lane's tree
+has three buffer levels (2,039 loads), the spine's tree of the common release four (4,271
+loads), the phase counter's reset one (9 loads, seven reset pins and the two divider enables)
+and the clk_hk side's two (91 loads). A release net of eight loads or fewer is held as it
+stands, which in this layout is only the tie of the scan lockup latch (one load). A reset
+net that a reset pin drives directly keeps its buffers and gets no tree.
+``make reset-release`` reports the worst recovery (slow corner) and removal (fast corner) of
+each domain's reset pins at both grades and fails on a negative slack.
+
+.. list-table:: Recovery and removal of the reset pins (ns, release 2.0, ``make reset-release``)
+   :header-rows: 1
+
+   * - domain
+     - reset pins
+     - recovery at 130 MHz
+     - recovery at 150 MHz
+     - removal at 130 and 150 MHz
+     - cells on the worst path, recovery / removal
+   * - clk_core, lanes
+     - 16,320
+     - 4.586
+     - 3.561
+     - 0.567
+     - 6 / 5
+   * - clk_core, spine
+     - 2,102
+     - 4.566
+     - 3.542
+     - 0.382
+     - 6 / 3
+   * - clk_div2
+     - 1,612
+     - 4.437
+     - 3.412
+     - 0.679
+     - 6 / 6
+   * - clk_div4
+     - 559
+     - 3.934
+     - 2.909
+     - 0.685
+     - 6 / 6
+   * - clk_hk
+     - 93
+     - 4.482
+     - 3.457
+     - 0.480
+     - 20 / 4
+
+The cells are those whose outputs the worst path passes, the launching register's included.
+The worst recovery path of each core domain starts at the release register, and that of the
+lanes ends at the lanes' own release registers. The worst removal path of the lanes starts at
+a lane's release register, and that of the spine's clk_core registers at the phase counter's
+reset synchronizer. Removal does not depend on the period and is the same at both grades.
+
+The clk_hk row's worst recovery path is not a release path. It runs from the pin
+``hk_rst_n`` through 20 buffers (the input buffer and the repairs' slew and timing buffers)
+to the first stage of the clk_hk synchronizer. That is the port net of the reset pin, which
+no release tree covers, so its buffers are those that the timing repairs placed. It is timed
+against the reset pins' bound of one clk_core period and keeps 4.482 ns at 130 MHz and
+3.457 ns at 150 MHz.
+
 Scan
 ----
 
 The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Every flip-flop is a
-scan flip-flop except the first stages of the six synchronizers, which leaves 20,671 of
-20,677 in the chains. Chain 8 holds 1,291 flip-flops and the other fifteen 1,292 (stitching
-record of run 11). The flip-flops are chained by location, in bands 60 um
-high, so the order follows the placement. The stitching record ``scan_chains.txt`` beside the
-routed database lists every chain from scan input to scan output.
+scan flip-flop except the first stages of the six synchronizers, which leaves 20,679 of
+20,685 in the chains (release 1.1: 20,671 of 20,677, without the eight lanes' release
+registers). Chains 0, 2, 4, 6, 8, 9, 11, 13 and 15 hold 1,292 flip-flops and the other seven
+1,293 (stitching record of release 2.0's layout). The flip-flops are chained by location, in
+bands 60 um high, so the order follows the placement. The stitching record
+``scan_chains.txt`` beside the routed database lists every chain from scan input to scan
+output.
 
 The 90 clk_hk scan flip-flops come last in chain 15, behind a lockup latch (``scan_lockup``,
 an ``sg13g2_dllrq_1``). The latch is open while the shift clock of the preceding core register
@@ -647,37 +778,47 @@ A test applies the controls in this order.
 4. All clocks low, then ``scan_en`` low for capture on ``clk_core`` and ``clk_hk``.
 
 The scan shift simulation (``make scan-sim``) shifts a pattern through all 16 chains of the
-routed netlist of run 11. Every chain delivered its first known bit after exactly its
-length and no bit wrong, in 2,648 shifts. The ``shift`` mode of the sign-off times the shift
-at every corner (setup +14.06 ns at the slow corner and hold +0.061 ns at the fast corner
-in run 11). The clock gates are open throughout the shift, since their test enable is
-``scan_en``.
+routed netlist. On release 2.0's netlist every chain delivered its first known bit after
+exactly its length and no bit wrong, in 2,650 shifts (release 1.1's netlist, run 11: 2,648
+shifts). The ``shift`` mode of the sign-off times the shift at every corner (setup +12.319 ns
+at the slow corner and hold +0.068 ns at the fast corner in run 19, the same at both grades).
+Read back alone, release 2.0's views keep +12.167 ns of setup at the slow corner and +0.079 ns
+of hold at the fast corner in the shift mode (read-back check of ``make views``). The clock
+gates are open throughout the shift, since their test enable is ``scan_en``.
 
 Spare cells
 -----------
 
 2,000 spare cells stand in 176 clusters for fixes that change only metal and vias: 16 in each
-lane fence (four by four) and 48 in the spine (sixteen by three), so every logic cell lies
-within 180 um of a cluster. A lane cluster holds one each of ``sg13g2_inv_2``,
+lane fence (four columns by four rows) and 48 in the spine (sixteen by three). The lane
+clusters of each row of lane fences stand on one pitch across the whole row, channels included,
+with four columns in each fence, so logic in the channels between the fences is as near a
+cluster as logic inside a fence. Every logic cell lies within 180 um of a cluster. In release
+2.0 the farthest logic cell, one of lane 4, lies 175.7 um from a cluster, and no spare is used
+(spare check of release 2.0's layout). A lane cluster holds one each of ``sg13g2_inv_2``,
 ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_nand3_1``, ``sg13g2_nor3_1``,
 ``sg13g2_mux2_1``, ``sg13g2_dfrbp_1``, ``sg13g2_dlygate4sd3_1``, ``sg13g2_tiehi`` and
 ``sg13g2_tielo``. A spine cluster holds two inverters, two of each two-input gate, two
 three-input NANDs, two multiplexers and one of the rest. Every input is tied low by a
-``sg13g2_tielo`` of the cluster (one for every eight pins), every output is open, and every
-spare, tie and tie net is ``dont_touch``. The spare flip-flops are on no clock tree and in no
-scan chain. ``views/mulloway_acq_spares.txt`` lists each spare and tie with its cell, place,
-orientation, region, ``dont_touch`` flag and use: ``free``, ``tie``, or for a spare that a
-change has used, the net that it now drives (13 spares in release 1.3, which are no longer
-``dont_touch``). The specification (section Spare cells) gives
-the fixes that the pool was sized for, the delay that a fix at full reach adds (at most
-1.14 ns at the slow corner) and how a spare flip-flop is clocked and checked in a fix.
-``make spare-check`` holds the layout to the plan.
+``sg13g2_tielo`` of the cluster (one for every eight pins, 576 ties in all), every output is
+open, and every spare, tie and tie net is ``dont_touch``. The spare flip-flops are on no clock
+tree and in no scan chain. ``views/mulloway_acq_spares.txt`` lists each spare and tie with its
+cell, place, orientation, region, ``dont_touch`` flag and use: ``free``, ``tie``, or for a
+spare that a change has used, the net that it now drives. Every spare of release 2.0 is
+``free``. Release 1.3 used 13, which were no longer ``dont_touch``. The specification (section
+Spare cells) gives the fixes that the pool was sized for, the delay that a fix at full reach
+adds (at most 1.14 ns at the slow corner) and how a spare flip-flop is clocked and checked in a
+fix. At 150 MHz, 1,975 setup endpoints of the func mode keep less than 1.2 ns at the slow
+corner and 10 less than 0.6 ns (the endpoint report of ``make path-classes PATH_BOUND=1.2``
+on the layout of commit 89232d0). A fix near such an endpoint
+uses a nearer cluster or a stronger spare. A metal-only fix of release 2.0 must pass sign-off
+at both grades. ``make spare-check`` holds the layout to the plan.
 
 Views
 -----
 
-``make views`` builds the hand-off views of release 1.3 into ``build/views/``, from the
-layout of the metal-only change.
+``make views`` builds the hand-off views of release 2.0 into ``build/views/``, from the
+layout that the base flow builds at the layout's grade (``CORE_PERIOD_NS``, 6.667 ns).
 
 .. list-table::
    :header-rows: 1
@@ -698,21 +839,30 @@ layout of the metal-only change.
      - netlist with supply pins
    * - ``mulloway_acq_slow.spef``, ``mulloway_acq_fast.spef``
      - parasitics at the slow and fast corners
-   * - ``func.sdc``, ``shift.sdc``
-     - constraints of the two modes
+   * - ``func_130.sdc``, ``func_150.sdc``
+     - constraints of the functional mode at 130 MHz and at 150 MHz
+   * - ``shift.sdc``
+     - constraints of scan shift
    * - ``clock_report.txt``
      - insertion delay and skew by domain at both corners
+   * - ``check.txt``
+     - the views read back alone, at both grades and corners
    * - ``mulloway_acq_spares.txt``
      - the spare cells and their ties, with cell, place, orientation, region,
        ``dont_touch`` and use
 
 The LEF, both Liberty files and the spare list are also committed under ``views/``, and the
-sign-off's ``rebuilt`` check compares them with the built ones. ``views/README.rst`` says how each view
-was made. The parasitics carry the kit's spread between its minimum, nominal and maximum
-extraction rules onto the flow's nominal rules, with the technology LEF's via resistances,
-so the slow corner raises wire resistance as well as capacitance. The views alone therefore
-give a slow-corner setup slack of +0.531 ns in the func mode, against +0.644 ns in the
-sign-off, whose corners scale capacitance only (run 13).
+sign-off's ``rebuilt`` check compares them with the built ones. How each view was made is
+described in Hand-off views, beside the committed views. The parasitics carry the kit's spread
+between its minimum, nominal and maximum extraction rules onto the flow's nominal rules, with
+the technology LEF's via resistances, so the slow corner raises wire resistance as well as
+capacitance. Read back alone, release 2.0's views give the func mode a setup slack of
++1.318 ns at 130 MHz and +0.384 ns at 150 MHz at the slow corner, and a hold slack of
++0.263 ns at the slow corner and +0.079 ns at the fast corner at both grades (read-back check
+of ``make views``). The sign-off's corners scale capacitance only, so its setup slack can
+differ. In run 19 the sign-off gave the func mode +1.312 ns of setup at 130 MHz and +0.491 ns
+at 150 MHz at the slow corner, and +0.078 ns of hold at the fast corner at both grades. In
+run 13 the views gave +0.531 ns against +0.644 ns in the sign-off.
 
 The pins, the outline and the memory places are those of release 1.0 and are held by the
 floorplan check, so the abstract of a later layout may differ from release 1.0's only in its
@@ -727,17 +877,20 @@ Not run or not checked
    * - item
      - reason
    * - the kit's extra DRC rules
-     - The sign-off configuration leaves them out (``[decks] extra_rules = false`` in
-       ``signoff/mulloway_acq.toml``), because they run on one core for over half an hour
-       at this size and a release over 10,000 cells leaves them out as well. The chip's DRC
-       with the full deck covers them.
+     - Both sign-off configurations leave them out (``[decks] extra_rules = false`` in
+       ``signoff/mulloway_acq.toml`` and ``signoff/mulloway_acq_150.toml``), because they
+       run on one core for over half an hour at this size and a release over 10,000 cells
+       leaves them out as well. The chip's DRC with the full deck covers them.
    * - metal density fill
      - The block's GDS carries no metal fill and its density was not checked. Fill and
        density are left to the chip.
    * - static drop with the chip's feed points
      - The block's figure assumes feeding at all 108 TopMetal1 pin shapes of each supply at
-       once (see Supplies). Dynamic drop was not analysed, and the droop estimate misses its
-       budget (see Decoupling and droop).
+       once (see Supplies). Dynamic drop was not analysed. The droop estimate of run 13
+       misses its budget and stays an open item of the sign-off (see Decoupling and droop).
+   * - test patterns
+     - No test patterns have been generated for release 2.0. The scan chains are checked by
+       the shift simulation and the shift timing only (see Scan).
    * - capture in test mode
      - The sign-off times functional operation with ``test_mode`` and ``scan_en`` low and
        the shift with both high. Capture with ``test_mode`` high has no mode of its own. It

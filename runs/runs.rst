@@ -199,3 +199,13 @@ wires. Area is the placed cell area without the memories.
      - 0
      - not read
      - ``18_trial_at_150.rst``
+   * - 19
+     - 89232d0
+     - ``make signoff SIGNOFF_FLAGS=--record``, both grades on release 2.0's layout: SIGNOFF PASS twice
+     - +1.312 (130 MHz); +0.491 (150 MHz)
+     - 0
+     - +0.068 (shift, fast)
+     - 0
+     - 0
+     - 2,297,123
+     - ``19_release_2_0_layout.rst``

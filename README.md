@@ -5,118 +5,101 @@ takes photon timestamps from the front end, tests them against 256 frequency hyp
 each a second-order loop on the PPM slot clock, in eight update lanes, ranks the hypotheses
 after every batch of 64 events, and hands the survivor's phase, frequency and count rates to
 the slot tracker. It is one flat block, `mulloway_acq`, in IHP SG13G2 with ten SRAM macros,
-a 130 MHz `clk_core` and on-block /2 and /4 clocks.
+a `clk_core` of 130 MHz or, in the faster speed grade, 150 MHz, and on-block /2 and /4
+clocks.
 
-![routed design, cells coloured by unit, decap pale, spares black, the spares used by release 1.3 red](runs/routed_1_3.png)
+![routed layout of release 2.0, cells coloured by unit, decap pale, spares black](runs/routed_2_0.png)
 
-The picture shows the routed layout of release 1.3 (run 15), which is release 1.2's with a
-metal-only change: lanes 0 to 3 north and 4 to 7 south, each with its state memory on the
-die edge facing inward, the event buffer halfway up the west end of the spine with ingest
-around it, the score table at its centre with the scorer around it, the register file above
-the table's west half, the sequencer's broadcast registers along the lane edges, and the
-handover unit at the east end by its pins. Decap cells (pale) fill most of the free sites,
-and the spare-cell clusters are the black specks on an even grid. The four red squares are
-the spine clusters whose spares release 1.3 uses. It was drawn by
-`scripts/layout_picture.py` (`make picture-eco` at commit 657f7a0) from the routed DEF, with
-each unit in its own colour and the memories in grey; `runs/routed.png` is release 1.2's.
+The picture shows the routed layout of release 2.0: lanes 0 to 3 north and 4 to 7 south,
+each with its state memory on the die edge facing inward, the event buffer halfway up the
+west end of the spine with ingest around it, the score table at its centre with the scorer
+around it, the register file above the table's west half, the sequencer's broadcast
+registers along the lane edges, and the handover unit at the east end by its pins. Decap
+cells (pale) fill most of the free sites, and the spare-cell clusters are the black specks
+on an even grid. It was drawn by `scripts/layout_picture.py` (`make picture-routed`) from the
+routed DEF of the sources at commit 89232d0; `runs/routed_1_3.png` is release 1.3's.
 
-Release 1.3 added the read-only register REVISION at 0x0009, which reads 1, by a change of
-the Metal1 to Metal3 and Via1 and Via2 masks alone, built from 13 of release 1.2's spare
-cells (the specification's section Metal revision). It is built at its own commit (see the
-release section). The sources on main now hold REVISION in the RTL itself. Their layout is
-built once, at the 150 MHz speed grade, and signed off at 130 MHz
-(`signoff/mulloway_acq.toml`) and at 150 MHz (`signoff/mulloway_acq_150.toml`).
-
-Release 1.2 keeps release 1.1's RTL, and so its function, and release 1.0's outline, memory
-places and pins. It adds decap cells in the free sites and 2,000 spare cells for metal-only
-fixes (the specification's sections Spare cells and Power grid and decoupling). Release 1.1
-added clock gates and took the workload power from 159.6 mW to 101.2 mW.
+Release 2.0 is an all-layer release with release 1.3's function. The read-only register
+REVISION (0x0009, reads 1), which release 1.3 added by a metal-only change, is now in the
+RTL. The layout is built once, synthesized, placed, repaired and routed at 6.667 ns, and
+signed off twice on the same layout: at the specification's 130 MHz with its locked limits
+(`signoff/mulloway_acq.toml`) and at 150 MHz with a configuration of its own
+(`signoff/mulloway_acq_150.toml`). Release 1.2's layout missed 150 MHz by 0.380 ns at 417
+endpoints, all of them arithmetic in the lanes and the sequencer that synthesis had built
+for 7.692 ns (run 17); synthesis and repair at the grade's period closed them with no RTL
+stage moved (run 18). The reset release is now retimed by a register in each lane and
+reaches every register through a buffer tree that the flow builds and holds, where releases
+1.0 to 1.3 carried it through repair chains of up to 34 buffers. The outline, memory
+places, pins, grid, decap and spare plan are release 1.2's. The plan of these changes is in
+the specification (sections Speed grades, Paths at 150 MHz and Resets), reviewed with the
+findings S1 to S21 in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets
 
-Every figure below is release 1.3's and comes from run 15, `signoff run
-signoff/mulloway_acq_eco.toml --record` on the change's layout at commit e2109bd (8 threads),
-and the project's checks on the same build, unless the row names another source. The change
-leaves release 1.2's worst paths, power and drop as they were, so most figures equal run 13's
-(release 1.2); the release run of 1.3 is recorded in the release section below.
+The figures come from run 19, `make signoff SIGNOFF_FLAGS=--record` at commit 8108c22
+(8 threads), which runs both configurations on the same layout after the project's own
+checks, unless the row names another source. Figures that do not depend on the period are
+given once.
 
-| target | limit | measured | run, commit, source |
-|---|---|---|---|
-| REVISION at 0x0009, every other address as in release 1.2 | the specification's register map | reads 1; its 16 one-bit neighbours and a write to it as in release 1.2; the first read after each reset returns 1 | 15, e2109bd, patched bench `test=registers` on RTL and both netlists |
-| cells added, removed, moved, resized | none | 0, 0, 0, 0 | 15, e2109bd, sign-off `frozen` |
-| ports, clock tree, placement, base layers, pins, pin order, outline | unchanged | 0 changes each | 15, e2109bd, sign-off `frozen` |
-| masks Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1 | unchanged | 0 changes each; only Metal1 to Metal3, Via1 and Via2 change | 15, e2109bd, sign-off `frozen`; `scripts/eco_splice.py` |
-| rerouted nets | at most the plan's 41 | 41 | 15, e2109bd, sign-off `frozen` and `goals` |
-| equivalence of the routed netlist with the patched RTL | proved | proved (11 s); sign-off `equiv` and `rtl` pass | 15, e2109bd, `make eco-equiv` |
-| sustained event rate | at least 4.0 events/us | 4.051 | 15, e2109bd, testbench workload run |
-| workload power at 130 MHz (goal of release 1.1) | at most 120 mW | 101.38 mW (release 1.2: 101.38) | 15, e2109bd, sign-off `power` and `goals` |
-| setup, func, slow / typical / fast | no negative slack | +0.644 / +2.133 / +2.432 ns | 15, e2109bd, sign-off `slack` |
-| hold, func, slow / typical / fast | no negative slack | +0.233 / +0.145 / +0.075 ns | 15, e2109bd, sign-off `slack` |
-| setup, shift, slow | no negative slack | +14.796 ns | 15, e2109bd, sign-off `slack` |
-| hold, shift, slow / typical / fast | no negative slack | +0.233 / +0.145 / +0.075 ns | 15, e2109bd, sign-off `slack` |
-| paths through the new gates, setup slow / hold fast | no negative slack | +27.012 / +0.493 ns; into the changed register +10.051 / +0.434 ns (release 1.2: +10.934 / +0.270) | 15, e2109bd, `flow/eco_paths.tcl` |
-| insertion delay, clk_core / clk_div2 / clk_div4, slow | at most 3.0 ns | 2.227 / 2.227 / 2.158 ns | 15, e2109bd, clock report of `make views` |
-| insertion delay, the same, fast | at most 3.0 ns | 1.040 / 1.040 / 1.014 ns | 15, e2109bd, clock report of `make views` |
-| skew within a domain, slow | at most 0.6 ns | 0.233 / 0.091 / 0.102 ns | 15, e2109bd, clock report of `make views` |
-| skew where clk_core meets clk_div2 / clk_div4, slow | at most 0.6 ns | 0.200 / 0.131 ns | 15, e2109bd, clock report of `make views` |
-| static IR drop, VDD / VSS | at most 3% | 0.136% / 0.076% (fed at all strap pins) | 15, e2109bd, sign-off `ir` |
-| droop at a clk_core edge (release 1.2) | at most 24 mV | 130 to 135 mV in the lanes, 75 spine, 129 scorer: **missed**, listed | 15, e2109bd, `make droop` |
-| spare cells | the plan, less the used ones | 13 used in 4 spine clusters, 1,987 free as planned, farthest logic cell 178.5 um from a full cluster | 15, e2109bd, `make eco-spare-check` |
-| die area (outline goal) | at most 5,011,000 um2 | 5,010,629 um2, die 2733.12 x 1833.30 um | 15, e2109bd, sign-off `goals` |
-| synthesized cells | at most 300,000 (1.5 x 200,000) | 99,883 (the patched RTL) | 15, e2109bd, sign-off `size` |
-| DRC (without extra rules), LVS, routing, antennas, gate simulation | clean | pass | 15, e2109bd, sign-off |
-| parasitics of every loaded net | every net | 119,986 of 119,987 in sign-off (the same spare tie net as in release 1.2 split by its extraction, a `tool:` row); every net in the flow's views | 15, e2109bd, sign-off `parasitics`, `make spef-connectivity` |
-| mutants, all modules / control logic | 26 of 30 / 14 of 20 | 27 / 15 | 15, e2109bd, sign-off `mutants` |
-| coverage, lines / branches | at least 90% | 97.5% / 94.2% | 15, e2109bd, sign-off `coverage` |
-| four-state reset, scan shift of the change's netlist | every order, every chain | 5 of 5 orders on RTL and netlist, 16 chains, 2,648 shifts | 15, e2109bd, `make eco-xcheck eco-scan-sim` |
-| committed views against rebuilt ones | equal | LEF, both Liberty models and the spare list of release 1.3 | 15, e2109bd, sign-off `rebuilt` |
-| CI | under 30 minutes | 21 min 15 s at the release commit, beside run 16 (25 min 38 s at e2109bd, beside run 15) | CI at commits 657f7a0 and e2109bd |
+| target | limit, 130 MHz / 150 MHz | 130 MHz | 150 MHz | source |
+|---|---|---|---|---|
+| clk_core period | 7.692 ns / at most 6.667 ns | 7.692 ns | 6.667 ns | sign-off `goals` |
+| sustained event rate | at least 4.0 / 4.6 events/us | 4.051 | 4.674 | testbench workload run at each period |
+| workload power | at most 120 / 138 mW | 101.82 mW | 117.34 mW | sign-off `power` and `goals` |
+| setup, func, slow / typical / fast | no negative slack | +1.312 / +2.248 / +2.787 ns | +0.491 / +1.736 / +2.275 ns | sign-off `slack` |
+| hold, func, slow / typical / fast | no negative slack | +0.244 / +0.147 / +0.078 ns | +0.244 / +0.147 / +0.078 ns | sign-off `slack` |
+| setup, shift, slow / hold, shift, fast | no negative slack | +12.319 / +0.068 ns | +12.319 / +0.068 ns | sign-off `slack` |
+| recovery of the reset release, slow, lanes / spine / clk_div2 / clk_div4 | no negative slack | +4.586 / +4.566 / +4.437 / +3.934 ns | +3.561 / +3.542 / +3.412 / +2.909 ns | `make reset-release` |
+| removal, fast, lanes / spine / clk_div2 / clk_div4 / clk_hk | no negative slack | +0.567 / +0.382 / +0.679 / +0.685 / +0.480 ns | the same | `make reset-release` |
+| insertion delay, clk_core / clk_div2 / clk_div4, slow / fast | at most 3.0 ns | 2.203 / 2.200 / 2.198 ns; 1.043 / 1.039 / 1.041 ns | the same | clock report of `make views` |
+| skew within a domain, clk_core / clk_div2 / clk_div4, slow | at most 0.6 ns | 0.230 / 0.118 / 0.138 ns (fast 0.126 / 0.059 / 0.089) | the same | clock report |
+| skew where clk_core meets clk_div2 / clk_div4, slow / fast | at most 0.6 ns | 0.185 / 0.166 ns; 0.109 / 0.077 ns | the same | clock report |
+| static IR drop, VDD / VSS | at most 3% | 0.133% / 0.062% (fed at all strap pins) | 0.154% / 0.072% | sign-off `ir` |
+| die area (outline goal) | at most 5,011,000 um2 | 5,010,629 um2 | the same | sign-off `goals` |
+| synthesized cells | at most 300,000 (1.5 x 200,000) | 101,022 | the same | sign-off `size` |
+| DRC (without extra rules), LVS, routing, antennas, gate simulation | clean | pass | pass | sign-off |
+| parasitics of every loaded net | every net | every net | every net | sign-off `parasitics` |
+| router's own rule and wiring check | no violation, ring or "Tie" joint | 0 violations, 0 rings, 0 joints, 0 opens, 0 dead ends | the same | `make router-check` |
+| global-route overflow, router violations, antennas | none | 0, 0, 0 | the same | `make check-stages` |
+| spare cells | the full plan, reach 180 um | 2,000 placed, none used; farthest logic cell 175.7 um from a full cluster | the same | `make spare-check` |
+| equivalence of the routed netlist with the RTL | proved | proved (exit 0) | the same | `make equiv`, sign-off `equiv` and `rtl` |
+| mutants, all modules / control logic | 26 of 30 / 14 of 20 | 27 / 15 | 27 / 15 | sign-off `mutants` |
+| coverage, lines / branches | at least 90% | 97.5% / 94.1% | 97.5% / 94.1% | sign-off `coverage` |
+| four-state reset, scan shift, random-start reset | every order, every chain, 32 seeds | pass | the same netlist | `make xcheck scan-sim reset-seeds` |
+| timing model against the block | within 10 ps | pass at the layout's grade | pass | `make model-check` |
+| committed views against rebuilt ones | equal | LEF, both Liberty models and the spare list | the same | sign-off `rebuilt` |
+| droop at a clk_core edge | at most 24 mV | 135 to 144 mV in the lanes, 73 mV spine, 102 mV scorer: **missed**, listed | the same within 0.2 mV: **missed**, listed | `make droop` at each period |
+| CI | under 30 minutes | {ci} | | CI |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), whose records hold excerpts of the
-reports. Run 15's record is [runs/15_metal_revision.rst](runs/15_metal_revision.rst), with
-the mapping onto spares, the rerouted nets and the paths through the new gates before and
-after. Run 13's record [runs/13_decap_and_spares.rst](runs/13_decap_and_spares.rst) holds
-release 1.2's figures, with its clock report [runs/13_clock_report.txt](runs/13_clock_report.txt).
+reports: [runs/17_paths_at_150.rst](runs/17_paths_at_150.rst) (release 1.2's paths at
+6.667 ns, by class), [runs/18_trial_at_150.rst](runs/18_trial_at_150.rst) (the same RTL
+built for the grade) and [runs/19_release_2_0_layout.rst](runs/19_release_2_0_layout.rst)
+(the recorded sign-off of both grades, with the reset release figures).
 
 ## Status
 
 Closed:
 
-- The metal-only change of release 1.3: its plan in the specification (section Metal
-  revision), reviewed (findings E1 to E11 in [doc/design_review.rst](doc/design_review.rst)),
-  the patches in `eco/`, the change script on release 1.2's routed database, its own
-  sign-off configuration and the views of release 1.3. Run 15 passes 30 of sign-off's checks
-  on the change, with levels, faults and record having nothing to judge; the frozen check
-  finds no cell added, removed, moved or resized and no change from Via3 up, and 41 rerouted
-  nets. The project's checks on the change pass: equivalence with the patched RTL, the
-  four-state reset and scan shift simulations, the spare check with its faults, the splice
-  check of held layers, and the patched bench on the RTL and both netlists.
-- Release 1.2's layout rebuilt unchanged from the checkout of release 1.3, commit 657f7a0
-  (the same DEF checksum in every rebuild, and its abstract, spare list and clock report
-  equal to run 13's).
-- The decap and spare plan of release 1.2 and its layout (run 13), and the findings of the
-  review of release 1.1 (see the records of runs 13 and 14).
-- Releases 1.2 (commit 13f0d88, run 14, not signed off for the `tool:` row below), 1.1
-  (commit c13782f, run 12) and 1.0 (commit b584499, run 09); see the release section below.
+- The 150 MHz speed grade on release 2.0's layout: every target of the grade met, with
+  +0.491 ns of setup slack at the slow corner, and the 130 MHz grade's locked limits and
+  goals met on the same layout.
+- The designed reset release: a retiming register in each lane and release trees held
+  through the repairs, with recovery of at least +2.909 ns at 150 MHz and removal of at least
+  +0.382 ns at the fast corner; the router's check shows no ring or "Tie" joint.
+- REVISION in the RTL, bench, model and register case, which the locked testbench checks.
+- Releases 1.0 to 1.3, each built at its own commit (see the release section).
 
 Open, listed in `signoff/pending`:
 
-- `mulloway_acq:parasitics:*`, a fault of the sign-off command: on the layouts of releases
-  1.2 and 1.3 its extraction leaves one spare cluster's tie net
-  (`spare_lane5_3_3_tie_net_1`, 9 pins, which the change does not touch) in two parts at
-  every corner, while the router, sign-off's routing and LVS checks and the flow's
-  extraction of the same layouts find the net whole. `make spef-connectivity`, which holds
-  every net of both view SPEFs to a resistor network that joins all of its pins and fails on
-  a copy with one resistor taken out, stands in. The release bars allow no open item, so
-  neither release 1.2 nor release 1.3 is signed off. The row has not been judged on the
-  layout of the current sources.
 - `droop_at_clock_edge`, a target of release 1.2 missed after three attempts: the estimate
-  gives 130 to 135 mV at a clk_core edge in the lanes against a budget of 24 mV, the same on
-  release 1.3's layout. A lane draws about 55 pC at the edge and would need 2.3 nF, while its
-  whole fence holds 1.3 nF as decap. The integration notes ask the chip's dynamic drop
-  analysis to take the block's charge at the edge into account.
+  gives 135 to 144 mV at a clk_core edge in the lanes, 73 mV in the spine and 102 mV at the
+  scorer, at both periods within 0.2 mV (run 19), against a budget of 24 mV. A lane draws
+  about 56 pC at the edge and would need 2.3 nF, while its whole fence, filled with decap,
+  would hold 1.3 nF. The integration notes ask the chip's dynamic
+  drop analysis to take the block's charge at the edge into account.
 
-Every limit of the specification is met.
+No locked limit was found to misstate the requirements.
 
 The sign-off command is the machine's `signoff`. It is the project's only sign-off, and the
 project's own scripts cover what it does not measure. The level is flat, so flat timing
@@ -127,56 +110,39 @@ Metal1 to Metal5.
 
 ## Open items
 
-- The release of `core_rst_n` reaches the lanes through a chain, not a designed tree. The
-  worst recovery path (func, slow corner, group asynchronous) runs from
-  `u_clocks.release_q` through the test-mode reset multiplexer and 34 buffers that the
-  repair steps named (rebuffer, load_slew, fanout: 17 of drive 1, 12 of drive 2, 5 of
-  drive 8) to `g_lane[2].u_lane.u_update.frequency_u3[26]`, 5.3 ns of the 7.692 ns cycle,
-  with a slack of +1.406 ns (run 15's sign-off report). It is met, but it is where a faster
-  speed grade would fail first, and a metal-only change cannot alter it. The specification
-  (section Resets) says what an all-layer release would do.
-- The proof of release 1.2's routed netlist against the patched RTL gave no answer (exit 2)
-  in five jobs, since the difference reaches a port only through a whole register handshake
-  across clk_hk. `make eco-equiv-fault` (commit 657f7a0) shows the failure through the
-  change's netlist instead: release 1.2's routed netlist differs from it at
-  `file_read_data[0]` alone (exit 1), and the change's netlist is proved equal to the patched
-  RTL.
-- On release 1.3's layout the router's own check counts 10 joints of the kind "Tie", where
-  a new branch meets the old wire of its address net at the driver's pin, and its wiring
-  check one ring through a pin; sign-off's routing, DRC and LVS checks pass.
-- Two connections of the change exceed the spare plan's reach of 180 um (182.8 and 304.6 um),
-  because the address registers stand up to 550 um apart. The new paths keep 27 ns of setup
-  slack, and the old paths into the changed register lose 0.88 ns (10.934 to 10.051 ns).
-- The change's clock report moves by up to 6 ps against release 1.2's (clk_div4 insertion
-  2.158 ns against 2.152 at the slow corner), with every clock wire unchanged: the new wires
-  couple to clock wires in the spine.
-- No test patterns exist for either release. Capture patterns of release 1.3 differ from
-  release 1.2's where the register file performs a read of 0x0009.
+- The reset pins' own nets run from the south pins to their synchronizers through repeaters
+  that the flow places along the wire, which the release trees do not cover: from `hk_rst_n`
+  to the clk_hk synchronizer at the register port, near the north edge, 20 cells, with a
+  recovery slack of +3.457 ns at 150 MHz (`make reset-release`). They carry the asynchronous
+  assertion and the synchronizers' own release, which the one-period bound times.
+- scan_clk reaches the registers in scan shift about 3.5 ns after its pin at the slow corner
+  (sign-off's clock arrival), above the 3.0 ns that the requirements set for the three
+  related clocks. The requirements name no limit for scan_clk; shift timing passes with
+  +12.319 ns of setup slack.
+- No test patterns exist for release 2.0.
 - The droop estimate is a bound for planning, not a dynamic drop analysis: it takes a
   cycle's whole register and clock-tree charge at the rising edge and leaves out the package,
   the chip's grid and decap, the block grid's resistance and the timing of the current. No
   dynamic drop analysis was run. Its worst 75.6 um tiles (up to 911 mV, beside the memories
   and at clock-buffer clusters) are far above the region figures.
-- Only one metal-only fix has been made with the spares, the one of release 1.3. The reach of
-  the rest rests on the Liberty tables (`make spare-reach`); a fix on one of the 2.5% of
-  setup endpoints with less than 1.2 ns of slack may need a nearer cluster or an all-layer
-  change. The farthest logic cell stands at 178.5 um of the 180 um reach.
-- The wider memory grids of finding 3 changed the global placement a little (the global
-  placer reads the grid's routing blockages), and the new clock tree is longer: 2.226 ns of
-  insertion delay at the slow corner against 2.138 ns, with ten delay buffers at the clk_hk
-  root against seven. In scan shift the register port's registers then see scan_clk 0.79 ns
-  after the mean (release 1.1: 0.10 ns, limit 1.2 ns), and the shift hold repair adds 415
-  cells against 131 (from -0.51 ns against -0.02 ns). With release 1.1's grid the same flow
-  gave 115 cells. The cause lies in the placement, not in the decap or spares; it was not
-  taken further.
-- The last global route uses 55% of the Metal2 tracks in place of 50%, which cleared a
-  one-track overflow east of the score table that the spares' tie nets brought.
-- Eight mutants survive sign-off's mutant check in runs 11 and 13 (the same draw), which caught 27 of 30 and 15 of
-  20 on the gated RTL (the draw follows the RTL, so it differs from release 1.0's, whose
-  survivors the README of commit b584499 describes). Sign-off's own proof did not finish on them.
-  Five were survivors of release 1.0 too, and were then run beside the unmutated netlist on
-  all ten bench runs, twelve random-start seeds and the restart cases with no difference at
-  the ports. The reasons, from reading the RTL against the specification, are:
+- No metal-only fix has been made on release 2.0. The reach of the spares rests on the
+  Liberty tables (`make spare-reach`); at 150 MHz, 1,975 setup endpoints (about 5%) have less
+  than 1.2 ns of slack at the slow corner, and a fix on one of them may need a nearer cluster
+  or an all-layer change. The farthest logic cell stands at 175.7 um of the 180 um reach.
+- The last global route uses 55% of the Metal2 tracks and 75% of the Metal3 tracks, in place
+  of 50% and 70%, which cleared a one-track overflow east of the score table.
+- Eight mutants survive sign-off's mutant check in run 19, which caught 27 of 30 and 15 of
+  20 (the draw follows the RTL, so it differs from release 1.0's, whose survivors the README
+  of commit b584499 describes). Sign-off's own proof did not finish on them. Seven were
+  survivors of runs 11 and 13 too, and five of those of release 1.0, which were then run
+  beside the unmutated netlist on all ten bench runs, twelve random-start seeds and the
+  restart cases with no difference at the ports. The reasons, from reading the RTL against
+  the specification, are:
+  - lane 6's release register stuck at 1 (new in release 2.0), so that the lane's registers
+    never see the reset in functional operation. No bench run fails under it. `make
+    xcheck-release-fault` runs the four-state reset check on the RTL with that edit, and it
+    fails in reset orders 0 to 3 on the lane's `word_cadence` assertion, so the project's own
+    check finds it.
   - `u_scorer.survivor_pending` stuck at 0 where it holds, so that it stays high for one
     cycle only. The flag is set only in a cycle with `slot_is_read` high, and
     `div4_ending` toggles opposite to `slot_is_read` from reset, so it is low then. In the
@@ -199,12 +165,6 @@ Metal1 to Metal5.
   - `u_scorer.survivor_elapsed[29]` stuck at 0. Bit 29 of a survivor's counting window is
     set only after 2^29 ticks, over 800 batches of the testbench's traffic (a slot of 1,000
     ticks and events about ten slots apart), which no bench run reaches.
-  - the idle branch of the register port inverted for `port_address`. The register then
-    follows `hk_addr` in every idle cycle but the one that takes the request, so it holds the
-    address of the cycle before. The testbench's controller sets the address before it raises
-    `hk_req`, so the two are equal. The interface asks for the address to be stable when
-    `hk_req` rises; a controller that changes both on one clk_hk edge would read or write the
-    wrong register under the mutant, and no run drives that. No case was run for it.
   - in the new enable logic, a prefetch word's slot match stuck at 1 during a seed write.
     The word then loads once for every slot of the seed write instead of once. Phase,
     variance and count words are seeded with 0 and slot 3 ends on its own value, so for 13
@@ -234,8 +194,8 @@ Metal1 to Metal5.
     unknown values only, and it passes there.
 - In release 1.0's draw, the mutant that inverts `confirm_count == 2'd2` in the register port
   was caught by only one or two errors in each reset run.
-- The RTL check rests four of 64,046 compare points (`u_update.partial_sum_u2[31]` of lanes
-  0, 1, 3 and one more in run 11) on 20,000 random cycles instead of a proof.
+- The RTL check rests one of 64,070 compare points (`g_lane[5].u_lane.u_update.partial_sum_u2[31]`)
+  on 20,000 random cycles instead of a proof (run 19).
 - The reset runs compare handover records in full only where the model knows the traffic:
   the generated reset case, played after the first reset and taken after the hk resets, and
   played again after the core reset with a record pending and after every fourth and the
@@ -283,9 +243,9 @@ Metal1 to Metal5.
   flow's via resistances, not the technology LEF's that the clock report, the stage check
   and the views take. Its own slack figures are therefore not those of sign-off, which times
   the result independently.
-- The multiplexer that selects the direct reset in test mode is built of gates and can
-  glitch when `test_mode` and a reset change together; the integration notes ask the chip's
-  test controller to change them apart.
+- The nine multiplexers that select the direct reset in test mode (the spine's and one in each
+  lane) are built of gates and can glitch when `test_mode` and a reset change together; the
+  integration notes ask the chip's test controller to change them apart.
 - Not run: the kit's extra DRC rules and metal density fill, which are left to the chip.
 
 ## Release
@@ -351,9 +311,9 @@ the layout's speed grade, each in a tool session of its own:
 | spare cells and their ties, with cell, place, orientation, region, dont_touch and use | `mulloway_acq_spares.txt` |
 
 The abstract, both Liberty models and the spare list are also committed in `views/`, and sign-off's
-`rebuilt` check compares them with the built ones. The committed copies are still release
-1.3's, so that check fails until the views of the layout of the current sources are stored
-(`make abstract store-timing-models spare-list`). [views/README.rst](views/README.rst)
+`rebuilt` check compares them with the built ones (`make abstract store-timing-models
+spare-list` stores new ones). The timing models are written at the layout's grade; their
+arcs do not depend on it, and only clk_core's `minimum_period` attribute does. [views/README.rst](views/README.rst)
 describes each view and how it was made, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) tell the chip team how to use them.
 
@@ -366,7 +326,9 @@ The test command is
 It runs, in this order:
 
 1. the model's self-test and the weight-table check,
-2. `signoff run signoff/mulloway_acq.toml --only lock,design,bench,coverage,mutants`,
+2. `signoff run signoff/mulloway_acq.toml --only lock,design,bench,coverage,mutants`, and
+   `signoff run signoff/mulloway_acq_150.toml --only lock,design,bench` (the bench at
+   6.667 ns),
 3. synthesis and the whole flow at full size through detailed routing, the shift-mode hold
    repair on the routed design, fill and the GDS, at the layout's speed grade of 150 MHz,
    and the router's own rule and wiring check of the final database (`make router-check`),
@@ -377,7 +339,8 @@ It runs, in this order:
 6. the stage report and its check (`scripts/check_stages.py`), which fails on negative
    setup or hold slack of the routed design in either mode at either corner, on global-route
    overflow, router violations, antennas or unrouted nets, unless `signoff/pending` lists
-   the item,
+   the item, and the reset release report (`make reset-release`), which fails on a negative
+   recovery or removal of any domain at either grade, with its fault run at 2 ns,
 7. the clock report (`scripts/clock_report.py`), which fails on an insertion delay over
    3.0 ns or a skew over 0.6 ns,
 8. the equivalence proof, the four-state reset simulation and the scan shift simulation of
@@ -396,10 +359,10 @@ It runs, in this order:
     spef-connectivity`), the timing model check (`make model-check`) and sign-off's
     comparison of the committed views with the built ones (`make rebuilt-views`).
 
-`.ci/run` installs what it needs and calls `make ci`, which took 21 min 15 s on 15 cores from a
-clean clone at commit 657f7a0, with an environment holding only PATH and an empty HOME,
-beside the release run of 8 threads. That list held the metal-only change, which CI no
-longer builds, and CI has not been timed since.
+`.ci/run` installs what it needs and calls `make ci`, which took {ci} on 15 cores from a
+clean clone at commit {cicommit}, with an environment holding only PATH and an empty HOME.
+CI runs the bench at both periods (`make function-150` in `make test`) but leaves the
+sign-off of the 150 MHz configuration, like the whole sign-off, to `make signoff`.
 
 `make signoff` builds the layout and the hand-off views, runs the project's own checks on
 them (the router check, the floorplan, stage and clock reports, the model check,
