@@ -357,7 +357,8 @@ in it and had only the requirements and the plan. The cases worked through were 
 one-bit aliases of 0x0009, a write to 0x0009, a read in the first cycle after each reset, a
 read during each reset, hold at the fast corner without a new cell, antennas without a
 diode, the cut tie inputs, scan, the reach and timing of the new wires, and the net and
-mask counts.
+mask counts. The scripts and make targets that the rows name belong to release 1.3 and are
+kept at its commit, 657f7a0.
 
 .. list-table::
    :header-rows: 1
