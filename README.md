@@ -69,7 +69,7 @@ given once.
 | timing model against the block | within 10 ps | pass at the layout's grade | pass | `make model-check` |
 | committed views against rebuilt ones | equal | LEF, both Liberty models and the spare list | the same | sign-off `rebuilt` |
 | droop at a clk_core edge | at most 24 mV | 135 to 144 mV in the lanes, 73 mV spine, 102 mV scorer: **missed**, listed | the same within 0.2 mV: **missed**, listed | `make droop` at each period |
-| CI | under 30 minutes | {ci} | | CI |
+| CI | under 30 minutes | 23 min 39 s at commit 5020a98, beside the release run | | CI |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), whose records hold excerpts of the
 reports: [runs/17_paths_at_150.rst](runs/17_paths_at_150.rst) (release 1.2's paths at
@@ -359,8 +359,9 @@ It runs, in this order:
     spef-connectivity`), the timing model check (`make model-check`) and sign-off's
     comparison of the committed views with the built ones (`make rebuilt-views`).
 
-`.ci/run` installs what it needs and calls `make ci`, which took {ci} on 15 cores from a
-clean clone at commit {cicommit}, with an environment holding only PATH and an empty HOME.
+`.ci/run` installs what it needs and calls `make ci`, which took 23 min 39 s on 15 cores from a
+clean clone at commit 5020a98, with an environment holding only PATH and an empty HOME, beside
+the release run of 8 threads.
 CI runs the bench at both periods (`make function-150` in `make test`) but leaves the
 sign-off of the 150 MHz configuration, like the whole sign-off, to `make signoff`.
 
