@@ -209,3 +209,13 @@ wires. Area is the placed cell area without the memories.
      - 0
      - 2,297,123
      - ``19_release_2_0_layout.rst``
+   * - 20
+     - 89232d0
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of 5020a98: release 2.0, SIGNOFF PASS at both grades
+     - +1.312 (130 MHz); +0.491 (150 MHz)
+     - 0
+     - +0.068 (shift, fast)
+     - 0
+     - 0
+     - 2,297,123
+     - ``20_release_2_0.rst``

@@ -88,7 +88,9 @@ Closed:
   through the repairs, with recovery of at least +2.909 ns at 150 MHz and removal of at least
   +0.382 ns at the fast corner; the router's check shows no ring or "Tie" joint.
 - REVISION in the RTL, bench, model and register case, which the locked testbench checks.
-- Releases 1.0 to 1.3, each built at its own commit (see the release section).
+- Release 2.0 (commit 5020a98, run 20): SIGNOFF PASS of both configurations under the
+  release bars from a clean checkout. Releases 1.0 to 1.3 are each built at their own commit
+  (see the release section).
 
 Open, listed in `signoff/pending`:
 
@@ -258,6 +260,15 @@ Each release is named by its commit on main. The repository carries no tags.
 | 1.1 | c13782f | `git checkout c13782f && make gds` | 12, [runs/12_release_1_1.rst](runs/12_release_1_1.rst) | SIGNOFF PASS, 31 checks, nothing open | 101.2 mW | clock gates on the banks that hold; function, outline, memory places and pins unchanged |
 | 1.2 | 13f0d88 | `git checkout 13f0d88 && make gds` | 14, [runs/14_release_1_2.rst](runs/14_release_1_2.rst) | SIGNOFF FAIL, 30 checks pass, parasitics fails on the listed `tool:` item: not signed off | 101.4 mW | decap and 2,000 spare cells; RTL, outline, memory places and pins unchanged |
 | 1.3 | 657f7a0 | `git checkout 657f7a0 && make eco` | 16, [runs/16_release_1_3.rst](runs/16_release_1_3.rst) | change: SIGNOFF FAIL, 31 checks pass; release 1.2's layout: 29 pass; each fails only on the listed `tool:` parasitics item: not signed off | 101.4 mW | REVISION at 0x0009 by a metal-only change (Metal1 to Metal3, Via1, Via2) with 13 spare cells; no cell, pin or other mask changed |
+| 2.0 | 5020a98 | `git checkout 5020a98 && make gds` | 20, [runs/20_release_2_0.rst](runs/20_release_2_0.rst) | SIGNOFF PASS at 130 MHz and at 150 MHz, 31 checks each, the droop estimate listed | 101.8 mW at 130 MHz, 117.3 mW at 150 MHz | 150 MHz speed grade on all layers; REVISION in the RTL; reset release retimed in each lane and distributed by held trees; outline, memory places, pins, grid, decap and spare plan of release 1.2 |
+
+Release 2.0 (commit 5020a98) ran `make signoff SIGNOFF_FLAGS=--release` from a clean clone
+with an empty `build/` at 8 threads (run 20) in 60 minutes, which signs off the one layout in
+both configurations: SIGNOFF PASS at 130 MHz and at 150 MHz, 31 checks each, with every
+recorded figure within run 19's record and the routed DEF equal to run 19's byte for byte.
+The project's checks passed in the same run, and CI passed at the same commit in 23 min
+39 s. The droop estimate misses its budget and stays listed in `signoff/pending`. The
+commits after it record the run and change no design, constraint or layout file.
 
 Release 1.3 (commit 657f7a0) ran `make signoff SIGNOFF_FLAGS=--release` from a clean clone
 with an empty `build/` at 8 threads (run 16) in 67 minutes, which runs both configurations.
