@@ -719,6 +719,84 @@ droop: $(POWER_DIR)/power/instances.tsv $(POWER_DIR)/layout/final.v $(POWER_DIR)
 	  --plan $(PLAN_DIR)/plan.tcl --period-ns $(CORE_PERIOD_NS) \
 	  --budget-mv $(DROOP_BUDGET_MV) --name "make droop POWER_DIR=$(POWER_DIR)" -o $(DROOP_REPORT)
 
+# dynamic drop analysis
+# the voltage between each cell's supply pins over the worst cycle, on the routed layout, from
+# the power table and typical parasitics of a sign-off run (POWER_DIR) of the grade that
+# CORE_PERIOD_NS names: func at the edge where every clock rises (ideal pins, every memory
+# accessed, and the chip's grid between the pins and the supply), and scan shift
+DROP_DIR ?= build/reports/drop_$(CORE_PERIOD_NS)
+DROP_DEF := $(RESULTS)/6_final.def
+DROP_SPEF = $(POWER_DIR)/parasitics/typ_1p20V_25C.spef
+# the chip case: each TopMetal1 strap (a pin group) joined to the supply by the chip grid's
+# share, as the specification derives it (section Dynamic drop analysis, Supply boundary)
+DROP_GROUP_R := 6.18
+DROP_GROUP_L := 41e-9
+DROP_ANALYSIS = $(PYTHON) scripts/dynamic_drop.py --def $(DROP_DEF) --lef $(LEFS) --liberty $(POWER_LIBERTY) \
+  --capacitance $(CELL_CAPACITANCE) --resistance flow/grid_resistance.txt --plan $(PLAN_DIR)/plan.tcl \
+  --budget-mv $(DROOP_BUDGET_MV)
+DROP_FUNC = $(DROP_ANALYSIS) --mode func --power $(POWER_DIR)/power/instances.tsv --timing $(DROP_DIR)/timing_func.tsv \
+  --static-report $(POWER_DIR)/ir/VDD.log $(POWER_DIR)/ir/VSS.log
+DROP_CASES := func func_memory func_chip shift
+.PHONY: drop drop-checks drop-fault
+
+$(DROP_DIR)/timing_%.tsv: $(RESULTS)/6_final.odb scripts/drop_timing.tcl constraints/%.sdc $(POWER_DIR)/power/instances.tsv
+	@mkdir -p $(@D)
+	MODE=$* PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(abspath $<) SDC=$(abspath constraints/$*.sdc) \
+	  SPEF=$(abspath $(DROP_SPEF)) OUTPUT=$(abspath $@) POWER_OUTPUT=$(abspath $(DROP_DIR)/power_$*.tsv) \
+	  $(LAYOUT_SCRIPT) scripts/drop_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(DROP_DIR)/func.txt: $(DROP_DIR)/timing_func.tsv scripts/dynamic_drop.py flow/grid_resistance.txt $(DROP_DEF)
+	$(DROP_FUNC) --name "func at $(CORE_PERIOD_NS) ns, pins held at the supply (make drop)" \
+	  --map $(DROP_DIR)/func.png --current $(DROP_DIR)/func_current.csv --regions-out $(DROP_DIR)/func_regions.tsv \
+	  --cells-out $(DROP_DIR)/func_cells.tsv -o $@ > $@.log
+
+$(DROP_DIR)/func_memory.txt: $(DROP_DIR)/timing_func.tsv scripts/dynamic_drop.py flow/grid_resistance.txt $(DROP_DEF)
+	$(DROP_FUNC) --memory-access --name "func at $(CORE_PERIOD_NS) ns, every memory accessed (make drop)" \
+	  --regions-out $(DROP_DIR)/func_memory_regions.tsv -o $@ > $@.log
+
+$(DROP_DIR)/func_chip.txt: $(DROP_DIR)/timing_func.tsv scripts/dynamic_drop.py flow/grid_resistance.txt $(DROP_DEF)
+	$(DROP_FUNC) --boundary chip --group-r $(DROP_GROUP_R) --group-l $(DROP_GROUP_L) --cycles 4 \
+	  --name "func at $(CORE_PERIOD_NS) ns, chip grid between the pins and the supply (make drop)" \
+	  --current $(DROP_DIR)/func_chip_current.csv --regions-out $(DROP_DIR)/func_chip_regions.tsv -o $@ > $@.log
+
+$(DROP_DIR)/shift.txt: $(DROP_DIR)/timing_shift.tsv scripts/dynamic_drop.py flow/grid_resistance.txt $(DROP_DEF)
+	$(DROP_ANALYSIS) --mode shift --power $(DROP_DIR)/power_shift.tsv --timing $(DROP_DIR)/timing_shift.tsv \
+	  --name "scan shift, half of the flip-flops toggling (make drop)" --map $(DROP_DIR)/shift.png \
+	  --current $(DROP_DIR)/shift_current.csv --regions-out $(DROP_DIR)/shift_regions.tsv -o $@ > $@.log
+
+# every case of the grade; make -j4 drop runs them side by side
+drop: $(foreach case,$(DROP_CASES),$(DROP_DIR)/$(case).txt)
+	@for case in $(DROP_CASES); do echo "== $$case"; sed -n '/^region/,/^regions over/p' $(DROP_DIR)/$$case.txt; done
+
+# the mesh and the model: rail nodes at half the step, the decap cells removed, and the
+# TopMetal1 straps nearest x = 137 um cut; the figures must grow without decap and without
+# the straps, and halving the step must change no region's worst droop by more than 10%
+drop-checks: $(DROP_DIR)/func.txt
+	$(DROP_FUNC) --step-um 3.78 --name "func, rail nodes at 3.78 um" --regions-out $(DROP_DIR)/half_regions.tsv \
+	  -o $(DROP_DIR)/check_half.txt > /dev/null
+	$(DROP_FUNC) --no-decap --name "func, no decap" --regions-out $(DROP_DIR)/nodecap_regions.tsv \
+	  -o $(DROP_DIR)/check_nodecap.txt > /dev/null
+	$(DROP_FUNC) --cut-strap-um 137 --name "func, TopMetal1 straps at x 137 um cut" \
+	  --regions-out $(DROP_DIR)/cut_regions.tsv -o $(DROP_DIR)/check_cut.txt > /dev/null
+	$(PYTHON) scripts/drop_checks.py --base $(DROP_DIR)/func_regions.tsv --half $(DROP_DIR)/half_regions.tsv \
+	  --no-decap $(DROP_DIR)/nodecap_regions.tsv --cut $(DROP_DIR)/cut_regions.tsv -o $(DROP_DIR)/checks.txt
+
+# the analysis must stop on a grid resistance file that lacks a layer, and on a power table
+# cut off in the middle of a line
+drop-fault:
+	@mkdir -p build/reports/drop_fault
+	grep -v "^layer *Metal3" flow/grid_resistance.txt > build/reports/drop_fault/resistance.txt
+	if $(PYTHON) scripts/dynamic_drop.py --def /dev/null --lef /dev/null --power /dev/null --timing /dev/null \
+	  --liberty /dev/null --capacitance $(CELL_CAPACITANCE) --resistance build/reports/drop_fault/resistance.txt \
+	  --plan /dev/null --mode func --budget-mv 24 --name fault -o build/reports/drop_fault/out.txt \
+	  2> build/reports/drop_fault/err.txt; then echo "the fault was not found"; exit 1; fi
+	grep -q "no sheet resistance for Metal3" build/reports/drop_fault/err.txt
+	printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nu_a\tsg13g2_inv_1\t1e-6\t2e-' \
+	  > build/reports/drop_fault/power.tsv
+	$(PYTHON) -c "import sys; sys.path.insert(0, 'scripts'); import dynamic_drop as d; \
+	  exec('try:\n d.read_power(\"build/reports/drop_fault/power.tsv\")\nexcept d.InputError as e:\n print(e); sys.exit(0)\nsys.exit(1)')"
+	@echo "the faults were found"
+
 # verification
 # one sign-off for each grade; each configuration sets clk_core's period of its own, so the
 # layout's is kept out of the command's environment
@@ -781,9 +859,12 @@ signoff: gds views router-check check-floorplan check-stages reset-release clock
 	$(MAKE) --no-print-directory droop CORE_PERIOD_NS=$(GRADE_PERIOD_130) || status=1; \
 	$(MAKE) --no-print-directory droop CORE_PERIOD_NS=$(GRADE_PERIOD_150) POWER_DIR=build/signoff/mulloway_acq_150 \
 	  DROOP_REPORT=build/reports/droop_150.txt || status=1; \
+	$(MAKE) --no-print-directory -j4 drop CORE_PERIOD_NS=$(GRADE_PERIOD_130) || status=1; \
+	$(MAKE) --no-print-directory -j4 drop CORE_PERIOD_NS=$(GRADE_PERIOD_150) POWER_DIR=build/signoff/mulloway_acq_150 \
+	  || status=1; \
 	exit $$status
 
-ci: test gds router-check check-floorplan placed-checks early check-stages reset-release reset-release-fault clock-report equiv xcheck scan-sim \
+ci: test drop-fault gds router-check check-floorplan placed-checks early check-stages reset-release reset-release-fault clock-report equiv xcheck scan-sim \
   reset-seeds gate-activity spare-check cell-capacitance-check views spef-connectivity model-check rebuilt-views
 
 # simulation and equivalence checks of the routed netlist

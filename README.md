@@ -122,11 +122,18 @@ Metal1 to Metal5.
   related clocks. The requirements name no limit for scan_clk; shift timing passes with
   +12.319 ns of setup slack.
 - No test patterns exist for release 2.0.
-- The droop estimate is a bound for planning, not a dynamic drop analysis: it takes a
-  cycle's whole register and clock-tree charge at the rising edge and leaves out the package,
-  the chip's grid and decap, the block grid's resistance and the timing of the current. No
-  dynamic drop analysis was run. Its worst 75.6 um tiles (up to 911 mV, beside the memories
-  and at clock-buffer clusters) are far above the region figures.
+- Droop at a clock edge is over its 24 mV budget (`signoff/pending`). The figure of record
+  is now the dynamic drop analysis (`make drop`, run 21, on release 2.0's layout with the
+  TopMetal1 pins held at the supply): func 25.0 to 36.0 mV in the lanes, 19.2 mV in the spine
+  and 15.3 mV at the scorer at 150 MHz (25.1 to 36.3, 19.3 and 15.3 mV at 130 MHz); 96 of
+  121,288 cells with signal pins are over 24 mV, 94 of them in the rows beside the lane
+  memories, where the rails end at the memories and reach a TopMetal1 stack from one side
+  only. With the chip's grid between the pins and the supply (6.18 ohm and 41 nH a strap)
+  the figures are 55.6 to 62.6 mV everywhere. Scan shift with half of the flip-flops toggling
+  reaches 111 to 162 mV in the lanes, 28.4 mV in the spine and 20.1 mV at the scorer. No fix
+  has been tried yet, the timing with the drop has not been run, and the method has not yet
+  had its review. `make droop` stays as the planning bound (worst tile 1,105 mV in lane 2 and
+  1,107 mV in the spine in release 2.0's sign-off run, not the 911 mV of release 1.2).
 - No metal-only fix has been made on release 2.0. The reach of the spares rests on the
   Liberty tables (`make spare-reach`); at 150 MHz, 1,975 setup endpoints (about 5%) have less
   than 1.2 ns of slack at the slow corner, and a fix on one of them may need a nearer cluster
@@ -414,7 +421,7 @@ The synthesis, place-and-route, simulation and equivalence tools, their versions
 step that each runs are named in [tools/README.rst](tools/README.rst), and everything that
 names them stands in `tools/`. Also needed on the machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in
-`$PDK_ROOT`, Verilator, KLayout, ngspice and Python 3.11 with NumPy and pytest. The Makefile takes
+`$PDK_ROOT`, Verilator, KLayout, ngspice and Python 3.11 with NumPy, SciPy and pytest. The Makefile takes
 `$FLOW_HOME` and `$PDK_ROOT` from the environment and falls back to `/opt/orfs/flow` and
 `/opt/pdk`, where the build machine keeps them.
 
