@@ -2,6 +2,7 @@
 SYNTHESIS_EXE := /usr/local/bin/gatesyn
 SYNTHESIS_SCRIPT := tools/synth.tcl
 SYNTHESIS = $(SYNTHESIS_EXE) $(SYNTHESIS_SCRIPT)
+TOOL_EXES := $(SYNTHESIS_EXE)
 
 # cells kept from synthesis
 # scan flops come from the swap after the floorplan and delay cells from hold repair; only
@@ -13,6 +14,7 @@ SYNTHESIS_DONT_USE := sg13g2_dfrbp_* sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2
 # place and route, through the flow scripts
 LAYOUT_EXE := /usr/local/bin/laypnr
 LAYOUT_SCRIPT = $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit
+TOOL_EXES += $(LAYOUT_EXE)
 
 # clock tree
 # the arguments replace CTS_CLUSTER_SIZE and the other tree settings of the flow, so the

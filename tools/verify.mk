@@ -5,6 +5,7 @@ endif
 
 EQUIVALENCE_EXE := /usr/local/bin/eqcheck
 SIMULATOR_EXE := /usr/local/bin/poppy
+TOOL_EXES += $(EQUIVALENCE_EXE) $(SIMULATOR_EXE)
 SIMULATE = $(SIMULATOR_EXE) sim --threads $(THREADS) --seed 1 -nospecify
 
 # inputs
