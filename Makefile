@@ -897,7 +897,7 @@ SIGNOFF_RUN = env -u CORE_PERIOD_NS signoff run $(SIGNOFF_CONFIG)
 SIGNOFF_150_RUN = env -u CORE_PERIOD_NS signoff run $(SIGNOFF_150_CONFIG)
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test ci signoff cases model-test function function-150 early placed-checks check-stages picture picture-routed rebuilt-views
+.PHONY: test ci signoff signoff-preflight signoff-preflight-fault signoff-steps cases model-test function function-150 early placed-checks check-stages picture picture-routed rebuilt-views
 
 cases:
 	$(PYTHON) model/cases.py
@@ -942,7 +942,37 @@ test: model-test function function-150
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, and --release applies the release bars
 SIGNOFF_FLAGS ?=
 
-signoff: gds views-base router-check check-floorplan check-stages reset-release clock-report model-check equiv xcheck \
+# what the recipe's steps call, checked before any of them starts; one sign-off configuration
+# takes about 31 GB at its peak, and the drop analysis runs four solves of about 3 GB beside
+# each other after it
+SIGNOFF_EXES = $(TOOL_EXES) signoff yosys klayout timeout sha256sum
+SIGNOFF_MODULES := numpy scipy
+SIGNOFF_PATHS = $(FLOW_HOME)/Makefile $(PLATFORM_DIR)/lib $(SRAM_DIR)/lib $(PDK_ROOT)/ihp-sg13g2/libs.tech
+SIGNOFF_MEMORY_GB := 34
+
+signoff-preflight:
+	@missing=""; \
+	for exe in $(SIGNOFF_EXES); do command -v $$exe > /dev/null || missing="$$missing $$exe"; done; \
+	for module in $(SIGNOFF_MODULES); do $(PYTHON) -c "import $$module" 2> /dev/null || missing="$$missing python3:$$module"; done; \
+	for path in $(SIGNOFF_PATHS); do [ -e $$path ] || missing="$$missing $$path"; done; \
+	if [ -n "$$missing" ]; then echo "signoff: missing:$$missing"; exit 1; fi; \
+	available=$$(awk '/^MemAvailable/ { print int($$2 / 1048576) }' /proc/meminfo); \
+	if [ "$$available" -lt $(SIGNOFF_MEMORY_GB) ]; then \
+	  echo "signoff: $$available GB of memory available, $(SIGNOFF_MEMORY_GB) GB needed"; exit 1; fi; \
+	echo "signoff: every tool and module found, $$available GB of memory available"
+
+# the check must name a module and a tool that are missing
+signoff-preflight-fault:
+	@if $(MAKE) --no-print-directory signoff-preflight SIGNOFF_MODULES="numpy missing_module" \
+	  SIGNOFF_EXES="signoff missing-tool" SIGNOFF_MEMORY_GB=0 > build/preflight_fault.log 2>&1; then \
+	  echo "the fault was not found"; exit 1; fi
+	grep -q "missing: missing-tool python3:missing_module" build/preflight_fault.log
+	@echo "the fault was found"
+
+signoff: signoff-preflight
+	$(MAKE) --no-print-directory signoff-steps
+
+signoff-steps: gds views-base router-check check-floorplan check-stages reset-release clock-report model-check equiv xcheck \
   scan-sim reset-seeds gate-activity spare-check spef-connectivity
 	status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
@@ -959,7 +989,7 @@ signoff: gds views-base router-check check-floorplan check-stages reset-release 
 	$(MAKE) --no-print-directory current-view || status=1; \
 	exit $$status
 
-ci: test drop-fault gds router-check check-floorplan placed-checks early check-stages reset-release reset-release-fault clock-report equiv xcheck scan-sim \
+ci: test signoff-preflight-fault drop-fault gds router-check check-floorplan placed-checks early check-stages reset-release reset-release-fault clock-report equiv xcheck scan-sim \
   reset-seeds gate-activity spare-check cell-capacitance-check views-base spef-connectivity model-check rebuilt-views
 
 # simulation and equivalence checks of the routed netlist
