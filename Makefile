@@ -220,6 +220,24 @@ clock-report: $(CLOCK_REPORT_RESULTS)/$(CLOCK_REPORT_STAGE).odb scripts/clock_la
 	$(PYTHON) scripts/clock_report.py $(CLOCK_REPORTS)/clock_latency_func_slow.txt $(CLOCK_REPORTS)/clock_latency_func_fast.txt \
 	  --shift $(CLOCK_REPORTS)/clock_latency_shift_slow.txt $(CLOCK_REPORTS)/clock_latency_shift_fast.txt -o $(CLOCK_REPORT)
 
+# the feed from each clock pin to the first cell that is not a buffer (the root multiplexers),
+# stage by stage with places, wire lengths and arrivals, in both modes at both corners, on the
+# routed database
+.PHONY: clock-feed
+
+clock-feed: $(CLOCK_REPORT_RESULTS)/6_final.odb scripts/clock_feed.tcl scripts/cut_resistance.tcl \
+  constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(CLOCK_REPORTS)
+	for mode in func shift; do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner DATABASE=$(abspath $<) SDC=$(abspath constraints/$$mode.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  TECH_LEF=$(TECH_LEF) OUTPUT=$(abspath $(CLOCK_REPORTS)/clock_feed_$${mode}_$$corner.txt) \
+	  OUTPUT_SPEF=$(abspath $(CLOCK_REPORTS)/clock_feed.spef) \
+	  $(LAYOUT_SCRIPT) scripts/clock_feed.tcl > $(CLOCK_REPORTS)/clock_feed_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(CLOCK_REPORTS)/clock_feed_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	rm -f $(CLOCK_REPORTS)/clock_feed.spef
+	@for mode in func shift; do for corner in slow fast; do cat $(CLOCK_REPORTS)/clock_feed_$${mode}_$$corner.txt; done; done
+
 # stage reports
 # setup at the slow corner and hold at both, with the worst paths, after each stage from the
 # tree on, and the shift mode on the final database; run figures come from the flow's logs
@@ -867,6 +885,66 @@ derate-spice: scripts/derate_spice.py
 	@mkdir -p build/reports/derate_spice
 	$(PYTHON) scripts/derate_spice.py --pdk-root $(PDK_ROOT) --liberty-dir $(PLATFORM_DIR)/lib \
 	  --work-dir build/reports/derate_spice -o build/reports/derate_spice.txt
+
+# scan shift by the fraction of flip-flops toggling at an edge (0 is the clock alone) and the
+# toggle limit, the largest fraction with every cell within the budget; the fraction where
+# the line between the two fractions around the budget meets it is solved last, and the clock
+# alone gets timing with its drop at both corners; shift and its typical parasitics are the
+# same at both grades, so either grade's sign-off run serves as POWER_DIR
+SHIFT_FRACTIONS := 0.00 0.10 0.25 0.50
+SHIFT_FRACTION_DIR ?= build/reports/shift_fractions
+SHIFT_FRACTION_TIMING = CORE_PERIOD_NS=$(DROP_PERIOD_NS) MODE=shift SHIFT_TOGGLES=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+  DATABASE=$(abspath $(RESULTS)/6_final.odb) SDC=$(abspath constraints/shift.sdc) SPEF=$(abspath $(DROP_SPEF)) \
+  OUTPUT=$(abspath $(SHIFT_FRACTION_DIR))/timing_$(1).tsv POWER_OUTPUT=$(abspath $(SHIFT_FRACTION_DIR))/power_$(1).tsv \
+  $(LAYOUT_SCRIPT) scripts/drop_timing.tcl > $(SHIFT_FRACTION_DIR)/timing_$(1).tsv.log 2>&1 \
+  || { tail -20 $(SHIFT_FRACTION_DIR)/timing_$(1).tsv.log; exit 1; }
+SHIFT_FRACTION_DROP = $(DROP_ANALYSIS) --mode shift --shift-toggles $(1) --power $(SHIFT_FRACTION_DIR)/power_$(1).tsv \
+  --timing $(SHIFT_FRACTION_DIR)/timing_$(1).tsv --name "scan shift, $(1) of the flip-flops toggling (make drop-shift-fractions)" \
+  --regions-out $(SHIFT_FRACTION_DIR)/shift_$(1)_regions.tsv --cells-out $(SHIFT_FRACTION_DIR)/shift_$(1)_cells.tsv \
+  -o $(SHIFT_FRACTION_DIR)/shift_$(1).txt > $(SHIFT_FRACTION_DIR)/shift_$(1).txt.log
+SHIFT_FRACTION_CASES := $(foreach fraction,$(SHIFT_FRACTIONS),$(fraction)=$(SHIFT_FRACTION_DIR)/shift_$(fraction).txt)
+.PHONY: drop-shift-fractions
+.PRECIOUS: $(SHIFT_FRACTION_DIR)/timing_%.tsv
+
+$(SHIFT_FRACTION_DIR)/timing_%.tsv: $(RESULTS)/6_final.odb scripts/drop_timing.tcl constraints/shift.sdc $(POWER_DIR)/power/instances.tsv
+	@mkdir -p $(@D)
+	$(call SHIFT_FRACTION_TIMING,$*)
+
+$(SHIFT_FRACTION_DIR)/shift_%.txt: $(SHIFT_FRACTION_DIR)/timing_%.tsv scripts/dynamic_drop.py flow/grid_resistance.txt $(DROP_DEF)
+	$(call SHIFT_FRACTION_DROP,$*)
+
+define SHIFT_FRACTION_SLACK
+.PRECIOUS: $$(SHIFT_FRACTION_DIR)/derate_%_$(1).tsv
+
+$$(SHIFT_FRACTION_DIR)/derate_%_$(1).tsv: $$(SHIFT_FRACTION_DIR)/shift_%.txt scripts/drop_derate.py
+	$$(PYTHON) scripts/drop_derate.py --cells $$(@D)/shift_$$*_cells.tsv --timing $$(@D)/timing_$$*.tsv \
+	  --low $$(PLATFORM_DIR)/lib/$$(word 1,$$(DROP_LIBERTY_$(1))) --high $$(PLATFORM_DIR)/lib/$$(word 2,$$(DROP_LIBERTY_$(1))) \
+	  --low-volts $$(word 1,$$(DROP_VOLTS_$(1))) --high-volts $$(word 2,$$(DROP_VOLTS_$(1))) -o $$@
+
+$$(SHIFT_FRACTION_DIR)/slack_%_$(1).txt: $$(SHIFT_FRACTION_DIR)/derate_%_$(1).tsv $$(RESULTS)/6_final.odb scripts/drop_slack.tcl \
+  constraints/shift.sdc
+	CORE_PERIOD_NS=$$(DROP_PERIOD_NS) MODE="shift at $$*" CORNER=$(1) PLATFORM_DIR=$$(PLATFORM_DIR) \
+	  DATABASE=$$(abspath $$(RESULTS)/6_final.odb) SDC=$$(abspath constraints/shift.sdc) SPEF=$$(abspath $$(DROP_SPEF_$(1))) \
+	  DERATE=$$(abspath $$<) OUTPUT=$$(abspath $$@) $$(LAYOUT_SCRIPT) scripts/drop_slack.tcl > $$@.log 2>&1 \
+	  || { tail -20 $$@.log; exit 1; }
+endef
+$(foreach corner,slow fast,$(eval $(call SHIFT_FRACTION_SLACK,$(corner))))
+
+drop-shift-fractions: $(foreach fraction,$(SHIFT_FRACTIONS),$(SHIFT_FRACTION_DIR)/shift_$(fraction).txt) \
+  $(foreach corner,slow fast,$(SHIFT_FRACTION_DIR)/slack_0.00_$(corner).txt) scripts/shift_fractions.py
+	next=$$($(PYTHON) scripts/shift_fractions.py --next --budget-mv $(DROOP_BUDGET_MV) $(SHIFT_FRACTION_CASES)) || exit 1; \
+	cases="$(SHIFT_FRACTION_CASES)"; \
+	if [ "$$next" != none ]; then \
+	  fresh=1; for fraction in $(SHIFT_FRACTIONS); do \
+	    [ $(SHIFT_FRACTION_DIR)/shift_$$next.txt -nt $(SHIFT_FRACTION_DIR)/shift_$$fraction.txt ] || fresh=0; \
+	  done; \
+	  if [ $$fresh = 0 ]; then $(call SHIFT_FRACTION_TIMING,$${next}); $(call SHIFT_FRACTION_DROP,$${next}) || exit 1; fi; \
+	  cases="$$cases $$next=$(SHIFT_FRACTION_DIR)/shift_$$next.txt"; \
+	fi; \
+	$(PYTHON) scripts/shift_fractions.py --budget-mv $(DROOP_BUDGET_MV) $$cases \
+	  --command "make drop-shift-fractions POWER_DIR=$(POWER_DIR) DROP_PERIOD_NS=$(DROP_PERIOD_NS)" \
+	  -o $(SHIFT_FRACTION_DIR)/summary.txt
+	@for corner in slow fast; do sed -n '1p;/^case/,/^verdict/p' $(SHIFT_FRACTION_DIR)/slack_0.00_$$corner.txt; done
 
 # current at the supply pins and decap by region, for the chip's own dynamic drop analysis
 DROP_DIR_130 := build/reports/drop_$(GRADE_PERIOD_130)

@@ -277,7 +277,60 @@ the flip-flops toggling. The current is the workload's average cycle, so a cycle
 gated banks load draws more (up to 3.0 A at the peak with every gate open). With a chip grid
 of the size that the budget leaves (5.93 ohm and 39.5 nH a strap) the block's own analysis
 gives 53.5 to 62.6 mV, which is the chip's to confirm with its own grid, package and decap.
-The chip should also plan scan patterns with the shift droop in mind.
+
+In scan shift every flip-flop is clocked at the same scan_clk edge, so the droop depends on
+the share of the scan flip-flops whose value changes at that edge. The share counts the
+pattern shifted in and the response shifted out together. The table gives the worst droop
+for several shares (``make drop-shift-fractions``, run 25, on release 2.1's layout with the
+pins held at the supply). Shift does not depend on the speed grade, so the figures hold at
+both grades.
+
+.. list-table:: Scan shift droop by toggle share (mV, run 25)
+   :header-rows: 1
+
+   * - share of flip-flops toggling
+     - lanes
+     - spine
+     - scorer
+     - cells over 24 mV
+   * - none (the clock alone)
+     - 6.7 to 8.5
+     - 4.5
+     - 4.5
+     - 0
+   * - 0.08
+     - 17.2 to 22.8
+     - 6.2
+     - 6.2
+     - 0
+   * - 0.10
+     - 20.2 to 26.9
+     - 6.6
+     - 6.6
+     - 3
+   * - 0.25
+     - 45.3 to 57.7
+     - 11.4
+     - 9.9
+     - 2,283
+   * - 0.50
+     - 85.1 to 109.0
+     - 20.0
+     - 15.5
+     - 10,615
+
+The clock alone keeps every cell within the budget, at 8.5 mV at worst. The toggle limit for
+the chip's shift patterns is 0.08: at most 8% of the 20,679 scan flip-flops (about 1,650) may
+change value at any one shift edge, where the worst cell, a lane 6 register at (1552.6,
+300.5) um, sees 22.75 mV. Above the limit the droop grows by about 2 mV for each percent, so
+patterns with random fill, which toggle about half of the flip-flops, reach 109 mV. The
+pattern set must therefore be generated with a fill that keeps adjacent scan bits equal, and
+checked for its toggle share at every shift edge. Shift droop stays an open item of the
+sign-off while patterns above the limit are possible. Setup and hold in shift with each
+cell's supply lowered by the clock alone's drop are met (+12.442 and +0.257 ns at the slow
+corner, +16.446 and +0.054 ns at the fast corner). Run 25 counts the whole clock network at
+the scan_clk rate. Run 24's shift figures above counted 29% of the clock's charge, which
+understated them by 2 to 7 mV with half of the flip-flops toggling.
 
 Clocks
 ------

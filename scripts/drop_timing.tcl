@@ -6,7 +6,7 @@
 # their rising and falling arrival; out_* are the earliest and latest arrival and worst slew
 # of its outputs, and domains the clocks whose data reaches those outputs
 # in shift mode it also writes each cell's power with half of the flip-flops toggling at a
-# scan_clk edge (POWER_OUTPUT)
+# scan_clk edge, or the share that SHIFT_TOGGLES gives (POWER_OUTPUT)
 set platform $::env(PLATFORM_DIR)
 set mode $::env(MODE)
 set memories {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
@@ -40,6 +40,7 @@ foreach clock [all_clocks] {
 }
 puts $output "instance\tcell\tclocks\tclock_rise\tclock_fall\tclock_slew\tout_min\tout_max\tout_slew\tdomains"
 set count 0
+set clock_outputs {}
 foreach inst [sta::network_leaf_instances] {
   set clocks {}
   set rises {}
@@ -62,6 +63,7 @@ foreach inst [sta::network_leaf_instances] {
       lappend falls [number [get_property $pin arrival_max_fall]]
       lappend clock_slews [number [get_property $pin slew_max]]
     } elseif {$direction eq "output"} {
+      if {[get_property $pin clocks] ne ""} { lappend clock_outputs $pin }
       lappend lows [number [get_property $pin arrival_min_rise]] [number [get_property $pin arrival_min_fall]]
       lappend highs [number [get_property $pin arrival_max_rise]] [number [get_property $pin arrival_max_fall]]
       lappend slews [number [get_property $pin slew_max]]
@@ -94,9 +96,32 @@ if {$mode eq "shift"} {
       lappend held $port
     }
   }
-  # SHIFT_TOGGLES 1.0 is the bound of a pattern that toggles every flip-flop at every edge
+  # SHIFT_TOGGLES 1.0 is the bound of a pattern that toggles every flip-flop at every edge,
+  # and 0 leaves the clock alone
   set flop_toggles [expr {[info exists ::env(SHIFT_TOGGLES)] ? $::env(SHIFT_TOGGLES) : 0.5}]
-  set_power_activity -input_ports $held -activity 0.0 -duty 0.5
+
+  # the timer's activities ignore the case analysis, so a held port takes the duty of its
+  # case value; at a duty of 0.5 on scan_en the root multiplexers pass half of scan_clk
+  foreach port $held {
+    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
+    set value [expr {$loads eq "" ? "X" : [sta::pin_sim_logic_value [lindex $loads 0]]}]
+    set duty [dict get {0 0.0 1 1.0 X 0.5} $value]
+    set_power_activity -input_ports $port -activity 0.0 -duty $duty
+  }
+
+  # every clock gate is open in shift, but the timer scales a gated clock by the duty of the
+  # functional enable, so each output that carries scan_clk is given two transitions a cycle
+  foreach pin $clock_outputs {
+    set gate [get_cells -of_objects $pin]
+    if {[string match *lgcp* [get_property $gate ref_name]]} {
+      set test [get_pins -quiet -of_objects $gate -filter "name == SCE"]
+      if {$test eq "" || [sta::pin_sim_logic_value $test] ne "1"} {
+        error "clock gate [get_full_name $gate] is not held open in shift"
+      }
+    }
+  }
+  set_power_activity -pins $clock_outputs -activity 2 -duty 0.5 -clock scan_clk
+  puts "clock network outputs at two transitions a cycle: [llength $clock_outputs]"
   set_power_activity -input_ports [get_ports {scan_in[*]}] -activity $flop_toggles -duty 0.5 -clock scan_clk
   set flops [get_cells -quiet [all_registers -cells] -filter "ref_name !~ RM_IHPSG13_*"]
   set outputs [get_pins -of_objects $flops -filter "direction == output"]
