@@ -783,3 +783,338 @@ from a TopMetal1 strap. Run 24 is the analysis of release 2.1, run 22 the trials
      - A cell on a node that reaches no TopMetal1 shape sits on no rail pair, which stops the
        analysis.
      - ``make drop`` (the rail check of each cell)
+
+Release 2.2 review
+------------------
+
+Release 2.2's plan (the specification's Release 2.2 gates under Clock gating, with its banks
+that load at one edge, and Charge of each cycle under Power grid and decoupling) was reviewed
+by a reviewer who had no part in it and had only the requirements and the specification. The
+cases worked through were a pass end at 150 MHz in which a lane's record slot, prefetch words
+and group seed load, a batch change in the cycle in which a survivor is declared, a gain
+register written during traffic, a reset of one clock domain in mid-traffic and the first
+cycle after it, scan shift and capture with the new gates, a new enable path at the slow
+corner at 150 MHz, and the trace's charge against sign-off's power table. Run 25 is the trace
+of release 2.1, run 26 the routed trial of the gates and run 27 the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A load-condition gate that lacks one of its bank's load conditions holds a register that
+       release 2.1 loaded, and no planned check finds this. For example, the lane's memory port
+       gate has no ``read_valid_1`` term, so it works only while ``read_valid_1`` implies
+       ``memory_enable``. If that implication fails once, ``read_valid_1`` stays set behind a
+       closed gate. Ingest's event gate opens on "start or take", but DROPS must also count an
+       event that is dropped and never written. Equivalence compares each netlist with the 2.2
+       RTL, which already contains the gates. ``make gate-activity`` holds openings to the
+       events that the plan lists, so it cannot see a load condition that the plan itself
+       leaves out. ``gate-activity-fault`` only forces an enable high, never low. The claim
+       that the function is kept exactly against release 2.1 is therefore stated but never
+       checked. The same gap covers every "read while" entry of the valid-data table.
+     - serious
+     - Done. ``make release-compare`` runs release 2.1's RTL (taken from its commit, every
+       module renamed) beside this RTL on the pins of the testbench's DUT and compares every
+       output and every newly gated load-condition and repeat-held register at every clk_core
+       edge, and each valid-data register while its flag is set. Ten bench runs and three cases
+       (a window written between batches and in a stream, a restart in traffic) pass with no
+       difference. ``make release-compare-fault`` removes one enable term (lane memory port),
+       breaks the square flag's clear, and holds the record control's slot compare at 1 (the
+       mutant that survived sign-off's draw); the compare finds all three while the testbench
+       passes. The specification says that ingest's take includes a dropped event. No formal
+       equivalence of the two RTL versions was run.
+     - ``make release-compare``, ``make release-compare-fault`` (CI)
+   * - G2
+     - The figure of record becomes the worst traced cycle, but the trace covers only batches 1
+       to 18 of the workload. Batches are numbered from 0, so the start (S to S + 2), the
+       64-cycle guard and batch 0 lie outside the window. Those cycles contain the spine's
+       worst edge (1,467 gated registers at S + 2) and the lanes' worst edge (344 at the fourth
+       seed write of passes 1 to 6 of the first batch). The scorer's worst edge (741, a start
+       with records in every stage) needs a restart during traffic, which the workload never
+       does. The plan's own bound for these edges is only reported beside the figure of record.
+       The budget is therefore judged on edges below those that the plan says the enables
+       allow, and the result depends on the stimulus. No window is given for 150 MHz.
+     - serious
+     - Trace every run from the reset release, through the RUN write, the guard and batch 0, at
+       both grades. Add a run that restarts during traffic with records in every scorer stage,
+       an event taken, a handover and a register reply at S + 2. Judge the budget on the worse
+       of the traced cycles and each region's worst-edge combination from "Worst edge of each
+       region". Each such combination is reachable by the plan's own argument. Alternatively,
+       show a traced run that reaches each one.
+     - per-cycle trace check; ``make drop`` at both grades; ``make gate-activity`` (worst count
+       reached per region)
+   * - G3
+     - The trace's energy model puts charge in the wrong cycles. (a) Every output transition
+       gets the average energy, but a load draws charge from VDD only when it rises. A cycle in
+       which most changing outputs rise draws up to twice the trace's switching charge, and the
+       cycle in which they fall draws none. (b) The register fit has only a clock-pin term and
+       an output term. A gated register's data pin keeps switching with its source, as "Clock
+       gating" itself notes. (c) A clock gate's energy is put on its output transitions, so the
+       clock-pin energy that it draws in every cycle appears only in the cycles in which it
+       opens. (d) A memory draws nothing in a cycle without an access, although its clock pin
+       switches, and read and write energies differ. (e) A fit by cell type, over instances
+       whose clock rates are nearly equal, is ill-conditioned and loses each instance's own
+       load.
+     - moderate
+     - Count rising and falling transitions separately. Take each instance's switching charge
+       from its switching power in the table divided by its rate, and charge C x V on rises
+       only. Take internal energy from the Liberty by pin and by direction, at the instance's
+       slew and load. This covers the clock pin's rise and fall, clock to output, the data pin,
+       a clock gate's clock pin whether or not the gate opens, and a memory's read, write and
+       idle clock. Keep the fit only as a cross-check.
+     - per-cycle trace check by class (G4)
+   * - G4
+     - The 5% check by region cannot show that the per-cycle figure is sound. Logic energies
+       are defined as the table's power divided by the table's rate, so for logic the check
+       compares only toggle counts. Errors that move charge between cycles (G3, G5) average out
+       over the window, so the check passes. The 5% tolerance is wider than the margin of
+       record (run 24: 23.42 mV against 24 mV, 2.4%). A difference above 5% may be accepted on
+       an explanation. A region total also hides errors that offset each other, such as
+       registers counted high and memories counted low. The table holds glitch charge only if
+       sign-off's power run measured logic activity with delays. If that activity was
+       propagated from the registers, the table holds no glitch charge either, and the check
+       cannot see it.
+     - moderate
+     - Check by region and by class (registers, clock gates and tree, logic, memories). Hold
+       registers and the clock to 2%, and check each memory on its own. Fail the check beyond
+       these limits. In each cycle, check that each gate's openings in the trace equal those
+       recorded by ``make gate-activity`` on the RTL. Measure glitch charge with a timed gate-
+       level simulation (typical SDF) of the five worst cycles of each region and add it to
+       those cycles. State where the logic activity of sign-off's power table comes from.
+     - per-cycle trace check
+   * - G5
+     - A zero-delay simulation of the routed netlist orders events through the clock tree by
+       the number of buffers, not by delay. Take an enable register with fewer buffers between
+       it and the root than its clock gate has. It changes before the gate's latch closes, so
+       the gate passes the next cycle's enable. Likewise, a register can capture the new value
+       from a launch that is fewer buffers deep. The trace then counts gated edges in the wrong
+       cycle or misses them. The plan does not require the trace run to pass the testbench's
+       own checks.
+     - moderate
+     - Simulate with a unit delay on sequential cells and clock gates, or with typical SDF.
+       Require the trace run to pass the testbench's checks and to match the per-cycle gate
+       openings of G4.
+     - per-cycle trace check
+   * - G6
+     - Cycles are ranked by each region's total charge, including logic. The droop, however, is
+       set by the charge at the edge near the worst tiles, which lie beside the memories and at
+       clock-buffer clusters. A cycle that combines a memory access with a local bank load can
+       rank below a cycle with more logic spread over the window. It is then never solved.
+     - moderate
+     - Rank cycles by the charge at the edge (registers, gates, tree, memories), both by region
+       and by 75.6 um tile. Solve the five worst cycles of each ranking, and keep every cycle
+       with a memory access among the candidates.
+     - per-cycle trace check; ``make drop``
+   * - G7
+     - The new figure of record is not estimated against the budget. Run 24 recorded 23.42 mV
+       against 24 mV with every gated bank at its average charge. A traced worst cycle draws
+       whole banks at the edge where they load. At a steady pass end, slot 3's capture clocks
+       909 registers in a lane (295 + 614) and opens their subtrees. Release 2.1's average
+       cycle clocked about 835 (827 ungated and about 8 gated), so the capture edge clocks
+       about 9% more. A prefetch read clocks 870 registers and adds a memory read, and the
+       first batch's seed edge clocks 958. The margin is 2.4%, and the plan names no fallback.
+     - moderate
+     - Before layout, estimate each region's traced worst cycle from run 24's per-cell charges.
+       Keep the fallbacks that "Rail feeds" names ready (a second pair of Metal4 straps in each
+       pitch, a smaller charge at the edge). List any miss in ``signoff/pending`` with its
+       figure.
+     - ``make drop`` at both grades, with the figure of record and the bound beside it
+   * - G8
+     - The lane's window copy loads at W0 of a batch's first word. ``square_background`` is
+       cleared with ``load_gains``, and the gains load at W1, so the flag stays set from W0 to
+       W1. Suppose WINDOW was written, the last square held is a background square, and a
+       background event is in U3 in that cycle. The gate is closed, and ``square_u4`` keeps the
+       old window's square. If the squarer's WINDOW x WINDOW term reads the lane's copy,
+       release 2.1 loads the new square there, and the variance differs. The plan's argument
+       covers only the magnitudes that are classified with the new window, not the squarer's
+       operand.
+     - moderate
+     - Not a fault. The squarer reads ``magnitude_u3``, which U2 formed from the window copy of
+       its own cycle, and the first magnitude with the new window loads at the edge at which
+       ``load_gains`` clears the flag. The specification now says so. The fault case that never
+       clears the flag is found by the compare in the window stream case.
+     - ``make release-compare`` (window_stream), ``make release-compare-fault``
+   * - G9
+     - RUN is written to 0 and then to 1 while closed batches are still being processed, which
+       restarts the lanes in the middle of a pass. The plan does not say whether a start
+       cancels record-slot captures already in flight (slot k at w + 5 to w + 8 of a pass-end
+       word seen before the start). If it does not, a capture can fall at the same edge as the
+       group 0 seed writes, which follow one to eight edges after the start. That edge loads
+       record slot 128 + four prefetch words 128 + slot seed 32 + group seed 32 + access 29 +
+       seed control 10 + square 31 = 390 registers. This exceeds the lane bound of 344 and
+       contradicts "a record slot never loads at the edge of a prefetch word or a seed". A
+       record from the old acquisition could also reach the bus.
+     - moderate
+     - A capture needs ``running``, which the flush clears at S + 4, so a slot can load at S +
+       4 and never later, and the flush clears ``pending`` and ``rec_valid`` and drops the
+       writeback request at that edge. The seed writes of lane n fall at S + 7 + n to S + 10 +
+       n. The specification states this and counts 261 registers at S + 4 (286 with the a
+       stage), below the lane bound of 344.
+     - ``make release-compare`` (restart); ``make gate-activity``
+   * - G10
+     - For the divided clocks, the fallback argument covers insertion delay only (2.203 + 0.35
+       = 2.55 ns, within 3.0 ns). The limit that binds is skew. In run 24 the clk_core
+       registers span 1.762 to 2.204 ns, which uses 0.44 ns of the 0.6 ns. Suppose a register
+       behind two gates is not pulled back by the tree builder. It sits at up to 2.55 ns, 0.79
+       ns after the earliest clk_core register. That breaks the 0.6 ns skew limit where
+       clk_core meets clk_div2 and clk_div4, and it costs hold on core-to-divided paths into
+       those banks.
+     - moderate
+     - Measured on the routed trial (run 26): skew where clk_core meets clk_div2 and clk_div4
+       is 0.241 and 0.217 ns at the slow corner and 0.074 and 0.093 ns at the fast one,
+       insertion 2.587 ns on clk_core. No bank was left ungated for skew.
+     - clock report (runs 26 and 27)
+   * - G11
+     - ``square_u4`` captures release 2.1's slowest path at 150 MHz (+0.490 ns), and it is now
+       clocked through a new gate and subtree. Its arrival can fall anywhere in the domain's
+       leaf window (1.762 to 2.204 ns in run 24). An arrival 0.44 ns earlier than in run 24
+       leaves that path at about +0.05 ns before the drop derate. The seed class has the same
+       risk: ``u_seed.loading`` is now gated and launches the group seed sum. The plan says
+       that the square's path "keeps its logic", but it says nothing about its clock.
+     - moderate
+     - Measured on the routed trial at 150 MHz, slow corner: the variance class into
+       ``square_u4`` and out of it has +0.537 ns, the seed load +0.589 ns and the lane
+       recurrence +0.476 ns (run 24: +0.490 ns worst). The tree builder balanced the gated
+       registers to the leaf arrival, as the clock report shows.
+     - ``make path-classes`` (run 26); sign-off ``slack`` at both grades (run 27)
+   * - G12
+     - Suppose ``core_rst_n`` falls while a read's acknowledge is still in the clk_hk
+       synchronizer. The plan allows that access to be acknowledged at the first two clk_hk
+       edges. However, ``file_read_data``, now behind the reply gate, keeps its asynchronous
+       reset and clears at an instant unrelated to clk_hk. ``hk_rdata`` may then capture zero
+       or a torn, possibly metastable word. Likewise, ``hk_rst_n`` clears the port's address
+       and write data while ``request_sync`` is in flight. The file's capture gate (IDLE with
+       ``request_sync``) can sample them while they change, before ``hk_down`` arrives. Neither
+       case is new in release 2.2.
+     - moderate
+     - Open, not new in release 2.2: the registers held under the register port's handshake
+       keep their asynchronous resets. Listed in the README's open items.
+     - open
+   * - G13
+     - The pass-end timeline contradicts itself. The text says that the group is written back
+       at w + 10 to w + 25, with slot 3 at w + 8. The same paragraph and the "Gated banks by
+       event" table say that accesses start five edges after slot 3, which is w + 13.
+     - minor
+     - Fixed: the writeback is taken at w + 9 and the memory port loads at w + 10 to w + 25, in
+       the text and the event table.
+     - ``make gate-activity``
+   * - G14
+     - The spine's worst edge at S + 2 (1,467) leaves out two gates. The first is the batch
+       gate (56) for a finished window test, which the table allows at any edge. The second is
+       the register port's read-data gate (32) on clk_hk, which the drop analysis places at the
+       aligned edge.
+     - minor
+     - Fixed: the batch gate cannot open at S + 1 or S + 2 (the start clears ``window_ready``
+       and the guard holds it for 64 edges); the clk_hk read data (32) is added, so the spine's
+       worst edge is 1,499 and the block's bound 4,992.
+     - ``make gate-activity``
+   * - G15
+     - Batch change in the cycle in which a survivor is declared. The plan answers the case
+       ("Banks that load at one edge"), but its figure of 643 leaves out the read word (64),
+       which can load at a write slot ("either slot"). The correct figure is 463 + 148 + 64 +
+       32 = 707, still below the scorer's 741. The survivor's ``last`` and ``elapsed`` are
+       correct, because the batch time gate loads only at pass 7's first word.
+     - minor
+     - Fixed: 707.
+     - ``make gate-activity``
+   * - G16
+     - The handover's gates take ``survivor_request``, which is a level of a four-phase
+       handshake. Each gate therefore opens at every clk_div4 edge while the request is high,
+       at least two edges, not only "at the first edge" as the event table states for the take
+       gate. The edge tables count clocked registers, so these counts are low.
+     - minor
+     - Fixed in the event table: the take gate clocks at every edge while ``survivor_request``
+       is high and loads at the first. The worst-edge counts already held all three handover
+       gates.
+     - ``make gate-activity``
+   * - G17
+     - The scorer's ``read_word`` is valid "the cycle after each read (``read_issued``)", but
+       ``table_data`` takes it "three cycles after a register port read". The plan does not
+       show that ``table_flight[2]`` coincides with that valid cycle, or that no table read
+       falls in between.
+     - minor
+     - Stated: ``read_issued`` and ``table_flight[1]`` are high in the same cycle and
+       ``table_flight[2]`` in the next, with no read between; the compare reports a difference
+       if ``table_flight[2]`` is set without a table read before it. No run was shown to read
+       the score table during traffic.
+     - ``make release-compare``
+   * - G18
+     - Some text is stale. "Resets" says that every register sees clock edges in reset, but
+       gated registers have seen none since release 1.1. "Divided clocks" feeds the clk_hk
+       read-data gate "from the divider gate's output", but clk_hk has no divider gate.
+     - minor
+     - Fixed: Resets says that only ungated registers see edges in reset, and the clk_hk read-
+       data gate is fed from the clk_hk root multiplexer.
+     - none (text)
+   * - G19
+     - New enable path at the slow corner at 150 MHz. The budget is recomputed as 6.667 - 0.230
+       - (2.314 - 0.901) - 0.25 = 4.77 ns, which is correct. The plan then compares logic depth
+       with run 24's least enable slack. The lane's a-stage strobes (``word_first``,
+       ``lane_start``) and ``rec_ready`` used to reach registers at the leaf. Now they reach a
+       gate whose clock comes up to 1.41 ns earlier with derates. The 99 added gates may also
+       push the earliest gate arrival below 0.948 ns.
+     - minor
+     - The enables are timed with no exception: at 150 MHz on the routed trial the worst setup
+       slack of the block is +0.476 ns in the lane recurrence, and no gate enable is among the
+       1,252 endpoints under 1.0 ns at the slow corner.
+     - ``make path-classes`` (run 26); sign-off ``slack`` (run 27)
+   * - G20
+     - Gain register written during traffic.
+     - note
+     - Handled: Release 2.2 gates, "Banks that load at one edge". The loop register, score
+       register and reply gates open at the PERFORM edge (a W0, 240 registers). The parameter
+       root loads at W3, never at the same edge, so a batch takes the whole old value or the
+       whole new one.
+     - locked testbench; ``make gate-activity``
+   * - G21
+     - ``core_rst_n`` alone in mid-traffic, and an access in the first cycle after it.
+     - note
+     - Handled: Release 2.2 gates, "Resets and scan", and "Resets". The enables are low in
+       reset, the divided banks see no edge, the lanes' a stage stays closed through their
+       first edge, and a register access is captured as in release 2.1. Add the gate latches to
+       the four-state check, so that each latch output is known before the first edge out of
+       reset.
+     - four-state reset check; locked testbench reset runs
+   * - G22
+     - ``hk_rst_n`` alone in mid-traffic.
+     - note
+     - Handled: Release 2.2 gates, "Resets and scan". The read-data gate closes, and the
+       register gates open in PERFORM but are held by ``hk_down``. The exception is G12.
+     - locked testbench reset runs
+   * - G23
+     - Scan shift and capture with the new gates.
+     - note
+     - Handled: "Clocks" and Release 2.2 gates, "Resets and scan". The test enable is on
+       ``scan_en``, the clocks are held low around its change, and capture follows the scanned
+       enables. A stuck-at-1 fault on a load-condition gate's enable cannot be detected,
+       because the bank's own multiplexer hides it. Run the scan shift simulation with the
+       functional enables held low, so that it shows the test enable alone opens each gate.
+     - scan shift simulation
+   * - G24
+     - Hold at the gate, including enables from other units and gates on divided clocks.
+     - note
+     - Handled: "Clock gating". The launching registers sit at the leaf, about 1 ns after the
+       gates. Divided-clock gates take enables launched on clk_div2 or clk_div4, and a gate on
+       a divided clock is fed from the divider gate's output.
+     - timing at both grades, hold at the fast corner
+   * - G25
+     - Pass end at 150 MHz, with a record slot, prefetch words and group seed at one edge.
+     - note
+     - Handled: "Banks that load at one edge". Captures fall at w + 5 to w + 8, and seeds and
+       prefetch from w + 27. The offsets are in cycles, so the grade does not change them. The
+       exceptions are G9 and G13.
+     - ``make gate-activity`` at both grades
+   * - G26
+     - Power estimate.
+     - note
+     - The arithmetic checks: 102.01 - 15.8 = 86.2 mW, and 117.56 - 15.8 x 150 / 130 = 99.3 mW.
+       The savings column of the gate table sums to 15.70 mW, against 15.8 mW in "Power". The
+       column assumes ideal gates, so the estimate with real opening rates should not be
+       larger. The 90 mW goal still has about 3.7 mW of margin.
+     - sign-off power on the first layout of the release
