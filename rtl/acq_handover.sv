@@ -1,6 +1,7 @@
 module acq_handover (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        survivor_request,
   input  logic [31:0] survivor_phase,
   input  logic [31:0] survivor_freq,
@@ -34,6 +35,9 @@ module acq_handover (
   logic signal_full;
   logic background_zero;
   logic background_full;
+  logic serial_clk;
+  logic result_clk;
+  logic take_clk;
 
   assign take = survivor_request && !handover_ack && !handover_busy;
 
@@ -48,8 +52,30 @@ module acq_handover (
     end
   end
 
+  // the record is taken only while the scorer requests it, and computed for 32 cycles after
+  acq_clock_gate u_serial_gate (
+    .clk         (clk),
+    .enable      (!rst_n | survivor_request | computing),
+    .test_enable (scan_en),
+    .gated_clk   (serial_clk)
+  );
+
+  acq_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (!rst_n | survivor_request | computing),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  acq_clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (!rst_n | survivor_request),
+    .test_enable (scan_en),
+    .gated_clk   (take_clk)
+  );
+
   // a rate saturates exactly when elapsed <= 16 * count, which also covers elapsed = 0
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge take_clk or negedge rst_n) begin
     if (!rst_n) begin
       signal_zero <= 1'b0;
       signal_full <= 1'b0;
@@ -69,38 +95,23 @@ module acq_handover (
   assign doubled = {remainder, 1'b0};
   assign quotient_bit = (doubled >= {1'b0, elapsed});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge serial_clk or negedge rst_n) begin
     if (!rst_n) begin
       computing <= 1'b0;
       step <= 5'd0;
       multiplicand <= 32'd0;
       multiplier <= 32'd0;
-      elapsed <= 32'd0;
-      background_count <= 16'd0;
       remainder <= 32'd0;
-      ho_phase <= 32'd0;
-      ho_freq <= 32'd0;
-      ho_sig_rate <= 16'd0;
-      ho_bkg_rate <= 16'd0;
-      ho_index <= 8'd0;
     end else if (take) begin
       computing <= 1'b1;
       step <= 5'd0;
       multiplicand <= survivor_freq;
       multiplier <= survivor_last;
-      elapsed <= survivor_elapsed;
-      background_count <= survivor_bkg;
       remainder <= {12'd0, survivor_sig, 4'd0};
-      ho_phase <= survivor_phase;
-      ho_freq <= survivor_freq;
-      ho_index <= survivor_index;
     end else if (computing) begin
       step <= step + 5'd1;
       multiplicand <= {multiplicand[30:0], 1'b0};
       multiplier <= {1'b0, multiplier[31:1]};
-      if (multiplier[0]) begin
-        ho_phase <= ho_phase - multiplicand;
-      end
 
       if (step == 5'd15) begin
         remainder <= {12'd0, background_count, 4'd0};
@@ -108,6 +119,24 @@ module acq_handover (
         remainder <= 32'(doubled - {1'b0, elapsed});
       end else begin
         remainder <= doubled[31:0];
+      end
+
+      if (step == 5'd31) begin
+        computing <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ho_phase <= 32'd0;
+      ho_sig_rate <= 16'd0;
+      ho_bkg_rate <= 16'd0;
+    end else if (take) begin
+      ho_phase <= survivor_phase;
+    end else if (computing) begin
+      if (multiplier[0]) begin
+        ho_phase <= ho_phase - multiplicand;
       end
 
       if (step[4]) begin
@@ -125,13 +154,26 @@ module acq_handover (
       end
 
       if (step == 5'd31) begin
-        computing <= 1'b0;
         if (background_zero) begin
           ho_bkg_rate <= 16'h0000;
         end else if (background_full) begin
           ho_bkg_rate <= 16'hFFFF;
         end
       end
+    end
+  end
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      elapsed <= 32'd0;
+      background_count <= 16'd0;
+      ho_freq <= 32'd0;
+      ho_index <= 8'd0;
+    end else if (take) begin
+      elapsed <= survivor_elapsed;
+      background_count <= survivor_bkg;
+      ho_freq <= survivor_freq;
+      ho_index <= survivor_index;
     end
   end
 

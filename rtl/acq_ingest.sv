@@ -1,6 +1,7 @@
 module acq_ingest (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        run,
   input  logic [15:0] timeout,
   input  logic        ts_valid,
@@ -34,6 +35,7 @@ module acq_ingest (
   logic        timed_out;
   logic        close;
   logic [6:0]  close_length;
+  logic        event_clk;
 
   // acquisition start
   always_ff @(posedge clk or negedge rst_n) begin
@@ -121,19 +123,31 @@ module acq_ingest (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_write <= 1'b0;
-      event_write_address <= 9'd0;
-      event_write_data <= 32'd0;
     end else begin
       event_write <= accept;
-      if (accept) begin
-        event_write_address <= {closed_count[2:0], write_index};
-        event_write_data <= arrival_data;
-      end
+    end
+  end
+
+  // every event written or dropped is one taken
+  acq_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (!rst_n | start | take),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_write_address <= 9'd0;
+      event_write_data <= 32'd0;
+    end else if (accept) begin
+      event_write_address <= {closed_count[2:0], write_index};
+      event_write_data <= arrival_data;
     end
   end
 
   // counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       event_count <= 32'd0;
       drop_count <= 32'd0;

@@ -61,11 +61,30 @@ module acq_lane #(
   logic        pass_end_a;
   logic [2:0]  group_a;
   logic        batch_first_a;
+  logic        stage_a_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_a <= 1'b0;
       first_a <= 1'b0;
+    end else begin
+      start_a <= lane_start;
+      first_a <= word_first;
+    end
+  end
+
+  // the leaf of the broadcast changes the word only in the cycle before its strobes
+  // the gates of the lane are open in reset, so their registers see the reset's clock edges
+  // like every other register
+  acq_clock_gate u_stage_a_gate (
+    .clk         (clk),
+    .enable      (!rst_n | word_first | lane_start),
+    .test_enable (scan_en),
+    .gated_clk   (stage_a_clk)
+  );
+
+  always_ff @(posedge stage_a_clk or negedge rst_n) begin
+    if (!rst_n) begin
       kind_a <= 2'd0;
       delta_a <= 16'd0;
       clear_a <= 1'b0;
@@ -74,8 +93,6 @@ module acq_lane #(
       group_a <= 3'd0;
       batch_first_a <= 1'b0;
     end else begin
-      start_a <= lane_start;
-      first_a <= word_first;
       kind_a <= word_kind;
       delta_a <= word_delta;
       clear_a <= word_count_clear;
@@ -106,6 +123,7 @@ module acq_lane #(
   logic [8:0]  two_low_b;
   logic [8:0]  one_high_b;
   logic [8:0]  two_high_b;
+  logic        stage_b_clk;
 
   assign event_a = (kind_a == KIND_EVENT);
   assign predict_a = (kind_a == KIND_PREDICT);
@@ -124,6 +142,21 @@ module acq_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_b <= 2'd3;
+    end else begin
+      slot_b <= first_a ? 2'd0 : slot_b + 2'd1;
+    end
+  end
+
+  // the a stage changed at the edge before
+  acq_clock_gate u_stage_b_gate (
+    .clk         (clk),
+    .enable      (!rst_n | first_a | start_a),
+    .test_enable (scan_en),
+    .gated_clk   (stage_b_clk)
+  );
+
+  always_ff @(posedge stage_b_clk or negedge rst_n) begin
+    if (!rst_n) begin
       event_b <= 1'b0;
       clear_b <= 1'b0;
       pass_first_b <= 1'b0;
@@ -135,7 +168,6 @@ module acq_lane #(
       one_high_b <= 9'd0;
       two_high_b <= 9'd0;
     end else begin
-      slot_b <= first_a ? 2'd0 : slot_b + 2'd1;
       event_b <= event_a;
       clear_b <= clear_a & event_a;
       pass_first_b <= pass_first_a;
@@ -245,6 +277,7 @@ module acq_lane #(
   acq_lane_update u_update (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .booth_negative    (negative_b),
     .booth_one_low     (one_low_b),
     .booth_two_low     (two_low_b),
@@ -259,6 +292,7 @@ module acq_lane #(
     .window            (window),
     .kp_shift          (kp_shift),
     .kf_shift          (kf_shift),
+    .window_loaded     (load_gains),
     .load              (handover),
     .load_phase        (prefetch_phase[result_slot]),
     .load_frequency    (prefetch_frequency[result_slot]),
@@ -355,6 +389,7 @@ module acq_lane #(
   logic [2:0]  prefetch_ready_group;
   logic [2:0]  filling_group;
   logic        prefetch_done;
+  logic        access_clk;
 
   assign writeback_request = capture && (result_slot == 2'd3);
   assign prefetch_request = pass_first_b && (slot_b == 2'd3);
@@ -363,7 +398,15 @@ module acq_lane #(
                      && (writeback_pending || (prefetch_pending && (seed_ready || !fresh[prefetch_group])));
   assign seed_advance = access_busy && access_seed;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  acq_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (!rst_n | start_a | access_busy | writeback_pending | prefetch_pending
+                  | writeback_request | prefetch_request),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       writeback_pending <= 1'b0;
       writeback_group <= 3'd0;
@@ -430,8 +473,19 @@ module acq_lane #(
   logic [3:0]  read_step_1;
   logic [3:0]  read_step_2;
   logic [3:0]  read_step_3;
+  logic        memory_port_clk;
+  logic        read_word_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the address, write flag and read steps are read only with their valid flags, so they
+  // load only around an access and hold otherwise
+  acq_clock_gate u_memory_port_gate (
+    .clk         (clk),
+    .enable      (!rst_n | (access_busy & !access_seed) | memory_enable | read_valid_2 | read_valid_3),
+    .test_enable (scan_en),
+    .gated_clk   (memory_port_clk)
+  );
+
+  always_ff @(posedge memory_port_clk or negedge rst_n) begin
     if (!rst_n) begin
       memory_enable <= 1'b0;
       memory_write <= 1'b0;
@@ -473,7 +527,7 @@ module acq_lane #(
     .read_data  (memory_read_data)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge memory_port_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid_1 <= 1'b0;
       read_valid_2 <= 1'b0;
@@ -481,7 +535,6 @@ module acq_lane #(
       read_step_1 <= 4'd0;
       read_step_2 <= 4'd0;
       read_step_3 <= 4'd0;
-      read_word <= 32'd0;
     end else begin
       read_valid_1 <= access_busy && !access_write && !access_seed && !start_a;
       read_valid_2 <= read_valid_1 && !start_a;
@@ -489,6 +542,21 @@ module acq_lane #(
       read_step_1 <= access_step;
       read_step_2 <= read_step_1;
       read_step_3 <= read_step_2;
+    end
+  end
+
+  // read data, taken only in the cycle after a read and read only with read_valid_3
+  acq_clock_gate u_read_word_gate (
+    .clk         (clk),
+    .enable      (!rst_n | read_valid_2),
+    .test_enable (scan_en),
+    .gated_clk   (read_word_clk)
+  );
+
+  always_ff @(posedge read_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_word <= 32'd0;
+    end else begin
       read_word <= memory_read_data;
     end
   end
@@ -564,7 +632,7 @@ module acq_lane #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       filling_group <= 3'd0;
     end else if (access_begin && !writeback_pending) begin

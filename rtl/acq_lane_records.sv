@@ -31,6 +31,9 @@ module acq_lane_records (
   logic        head_load;
   logic        head_clk;
   logic [63:0] next_beat;
+  logic        capture_last;
+  logic        control_load;
+  logic        control_clk;
 
   // one clock gate a slot, open in the cycle that captures the slot's record
   logic [3:0] slot_capture;
@@ -78,7 +81,22 @@ module acq_lane_records (
   assign head_free = !rec_valid || rec_ready;
   assign next_beat = index[0] ? loop_beats[index[2:1]] : score_beats[index[2:1]];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // control, loaded at a flush, at the capture of the last slot, and at a clk_div2 edge that
+  // can present, take or flush a beat
+  assign capture_last = capture && (capture_slot == 2'd3);
+  assign control_load = flush
+                     || capture_last
+                     || (div2_last && flush_pending)
+                     || (div2_last && head_free && (rec_valid || (pending != 4'd0)));
+
+  acq_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (!rst_n | control_load),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_valid <= 1'b0;
     end else if (div2_last) begin
@@ -109,7 +127,7 @@ module acq_lane_records (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       group <= 3'd0;
       pending <= 4'd0;
@@ -123,7 +141,7 @@ module acq_lane_records (
         flush_pending <= 1'b0;
       end
 
-      if (capture && (capture_slot == 2'd3)) begin
+      if (capture_last) begin
         group <= capture_group;
         pending <= 4'd8;
         index <= 3'd0;

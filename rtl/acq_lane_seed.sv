@@ -29,6 +29,8 @@ module acq_lane_seed #(
   logic        slot_seed_load;
   logic        group_seed_clk;
   logic        slot_seed_clk;
+  logic        control_load;
+  logic        control_clk;
 
   // first f_center - 128 f_step, then LANE_INDEX steps of 4 f_step, then 32 f_step per group
   assign base = loading ? f_center : group_seed;
@@ -46,7 +48,17 @@ module acq_lane_seed #(
   assign group_seed_next = base + addend + 32'(loading);
   assign frequency = (slot == 2'd0) ? group_seed : slot_seed;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the counters move only at a start, while the lane offset is counted off and at a seed write
+  assign control_load = start || loading || (!ready && (steps_left != 3'd0)) || advance;
+
+  acq_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (!rst_n | control_load),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       loading <= 1'b0;
       steps_left <= 3'd0;

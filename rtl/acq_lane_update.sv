@@ -1,6 +1,7 @@
 module acq_lane_update (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [7:0]  booth_negative,
   input  logic [8:0]  booth_one_low,
@@ -17,6 +18,7 @@ module acq_lane_update (
   input  logic [15:0] window,
   input  logic [4:0]  kp_shift,
   input  logic [4:0]  kf_shift,
+  input  logic        window_loaded,
 
   input  logic        load,
   input  logic [31:0] load_phase,
@@ -94,6 +96,10 @@ module acq_lane_update (
   logic [1:0]  slot_u4;
   logic        pass_end_u4;
   logic [2:0]  group_u4;
+  logic        square_zero;
+  logic        square_background;
+  logic        square_load;
+  logic        square_clk;
 
   // U1 carry-save prediction, decay and count class
   logic [31:0] partial_sum;
@@ -249,12 +255,49 @@ module acq_lane_update (
   assign next_signal = signal_hit_u3 ? saturating_increment(signal_u3) : signal_u3;
   assign next_background = background_hit_u3 ? saturating_increment(background_u3) : background_u3;
 
+  // the square changes only with a signal event, between signal, background and no event,
+  // and with the window; a background square is the window's, so it repeats until the
+  // window copy loads, and the flag is cleared before the first magnitude of a new window
+  assign square_load = signal_hit_u3
+                    | (background_hit_u3 & !square_background)
+                    | (!signal_hit_u3 & !background_hit_u3 & !square_zero);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_zero <= 1'b1;
+      square_background <= 1'b0;
+    end else begin
+      if (square_load) begin
+        square_zero <= !signal_hit_u3 && !background_hit_u3;
+      end
+      if (window_loaded) begin
+        square_background <= 1'b0;
+      end else if (square_load) begin
+        square_background <= background_hit_u3;
+      end
+    end
+  end
+
+  acq_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (!rst_n | square_load),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk)
+  );
+
+  always_ff @(posedge square_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_u4 <= 31'd0;
+    end else begin
+      square_u4 <= error_square;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_u4 <= 32'd0;
       frequency_u4 <= 32'd0;
       decayed_u4 <= 32'd0;
-      square_u4 <= 31'd0;
       scale_u4 <= 9'd0;
       signal_u4 <= 16'd0;
       background_u4 <= 16'd0;
@@ -265,7 +308,6 @@ module acq_lane_update (
       phase_u4 <= next_phase;
       frequency_u4 <= next_frequency;
       decayed_u4 <= decayed_u3;
-      square_u4 <= error_square;
       scale_u4 <= scale_u3;
       signal_u4 <= next_signal;
       background_u4 <= next_background;

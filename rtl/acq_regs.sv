@@ -1,4 +1,5 @@
 module acq_regs (
+  input  logic        scan_en,
   input  logic        hk_clk,
   input  logic        hk_side_rst_n,
   input  logic        core_down_hk,
@@ -51,6 +52,7 @@ module acq_regs (
   acq_regs_port u_port (
     .clk              (hk_clk),
     .rst_n            (hk_side_rst_n),
+    .scan_en          (scan_en),
     .core_down        (core_down_hk),
     .hk_req           (hk_req),
     .hk_we            (hk_we),
@@ -69,6 +71,7 @@ module acq_regs (
   acq_regs_file u_file (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .hk_down          (hk_down_div4),
     .port_request     (port_request),
     .port_write       (port_write),

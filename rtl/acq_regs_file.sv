@@ -1,6 +1,7 @@
 module acq_regs_file (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        hk_down,
   input  logic        port_request,
   input  logic        port_write,
@@ -58,6 +59,11 @@ module acq_regs_file (
   logic [31:0] access_write_data;
   logic table_access;
   logic [31:0] register_value;
+  logic        capture_clk;
+  logic        reply_clk;
+  logic        register_load;
+  logic        loop_register_clk;
+  logic        score_register_clk;
 
   acq_sync u_request_sync (
     .clk      (clk),
@@ -106,23 +112,12 @@ module acq_regs_file (
     if (!rst_n) begin
       state <= IDLE;
       confirm_count <= 2'd0;
-      abandoned <= 1'b0;
-      access_write <= 1'b0;
-      access_address <= 16'd0;
-      access_write_data <= 32'd0;
-      file_acknowledge <= 1'b0;
-      file_read_data <= 32'd0;
-      table_request <= 1'b0;
-      table_address <= 9'd0;
     end else begin
       case (state)
         IDLE: begin
           if (request_sync && !hk_down) begin
             state <= CONFIRM;
             confirm_count <= 2'd0;
-            access_write <= port_write;
-            access_address <= port_address;
-            access_write_data <= port_write_data;
           end
         end
         CONFIRM: begin
@@ -138,11 +133,74 @@ module acq_regs_file (
             state <= IDLE;
           end else if (!access_write && table_access) begin
             state <= TABLE;
+          end else begin
+            state <= DONE;
+          end
+        end
+        TABLE: begin
+          if (!table_request && !table_ack) begin
+            if (abandoned || hk_down) begin
+              state <= IDLE;
+            end else begin
+              state <= DONE;
+            end
+          end
+        end
+        DONE: begin
+          if (hk_down || !request_sync) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // capture, in the idle state when a request arrives
+  acq_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (!rst_n | ((state == IDLE) & request_sync)),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_write <= 1'b0;
+      access_address <= 16'd0;
+      access_write_data <= 32'd0;
+    end else if (!hk_down) begin
+      access_write <= port_write;
+      access_address <= port_address;
+      access_write_data <= port_write_data;
+    end
+  end
+
+  // reply, from the access to its end
+  acq_clock_gate u_reply_gate (
+    .clk         (clk),
+    .enable      (!rst_n | (state == PERFORM) | (state == TABLE) | (state == DONE)),
+    .test_enable (scan_en),
+    .gated_clk   (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abandoned <= 1'b0;
+      file_acknowledge <= 1'b0;
+      file_read_data <= 32'd0;
+      table_request <= 1'b0;
+      table_address <= 9'd0;
+    end else begin
+      case (state)
+        PERFORM: begin
+          if (!hk_down && !access_write && table_access) begin
             abandoned <= 1'b0;
             table_request <= 1'b1;
             table_address <= {access_address[9], access_address[7:0]};
-          end else begin
-            state <= DONE;
+          end else if (!hk_down) begin
             file_acknowledge <= 1'b1;
             file_read_data <= access_write ? 32'd0 : register_value;
           end
@@ -156,29 +214,39 @@ module acq_regs_file (
             file_read_data <= table_data;
           end
           if (!table_request && !table_ack) begin
-            if (abandoned || hk_down) begin
-              state <= IDLE;
-            end else begin
-              state <= DONE;
+            if (!(abandoned || hk_down)) begin
               file_acknowledge <= 1'b1;
             end
           end
         end
         DONE: begin
           if (hk_down || !request_sync) begin
-            state <= IDLE;
             file_acknowledge <= 1'b0;
           end
         end
-        default: begin
-          state <= IDLE;
-        end
+        default: ;
       endcase
     end
   end
 
-  // writable registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // writable registers, two banks on one enable, so a write lands at one edge
+  assign register_load = (state == PERFORM) & access_write;
+
+  acq_clock_gate u_loop_register_gate (
+    .clk         (clk),
+    .enable      (!rst_n | register_load),
+    .test_enable (scan_en),
+    .gated_clk   (loop_register_clk)
+  );
+
+  acq_clock_gate u_score_register_gate (
+    .clk         (clk),
+    .enable      (!rst_n | register_load),
+    .test_enable (scan_en),
+    .gated_clk   (score_register_clk)
+  );
+
+  always_ff @(posedge loop_register_clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
       kp_shift <= 5'd2;
@@ -188,12 +256,7 @@ module acq_regs_file (
       f_center <= 32'h0041_8937;
       f_step <= 32'h0000_1000;
       timeout <= 16'h1000;
-      count_batches <= 8'd16;
-      score_shift <= 4'd2;
-      margin <= 32'h0100_0000;
-      separation <= 32'h0000_3000;
-      lock_batches <= 8'd4;
-    end else if (state == PERFORM && access_write && !hk_down) begin
+    end else if (!hk_down) begin
       case (access_address)
         16'h0001: run <= access_write_data[0];
         16'h0010: kp_shift <= access_write_data[4:0];
@@ -203,6 +266,20 @@ module acq_regs_file (
         16'h0014: f_center <= access_write_data;
         16'h0015: f_step <= access_write_data;
         16'h0016: timeout <= access_write_data[15:0];
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge score_register_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_batches <= 8'd16;
+      score_shift <= 4'd2;
+      margin <= 32'h0100_0000;
+      separation <= 32'h0000_3000;
+      lock_batches <= 8'd4;
+    end else if (!hk_down) begin
+      case (access_address)
         16'h0017: count_batches <= access_write_data[7:0];
         16'h0018: score_shift <= access_write_data[3:0];
         16'h0019: margin <= access_write_data;

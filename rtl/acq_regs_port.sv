@@ -1,6 +1,7 @@
 module acq_regs_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        core_down,
   input  logic        hk_req,
   input  logic        hk_we,
@@ -26,6 +27,7 @@ module acq_regs_port (
   port_state_t state;
   logic [1:0] confirm_count;
   logic acknowledge_sync;
+  logic read_data_clk;
 
   acq_sync u_acknowledge_sync (
     .clk      (clk),
@@ -33,6 +35,22 @@ module acq_regs_port (
     .async_in (file_acknowledge),
     .sync_out (acknowledge_sync)
   );
+
+  // read data, taken when the acknowledge arrives
+  acq_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (!rst_n | ((state == REQUEST) & acknowledge_sync)),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hk_rdata <= 32'd0;
+    end else if (!core_down) begin
+      hk_rdata <= file_read_data;
+    end
+  end
 
   // four-phase handshake toward the register file
   // read data are taken when the acknowledge arrives, but hk_ack waits until core_down has
@@ -43,7 +61,6 @@ module acq_regs_port (
       state <= IDLE;
       confirm_count <= 2'd0;
       hk_ack <= 1'b0;
-      hk_rdata <= 32'd0;
       port_request <= 1'b0;
       port_write <= 1'b0;
       port_address <= 16'd0;
@@ -68,7 +85,6 @@ module acq_regs_port (
             state <= CONFIRM;
             confirm_count <= 2'd0;
             port_request <= 1'b0;
-            hk_rdata <= file_read_data;
           end
         end
         CONFIRM: begin

@@ -3,6 +3,7 @@ module acq_scorer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        run,
   input  logic        rec_valid [LANES],
   input  logic [63:0] rec_data [LANES],
@@ -170,6 +171,28 @@ module acq_scorer #(
   logic [2:0] table_flight;
   logic table_ready;
   logic table_idle;
+
+  // gated banks
+  logic loop_beat;
+  logic score_beat;
+  logic score_clk;
+  logic entry_clk;
+  logic entry_loop_clk;
+  logic lookup_clk;
+  logic lookup_loop_clk;
+  logic update_clk;
+  logic update_loop_clk;
+  logic write_word_clk;
+  logic read_issued;
+  logic read_word_clk;
+  logic parameters_clk;
+  logic lead_clk;
+  logic challenger_clk;
+  logic decision_clk;
+  logic count_clk;
+  logic survivor_clk;
+  logic survivor_time_clk;
+  logic table_data_clk;
 
   // start of an acquisition
   always_ff @(posedge clk or negedge rst_n) begin
@@ -357,61 +380,102 @@ module acq_scorer #(
   assign beat_index = 8'(int'(beat_tag[5:3]) * 4 * LANES + int'(beat_lane) * 4 + int'(beat_tag[2:1]));
 
   // record assembly
+  assign loop_beat = beat_valid && beat_tag[0] && !start;
+  assign score_beat = beat_valid && !beat_tag[0] && !start;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       score_held <= 1'b0;
-      score_index <= 8'd0;
-      score_variance <= 32'd0;
-      score_signal <= 16'd0;
-      score_background <= 16'd0;
     end else if (start) begin
       score_held <= 1'b0;
     end else if (beat_valid) begin
       score_held <= !beat_tag[0];
-      if (!beat_tag[0]) begin
-        score_index <= beat_index;
-        score_variance <= beat_data[63:32];
-        score_signal <= beat_data[31:16];
-        score_background <= beat_data[15:0];
-      end
+    end
+  end
+
+  acq_clock_gate u_score_gate (
+    .clk         (clk),
+    .enable      (!rst_n | score_beat),
+    .test_enable (scan_en),
+    .gated_clk   (score_clk)
+  );
+
+  always_ff @(posedge score_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      score_index <= 8'd0;
+      score_variance <= 32'd0;
+      score_signal <= 16'd0;
+      score_background <= 16'd0;
+    end else begin
+      score_index <= beat_index;
+      score_variance <= beat_data[63:32];
+      score_signal <= beat_data[31:16];
+      score_background <= beat_data[15:0];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= 1'b0;
+    end else if (start) begin
+      entry_valid <= 1'b0;
+    end else if (beat_valid && beat_tag[0]) begin
+      entry_valid <= 1'b1;
+    end else if (issue) begin
+      entry_valid <= 1'b0;
+    end
+  end
+
+  acq_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (!rst_n | loop_beat),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
       entry_index <= 8'd0;
       entry_variance <= 32'd0;
       entry_signal <= 16'd0;
       entry_background <= 16'd0;
-      entry_phase <= 32'd0;
-      entry_frequency <= 32'd0;
       entry_first <= 1'b0;
       entry_last <= 1'b0;
       entry_initial <= 1'b0;
-      record_number <= 8'd0;
-      initial_batch <= 1'b1;
-    end else if (start) begin
-      entry_valid <= 1'b0;
-      record_number <= 8'd0;
-      initial_batch <= 1'b1;
-    end else if (beat_valid && beat_tag[0]) begin
-      entry_valid <= 1'b1;
+    end else begin
       entry_index <= score_index;
       entry_variance <= score_variance;
       entry_signal <= score_signal;
       entry_background <= score_background;
-      entry_phase <= beat_data[63:32];
-      entry_frequency <= beat_data[31:0];
       entry_first <= (record_number == 8'd0);
       entry_last <= (record_number == 8'd255);
       entry_initial <= initial_batch;
+    end
+  end
+
+  acq_clock_gate u_entry_loop_gate (
+    .clk         (clk),
+    .enable      (!rst_n | start | loop_beat),
+    .test_enable (scan_en),
+    .gated_clk   (entry_loop_clk)
+  );
+
+  always_ff @(posedge entry_loop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_phase <= 32'd0;
+      entry_frequency <= 32'd0;
+      record_number <= 8'd0;
+      initial_batch <= 1'b1;
+    end else if (start) begin
+      record_number <= 8'd0;
+      initial_batch <= 1'b1;
+    end else begin
+      entry_phase <= beat_data[63:32];
+      entry_frequency <= beat_data[31:0];
       record_number <= record_number + 8'd1;
       if (record_number == 8'd255) begin
         initial_batch <= 1'b0;
       end
-    end else if (issue) begin
-      entry_valid <= 1'b0;
     end
   end
 
@@ -435,7 +499,6 @@ module acq_scorer #(
       memory_enable <= 1'b0;
       memory_write <= 1'b0;
       memory_address <= 8'd0;
-      write_word <= 64'd0;
     end else if (read_edge) begin
       memory_enable <= entry_valid || table_waiting;
       memory_write <= 1'b0;
@@ -444,9 +507,21 @@ module acq_scorer #(
       memory_enable <= update_valid || table_waiting;
       memory_write <= update_valid;
       memory_address <= update_valid ? update_index : table_address[8:1];
-      if (update_valid) begin
-        write_word <= {metric_next, update_signal, update_background};
-      end
+    end
+  end
+
+  acq_clock_gate u_write_word_gate (
+    .clk         (clk),
+    .enable      (!rst_n | (!read_edge & update_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (write_word_clk)
+  );
+
+  always_ff @(posedge write_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_word <= 64'd0;
+    end else begin
+      write_word <= {metric_next, update_signal, update_background};
     end
   end
 
@@ -459,7 +534,24 @@ module acq_scorer #(
     .read_data  (memory_read_data)
   );
 
+  // read data are taken in the cycle after each read, the only cycle in which the metric or
+  // a table read takes them
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+    end else begin
+      read_issued <= memory_enable && !memory_write;
+    end
+  end
+
+  acq_clock_gate u_read_word_gate (
+    .clk         (clk),
+    .enable      (!rst_n | read_issued),
+    .test_enable (scan_en),
+    .gated_clk   (read_word_clk)
+  );
+
+  always_ff @(posedge read_word_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_word <= 64'd0;
     end else begin
@@ -468,63 +560,123 @@ module acq_scorer #(
   end
 
   // record pipeline, advancing at read slots
+  // a stage's record is read only while its valid flag is set, so it loads only with a record
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_valid <= 1'b0;
-      lookup_index <= 8'd0;
-      lookup_variance <= 32'd0;
-      lookup_signal <= 16'd0;
-      lookup_background <= 16'd0;
-      lookup_phase <= 32'd0;
-      lookup_frequency <= 32'd0;
-      lookup_first <= 1'b0;
-      lookup_last <= 1'b0;
-      lookup_initial <= 1'b0;
       update_valid <= 1'b0;
-      update_index <= 8'd0;
-      update_variance <= 32'd0;
-      update_signal <= 16'd0;
-      update_background <= 16'd0;
-      update_phase <= 32'd0;
-      update_frequency <= 32'd0;
-      update_first <= 1'b0;
-      update_last <= 1'b0;
-      update_initial <= 1'b0;
     end else if (start) begin
       lookup_valid <= 1'b0;
       update_valid <= 1'b0;
     end else if (read_edge) begin
       lookup_valid <= entry_valid;
+      update_valid <= lookup_valid;
+    end
+  end
+
+  acq_clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (!rst_n | (read_edge & entry_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_clk)
+  );
+
+  acq_clock_gate u_lookup_loop_gate (
+    .clk         (clk),
+    .enable      (!rst_n | (read_edge & entry_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_loop_clk)
+  );
+
+  acq_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (!rst_n | (read_edge & lookup_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  acq_clock_gate u_update_loop_gate (
+    .clk         (clk),
+    .enable      (!rst_n | (read_edge & lookup_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (update_loop_clk)
+  );
+
+  always_ff @(posedge lookup_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_index <= 8'd0;
+      lookup_variance <= 32'd0;
+      lookup_signal <= 16'd0;
+      lookup_background <= 16'd0;
+      lookup_first <= 1'b0;
+      lookup_last <= 1'b0;
+      lookup_initial <= 1'b0;
+    end else begin
       lookup_index <= entry_index;
       lookup_variance <= entry_variance;
       lookup_signal <= entry_signal;
       lookup_background <= entry_background;
-      lookup_phase <= entry_phase;
-      lookup_frequency <= entry_frequency;
       lookup_first <= entry_first;
       lookup_last <= entry_last;
       lookup_initial <= entry_initial;
-      update_valid <= lookup_valid;
+    end
+  end
+
+  always_ff @(posedge lookup_loop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_phase <= 32'd0;
+      lookup_frequency <= 32'd0;
+    end else begin
+      lookup_phase <= entry_phase;
+      lookup_frequency <= entry_frequency;
+    end
+  end
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_index <= 8'd0;
+      update_variance <= 32'd0;
+      update_signal <= 16'd0;
+      update_background <= 16'd0;
+      update_first <= 1'b0;
+      update_last <= 1'b0;
+      update_initial <= 1'b0;
+    end else begin
       update_index <= lookup_index;
       update_variance <= lookup_variance;
       update_signal <= lookup_signal;
       update_background <= lookup_background;
-      update_phase <= lookup_phase;
-      update_frequency <= lookup_frequency;
       update_first <= lookup_first;
       update_last <= lookup_last;
       update_initial <= lookup_initial;
     end
   end
 
+  always_ff @(posedge update_loop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_phase <= 32'd0;
+      update_frequency <= 32'd0;
+    end else begin
+      update_phase <= lookup_phase;
+      update_frequency <= lookup_frequency;
+    end
+  end
+
   // parameters sampled with the first record of a batch
-  always_ff @(posedge clk or negedge rst_n) begin
+  acq_clock_gate u_parameters_gate (
+    .clk         (clk),
+    .enable      (!rst_n | (!read_edge & update_valid & update_first)),
+    .test_enable (scan_en),
+    .gated_clk   (parameters_clk)
+  );
+
+  always_ff @(posedge parameters_clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_active <= 4'd0;
       separation_active <= 32'd0;
       margin_active <= 32'd0;
       lock_active <= 8'd0;
-    end else if (!read_edge && update_valid && update_first) begin
+    end else begin
       shift_active <= score_shift;
       separation_active <= separation;
       margin_active <= margin;
@@ -556,26 +708,55 @@ module acq_scorer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lead_index <= 8'd0;
-      lead_metric <= 32'd0;
-      lead_phase <= 32'd0;
-      lead_frequency <= 32'd0;
-      lead_signal <= 16'd0;
-      lead_background <= 16'd0;
-      challenger_found <= 1'b0;
-      challenger_index <= 8'd0;
-      challenger_metric <= 32'd0;
       decide_pending <= 1'b0;
     end else if (start) begin
       decide_pending <= 1'b0;
     end else if (read_edge && update_valid) begin
+      decide_pending <= update_last;
+    end else begin
+      decide_pending <= 1'b0;
+    end
+  end
+
+  acq_clock_gate u_lead_gate (
+    .clk         (clk),
+    .enable      (!rst_n | (read_edge & update_valid & !start)),
+    .test_enable (scan_en),
+    .gated_clk   (lead_clk)
+  );
+
+  acq_clock_gate u_challenger_gate (
+    .clk         (clk),
+    .enable      (!rst_n | (read_edge & update_valid & !start)),
+    .test_enable (scan_en),
+    .gated_clk   (challenger_clk)
+  );
+
+  always_ff @(posedge lead_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lead_index <= 8'd0;
+      lead_metric <= 32'd0;
+      lead_phase <= 32'd0;
+      lead_signal <= 16'd0;
+      lead_background <= 16'd0;
+    end else if (better_lead) begin
+      lead_index <= update_index;
+      lead_metric <= record_metric;
+      lead_phase <= update_phase;
+      lead_signal <= update_signal;
+      lead_background <= update_background;
+    end
+  end
+
+  always_ff @(posedge challenger_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lead_frequency <= 32'd0;
+      challenger_found <= 1'b0;
+      challenger_index <= 8'd0;
+      challenger_metric <= 32'd0;
+    end else begin
       if (better_lead) begin
-        lead_index <= update_index;
-        lead_metric <= record_metric;
-        lead_phase <= update_phase;
         lead_frequency <= update_frequency;
-        lead_signal <= update_signal;
-        lead_background <= update_background;
       end
       if (update_first) begin
         challenger_found <= separated;
@@ -586,9 +767,6 @@ module acq_scorer #(
         challenger_index <= update_index;
         challenger_metric <= record_metric;
       end
-      decide_pending <= update_last;
-    end else begin
-      decide_pending <= 1'b0;
     end
   end
 
@@ -603,26 +781,26 @@ module acq_scorer #(
   assign handover_idle = !handover_busy && !handover_ack && !survivor_request && !survivor_pending;
   assign declare = (run_next >= lock_target) && handover_idle;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  acq_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (!rst_n | start | decide_pending),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_valid <= 1'b0;
-      previous_frequency <= 32'd0;
       run_count <= 8'd0;
       locked <= 1'b0;
       batch_count <= 32'd0;
-      best_index <= 8'd0;
-      best_metric <= 32'd0;
-      rival_found <= 1'b0;
-      rival_index <= 8'd0;
-      rival_metric <= 32'd0;
     end else if (start) begin
       previous_valid <= 1'b0;
       run_count <= 8'd0;
       locked <= 1'b0;
       batch_count <= 32'd0;
-    end else if (decide_pending) begin
+    end else begin
       previous_valid <= 1'b1;
-      previous_frequency <= lead_frequency;
       run_count <= declare ? 8'd0 : run_next;
       if (declare) begin
         locked <= 1'b1;
@@ -630,6 +808,26 @@ module acq_scorer #(
       if (batch_count != 32'hFFFF_FFFF) begin
         batch_count <= batch_count + 32'd1;
       end
+    end
+  end
+
+  acq_clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (!rst_n | (decide_pending & !start)),
+    .test_enable (scan_en),
+    .gated_clk   (decision_clk)
+  );
+
+  always_ff @(posedge decision_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_frequency <= 32'd0;
+      best_index <= 8'd0;
+      best_metric <= 32'd0;
+      rival_found <= 1'b0;
+      rival_index <= 8'd0;
+      rival_metric <= 32'd0;
+    end else begin
+      previous_frequency <= lead_frequency;
       best_index <= lead_index;
       best_metric <= lead_metric;
       rival_found <= challenger_found;
@@ -639,27 +837,54 @@ module acq_scorer #(
   end
 
   // survivor handshake, which a start does not interrupt
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the record loads in a decision cycle in which a survivor is declared
+  acq_clock_gate u_survivor_gate (
+    .clk         (clk),
+    .enable      (!rst_n | decide_pending),
+    .test_enable (scan_en),
+    .gated_clk   (survivor_clk)
+  );
+
+  acq_clock_gate u_survivor_time_gate (
+    .clk         (clk),
+    .enable      (!rst_n | decide_pending),
+    .test_enable (scan_en),
+    .gated_clk   (survivor_time_clk)
+  );
+
+  always_ff @(posedge survivor_clk or negedge rst_n) begin
     if (!rst_n) begin
-      survivor_pending <= 1'b0;
-      survivor_request <= 1'b0;
       survivor_phase <= 32'd0;
       survivor_freq <= 32'd0;
       survivor_sig <= 16'd0;
       survivor_bkg <= 16'd0;
       survivor_index <= 8'd0;
+    end else if (declare && !start) begin
+      survivor_phase <= lead_phase;
+      survivor_freq <= lead_frequency;
+      survivor_sig <= lead_signal;
+      survivor_bkg <= lead_background;
+      survivor_index <= lead_index;
+    end
+  end
+
+  always_ff @(posedge survivor_time_clk or negedge rst_n) begin
+    if (!rst_n) begin
       survivor_last <= 32'd0;
       survivor_elapsed <= 32'd0;
+    end else if (declare && !start) begin
+      survivor_last <= batch_last;
+      survivor_elapsed <= batch_elapsed;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      survivor_pending <= 1'b0;
+      survivor_request <= 1'b0;
     end else begin
       if (decide_pending && declare && !start) begin
         survivor_pending <= 1'b1;
-        survivor_phase <= lead_phase;
-        survivor_freq <= lead_frequency;
-        survivor_sig <= lead_signal;
-        survivor_bkg <= lead_background;
-        survivor_index <= lead_index;
-        survivor_last <= batch_last;
-        survivor_elapsed <= batch_elapsed;
       end else if (survivor_pending && div4_ending && !handover_ack) begin
         survivor_pending <= 1'b0;
         survivor_request <= 1'b1;
@@ -672,13 +897,27 @@ module acq_scorer #(
   // score table reads for the register file
   assign table_idle = !table_waiting && !table_ack && !table_ready && (table_flight == 3'd0);
 
+  acq_clock_gate u_table_data_gate (
+    .clk         (clk),
+    .enable      (!rst_n | table_flight[2]),
+    .test_enable (scan_en),
+    .gated_clk   (table_data_clk)
+  );
+
+  always_ff @(posedge table_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_data <= 32'd0;
+    end else begin
+      table_data <= table_address[0] ? read_word[31:0] : read_word[63:32];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_waiting <= 1'b0;
       table_flight <= 3'd0;
       table_ready <= 1'b0;
       table_ack <= 1'b0;
-      table_data <= 32'd0;
     end else begin
       table_flight <= {table_flight[1:0], table_issue};
       if (table_issue) begin
@@ -687,7 +926,6 @@ module acq_scorer #(
         table_waiting <= 1'b1;
       end
       if (table_flight[2]) begin
-        table_data <= table_address[0] ? read_word[31:0] : read_word[63:32];
         table_ready <= 1'b1;
       end else if (table_ready && div4_ending) begin
         table_ready <= 1'b0;

@@ -181,6 +181,18 @@ module acq_sequencer #(
   logic [15:0] active_window;
   logic [4:0]  active_decay;
 
+  // clocks of the gated banks
+  logic        batch_idle;
+  logic        batch_clk;
+  logic        fetch_clk;
+  logic        span_clk;
+  logic        batch_time_clk;
+  logic        batch_base_clk;
+  logic        move_clk;
+  logic        capture_clk;
+  logic        root_word_clk;
+  logic        read_clk;
+
   // broadcast tree
   logic                  parameters_load;
   logic                  root_parameters_loaded;
@@ -234,7 +246,18 @@ module acq_sequencer #(
     && window_ready && !start;
   assign next_batch_number = batch_number + 32'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // batch registers, open while the sequencer waits for a batch, since whether one is closed
+  // is ingest's count
+  assign batch_idle = !fetch_active && guard_count[6] && window_ready;
+
+  acq_clock_gate u_batch_gate (
+    .clk         (clk),
+    .enable      (!rst_n | start | divide_done | batch_idle),
+    .test_enable (scan_en),
+    .gated_clk   (batch_clk)
+  );
+
+  always_ff @(posedge batch_clk or negedge rst_n) begin
     if (!rst_n) begin
       batches_started <= 4'd0;
       batch_number <= 32'd0;
@@ -265,10 +288,17 @@ module acq_sequencer #(
   assign divide_restart = start || begin_batch || divide_done;
   assign divide_trial = {divide_remainder, divide_dividend[31]};
 
+  always_ff @(posedge batch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_divisor <= 8'd1;
+    end else if (divide_restart) begin
+      divide_divisor <= (count_batches == 8'd0) ? 8'd1 : count_batches;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       divide_dividend <= 32'd0;
-      divide_divisor <= 8'd1;
       divide_remainder <= 8'd0;
       divide_step <= 6'd0;
     end else if (divide_restart) begin
@@ -279,7 +309,6 @@ module acq_sequencer #(
       end else begin
         divide_dividend <= batch_number;
       end
-      divide_divisor <= (count_batches == 8'd0) ? 8'd1 : count_batches;
       divide_remainder <= 8'd0;
       divide_step <= 6'd0;
     end else begin
@@ -293,7 +322,7 @@ module acq_sequencer #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge batch_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_ready <= 1'b0;
       window_open <= 1'b0;
@@ -310,25 +339,39 @@ module acq_sequencer #(
   assign read_now = (word_phase == 2'd2) && fetch_active && (!capture_valid || !pending_valid)
     && !start;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge batch_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_active <= 1'b0;
       fetch_slot <= 3'd0;
       fetch_last_index <= 6'd0;
+      fetch_window <= 1'b0;
+    end else if (begin_batch) begin
+      fetch_slot <= batches_started[2:0];
+      fetch_last_index <= 6'(batch_length[batches_started[2:0]] - 7'd1);
+      fetch_window <= window_open;
+    end
+  end
+
+  // reads take the second cycle of a word
+  acq_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (!rst_n | start | batch_idle | ((word_phase == 2'd2) & fetch_active)),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_active <= 1'b0;
       fetch_index <= 6'd0;
       fetch_group <= 3'd0;
-      fetch_window <= 1'b0;
       batches_freed <= 4'd0;
     end else if (start) begin
       fetch_active <= 1'b0;
       batches_freed <= 4'd0;
     end else if (begin_batch) begin
       fetch_active <= 1'b1;
-      fetch_slot <= batches_started[2:0];
-      fetch_last_index <= 6'(batch_length[batches_started[2:0]] - 7'd1);
       fetch_index <= 6'd0;
       fetch_group <= 3'd0;
-      fetch_window <= window_open;
     end else if (read_now) begin
       if (fetch_at_last) begin
         fetch_index <= 6'd0;
@@ -347,20 +390,31 @@ module acq_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_read <= 1'b0;
+    end else begin
+      event_read <= read_now;
+    end
+  end
+
+  acq_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (!rst_n | read_now),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
       event_address <= 9'd0;
       read_first <= 1'b0;
       read_last <= 1'b0;
       read_group <= 3'd0;
       read_count_clear <= 1'b0;
     end else begin
-      event_read <= read_now;
-      if (read_now) begin
-        event_address <= {fetch_slot, fetch_index};
-        read_first <= (fetch_index == 6'd0);
-        read_last <= fetch_at_last;
-        read_group <= fetch_group;
-        read_count_clear <= (fetch_index == 6'd0) && fetch_window;
-      end
+      event_address <= {fetch_slot, fetch_index};
+      read_first <= (fetch_index == 6'd0);
+      read_last <= fetch_at_last;
+      read_group <= fetch_group;
+      read_count_clear <= (fetch_index == 6'd0) && fetch_window;
     end
   end
 
@@ -377,21 +431,28 @@ module acq_sequencer #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  acq_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (!rst_n | read_delay_second),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_data <= 32'd0;
-    end else if (read_delay_second) begin
+    end else begin
       capture_data <= event_data;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_first <= 1'b0;
       capture_last <= 1'b0;
       capture_group <= 3'd0;
       capture_count_clear <= 1'b0;
-    end else if (read_delay_second) begin
+    end else begin
       capture_first <= read_first;
       capture_last <= read_last;
       capture_group <= read_group;
@@ -433,9 +494,32 @@ module acq_sequencer #(
 
   assign delta = delta_defined ? (capture_data - delta_operand) : 32'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  acq_clock_gate u_move_gate (
+    .clk         (clk),
+    .enable      (!rst_n | move),
+    .test_enable (scan_en),
+    .gated_clk   (move_clk)
+  );
+
+  always_ff @(posedge move_clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_timestamp <= 32'd0;
+    end else begin
+      previous_timestamp <= capture_data;
+    end
+  end
+
+  // batch base and times, which move only with the first and last event of pass 0
+  acq_clock_gate u_batch_base_gate (
+    .clk         (clk),
+    .enable      (!rst_n | start
+                  | (capture_valid & !pending_valid & (capture_first | capture_last) & (capture_group == 3'd0))),
+    .test_enable (scan_en),
+    .gated_clk   (batch_base_clk)
+  );
+
+  always_ff @(posedge batch_base_clk or negedge rst_n) begin
+    if (!rst_n) begin
       batch_base <= 32'd0;
       base_valid <= 1'b0;
       any_batch <= 1'b0;
@@ -446,7 +530,6 @@ module acq_sequencer #(
       base_valid <= 1'b0;
       any_batch <= 1'b0;
     end else if (move) begin
-      previous_timestamp <= capture_data;
       if (capture_batch_first) begin
         batch_base <= current_last;
         base_valid <= any_batch;
@@ -473,7 +556,7 @@ module acq_sequencer #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge move_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_delta <= 32'd0;
       pending_first <= 1'b0;
@@ -481,7 +564,7 @@ module acq_sequencer #(
       pending_group <= 3'd0;
       pending_count_clear <= 1'b0;
       pending_batch_first <= 1'b0;
-    end else if (move) begin
+    end else begin
       pending_delta <= delta;
       pending_first <= capture_first;
       pending_last <= capture_last;
@@ -509,7 +592,14 @@ module acq_sequencer #(
 
   assign elapsed_sum = {1'b0, window_elapsed} + {1'b0, span};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  acq_clock_gate u_span_gate (
+    .clk         (clk),
+    .enable      (!rst_n | start | span_compute | span_accumulate),
+    .test_enable (scan_en),
+    .gated_clk   (span_clk)
+  );
+
+  always_ff @(posedge span_clk or negedge rst_n) begin
     if (!rst_n) begin
       span <= 32'd0;
       window_elapsed <= 32'd0;
@@ -539,7 +629,14 @@ module acq_sequencer #(
   assign emit_pass_end = word_boundary && (word_count == LAST_PAD_WORD)
     && ((emit_event && pending_last) || (pass_open && events_done));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  acq_clock_gate u_root_word_gate (
+    .clk         (clk),
+    .enable      (!rst_n | start | word_boundary),
+    .test_enable (scan_en),
+    .gated_clk   (root_word_clk)
+  );
+
+  always_ff @(posedge root_word_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_open <= 1'b0;
       events_done <= 1'b0;
@@ -574,7 +671,7 @@ module acq_sequencer #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge root_word_clk or negedge rst_n) begin
     if (!rst_n) begin
       root_kind <= KIND_IDLE;
       root_delta <= 16'd0;
@@ -644,11 +741,18 @@ module acq_sequencer #(
   end
 
   // batch time to the scorer with pass 7
-  always_ff @(posedge clk or negedge rst_n) begin
+  acq_clock_gate u_batch_time_gate (
+    .clk         (clk),
+    .enable      (!rst_n | (word_boundary & emit_pass_first & (pending_group == 3'd7) & !start)),
+    .test_enable (scan_en),
+    .gated_clk   (batch_time_clk)
+  );
+
+  always_ff @(posedge batch_time_clk or negedge rst_n) begin
     if (!rst_n) begin
       batch_last <= 32'd0;
       batch_elapsed <= 32'd0;
-    end else if (word_boundary && emit_pass_first && (pending_group == 3'd7) && !start) begin
+    end else begin
       batch_last <= current_last;
       batch_elapsed <= window_elapsed;
     end

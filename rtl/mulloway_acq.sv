@@ -155,6 +155,7 @@ module mulloway_acq #(
   acq_ingest u_ingest (
     .clk                 (div2_clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .run                 (run),
     .timeout             (timeout),
     .ts_valid            (ts_valid),
@@ -258,6 +259,7 @@ module mulloway_acq #(
   ) u_scorer (
     .clk              (div2_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .run              (run),
     .rec_valid        (rec_valid),
     .rec_data         (rec_data),
@@ -296,6 +298,7 @@ module mulloway_acq #(
   acq_handover u_handover (
     .clk              (div4_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .survivor_request (survivor_request),
     .survivor_phase   (survivor_phase),
     .survivor_freq    (survivor_freq),
@@ -316,6 +319,7 @@ module mulloway_acq #(
   );
 
   acq_regs u_regs (
+    .scan_en       (scan_en),
     .hk_clk        (hk_clk),
     .hk_side_rst_n (hk_side_rst_n),
     .core_down_hk  (core_down_hk),

@@ -25,7 +25,33 @@ module tb_gate_lane #(
   input logic        slot_seed_enable,
   input logic        decay_enable,
   input logic        window_enable,
-  input logic        gains_enable
+  input logic        gains_enable,
+  input logic        lane_start,
+  input logic        access_busy,
+  input logic        access_seed,
+  input logic        writeback_pending,
+  input logic        prefetch_pending,
+  input logic        capture_last,
+  input logic        prefetch_request,
+  input logic        signal_hit,
+  input logic        background_hit,
+  input logic [30:0] square,
+  input logic [30:0] next_square,
+  input logic        window_loaded,
+  input logic        seed_loading,
+  input logic        seed_ready,
+  input logic [2:0]  seed_steps_left,
+  input logic        seed_advance,
+  input logic        flush_pending,
+  input logic [3:0]  pending,
+  input logic        stage_a_enable,
+  input logic        stage_b_enable,
+  input logic        read_word_enable,
+  input logic        memory_port_enable,
+  input logic        access_enable,
+  input logic        square_enable,
+  input logic        control_enable,
+  input logic        seed_control_enable
 );
 
   import tb_gate_tally::*;
@@ -38,6 +64,14 @@ module tb_gate_lane #(
   localparam int GROUP_SEED_GATE = 22;
   localparam int SLOT_SEED_GATE = 23;
   localparam int PARAMETER_GATE = 24;
+  localparam int STAGE_A_GATE = 27;
+  localparam int STAGE_B_GATE = 28;
+  localparam int READ_WORD_GATE = 29;
+  localparam int MEMORY_PORT_GATE = 30;
+  localparam int ACCESS_GATE = 31;
+  localparam int SQUARE_GATE = 32;
+  localparam int CONTROL_GATE = 33;
+  localparam int SEED_CONTROL_GATE = 34;
 
   localparam int WORDS_PER_PASS = 16;
   localparam int BEATS_PER_PASS = 8;
@@ -50,6 +84,12 @@ module tb_gate_lane #(
   localparam int RECORD_WINDOW = 12;
   localparam int READ_LATENCY = 4;
   localparam int PARAMETER_WINDOW = 4;
+
+  // what the square holds: the square of a word without an event, of a background event
+  // or of a signal event
+  localparam int KIND_NONE = 0;
+  localparam int KIND_BACKGROUND = 1;
+  localparam int KIND_SIGNAL = 2;
 
   string lane;
   string prefix;
@@ -71,6 +111,14 @@ module tb_gate_lane #(
     declare(BASE + PARAMETER_GATE, {prefix, ".u_decay_gate"}, 5);
     declare(BASE + PARAMETER_GATE + 1, {prefix, ".u_window_gate"}, 16);
     declare(BASE + PARAMETER_GATE + 2, {prefix, ".u_gains_gate"}, 10);
+    declare(BASE + STAGE_A_GATE, {prefix, ".u_stage_a_gate"}, 25);
+    declare(BASE + STAGE_B_GATE, {prefix, ".u_stage_b_gate"}, 51);
+    declare(BASE + READ_WORD_GATE, {prefix, ".u_read_word_gate"}, 32);
+    declare(BASE + MEMORY_PORT_GATE, {prefix, ".u_memory_port_gate"}, 25);
+    declare(BASE + ACCESS_GATE, {prefix, ".u_access_gate"}, 29);
+    declare(BASE + SQUARE_GATE, {prefix, ".u_update.u_square_gate"}, 31);
+    declare(BASE + CONTROL_GATE, {prefix, ".u_records.u_control_gate"}, 12);
+    declare(BASE + SEED_CONTROL_GATE, {prefix, ".u_seed.u_control_gate"}, 10);
   end
 
   // a gate is open in a cycle whose enable is high in capture
@@ -89,6 +137,24 @@ module tb_gate_lane #(
   assign group_seed_open = group_seed_enable && !scan_en;
   assign slot_seed_open = slot_seed_enable && !scan_en;
   assign parameter_open = {gains_enable, window_enable, decay_enable} & {3{!scan_en}};
+
+  logic stage_a_open;
+  logic stage_b_open;
+  logic read_word_open;
+  logic memory_port_open;
+  logic access_open;
+  logic square_open;
+  logic control_open;
+  logic seed_control_open;
+
+  assign stage_a_open = stage_a_enable && !scan_en;
+  assign stage_b_open = stage_b_enable && !scan_en;
+  assign read_word_open = read_word_enable && !scan_en;
+  assign memory_port_open = memory_port_enable && !scan_en;
+  assign access_open = access_enable && !scan_en;
+  assign square_open = square_enable && !scan_en;
+  assign control_open = control_enable && !scan_en;
+  assign seed_control_open = seed_control_enable && !scan_en;
 
   // state of the checks, all cleared by the core reset
   // the checks start once the core reset has acted, since the bench may begin from an
@@ -115,6 +181,23 @@ module tb_gate_lane #(
   int     group_seed_count;
   int     parameter_age;
   int     parameter_count [3];
+  bit     stage_a_before;
+  bit     read_before;
+  bit     read_before_2;
+  bit     memory_before;
+  bit     port_open_before;
+  bit     start_last;
+  bit     port_read_before_2;
+  bit     window_fresh;
+  int     square_kind;
+
+  function automatic bit seed_write_now(input logic [15:0] words);
+    bit found = 1'b0;
+    for (int slot = 0; slot < 4; slot++) begin
+      found |= (words == (16'h000F << (4 * slot)));
+    end
+    return found;
+  endfunction
 
   function automatic string word_list(input int count [16], input int expected, input bit at_most);
     string text = "";
@@ -136,6 +219,7 @@ module tb_gate_lane #(
     bit     batch_first_word;
     bit     memory_read;
     bit     memory_written;
+    int     word_kind;
     bit     popped;
     bit     new_beat;
     int     bound;
@@ -162,6 +246,15 @@ module tb_gate_lane #(
       group_seed_count = 0;
       parameter_age = -1;
       parameter_count = '{default: 0};
+      stage_a_before = 1'b0;
+      read_before = 1'b0;
+      read_before_2 = 1'b0;
+      memory_before = 1'b0;
+      port_open_before = 1'b0;
+      start_last = 1'b0;
+      port_read_before_2 = 1'b0;
+      window_fresh = 1'b0;
+      square_kind = KIND_NONE;
       reset_seen = 1'b1;
     end else if (reset_seen) begin
       cycle++;
@@ -173,18 +266,26 @@ module tb_gate_lane #(
       end
 
       for (int slot = 0; slot < 4; slot++) begin
-        opens[BASE + SLOT_GATE + slot] += slot_open[slot];
+        open_gate(BASE + SLOT_GATE + slot, LANE_INDEX, slot_open[slot]);
       end
-      opens[BASE + HEAD_GATE] += head_open;
+      open_gate(BASE + HEAD_GATE, LANE_INDEX, head_open);
       for (int word = 0; word < 16; word++) begin
-        opens[BASE + PREFETCH_GATE + word] += prefetch_open[word];
+        open_gate(BASE + PREFETCH_GATE + word, LANE_INDEX, prefetch_open[word]);
       end
-      opens[BASE + WRITE_DATA_GATE] += write_data_open;
-      opens[BASE + GROUP_SEED_GATE] += group_seed_open;
-      opens[BASE + SLOT_SEED_GATE] += slot_seed_open;
+      open_gate(BASE + WRITE_DATA_GATE, LANE_INDEX, write_data_open);
+      open_gate(BASE + GROUP_SEED_GATE, LANE_INDEX, group_seed_open);
+      open_gate(BASE + SLOT_SEED_GATE, LANE_INDEX, slot_seed_open);
       for (int copy = 0; copy < 3; copy++) begin
-        opens[BASE + PARAMETER_GATE + copy] += parameter_open[copy];
+        open_gate(BASE + PARAMETER_GATE + copy, LANE_INDEX, parameter_open[copy]);
       end
+      open_gate(BASE + STAGE_A_GATE, LANE_INDEX, stage_a_open);
+      open_gate(BASE + STAGE_B_GATE, LANE_INDEX, stage_b_open);
+      open_gate(BASE + READ_WORD_GATE, LANE_INDEX, read_word_open);
+      open_gate(BASE + MEMORY_PORT_GATE, LANE_INDEX, memory_port_open);
+      open_gate(BASE + ACCESS_GATE, LANE_INDEX, access_open);
+      open_gate(BASE + SQUARE_GATE, LANE_INDEX, square_open);
+      open_gate(BASE + CONTROL_GATE, LANE_INDEX, control_open);
+      open_gate(BASE + SEED_CONTROL_GATE, LANE_INDEX, seed_control_open);
 
       pass_first_word = word_first && word_pass_first;
       pass_end_word = word_first && word_pass_end;
@@ -417,6 +518,86 @@ module tb_gate_lane #(
                                                   cycle, parameter_count[0], parameter_count[1], parameter_count[2]));
         end
         parameter_age = -1;
+      end
+
+      // word copies: the a stage loads at the lane's word strobes, where the leaf of the
+      // broadcast has just loaded a word, and the b stage one cycle later, which is a clk_div2
+      // edge only at a start, when the head does not load
+      expect_open(STAGE_A, lane, cycle, stage_a_open, word_first || lane_start);
+      expect_open(STAGE_B, lane, cycle, stage_b_open, stage_a_before);
+      if (stage_b_open) begin
+        if (!holds(STAGE_B, !div2_last || (start && !head_open))) begin
+          report(STAGE_B, lane, $sformatf("cycle %0d: the b stage loads at a clk_div2 edge", cycle));
+        end
+      end
+      stage_a_before = stage_a_open;
+
+      // read word: the cycle after each read at the memory, unless a start dropped the read
+      expect_open(READ_WORD, lane, cycle, read_word_open, read_before && !start_last);
+
+      // memory port: the port loads for every cycle of a memory access, and only around an
+      // access or a read's data on its way to the prefetch buffer
+      if (memory_enable || (memory_before && !memory_enable)) begin
+        if (!holds(MEMORY_PORT, port_open_before)) begin
+          report(MEMORY_PORT, lane, $sformatf("cycle %0d: the memory's port changed without its gate", cycle));
+        end
+      end
+      allow_open(MEMORY_PORT, lane, cycle - 1, port_open_before,
+                 memory_before || memory_enable || read_before_2 || port_read_before_2 || start_last);
+      if (memory_port_open && seed_write_now(prefetch_open)) begin
+        void'(holds(MEMORY_PORT, 1'b0));
+        report(MEMORY_PORT, lane, $sformatf("cycle %0d: the port opens for a seed write", cycle));
+      end
+      port_open_before = memory_port_open;
+      port_read_before_2 = read_before_2;
+      read_before_2 = read_before;
+      read_before = memory_read;
+      memory_before = memory_enable;
+      start_last = start;
+
+      // access sequencing: a start, an access in progress or waiting, or a request for one
+      expect_open(ACCESS, lane, cycle, access_open,
+                  start || access_busy || writeback_pending || prefetch_pending || capture_last || prefetch_request);
+
+      // square: it loads whenever its value changes, and otherwise only for a signal event,
+      // a change of the word's kind, or the first background event after the window copy
+      // loaded
+      if (square_open || (next_square !== square)) begin
+        if (!holds(SQUARE, square_open || (next_square === square))) begin
+          report(SQUARE, lane, $sformatf("cycle %0d: the square changes with its gate closed", cycle));
+        end
+      end
+      word_kind = signal_hit ? KIND_SIGNAL : background_hit ? KIND_BACKGROUND : KIND_NONE;
+      allow_open(SQUARE, lane, cycle, square_open,
+                 (word_kind == KIND_SIGNAL) || (word_kind != square_kind)
+                 || ((word_kind == KIND_BACKGROUND) && window_fresh));
+      if (window_loaded) begin
+        window_fresh = 1'b1;
+      end else if (square_open && background_hit) begin
+        window_fresh = 1'b0;
+      end
+      if (square_open) begin
+        square_kind = word_kind;
+      end
+
+      // record control: a flush, the capture of slot 3, or a clk_div2 edge at which a beat is
+      // put on the bus, taken, waiting or flushed
+      expect_open(RECORD_CONTROL, lane, cycle, control_open,
+                  start || capture_last
+                  || (div2_last && (flush_pending || ((!rec_valid || rec_ready) && (rec_valid || (pending != 4'd0))))));
+      if (head_open) begin
+        if (!holds(RECORD_CONTROL, control_open)) begin
+          report(RECORD_CONTROL, lane, $sformatf("cycle %0d: a beat is put on the bus without the control gate", cycle));
+        end
+      end
+
+      // seed control: a start, the lane offset count, or a seed write
+      expect_open(SEED_CONTROL, lane, cycle, seed_control_open,
+                  start || seed_loading || (!seed_ready && (seed_steps_left != 3'd0)) || seed_advance);
+      if (seed_write_now(prefetch_open)) begin
+        if (!holds(SEED_CONTROL, seed_control_open)) begin
+          report(SEED_CONTROL, lane, $sformatf("cycle %0d: a seed write without the seed control gate", cycle));
+        end
       end
 
       // a start ends every interval; the cycle's own loads belong to the interval it ends
