@@ -1051,7 +1051,7 @@ signoff: signoff-preflight
 	$(MAKE) --no-print-directory signoff-steps
 
 signoff-steps: gds views-base router-check check-floorplan check-stages reset-release clock-report model-check equiv xcheck \
-  scan-sim reset-seeds gate-activity spare-check spef-connectivity
+  scan-sim reset-seeds gate-activity release-compare release-compare-fault spare-check spef-connectivity
 	status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_150_RUN) $(SIGNOFF_FLAGS) || status=1; \
