@@ -25,7 +25,7 @@ SRAM_MODELS = $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 .PHONY: equiv xcheck scan-sim reset-seeds gate-activity verify-faults equiv-fault xcheck-fault xcheck-release-fault scan-sim-fault \
-  gate-activity-fault
+  gate-activity-fault release-compare release-compare-fault
 
 # the flow writes the chain record beside the database
 $(SCAN_RECORD): $(VERIFY_DATABASE) ;
@@ -178,7 +178,8 @@ $(POWER_TRACE) $(POWER_TRACE_LOG) &: $(POWER_BUILD)/power_trace_registers.svh $(
 # the testbench's runs once more, with a checker bound into every lane and the sequencer that
 # holds each clock gate's openings to the data flow; a run passes with exit 0 and both the
 # testbench's and the checker's pass lines
-GATE_BENCH := tb/tb_gate_tally.sv tb/tb_gate_lane.sv tb/tb_gate_sequencer.sv tb/tb_gate_activity.sv
+GATE_BENCH := tb/tb_gate_tally.sv tb/tb_gate_lane.sv tb/tb_gate_sequencer.sv tb/tb_gate_scorer.sv tb/tb_gate_ingest.sv \
+  tb/tb_gate_handover.sv tb/tb_gate_regs.sv tb/tb_gate_activity.sv
 GATE_DIR := $(CHECKS)/gate_activity
 GATE_RUNS := traffic rates overflow workload long_gap neighbours handover_hold registers reset_1 reset_2
 GATE_RUN_traffic := +test=traffic +ready=random +seed=1
@@ -214,13 +215,86 @@ gate-activity: $(RTL_FILES) $(TESTBENCH_FILES) $(GATE_BENCH) scripts/liberty_mod
 	echo "gate activity: $$(( $(words $(GATE_RUNS)) - failed )) of $(words $(GATE_RUNS)) runs passed, $$(( $$(date +%s) - start )) s"; \
 	[ $$failed -eq 0 ]
 
+# comparison with release 2.1
+# release 2.1's RTL, taken from its commit with every module renamed, runs beside this RTL on
+# the pins of the testbench's own DUT; a run passes with exit 0 and both the testbench's and the
+# comparison's pass lines. The three cases of scripts/release_cases.py add a window written
+# between batches and in a stream and a restart in traffic.
+COMPARE_BASE := 23ca9b5
+COMPARE_PREFIX := base_
+COMPARE_BENCH := tb/tb_release_compare.sv
+COMPARE_DIR := $(CHECKS)/release_compare
+COMPARE_CASES := window_change window_stream restart
+COMPARE_RUNS := $(GATE_RUNS) $(COMPARE_CASES)
+$(foreach run,$(GATE_RUNS),$(eval COMPARE_RUN_$(run) := $(GATE_RUN_$(run))))
+$(foreach case,$(COMPARE_CASES),$(eval COMPARE_RUN_$(case) = +test=$(case) +cases=$(COMPARE_DIR)/cases))
+
+# $(1) folder, $(2) RTL of this release
+define compare_bench
+rm -rf $(1) && mkdir -p $(1)/base $(COMPARE_DIR)/cases \
+&& { git cat-file -e $(COMPARE_BASE)^{commit} 2>/dev/null \
+  || { echo "release 2.1 (commit $(COMPARE_BASE)) is not in this repository, so the comparison cannot run"; exit 1; }; } \
+&& git archive $(COMPARE_BASE) rtl | tar -x -C $(1)/base \
+&& modules=$$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(1)/base/rtl/*.sv) \
+&& [ -n "$$modules" ] && sed -i $$(for module in $$modules; do printf -- '-e s/\\b%s\\b/$(COMPARE_PREFIX)%s/g ' $$module $$module; done) \
+  $(1)/base/rtl/*.sv \
+&& $(PYTHON) scripts/release_cases.py $(COMPARE_DIR)/cases > /dev/null \
+&& $(PYTHON) scripts/liberty_models.py $(STDCELL_LIBERTY) --netlist $(2) $(1)/base/rtl/*.sv -o $(1)/cells.v > /dev/null \
+&& printf '%s\n' $(1)/cells.v $(SRAM_MODELS) $(2) $(1)/base/rtl/*.sv $(TESTBENCH_FILES) $(COMPARE_BENCH) > $(1)/bench.f
+endef
+
+define compare_run
+log=$(1)/$(2).log; begin=$$(date +%s); \
+$(SIMULATE) -f $(1)/bench.f --top tb_release_compare $(COMPARE_RUN_$(2)) > $$log 2>&1; status=$$?; \
+if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && grep -q "^RELEASE COMPARE PASS" $$log; then result=pass; \
+else result="FAIL (exit $$status)"; failed=$$((failed + 1)); fi; \
+echo "$(2): $$result after $$(( $$(date +%s) - begin )) s, $$(grep -h "^release compare:" $$log)"; \
+grep -h -m 5 "ERROR" $$log;
+endef
+
+release-compare: $(RTL_FILES) $(TESTBENCH_FILES) $(COMPARE_BENCH) scripts/release_cases.py scripts/liberty_models.py
+	@$(call compare_bench,$(COMPARE_DIR)/runs,$(RTL_FILES))
+	@start=$$(date +%s); failed=0; \
+	$(foreach run,$(COMPARE_RUNS),$(call compare_run,$(COMPARE_DIR)/runs,$(run))) \
+	echo "release compare: $$(( $(words $(COMPARE_RUNS)) - failed )) of $(words $(COMPARE_RUNS)) runs passed, $$(( $$(date +%s) - start )) s"; \
+	[ $$failed -eq 0 ]
+
+# each fault must make the comparison fail: the memory port fault leaves read_valid_3 out of
+# the lane's memory port gate, the square fault keeps square_background set when the window
+# copy changes, and the record control fault is the mutant that survives the testbench with
+# the slot 3 compare of capture_last stuck at 1, here in every lane
+COMPARE_FAULTS := memory_port square record_control
+COMPARE_FAULT_FILE_memory_port := acq_lane.sv
+COMPARE_FAULT_EDIT_memory_port := s/| memory_enable | read_valid_2 | read_valid_3),/| memory_enable | read_valid_2),/
+COMPARE_FAULT_RUN_memory_port := workload
+COMPARE_FAULT_FILE_square := acq_lane_update.sv
+COMPARE_FAULT_EDIT_square := s/if (window_loaded) begin/if (1'b0) begin/
+COMPARE_FAULT_RUN_square := window_stream
+COMPARE_FAULT_FILE_record_control := acq_lane_records.sv
+COMPARE_FAULT_EDIT_record_control := s/assign capture_last = capture \&\& (capture_slot == 2'd3);/assign capture_last = capture \&\& 1'b1;/
+COMPARE_FAULT_RUN_record_control := workload
+
+define compare_fault
+rm -rf $(COMPARE_DIR)/fault_$(1)_rtl && mkdir -p $(COMPARE_DIR)/fault_$(1)_rtl \
+&& cp $(RTL_FILES) $(COMPARE_DIR)/fault_$(1)_rtl/ \
+&& sed -i "$(COMPARE_FAULT_EDIT_$(1))" $(COMPARE_DIR)/fault_$(1)_rtl/$(COMPARE_FAULT_FILE_$(1)) \
+&& if cmp -s $(filter %/$(COMPARE_FAULT_FILE_$(1)),$(RTL_FILES)) $(COMPARE_DIR)/fault_$(1)_rtl/$(COMPARE_FAULT_FILE_$(1)); then \
+  echo "the $(1) fault could not be applied"; exit 1; fi \
+&& $(call compare_bench,$(COMPARE_DIR)/fault_$(1),$(addprefix $(COMPARE_DIR)/fault_$(1)_rtl/,$(notdir $(RTL_FILES)))) \
+&& failed=0 && { $(call compare_run,$(COMPARE_DIR)/fault_$(1),$(COMPARE_FAULT_RUN_$(1))) }; \
+if [ $$failed -eq 0 ]; then echo "the $(1) fault was not found"; exit 1; else echo "the $(1) fault was found"; fi
+endef
+
+release-compare-fault: $(RTL_FILES) $(TESTBENCH_FILES) $(COMPARE_BENCH) scripts/release_cases.py scripts/liberty_models.py
+	@$(foreach fault,$(COMPARE_FAULTS),( $(call compare_fault,$(fault)) ) || exit 1;)
+
 # bad inputs
 # each check must fail here: a netlist with the reset of ho_valid tied off for equivalence and
 # the reset check, one chain given a length one too long for the scan shift, and two copies of
 # the RTL with a clock gate enable that opens too often for the gate activity
 FAULT_REGISTER := u_handover.ho_valid$$
 
-verify-faults: equiv-fault xcheck-fault xcheck-release-fault scan-sim-fault gate-activity-fault
+verify-faults: equiv-fault xcheck-fault xcheck-release-fault scan-sim-fault gate-activity-fault release-compare-fault
 
 equiv-fault: $(CHECKS)/equiv/in/reference.v $(CHECKS)/equiv/in/netlist.v tools/equiv.yaml
 	@mkdir -p $(CHECKS)/equiv_fault/in
@@ -255,12 +329,18 @@ scan-sim-fault: $(CHECKS)/scan/cells.v $(CHECKS)/scan/lengths.txt $(CHECK_NETLIS
 	then echo "the fault was not found"; exit 1; else echo "the fault was found"; fi
 
 # the prefetch fault is a mutant that survives the testbench: lane 0 loads the phase word of
-# slot 0 in all four cycles of a seed write; the slot fault keeps record slot 2's gate open
-GATE_FAULTS := prefetch slot
+# slot 0 in all four cycles of a seed write; the slot fault keeps record slot 2's gate open;
+# the read word fault keeps lane 3's read word gate open and the write word fault the
+# scorer's, where the registers hold values that nothing reads, so no port changes
+GATE_FAULTS := prefetch slot read_word write_word
 GATE_FAULT_FILE_prefetch := acq_lane.sv
 GATE_FAULT_EDIT_prefetch := s/seed_write ? (access_step\[1:0\] == 2'(slot))/seed_write ? (((LANE_INDEX == 0) \&\& (WORD == 0)) || (access_step[1:0] == 2'(slot)))/
 GATE_FAULT_FILE_slot := acq_lane_records.sv
 GATE_FAULT_EDIT_slot := s/assign slot_capture\[slot\] = capture/assign slot_capture[slot] = (slot == 2) || capture/
+GATE_FAULT_FILE_read_word := acq_lane.sv
+GATE_FAULT_EDIT_read_word := s/\.enable      (!rst_n | read_valid_2),/.enable      (!rst_n | read_valid_2 | (LANE_INDEX == 3)),/
+GATE_FAULT_FILE_write_word := acq_scorer.sv
+GATE_FAULT_EDIT_write_word := s/\.enable      (!rst_n | (!read_edge & update_valid)),/.enable      (1'b1),/
 GATE_FAULT_RUN := workload
 
 define gate_fault
