@@ -25,6 +25,40 @@ utl::info FLW 761 [format "clk_hk root: %d buffers, mean latency %.3f ns against
 
 source $::env(FLOW_DIR)/spares.tcl
 
+# scan_clk feed
+# scan_clk is no clock in the constraints that the flow builds with, so the tree builder moves
+# both root multiplexers to the middle of the die and leaves their scan_clk input on the port
+# buffer, 1.5 mm away, where the timing repairs later drove it with small repeaters (1.4 ns at
+# the slow corner on release 2.1); the feed gets a strong port buffer and a second one halfway,
+# like clk_core's root buffer, and both are held through the repairs
+set feed_pins [get_pins {u_clocks.u_core_mux.u_cell/A1 u_clocks.u_hk_mux.u_cell/A1}]
+set feed_net [get_nets -of_objects [lindex $feed_pins 0]]
+set feed_driver [get_cells -of_objects [get_pins -of_objects $feed_net -filter "direction == output"]]
+if {[llength $feed_driver] != 1 || [get_nets -of_objects [lindex $feed_pins 1]] ne $feed_net} {
+  error "scan_clk feed: the two multiplexers' A1 pins do not share one driven net"
+}
+replace_cell $feed_driver sg13g2_buf_16
+set driver_box [[sta::sta_to_db_inst $feed_driver] getBBox]
+set dbu [[ord::get_db_block] getDefUnits]
+set from_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2.0 / $dbu}]
+set from_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0 / $dbu}]
+set to_x 0.0
+set to_y 0.0
+foreach pin $feed_pins {
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  set to_x [expr {$to_x + ([$box xMin] + [$box xMax]) / 4.0 / $dbu}]
+  set to_y [expr {$to_y + ([$box yMin] + [$box yMax]) / 4.0 / $dbu}]
+}
+set feed_buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $feed_pins \
+  -location [list [expr {($from_x + $to_x) / 2}] [expr {($from_y + $to_y) / 2}]] \
+  -buffer_name scan_clk_feed -net_name scan_clk_feed]
+foreach cell [list $feed_driver $feed_buffer] {
+  [sta::sta_to_db_inst $cell] setDoNotTouch 1
+  [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]] setDoNotTouch 1
+}
+utl::info FLW 762 [format "scan_clk feed: %s from (%.1f, %.1f) to the multiplexers at (%.1f, %.1f) um, buffer halfway" \
+  [get_full_name $feed_driver] $from_x $from_y $to_x $to_y]
+
 # port budgets against the built tree
 # the constraints place each port delay at the mean clock arrival of its registers, which
 # exists only now, so they are read again before any timing repair

@@ -38,18 +38,11 @@ proc release_source {pin} {
   }
 }
 
-# loads of a net behind its buffers
+# loads of a net, once the repairs' buffers are gone; a buffer that synthesis put on a
+# release net for its logic loads is a load of its own, since the tree's buffers can only
+# take pins of the net itself
 proc release_loads {net} {
-  set loads {}
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set cell [get_cells -of_objects $pin]
-    if {[release_is_buffer $cell]} {
-      lappend loads {*}[release_loads [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
-    } else {
-      lappend loads $pin
-    }
-  }
-  return $loads
+  return [get_pins -quiet -of_objects $net -filter "direction == input"]
 }
 
 # groups of at most the fanout, split at the median of the longer side
