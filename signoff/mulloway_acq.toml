@@ -53,6 +53,11 @@ output_ns = [0.0, 20.0]
 figure = "power_mw"
 max = 120
 
+# release 2.2's gated banks: the workload power at most 90 mW
+[[goal]]
+figure = "power_mw"
+max = 90
+
 # the extra rules run on one core for over half an hour at this size; a release over
 # 10,000 cells leaves them out as well
 [decks]

@@ -64,6 +64,11 @@ min = 4.6
 figure = "power_mw"
 max = 138
 
+# release 2.2's gated banks: the workload power at most 104 mW
+[[goal]]
+figure = "power_mw"
+max = 104
+
 # the extra rules run on one core for over half an hour at this size; a release over
 # 10,000 cells leaves them out as well
 [decks]
