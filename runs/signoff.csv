@@ -9,7 +9,7 @@ mulloway_acq,hold_slack_ns,0.04871
 mulloway_acq,max_delays_ns,7.692
 mulloway_acq,multicycles,3
 mulloway_acq,period_ns,7.692
-mulloway_acq,power_mw,101.821
+mulloway_acq,power_mw,86.1876
 mulloway_acq,setup_slack_ns,1.51458
 mulloway_acq,synth_cells,101022
 mulloway_acq,timed_endpoints,105075
@@ -24,7 +24,7 @@ mulloway_acq_150,hold_slack_ns,0.04871
 mulloway_acq_150,max_delays_ns,6.667
 mulloway_acq_150,multicycles,3
 mulloway_acq_150,period_ns,6.667
-mulloway_acq_150,power_mw,117.339
+mulloway_acq_150,power_mw,99.3042
 mulloway_acq_150,setup_slack_ns,0.490339
 mulloway_acq_150,synth_cells,101022
 mulloway_acq_150,timed_endpoints,105075
