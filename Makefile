@@ -946,6 +946,167 @@ drop-shift-fractions: $(foreach fraction,$(SHIFT_FRACTIONS),$(SHIFT_FRACTION_DIR
 	  -o $(SHIFT_FRACTION_DIR)/summary.txt
 	@for corner in slow fast; do sed -n '1p;/^case/,/^verdict/p' $(SHIFT_FRACTION_DIR)/slack_0.00_$$corner.txt; done
 
+# per-cycle trace of the workload
+# a zero-delay run of the routed netlist of a sign-off run (POWER_DIR) in the testbench's
+# workload at the grade's period (DROP_PERIOD_NS) gives each cell's transitions in every
+# clk_core cycle; each transition draws the charge that the power table, the activity and the
+# Liberty give it, so each region's charge is known cycle by cycle. The worst cycles of each
+# region and of the block are solved by the drop analysis beside the average case (func). The
+# regions are those of the func case, which runs first.
+TRACE_DIR ?= build/reports/trace_$(DROP_PERIOD_NS)
+TRACE_WORST := 5
+TRACE_KEEP := 8
+TRACE_BATCH := 4
+TRACE_RUNS := traffic rates overflow long_gap neighbours handover_hold registers reset_1 reset_2
+TRACE_RUN_workload := +test=workload +measure
+TRACE_RUN_traffic := +test=traffic +ready=random +seed=1
+TRACE_RUN_rates := +test=rates
+TRACE_RUN_overflow := +test=overflow +overflow
+TRACE_RUN_long_gap := +test=long_gap
+TRACE_RUN_neighbours := +test=neighbours
+TRACE_RUN_handover_hold := +test=handover_hold
+TRACE_RUN_registers := +test=registers
+TRACE_RUN_reset_1 := +test=reset +seed=1
+TRACE_RUN_reset_2 := +test=reset +seed=2
+.PHONY: trace-cycles trace-rank drop-cycles drop-cycles-arrival trace-runs drop-runs trace-fault
+
+$(TRACE_DIR)/cells.v: $(POWER_NETLIST) scripts/cycle_trace.py scripts/liberty_models.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/cycle_trace.py models $(TYP_LIBERTY) --netlist $(POWER_NETLIST) -o $@
+
+# the regions come from the func case, which a change of the drop analysis alone runs again,
+# so the table waits for it and does not follow it
+$(TRACE_DIR)/table.tsv $(TRACE_DIR)/cycle_trace_memories.svh $(TRACE_DIR)/rates.tsv &: $(TRACE_DIR)/cells.v \
+  $(POWER_DIR)/power/instances.tsv $(DROP_ACTIVITY) scripts/cycle_trace.py scripts/power_report.py | $(DROP_DIR)/func.txt
+	$(PYTHON) scripts/cycle_trace.py table --netlist $(POWER_NETLIST) --power $(POWER_DIR)/power/instances.tsv \
+	  --activity $(DROP_ACTIVITY) --liberty $(POWER_LIBERTY) --regions $(DROP_DIR)/func_cells.tsv --models $< \
+	  --memories-out $(TRACE_DIR)/cycle_trace_memories.svh --rates-out $(TRACE_DIR)/rates.tsv -o $(TRACE_DIR)/table.tsv \
+	  > $(TRACE_DIR)/table.txt || { cat $(TRACE_DIR)/table.txt; exit 1; }
+	@cat $(TRACE_DIR)/table.txt
+
+trace-cycles: $(TRACE_DIR)/workload/summary.txt
+
+# the chosen cycles' file is written only when it changes, so that it does not follow the report
+$(TRACE_DIR)/worst_cycles.tsv: $(TRACE_DIR)/cycles.txt
+	@test -f $@ || { echo "$@ is missing, where $< exists"; exit 1; }
+
+$(TRACE_DIR)/cycles.txt: $(TRACE_DIR)/workload/summary.txt $(TRACE_DIR)/rates.tsv \
+  $(POWER_DIR)/power/instances.tsv scripts/cycle_rank.py scripts/cycle_trace.py scripts/power_report.py
+	$(PYTHON) scripts/cycle_rank.py rank --trace $(TRACE_DIR)/workload --log $(TRACE_DIR)/workload.log \
+	  --power $(POWER_DIR)/power/instances.tsv --rates $(TRACE_DIR)/rates.tsv --period-ns $(DROP_PERIOD_NS) \
+	  --count $(TRACE_WORST) --name "workload at $(DROP_PERIOD_NS) ns (make trace-rank POWER_DIR=$(POWER_DIR))" \
+	  --cycles-out $(TRACE_DIR)/worst_cycles.tsv -o $(TRACE_DIR)/cycles.txt > $(TRACE_DIR)/cycles.txt.log \
+	  || { cat $(TRACE_DIR)/cycles.txt.log; exit 1; }
+
+trace-rank: $(TRACE_DIR)/cycles.txt
+	@sed -n '/^Average/,/^memories (mW)/p;/^transitions of/p;/^regions whose cells differ/p' $<
+
+$(TRACE_DIR)/drop.txt: $(TRACE_DIR)/worst_cycles.tsv $(DROP_DIR)/func.txt $(DROP_DIR)/timing_func.tsv \
+  scripts/dynamic_drop.py flow/grid_resistance.txt $(DROP_DEF)
+	$(DROP_FUNC) --cycle-charge $(TRACE_DIR)/worst_cycles.tsv --cycle-batch $(TRACE_BATCH) \
+	  --average $(DROP_DIR)/func_regions.tsv \
+	  --name "func at $(DROP_PERIOD_NS) ns, the workload's worst traced cycles (make drop-cycles)" \
+	  --regions-out $(TRACE_DIR)/drop_regions.tsv --cells-out $(TRACE_DIR)/drop_cells.tsv \
+	  --cycles-out $(TRACE_DIR)/drop_cycles.tsv -o $@ > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+drop-cycles: $(TRACE_DIR)/drop.txt
+	@sed -n '/^Worst of the traced cycles/,/^regions over/p' $<
+
+# the same cycles with each register's data-pin charge over its data's arrival window, the
+# driving cell's output window, in place of its clock's edge
+$(TRACE_DIR)/drop_arrival.txt: $(TRACE_DIR)/worst_cycles.tsv $(DROP_DIR)/func.txt $(DROP_DIR)/timing_func.tsv \
+  scripts/dynamic_drop.py flow/grid_resistance.txt $(DROP_DEF)
+	$(DROP_FUNC) --cycle-charge $(TRACE_DIR)/worst_cycles.tsv --cycle-batch $(TRACE_BATCH) --data-pins arrival \
+	  --average $(DROP_DIR)/func_regions.tsv \
+	  --name "func at $(DROP_PERIOD_NS) ns, the workload's worst traced cycles, data pins at their data's arrival (make drop-cycles-arrival)" \
+	  --regions-out $(TRACE_DIR)/drop_arrival_regions.tsv --cells-out $(TRACE_DIR)/drop_arrival_cells.tsv \
+	  --cycles-out $(TRACE_DIR)/drop_arrival_cycles.tsv -o $@ > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+drop-cycles-arrival: $(TRACE_DIR)/drop_arrival.txt
+	@sed -n '/^Worst of the traced cycles/,/^regions over/p' $<
+
+# the other testbench runs, each cycle's charge by region against the workload's worst
+$(TRACE_DIR)/runs.txt: $(foreach run,$(TRACE_RUNS),$(TRACE_DIR)/$(run)/summary.txt) $(TRACE_DIR)/workload/summary.txt \
+  scripts/cycle_rank.py scripts/cycle_trace.py
+	$(PYTHON) scripts/cycle_rank.py compare --workload $(TRACE_DIR)/workload \
+	  --runs $(foreach run,$(TRACE_RUNS),$(run)=$(TRACE_DIR)/$(run)) --name "at $(DROP_PERIOD_NS) ns" -o $@
+
+trace-runs: $(TRACE_DIR)/runs.txt
+
+# a run whose worst cycle draws more than the workload's in a region has its own worst cycles
+# solved; TRACE_SOLVED_RUNS must name every such run of the comparison (on release 2.1 at
+# 130 MHz, every run)
+TRACE_SOLVED_RUNS := $(TRACE_RUNS)
+
+.PRECIOUS: $(TRACE_DIR)/%/ranked.txt $(TRACE_DIR)/%/worst_cycles.tsv
+
+$(TRACE_DIR)/%/worst_cycles.tsv: $(TRACE_DIR)/%/ranked.txt
+	@test -f $@ || { echo "$@ is missing, where $< exists"; exit 1; }
+
+$(TRACE_DIR)/%/ranked.txt: $(TRACE_DIR)/%/summary.txt scripts/cycle_rank.py scripts/cycle_trace.py
+	$(PYTHON) scripts/cycle_rank.py rank --trace $(TRACE_DIR)/$* --log $(TRACE_DIR)/$*.log --period-ns $(DROP_PERIOD_NS) \
+	  --count $(TRACE_WORST) --name "$* at $(DROP_PERIOD_NS) ns (make drop-runs)" \
+	  --cycles-out $(TRACE_DIR)/$*/worst_cycles.tsv -o $(TRACE_DIR)/$*/ranked.txt > $(TRACE_DIR)/$*/ranked.txt.log \
+	  || { cat $(TRACE_DIR)/$*/ranked.txt.log; exit 1; }
+
+$(TRACE_DIR)/%/drop.txt: $(TRACE_DIR)/%/worst_cycles.tsv $(DROP_DIR)/func.txt $(DROP_DIR)/timing_func.tsv \
+  scripts/dynamic_drop.py flow/grid_resistance.txt $(DROP_DEF)
+	$(DROP_FUNC) --cycle-charge $< --cycle-batch $(TRACE_BATCH) --average $(DROP_DIR)/func_regions.tsv \
+	  --name "func at $(DROP_PERIOD_NS) ns, the worst traced cycles of the run $* (make drop-runs)" \
+	  --regions-out $(@D)/drop_regions.tsv --cells-out $(@D)/drop_cells.tsv --cycles-out $(@D)/drop_cycles.tsv \
+	  -o $@ > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+drop-runs: $(TRACE_DIR)/runs.txt $(foreach run,$(TRACE_SOLVED_RUNS),$(TRACE_DIR)/$(run)/drop.txt)
+	@above=$$(sed -n "s/^runs whose worst cycle draws more than the workload's in a region: //p" $<); \
+	[ -n "$$above" ] || { echo "$<: no verdict line"; exit 1; }; \
+	for run in $$(echo $$above | tr ',' ' '); do \
+	  [ "$$run" = none ] || case " $(TRACE_SOLVED_RUNS) " in *" $$run "*) ;; \
+	    *) echo "$$run draws more than the workload in a region and is not in TRACE_SOLVED_RUNS"; exit 1;; esac; \
+	done
+	@for run in $(TRACE_SOLVED_RUNS); do echo "== $$run"; \
+	  sed -n '/^Worst of the traced cycles/,/^regions over/p' $(TRACE_DIR)/$$run/drop.txt; done
+
+# the comparison must pass on a small trace of one cell a region that matches its power table,
+# and fail on a power table whose lane 3 draws a fifth more and on a cycle table cut off in a
+# line; the files are written here, so the check runs without a sign-off run
+TRACE_FAULT := build/reports/trace_fault
+TRACE_FAULT_RANK = $(PYTHON) scripts/cycle_rank.py rank --trace $(TRACE_FAULT)/$(1) --log $(TRACE_FAULT)/bench.log \
+  --power $(TRACE_FAULT)/$(2) --rates $(TRACE_FAULT)/rates.tsv --period-ns 10 --count 1 --name $(1) \
+  --cycles-out $(TRACE_FAULT)/$(1)_worst.tsv -o $(TRACE_FAULT)/$(1).txt > $(TRACE_FAULT)/$(1).log 2>&1
+
+trace-fault: scripts/cycle_rank.py
+	rm -rf $(TRACE_FAULT) && mkdir -p $(TRACE_FAULT)/good $(TRACE_FAULT)/cut
+	echo "BENCH PASS" > $(TRACE_FAULT)/bench.log
+	printf 'first edge 5.000 ns\nend 35.000 ns\ncycles 3\nslots 8\ntransitions 30\ncomplete\n' > $(TRACE_FAULT)/good/summary.txt
+	regions="lane_0 lane_1 lane_2 lane_3 lane_4 lane_5 lane_6 lane_7 spine scorer"; \
+	{ printf 'cycle\tstart_ns'; for region in $$regions; do printf '\t%s' "$$region" | tr _ ' '; done; \
+	  printf '\tblock\tfalling\n'; \
+	  for cycle in 0 1 2 3; do printf '%s\t%s' $$cycle $$((5 + 10 * cycle)); \
+	    for region in $$regions; do printf '\t%s' $$((8 + cycle % 2)); done; printf '\t%s\t0\n' $$((80 + 10 * (cycle % 2))); done; \
+	} > $(TRACE_FAULT)/good/cycles.tsv; \
+	printf 'instance\tgroup\tmain_pc\tfalling_pc\n' > $(TRACE_FAULT)/good/cells.tsv; \
+	printf 'instance\toutput\ttransitions\n' > $(TRACE_FAULT)/good/pins.tsv; \
+	printf 'instance\toutput\tpin\trate\n' > $(TRACE_FAULT)/rates.tsv; \
+	printf 'cycle\tinstance\tmain_fc\tfalling_fc\n# cycle 1\n' > $(TRACE_FAULT)/good/worst.tsv; \
+	printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n' > $(TRACE_FAULT)/power.tsv; \
+	for region in $$regions; do \
+	  printf 'u_%s\t%s\t25\t0\n' $$region "$$(echo $$region | tr _ ' ')" >> $(TRACE_FAULT)/good/cells.tsv; \
+	  printf 'u_%s\t0\t3\n' $$region >> $(TRACE_FAULT)/good/pins.tsv; \
+	  printf 'u_%s\t0\tY\t1e+08\n' $$region >> $(TRACE_FAULT)/rates.tsv; \
+	  printf '1\tu_%s\t9000\t0\n' $$region >> $(TRACE_FAULT)/good/worst.tsv; \
+	  printf 'u_%s\tsg13g2_inv_1\t0.001\t0\t0\t0.001\n' $$region >> $(TRACE_FAULT)/power.tsv; \
+	done
+	$(call TRACE_FAULT_RANK,good,power.tsv) || { cat $(TRACE_FAULT)/good.log; echo "the check fails on a good trace"; exit 1; }
+	awk -F '\t' -v OFS='\t' '$$1 == "u_lane_3" {$$3 = $$3 * 1.2} {print}' $(TRACE_FAULT)/power.tsv > $(TRACE_FAULT)/changed.tsv
+	cp -r $(TRACE_FAULT)/good $(TRACE_FAULT)/power
+	if $(call TRACE_FAULT_RANK,power,changed.tsv); then echo "the changed power table was not found"; exit 1; fi
+	grep "^lane 3 .*DIFFERS" $(TRACE_FAULT)/power.txt
+	cp $(TRACE_FAULT)/good/* $(TRACE_FAULT)/cut/
+	head -c $$(( $$(stat -c %s $(TRACE_FAULT)/good/cycles.tsv) - 20 )) $(TRACE_FAULT)/good/cycles.tsv > $(TRACE_FAULT)/cut/cycles.tsv
+	if $(call TRACE_FAULT_RANK,cut,power.tsv); then echo "the cut trace was not found"; exit 1; fi
+	grep "ends inside a line" $(TRACE_FAULT)/cut.log
+	@echo "the faults were found"
+
 # current at the supply pins and decap by region, for the chip's own dynamic drop analysis
 DROP_DIR_130 := build/reports/drop_$(GRADE_PERIOD_130)
 DROP_DIR_150 := build/reports/drop_$(GRADE_PERIOD_150)

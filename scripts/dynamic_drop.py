@@ -20,6 +20,7 @@ import time
 import zlib
 from collections import defaultdict
 from pathlib import Path
+from types import SimpleNamespace
 
 import numpy as np
 import scipy.sparse as sparse
@@ -654,6 +655,16 @@ def main():
                              "(sign-off's activity file) draw a full cycle's clock charge")
     parser.add_argument("--shift-toggles", type=float, default=0.5,
                         help="shift: the flip-flops' toggles a cycle, and the most that a logic output makes")
+    parser.add_argument("--cycle-charge", metavar="CHARGES",
+                        help="func: solve traced cycles, each cell's and memory's charge in each (scripts/cycle_rank.py "
+                             "rank) in place of the workload's average")
+    parser.add_argument("--cycle-batch", type=int, default=4, help="traced cycles stepped together")
+    parser.add_argument("--data-pins", choices=("clock", "arrival"), default="clock",
+                        help="traced cycles: a register's data-pin charge at its clock's edge, or over its data's "
+                             "arrival window (the driving cell's output window)")
+    parser.add_argument("--cycles-out", help="traced cycles: worst droop of each region in each cycle (TSV)")
+    parser.add_argument("--average", metavar="REGIONS",
+                        help="traced cycles: the average case's worst droop by region (--regions-out), shown beside")
     parser.add_argument("--no-decap", action="store_true", help="check: the decap cells removed")
     parser.add_argument("--cut-scale", type=float, default=1.0, help="check: every cut's resistance scaled")
     parser.add_argument("--cut-strap-um", type=float, help="check: the TopMetal1 straps nearest this x removed")
@@ -678,6 +689,275 @@ def main():
     Path(args.output).write_text("\n".join(report) + "\n")
     print("\n".join(report))
     return 0
+
+
+def read_cycle_charge(path):
+    """Each traced cycle's charge (C) by instance, at its clock's rising and falling edges."""
+    cycles = defaultdict(dict)
+    notes = {}
+    header = None
+    for number, line in lines_of(path):
+        if line.startswith("# cycle "):
+            words = line.split()
+            try:
+                notes[int(words[2])] = " ".join(words[3:])
+            except (IndexError, ValueError):
+                fail(f"{path}:{number}: line not understood: {line.rstrip()!r}")
+            continue
+        if not line.endswith("\n"):
+            fail(f"{path}:{number}: the file ends inside a line")
+        words = line.rstrip("\n").split("\t")
+        if header is None:
+            header = words
+            if words != ["cycle", "instance", "main_fc", "falling_fc"]:
+                fail(f"{path}: not a table of traced cycles")
+            continue
+        try:
+            if len(words) != 4:
+                raise ValueError
+            cycles[int(words[0])][words[1]] = (float(words[2]) * 1e-15, float(words[3]) * 1e-15)
+        except ValueError:
+            fail(f"{path}:{number}: line not understood: {line.rstrip()!r}")
+    if not cycles:
+        fail(f"{path}: no cycle")
+    if set(notes) != set(cycles):
+        fail(f"{path}: cycles without their heading line, or headings without cells")
+    return cycles, notes
+
+
+def solve_cycles(args, case):
+    """The drop over each traced cycle: a cell's charge of the cycle at its clock's rising and
+    falling edges and over its outputs' window, as the timing table places them, with the same
+    grid, capacitance and static solution as the average case; several cycles are stepped
+    together on one factorization."""
+    cycles, notes = read_cycle_charge(args.cycle_charge)
+    window, h, count, size = case.window, case.h, case.count, case.size
+    steps = int(math.ceil(window * 1e-9 / h))
+    step_ns = h * 1e9
+    index_of = {name: index for index, name in enumerate(case.cell_name)}
+    memory_of = {event[0]: position for position, event in enumerate(case.memory_events)}
+    memories = len(case.memory_events)
+
+    # injection of a cell's current and a memory's, both drawn from VDD to VSS
+    cells = np.arange(count)
+    incidence = sparse.csc_matrix((np.concatenate([-np.ones(count), np.ones(count)]),
+                                   (np.concatenate([case.pvdd, case.pvss]), np.concatenate([cells, cells]))),
+                                  shape=(size, count))
+    rows, columns, values = [], [], []
+    memory_mean = np.zeros(memories)
+    for position, (name, nodes_vdd, nodes_vss, *_rest) in enumerate(case.memory_events):
+        pv = case.network.position[case.network.offset["VDD"] + np.array(nodes_vdd)]
+        ps = case.network.position[case.network.offset["VSS"] + np.array(nodes_vss)]
+        rows += list(pv) + list(ps)
+        columns += [position] * (len(pv) + len(ps))
+        values += [-1.0 / len(pv)] * len(pv) + [1.0 / len(ps)] * len(ps)
+    memory_incidence = sparse.csc_matrix((values, (rows, columns)), shape=(size, memories))
+    for (nodes_vdd, nodes_vss), current in case.mean_memory:
+        for position, event in enumerate(case.memory_events):
+            if event[1] == nodes_vdd and event[2] == nodes_vss:
+                memory_mean[position] += current
+                break
+    static = -(incidence @ case.mean_cell) - (memory_incidence @ memory_mean)
+
+    def shares(start, end, flat):
+        """Charge of each event in each step: steps, events, fractions."""
+        duration = end - start
+        start = np.mod(start, window)
+        end = start + duration
+        first = np.floor(start / step_ns).astype(int)
+        last = np.floor(end / step_ns).astype(int)
+        spans = last - first + 1
+        event = np.repeat(np.arange(len(start)), spans)
+        step = np.repeat(first, spans) + np.arange(spans.sum()) - np.repeat(np.cumsum(spans) - spans, spans)
+        low, high = step * step_ns, (step + 1) * step_ns
+        begin, finish = start[event], end[event]
+        duration = finish - begin
+        flat_part = np.clip(np.minimum(high, finish) - np.maximum(low, begin), 0.0, None) / duration
+
+        def cumulative(t):
+            u = np.clip((t - begin) / duration, 0.0, 1.0)
+            return np.where(u <= 0.5, 2 * u * u, 1 - 2 * (1 - u) * (1 - u))
+        fraction = np.where(flat[event], flat_part, cumulative(high) - cumulative(low))
+        keep = fraction > 0
+        return step[keep] % steps, event[keep], fraction[keep]
+
+    def cycle_currents(charges):
+        """Charge drawn in each step by each cell (steps x cells) and memory (steps x memories)."""
+        starts, ends, amounts, flats, owners = [], [], [], [], []
+        memory_charge = np.zeros((steps, memories))
+        drawn = [0.0, 0.0, 0.0]
+        for name, (main, falling) in charges.items():
+            if name in memory_of:
+                _, _, _, start, end, _ = case.memory_events[memory_of[name]]
+                start = start % window
+                end = start + max(end - start, step_ns)
+                step, event, fraction = shares(np.array([start]), np.array([end]), np.array([False]))
+                np.add.at(memory_charge[:, memory_of[name]], step, fraction * (main + falling))
+                drawn[2] += main + falling
+                continue
+            # a register's data pins (named register|driver) draw at its clock's edge, or over the
+            # driver's output window when the data's arrival is asked for
+            name, _, driver = name.partition("|")
+            index = index_of.get(name)
+            entry = case.timing.get(name)
+            if index is None or entry is None:
+                fail(f"{name} draws charge in a traced cycle and is no cell of the layout with timing")
+            clocks, clock_rise, clock_fall, clock_slew, out_min, out_max, out_slew, _ = entry
+            drawn[0] += main + falling
+            arrival = case.timing.get(driver) if driver and args.data_pins == "arrival" else None
+            if arrival is not None and arrival[4] is not None and arrival[5] is not None:
+                slew = arrival[6] or 0.0
+                shapes = [(arrival[4] - slew / 2, max(arrival[5] + slew / 2, arrival[4] + 0.02), main + falling)]
+                flat = True
+            elif clocks and clock_rise is not None:
+                slew = clock_slew or 0.0
+                start = clock_rise - slew / 2
+                end = max((out_max or clock_rise) + (out_slew or 0.0) / 2, start + max(slew, 0.02))
+                if clock_fall is None:
+                    main, falling = main + falling, 0.0
+                shapes = [(start, end, main)]
+                if falling > 0:
+                    fall_start = clock_fall - slew / 2
+                    shapes.append((fall_start, fall_start + (end - start), falling))
+                    drawn[1] += falling
+                flat = False
+            elif out_min is not None and out_max is not None:
+                slew = out_slew or 0.0
+                shapes = [(out_min - slew / 2, max(out_max + slew / 2, out_min + 0.02), main + falling)]
+                flat = True
+            else:
+                shapes = [(0.0, window, main + falling)]
+                flat = True
+            for start, end, amount in shapes:
+                if amount > 0:
+                    starts.append(start)
+                    ends.append(start + max(end - start, args.time_step_ps * 1e-3))
+                    amounts.append(amount)
+                    flats.append(flat)
+                    owners.append(index)
+        step, event, fraction = shares(np.array(starts), np.array(ends), np.array(flats, dtype=bool))
+        charge = sparse.csr_matrix((fraction * np.array(amounts)[event], (step, np.array(owners)[event])),
+                                   shape=(steps, count))
+        return charge, memory_charge, drawn
+
+    ranked = np.array([name in case.timing for name in case.cell_name])
+    regions_array = np.array(case.cell_region)
+    members = {}
+    for region in REGION_ORDER:
+        members[region] = np.flatnonzero((regions_array == region) & ranked)
+        if len(members[region]) == 0:
+            fail(f"region {region} has no cell")
+    factor = linalg.splu(case.step_matrix, permc_spec="COLAMD")
+    order = sorted(cycles)
+    envelope = np.zeros(count)
+    envelope_time = np.zeros(count)
+    envelope_cycle = np.full(count, -1)
+    results = {}
+    for first in range(0, len(order), max(args.cycle_batch, 1)):
+        batch = order[first:first + max(args.cycle_batch, 1)]
+        width = len(batch)
+        injections, memory_draw = [], []
+        for number in batch:
+            charge, memory_charge, drawn = cycle_currents(cycles[number])
+            injections.append((incidence @ charge.T.tocsc()).tocsc() / h)
+            memory_draw.append(memory_charge / h)
+            results[number] = {"drawn": drawn}
+        state = np.zeros((size, width))
+        worst = np.zeros((count, width))
+        worst_time = np.zeros((count, width))
+        better = np.zeros((count, width), dtype=bool)
+        for step in range(steps):
+            rhs = np.empty((size, width))
+            for column in range(width):
+                rhs[:, column] = (injections[column][:, step].toarray().ravel()
+                                  + memory_incidence @ memory_draw[column][step] + static)
+            rhs += case.capacitor @ state / h
+            state = factor.solve(rhs)
+            droop = state[case.pvss] - state[case.pvdd]
+            np.greater(droop, worst, out=better)
+            np.copyto(worst, droop, where=better)
+            np.copyto(worst_time, (step + 0.5) * step_ns, where=better)
+        for column, number in enumerate(batch):
+            millivolts = worst[:, column] * 1e3
+            results[number]["regions"] = {}
+            for region in REGION_ORDER:
+                k = members[region][np.argmax(millivolts[members[region]])]
+                results[number]["regions"][region] = (millivolts[k], worst_time[k, column], k)
+            better = millivolts > envelope
+            envelope[better] = millivolts[better]
+            envelope_time[better] = worst_time[better, column]
+            envelope_cycle[better] = number
+        print(f"cycles {', '.join(map(str, batch))} solved", file=sys.stderr)
+
+    # report
+    report = [f"dynamic drop, {args.name}",
+              "written by scripts/dynamic_drop.py",
+              *case.header,
+              f"mode func; window {window:.3f} ns from the clk_core edge; time step {args.time_step_ps:g} ps; rail node "
+              f"step {args.step_um:g} um; supply {case.supply} V; budget {args.budget_mv:g} mV; pins held at the supply",
+              f"traced cycles: {len(order)} from {args.cycle_charge}, each cell's charge of the cycle at its clock's "
+              "rising and falling edges or over its outputs' window, every figure a deviation from the static solution "
+              "at the workload's average current",
+              "registers' data-pin charge: " + ("at the register's clock edge" if args.data_pins == "clock" else
+                                                 "over the driving cell's output window"),
+              "",
+              "Worst droop of each region in each cycle (mV), and the charge of the cycle (pC: cells, of it at the "
+              "falling edge, memories)",
+              f"{'cycle':>7}{'cells':>8}{'falling':>8}{'memory':>8}" + "".join(f"{region:>8}" for region in REGION_ORDER)
+              + "  worst of"]
+    cycle_lines = ["cycle\t" + "\t".join(REGION_ORDER)]
+    for number in order:
+        drawn = results[number]["drawn"]
+        figures = results[number]["regions"]
+        report.append(f"{number:>7}{drawn[0] * 1e12:>8.1f}{drawn[1] * 1e12:>8.1f}{drawn[2] * 1e12:>8.1f}"
+                      + "".join(f"{figures[region][0]:>8.2f}" for region in REGION_ORDER) + f"  {notes[number]}")
+        cycle_lines.append(f"{number}\t" + "\t".join(f"{figures[region][0]:.3f}" for region in REGION_ORDER))
+    average = {}
+    if args.average:
+        for number, line in lines_of(args.average):
+            words = line.rstrip("\n").split("\t")
+            try:
+                average[words[0]] = float(words[1])
+            except (IndexError, ValueError):
+                fail(f"{args.average}:{number}: line not understood: {line.rstrip()!r}")
+        if set(average) != set(REGION_ORDER):
+            fail(f"{args.average}: not every region")
+    report += ["",
+               "Worst of the traced cycles, cell by cell" + (f", beside the average case ({args.average})" if average
+                                                              else ""),
+               f"{'region':<8}{'cells':>7}{'worst mV':>10}{'average':>9}{'cycle':>8}{'at ns':>8}  {'worst cell':<60}"
+               f"{'x,y um':>16}  verdict"]
+    misses = []
+    region_lines = []
+    for region in REGION_ORDER:
+        k = members[region][np.argmax(envelope[members[region]])]
+        verdict = "within budget" if envelope[k] <= args.budget_mv else "over budget"
+        if envelope[k] > args.budget_mv:
+            misses.append(region)
+        x, y = case.cell_xy[k]
+        beside = f"{average[region]:>9.2f}" if average else f"{'-':>9}"
+        report.append(f"{region:<8}{len(members[region]):>7}{envelope[k]:>10.2f}{beside}{envelope_cycle[k]:>8}"
+                      f"{envelope_time[k]:>8.3f}  {case.cell_name[k]:<60}{f'{x:.1f},{y:.1f}':>16}  {verdict}")
+        region_lines.append(f"{region}\t{envelope[k]:.3f}\t{envelope_time[k]:.3f}\t{case.cell_name[k]}\t{x:.1f}\t{y:.1f}"
+                            f"\t{envelope_cycle[k]}")
+    k = int(np.flatnonzero(ranked)[np.argmax(envelope[ranked])])
+    report.append(f"worst cell {case.cell_name[k]} ({case.cell_region[k]}, {case.cell_xy[k][0]:.1f},"
+                  f"{case.cell_xy[k][1]:.1f} um): {envelope[k]:.2f} mV in cycle {envelope_cycle[k]} at "
+                  f"{envelope_time[k]:.3f} ns")
+    report.append(f"cells with signal pins over the budget: {int(((envelope > args.budget_mv) & ranked).sum())} of "
+                  f"{int(ranked.sum())}")
+    report.append(f"regions over the budget: {', '.join(misses) if misses else 'none'}")
+    if args.regions_out:
+        Path(args.regions_out).write_text("\n".join(region_lines) + "\n")
+    if args.cycles_out:
+        Path(args.cycles_out).write_text("\n".join(cycle_lines) + "\n")
+    if args.cells_out:
+        with open(args.cells_out, "w") as handle:
+            handle.write("instance\tregion\tx_um\ty_um\tdroop_mv\tat_ns\tcycle\n")
+            for k in np.flatnonzero(ranked):
+                handle.write(f"{case.cell_name[k]}\t{case.cell_region[k]}\t{case.cell_xy[k][0]:.2f}\t"
+                             f"{case.cell_xy[k][1]:.2f}\t{envelope[k]:.3f}\t{envelope_time[k]:.3f}\t{envelope_cycle[k]}\n")
+    return report
 
 
 def analyse(args):
@@ -995,6 +1275,22 @@ def analyse(args):
         np.add.at(dc_group, np.array([e[1] for e in network.pin_edges], dtype=int),
                   -np.array([e[2] for e in network.pin_edges]) * dc[np.array([e[0] for e in network.pin_edges], dtype=int)])
     mean_memory_pins = sum(current for _, current in mean_memory)
+
+    if args.cycle_charge:
+        if args.mode != "func" or args.boundary != "ideal" or args.cycles != 1 or gate_rates is not None:
+            fail("traced cycles are solved in func with the pins held and one window")
+        header = [f"layout {args.layout}; power {args.power}; timing {args.timing}",
+                  f"grid: VDD {len(vdd.layer_of)} nodes and {len(vdd.edges)} resistors, VSS {len(vss.layer_of)} nodes and "
+                  f"{len(vss.edges)} resistors; {len(network.groups)} pin groups",
+                  f"cells {count}; capacitance {cap_total * 1e9:.3f} nF, of it decap {decap_count} cells "
+                  f"{decap_total * 1e9:.3f} nF{' (decap removed)' if args.no_decap else ''}",
+                  f"static solution at the average current: VDD worst {dc_vdd.max() * 1e3:.3f} mV, VSS worst "
+                  f"{dc_vss.max() * 1e3:.3f} mV; average current {total_average * 1e3:.2f} mA"]
+        return solve_cycles(args, SimpleNamespace(
+            header=header, window=window, h=h, timing=timing, cell_name=cell_name, cell_region=cell_region,
+            cell_xy=cell_xy, count=count, pvdd=pvdd, pvss=pvss, size=size, capacitor=capacitor,
+            step_matrix=step_matrix, mean_cell=mean_cell, mean_memory=mean_memory, memory_events=memory_events,
+            network=network, supply=supply))
 
     # currents over the cycle
     steps = int(math.ceil(window * 1e-9 / h))

@@ -356,3 +356,29 @@ endef
 
 gate-activity-fault: $(RTL_FILES) $(TESTBENCH_FILES) $(GATE_BENCH) scripts/liberty_models.py
 	@$(foreach fault,$(GATE_FAULTS),( $(call gate_fault,$(fault)) ) || exit 1;)
+
+# cycle trace
+# the routed netlist in the trace's bench with the traced cell models, the memory monitors and
+# the C++ harness that adds up each cycle's charge; each run passes with exit 0, the testbench's
+# pass line and the harness's mark that it saw the end
+CYCLE_TRACE_BENCH := tb/tb_cycle_trace.sv
+CYCLE_TRACE_HARNESS := tb/cycle_trace.cpp
+CYCLE_TRACE_JOBS := 4
+
+$(TRACE_DIR)/obj/trace: $(TRACE_DIR)/cells.v $(TRACE_DIR)/cycle_trace_memories.svh $(POWER_NETLIST) $(TESTBENCH_FILES) \
+  $(CYCLE_TRACE_BENCH) $(CYCLE_TRACE_HARNESS)
+	rm -rf $(TRACE_DIR)/obj
+	$(SIMULATOR_EXE) verilate --cc --exe --build --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(CYCLE_TRACE_JOBS) --Mdir $(TRACE_DIR)/obj \
+	  --prefix Vtrace --top-module tb_cycle_trace -o trace +incdir+$(TRACE_DIR) $(TRACE_DIR)/cells.v $(SRAM_MODELS) \
+	  $(POWER_NETLIST) $(TESTBENCH_FILES) $(CYCLE_TRACE_BENCH) $(abspath $(CYCLE_TRACE_HARNESS)) \
+	  > $(TRACE_DIR)/build.log 2>&1 || { tail -20 $(TRACE_DIR)/build.log; exit 1; }
+
+$(TRACE_DIR)/%/summary.txt: $(TRACE_DIR)/obj/trace $(TRACE_DIR)/table.tsv $(wildcard tests/cases/*.hex)
+	rm -rf $(@D) && mkdir -p $(@D)
+	start=$$(date +%s); \
+	$(STEP_TIME) -o $(@D).time $< +verilator+seed+1 $(TRACE_RUN_$*) +period_ns=$(DROP_PERIOD_NS) \
+	  +cycle_table=$(TRACE_DIR)/table.tsv +cycle_output=$(@D) +cycle_keep=$(TRACE_KEEP) > $(@D).log 2>&1; status=$$?; \
+	grep -h "^workload window\|^trace window\|^BENCH\|ERROR" $(@D).log; \
+	echo "cycle trace $*: exit $$status after $$(( $$(date +%s) - start )) s, $$(grep -h '^cycles' $@ 2>/dev/null)"; \
+	[ $$status -eq 0 ] && grep -q "^BENCH PASS" $(@D).log && grep -q "^complete" $@ || { rm -f $@; exit 1; }
