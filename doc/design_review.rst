@@ -841,14 +841,14 @@ of release 2.1, run 26 the routed trial of the gates and run 27 the release.
        The budget is therefore judged on edges below those that the plan says the enables
        allow, and the result depends on the stimulus. No window is given for 150 MHz.
      - serious
-     - Trace every run from the reset release, through the RUN write, the guard and batch 0, at
-       both grades. Add a run that restarts during traffic with records in every scorer stage,
-       an event taken, a handover and a register reply at S + 2. Judge the budget on the worse
-       of the traced cycles and each region's worst-edge combination from "Worst edge of each
-       region". Each such combination is reachable by the plan's own argument. Alternatively,
-       show a traced run that reaches each one.
-     - per-cycle trace check; ``make drop`` at both grades; ``make gate-activity`` (worst count
-       reached per region)
+     - Partly done. The trace runs from the workload's first clk_core edge to its end (48,185
+       cycles at 130 MHz), so the reset, the RUN write, the guard and batch 0 are in it, at
+       both grades. The testbench's other runs, the two reset runs among them, are traced and
+       ranked as well (``make trace-runs``). No run restarts with records in every scorer
+       stage, and the budget is not judged on the worst-edge combinations of the specification,
+       which stay a bound. The traced worst cycle already misses the budget (run 25), so the
+       item stays open in ``signoff/pending``.
+     - ``make trace-rank``, ``make drop-cycles``, ``make trace-runs`` (runs 25 and 27)
    * - G3
      - The trace's energy model puts charge in the wrong cycles. (a) Every output transition
        gets the average energy, but a load draws charge from VDD only when it rises. A cycle in
@@ -862,13 +862,13 @@ of release 2.1, run 26 the routed trial of the gates and run 27 the release.
        whose clock rates are nearly equal, is ill-conditioned and loses each instance's own
        load.
      - moderate
-     - Count rising and falling transitions separately. Take each instance's switching charge
-       from its switching power in the table divided by its rate, and charge C x V on rises
-       only. Take internal energy from the Liberty by pin and by direction, at the instance's
-       slew and load. This covers the clock pin's rise and fall, clock to output, the data pin,
-       a clock gate's clock pin whether or not the gate opens, and a memory's read, write and
-       idle clock. Keep the fit only as a cross-check.
-     - per-cycle trace check by class (G4)
+     - Partly done. Each pin of each cell draws its Liberty's mean internal energy for that pin
+       at each of its transitions, scaled per instance to sign-off's internal power, so a
+       register's data pins, a closed gate's clock pin and each instance's own load are in the
+       trace, and each memory draws its clock-pin energy for the state of its enables at each
+       edge. The switching charge is still drawn at rising and falling output transitions
+       alike, which the specification states as a limit of the method.
+     - ``make trace-rank`` (its table of energies); open for (a)
    * - G4
      - The 5% check by region cannot show that the per-cycle figure is sound. Logic energies
        are defined as the table's power divided by the table's rate, so for logic the check
@@ -881,13 +881,14 @@ of release 2.1, run 26 the routed trial of the gates and run 27 the release.
        propagated from the registers, the table holds no glitch charge either, and the check
        cannot see it.
      - moderate
-     - Check by region and by class (registers, clock gates and tree, logic, memories). Hold
-       registers and the clock to 2%, and check each memory on its own. Fail the check beyond
-       these limits. In each cycle, check that each gate's openings in the trace equal those
-       recorded by ``make gate-activity`` on the RTL. Measure glitch charge with a timed gate-
-       level simulation (typical SDF) of the five worst cycles of each region and add it to
-       those cycles. State where the logic activity of sign-off's power table comes from.
-     - per-cycle trace check
+     - Partly done. The cells' charge is held to sign-off's table by region within 5%, and the
+       rank fails beyond it (``make trace-fault`` shows it failing on a power table with lane 3
+       raised by a fifth); the memories are reported apart with both figures. No check by
+       class, no per-cycle comparison with the gate openings of ``make gate-activity`` and no
+       timed simulation of the worst cycles were run. Sign-off's power table comes from a run
+       without cell delays, so neither side holds glitch charge, which the specification now
+       says.
+     - ``make trace-rank``, ``make trace-fault``; open for the class check and glitches
    * - G5
      - A zero-delay simulation of the routed netlist orders events through the clock tree by
        the number of buffers, not by delay. Take an enable register with fewer buffers between
@@ -897,20 +898,19 @@ of release 2.1, run 26 the routed trial of the gates and run 27 the release.
        cycle or misses them. The plan does not require the trace run to pass the testbench's
        own checks.
      - moderate
-     - Simulate with a unit delay on sequential cells and clock gates, or with typical SDF.
-       Require the trace run to pass the testbench's checks and to match the per-cycle gate
-       openings of G4.
-     - per-cycle trace check
+     - Partly done: a traced run counts only when the testbench passes in it (exit 0 and its
+       pass line). The zero-delay ordering through the clock tree is not checked against a
+       timed simulation.
+     - ``make trace-cycles``; open
    * - G6
      - Cycles are ranked by each region's total charge, including logic. The droop, however, is
        set by the charge at the edge near the worst tiles, which lie beside the memories and at
        clock-buffer clusters. A cycle that combines a memory access with a local bank load can
        rank below a cycle with more logic spread over the window. It is then never solved.
      - moderate
-     - Rank cycles by the charge at the edge (registers, gates, tree, memories), both by region
-       and by 75.6 um tile. Solve the five worst cycles of each ranking, and keep every cycle
-       with a memory access among the candidates.
-     - per-cycle trace check; ``make drop``
+     - Open. Cycles are ranked by each region's total charge, with every memory access in the
+       cycle's description; no ranking by tile was run.
+     - open
    * - G7
      - The new figure of record is not estimated against the budget. Run 24 recorded 23.42 mV
        against 24 mV with every gated bank at its average charge. A traced worst cycle draws
@@ -920,11 +920,10 @@ of release 2.1, run 26 the routed trial of the gates and run 27 the release.
        about 9% more. A prefetch read clocks 870 registers and adds a memory read, and the
        first batch's seed edge clocks 958. The margin is 2.4%, and the plan names no fallback.
      - moderate
-     - Before layout, estimate each region's traced worst cycle from run 24's per-cell charges.
-       Keep the fallbacks that "Rail feeds" names ready (a second pair of Metal4 straps in each
-       pitch, a smaller charge at the edge). List any miss in ``signoff/pending`` with its
-       figure.
-     - ``make drop`` at both grades, with the figure of record and the bound beside it
+     - Answered by the trace: release 2.1's worst traced cycle puts lane cells at 31 to 44 mV
+       (run 25), over the budget, and release 2.2's is in run 27. None of the fallbacks of Rail
+       feeds was tried; the miss stays in ``signoff/pending`` with its figure.
+     - ``make drop-cycles`` (runs 25 and 27); open
    * - G8
      - The lane's window copy loads at W0 of a batch's first word. ``square_background`` is
        cleared with ``load_gains``, and the gains load at W1, so the flag stays set from W0 to
@@ -1075,12 +1074,10 @@ of release 2.1, run 26 the routed trial of the gates and run 27 the release.
    * - G21
      - ``core_rst_n`` alone in mid-traffic, and an access in the first cycle after it.
      - note
-     - Handled: Release 2.2 gates, "Resets and scan", and "Resets". The enables are low in
-       reset, the divided banks see no edge, the lanes' a stage stays closed through their
-       first edge, and a register access is captured as in release 2.1. Add the gate latches to
-       the four-state check, so that each latch output is known before the first edge out of
-       reset.
-     - four-state reset check; locked testbench reset runs
+     - Handled: Release 2.2 gates, Resets and scan, and Resets. The four-state reset check
+       passes on the RTL and the routed netlist with the new gates; the gates' latches are not
+       sampled on their own.
+     - four-state reset check (``make xcheck``); testbench reset runs
    * - G22
      - ``hk_rst_n`` alone in mid-traffic.
      - note
@@ -1090,12 +1087,12 @@ of release 2.1, run 26 the routed trial of the gates and run 27 the release.
    * - G23
      - Scan shift and capture with the new gates.
      - note
-     - Handled: "Clocks" and Release 2.2 gates, "Resets and scan". The test enable is on
-       ``scan_en``, the clocks are held low around its change, and capture follows the scanned
-       enables. A stuck-at-1 fault on a load-condition gate's enable cannot be detected,
-       because the bank's own multiplexer hides it. Run the scan shift simulation with the
-       functional enables held low, so that it shows the test enable alone opens each gate.
-     - scan shift simulation
+     - Handled: Clocks, and Release 2.2 gates, Resets and scan. The test enable is on
+       ``scan_en``, and the scan shift simulation of the routed netlist passes with every
+       chain; no run holds the functional enables low on their own. A stuck-at-1 fault on a
+       load-condition enable is not detectable by scan, since the bank's own multiplexer hides
+       it.
+     - ``make scan-sim``
    * - G24
      - Hold at the gate, including enables from other units and gates on divided clocks.
      - note
@@ -1113,8 +1110,6 @@ of release 2.1, run 26 the routed trial of the gates and run 27 the release.
    * - G26
      - Power estimate.
      - note
-     - The arithmetic checks: 102.01 - 15.8 = 86.2 mW, and 117.56 - 15.8 x 150 / 130 = 99.3 mW.
-       The savings column of the gate table sums to 15.70 mW, against 15.8 mW in "Power". The
-       column assumes ideal gates, so the estimate with real opening rates should not be
-       larger. The 90 mW goal still has about 3.7 mW of margin.
-     - sign-off power on the first layout of the release
+     - Measured: 86.19 mW at 130 MHz and 99.30 mW at 150 MHz in sign-off's power on release
+       2.2's layout (run 27), within both goals.
+     - sign-off ``power`` and ``goals`` (run 27)
