@@ -977,10 +977,11 @@ of release 2.1, run 26 the routed trial of the gates and run 27 the release.
        risk: ``u_seed.loading`` is now gated and launches the group seed sum. The plan says
        that the square's path "keeps its logic", but it says nothing about its clock.
      - moderate
-     - Measured on the routed trial at 150 MHz, slow corner: the variance class into
-       ``square_u4`` and out of it has +0.537 ns, the seed load +0.589 ns and the lane
-       recurrence +0.476 ns (run 24: +0.490 ns worst). The tree builder balanced the gated
-       registers to the leaf arrival, as the clock report shows.
+     - Measured. On the routed trial at 150 MHz (stage report, run 26) the variance class into
+       and out of ``square_u4`` has +0.537 ns, the seed load +0.589 ns and the lane recurrence
+       +0.476 ns. Sign-off's timing of the release (run 27) puts the worst path at +0.380 ns,
+       from the record control's ``index`` (now behind the control gate) to the record head,
+       0.11 ns below release 2.1's +0.490 ns; it is met.
      - ``make path-classes`` (run 26); sign-off ``slack`` at both grades (run 27)
    * - G12
      - Suppose ``core_rst_n`` falls while a read's acknowledge is still in the clk_hk
@@ -1059,9 +1060,9 @@ of release 2.1, run 26 the routed trial of the gates and run 27 the release.
        gate whose clock comes up to 1.41 ns earlier with derates. The 99 added gates may also
        push the earliest gate arrival below 0.948 ns.
      - minor
-     - The enables are timed with no exception: at 150 MHz on the routed trial the worst setup
-       slack of the block is +0.476 ns in the lane recurrence, and no gate enable is among the
-       1,252 endpoints under 1.0 ns at the slow corner.
+     - The enables are timed with no exception, and no gate enable is among the 1,252 endpoints
+       under 1.0 ns at the slow corner at 150 MHz on the routed trial; sign-off's worst setup
+       at 150 MHz is +0.380 ns (run 27), on a data path.
      - ``make path-classes`` (run 26); sign-off ``slack`` (run 27)
    * - G20
      - Gain register written during traffic.

@@ -257,26 +257,27 @@ it is 87,990 cells with 2.79 nF at the slow corner: 0.25 to 0.27 nF in each lane
 0.72 nF in the spine; with the cells that do not switch, 2.94 nF (``views/mulloway_acq_decap.tsv``).
 
 The specification budgets 24 mV for the droop at a clock edge below the block's pins (section
-Power grid and decoupling). The block's dynamic drop analysis (``make drop``, run 24) holds
-the TopMetal1 pins at the supply and finds every cell within it at both grades, at the
-clk_core edge on which clk_div2 and clk_div4 also rise, with the workload's charge: 23.42 mV
-at worst at 130 MHz and 23.26 mV at 150 MHz, in lane 0 beside its memory. Three bounds miss
-and are listed as open items of the sign-off: every clock gate open in one cycle (lanes up
-to 35.8 mV), scan shift (79 to 102 mV in the lanes with half of the flip-flops toggling, 158
-to 204 mV with all of them) and the via cuts at the metals' 125 C rise (27.7 mV). Setup and
-hold with each cell's supply lowered by its drop are met in every case at both corners
-(``make drop-timing``), with +0.038 ns of hold at the fast corner in shift with every
-flip-flop toggling.
+Power grid and decoupling). Its figure of record is now the worst cycle of a per-cycle trace
+of the workload on the routed netlist (``make drop-cycles``), with the TopMetal1 pins held at
+the supply. On release 2.2 that cycle misses the budget in the lanes (34.0 to 40.6 mV)
+and the scorer (25.7 mV) at both grades (run 27); the worst cycles are those in which all eight lane memories are accessed
+while the update pipeline loads. The workload's average cycle, at the clk_core edge on which
+clk_div2 and clk_div4 also rise, stays within it (20.41 mV at 130 MHz, 20.3 mV at 150 MHz),
+and every clock gate open in one cycle reaches 26.1 to 33.7 mV in the lanes. Setup and hold
+with each cell's supply lowered by its average-cycle and every-gate drop are met at both
+corners (``make drop-timing``). The droop stays an open item of the sign-off.
 
 For the chip's own dynamic analysis the views hold the block's current at each TopMetal1
-strap over the worst func cycle at each grade and over a shift cycle, in 20 ps steps, with
-the average included (``views/mulloway_acq_current_*.csv``, described in the views' notes).
-The peak at the VDD pins is 1.15 A at 130 MHz and 1.16 A at 150 MHz, 1.5 ns after the clock
-edge at the pin, against averages of 85 and 98 mA; in scan shift it is 3.9 A with half of
-the flip-flops toggling. The current is the workload's average cycle, so a cycle in which the
-gated banks load draws more (up to 3.0 A at the peak with every gate open). With a chip grid
-of the size that the budget leaves (5.93 ohm and 39.5 nH a strap) the block's own analysis
-gives 53.5 to 62.6 mV, which is the chip's to confirm with its own grid, package and decap.
+strap over the average func cycle at each grade and over a shift cycle, in 20 ps steps, with
+the average included (``views/mulloway_acq_current_*.csv``, described in the views' notes),
+from release 2.2's run 27. They are not yet made from the traced worst cycle. The peak at the
+VDD pins is 0.88 A at 130 MHz and 0.89 A at 150 MHz, 1.7 ns after the clock edge at the pin,
+against averages of 72 and 83 mA; in scan shift it is 4.5 A with half of the flip-flops
+toggling, with the whole clock network counted. A cycle in which the gated banks load draws
+more (3.0 A at the peak with every gate open). With a chip grid of the size that the budget
+leaves (5.93 ohm and 39.5 nH a strap) the block's own analysis of the average cycle gives
+39.3 to 49.0 mV in the lanes, which is the chip's to confirm with its own grid, package and
+decap.
 
 In scan shift every flip-flop is clocked at the same scan_clk edge, so the droop depends on
 the share of the scan flip-flops whose value changes at that edge. The share counts the

@@ -259,3 +259,33 @@ wires. Area is the placed cell area without the memories.
      - 0
      - 2,300,400 (sign-off ``cell_area_um2``, 4 digits)
      - ``24_release_2_1.rst``
+   * - 25
+     - 89232d0
+     - per-cycle trace of release 2.1 at both grades, its worst cycles' drop; scan shift by toggle share; scan_clk's feed
+     - +0.490 (150 MHz, run 24's layout)
+     - 0
+     - +0.049 (shift, fast)
+     - 0
+     - 0
+     - not measured
+     - ``25_cycle_trace.rst``
+   * - 26
+     - 6fe7a2d
+     - routed trial of release 2.2's gates and scan_clk feed; power at both grades
+     - +0.476 (stage report, 150 MHz)
+     - 0
+     - +0.068 (shift, fast)
+     - 0
+     - 0
+     - not measured
+     - ``26_gating_trial.rst``
+   * - 27
+     - 6fe7a2d
+     - ``make signoff SIGNOFF_FLAGS=--release`` of b524fd0: SIGNOFF FAIL at both grades on the power record alone; drop analysis, timing with the drop, per-cycle trace
+     - +1.396 (130 MHz); +0.380 (150 MHz)
+     - 0
+     - +0.066 (shift, fast)
+     - 0
+     - 0
+     - 2,292,400 (sign-off ``cell_area_um2``, 4 digits)
+     - ``27_release_2_2.rst``

@@ -8,16 +8,27 @@ the slot tracker. It is one flat block, `mulloway_acq`, in IHP SG13G2 with ten S
 a `clk_core` of 130 MHz or, in the faster speed grade, 150 MHz, and on-block /2 and /4
 clocks.
 
-![routed layout of release 2.1, cells coloured by unit, decap pale, spares black](runs/routed_2_1.png)
+![routed layout of release 2.2, cells coloured by unit, decap pale, spares black](runs/routed_2_2.png)
 
-The picture shows the routed layout of release 2.1: lanes 0 to 3 north and 4 to 7 south,
+The picture shows the routed layout of release 2.2: lanes 0 to 3 north and 4 to 7 south,
 each with its state memory on the die edge facing inward, the event buffer halfway up the
 west end of the spine with ingest around it, the score table at its centre with the scorer
 around it, the register file above the table's west half, the sequencer's broadcast
 registers along the lane edges, and the handover unit at the east end by its pins. Decap
 cells (pale) fill most of the free sites, and the spare-cell clusters are the black specks
 on an even grid. It was drawn by `scripts/layout_picture.py` (`make picture-routed`) from the
-routed DEF of commit 23ca9b5; `runs/routed_2_0.png` is release 2.0's.
+routed DEF of commit b524fd0 (run 27); `runs/routed_2_1.png` is release 2.1's.
+
+Release 2.2 is the candidate on main: release 2.1's function, outline, memories, pins and
+grid with 99 more clock gates in front of the register banks that reload their own value in
+most cycles (specification, Release 2.2 gates). The workload power falls from 102.01 to
+86.19 mW at 130 MHz and from 117.56 to 99.30 mW at 150 MHz. A comparison run of release
+2.1's RTL beside the new RTL (`make release-compare`) holds every output and gated register
+to release 2.1's. The flow now drives scan_clk's feed to the root multiplexers with two strong
+buffers. The droop's figure of record is now the worst cycle of a per-cycle trace of the
+workload on the routed netlist, which misses the budget (see Status). Its release run (run 27)
+gave SIGNOFF FAIL on the record check alone, since the power fell beyond the recorded figure,
+so release 2.2 is not yet signed off.
 
 Release 2.1 is release 2.0 with more feeds in its supply grid. The dynamic drop analysis of
 release 2.0 (`make drop`, run 21) put 96 cells over the 24 mV droop budget at a clock edge,
@@ -45,44 +56,48 @@ findings S1 to S21 in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets
 
-The figures come from run 24, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of
-commit 23ca9b5 (8 threads), which runs both configurations on release 2.1's layout after the
-project's own checks, unless the row names another source. Figures that do not depend on the period are
-given once.
+The figures come from run 27, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of
+commit b524fd0 (8 threads), which runs both configurations on release 2.2's layout after the
+project's own checks, unless the row names another source. Both configurations passed every
+check but `record`, whose recorded power was release 2.1's (renewed at commit 4210e82).
+Figures that do not depend on the period are given once.
 
 | target | limit, 130 MHz / 150 MHz | 130 MHz | 150 MHz | source |
 |---|---|---|---|---|
 | clk_core period | 7.692 ns / at most 6.667 ns | 7.692 ns | 6.667 ns | sign-off `goals` |
 | sustained event rate | at least 4.0 / 4.6 events/us | 4.051 | 4.674 | testbench workload run at each period |
-| workload power | at most 120 / 138 mW | 102.01 mW | 117.56 mW | sign-off `power` and `goals` |
-| setup, func, slow / typical / fast | no negative slack | +1.515 / +2.412 / +2.810 ns | +0.490 / +1.900 / +2.298 ns | sign-off `slack` |
-| hold, func, slow / typical / fast | no negative slack | +0.248 / +0.145 / +0.078 ns | +0.248 / +0.145 / +0.078 ns | sign-off `slack` |
-| setup, shift, slow / hold, shift, fast | no negative slack | +12.515 / +0.049 ns | +12.515 / +0.049 ns | sign-off `slack` |
-| recovery of the reset release, slow, lanes / spine / clk_div2 / clk_div4 | no negative slack | +4.713 / +4.406 / +4.323 / +3.842 ns | +3.689 / +3.382 / +3.298 / +2.817 ns | `make reset-release` |
-| removal, fast, lanes / spine / clk_div2 / clk_div4 / clk_hk | no negative slack | +0.578 / +0.358 / +0.737 / +0.704 / +0.502 ns | the same | `make reset-release` |
-| insertion delay, clk_core / clk_div2 / clk_div4, slow / fast | at most 3.0 ns | 2.204 / 2.203 / 2.183 ns; 1.058 / 1.029 / 1.038 ns | the same | clock report of `make views` |
-| scan_clk in scan shift, insertion / skew, slow; fast | no limit | 3.815 / 0.273 ns; 1.674 / 0.164 ns | the same | clock report |
-| skew within a domain, clk_core / clk_div2 / clk_div4, slow | at most 0.6 ns | 0.241 / 0.115 / 0.130 ns (fast 0.128 / 0.058 / 0.061) | the same | clock report |
-| skew where clk_core meets clk_div2 / clk_div4, slow / fast | at most 0.6 ns | 0.158 / 0.120 ns; 0.070 / 0.057 ns | the same | clock report |
-| static IR drop, VDD / VSS | at most 3% | 0.047% / 0.041% (fed at all strap pins) | 0.054% / 0.048% | sign-off `ir` |
+| workload power | at most 120 / 138 mW; goals 90 / 104 mW | 86.19 mW | 99.30 mW | sign-off `power` and `goals` |
+| setup, func, slow / typical / fast | no negative slack | +1.396 / +2.246 / +2.691 ns | +0.380 / +1.733 / +2.179 ns | sign-off `slack` |
+| hold, func, slow / typical / fast | no negative slack | +0.258 / +0.152 / +0.083 ns | the same | sign-off `slack` |
+| setup, shift, slow / hold, shift, fast | no negative slack | +13.611 / +0.066 ns | the same | sign-off `slack` |
+| recovery of the reset release, slow, lanes / spine / clk_div2 / clk_div4 | no negative slack | +4.810 / +4.522 / +4.288 / +3.838 ns | +3.786 / +3.497 / +3.263 / +2.813 ns | `make reset-release` |
+| removal, fast, lanes / spine / clk_div2 / clk_div4 / clk_hk | no negative slack | +0.564 / +0.576 / +0.645 / +0.704 / +0.551 ns | the same | `make reset-release` |
+| insertion delay, clk_core / clk_div2 / clk_div4, slow / fast | at most 3.0 ns | 2.587 / 2.587 / 2.562 ns; 1.191 / 1.171 / 1.123 ns | the same | clock report |
+| scan_clk in scan shift, insertion / skew, slow; fast | no limit | 2.850 / 0.279 ns; 1.391 / 0.142 ns | the same | clock report |
+| skew within a domain, clk_core / clk_div2 / clk_div4, slow | at most 0.6 ns | 0.279 / 0.162 / 0.156 ns (fast 0.142 / 0.094 / 0.075) | the same | clock report |
+| skew where clk_core meets clk_div2 / clk_div4, slow / fast | at most 0.6 ns | 0.241 / 0.217 ns; 0.074 / 0.093 ns | the same | clock report |
+| static IR drop, VDD / VSS | at most 3% | 0.079% / 0.036% (fed at all strap pins) | 0.092% / 0.042% | sign-off `ir` |
 | die area (outline goal) | at most 5,011,000 um2 | 5,010,629 um2 | the same | sign-off `goals` |
-| synthesized cells | at most 300,000 (1.5 x 200,000) | 101,022 | the same | sign-off `size` |
+| synthesized cells | at most 300,000 (1.5 x 200,000) | 99,115 | the same | sign-off `size` |
 | DRC (without extra rules), LVS, routing, antennas, gate simulation | clean | pass | pass | sign-off |
 | parasitics of every loaded net | every net | every net | every net | sign-off `parasitics` |
 | router's own rule and wiring check | no violation, ring or "Tie" joint | 0 violations, 0 rings, 0 joints, 0 opens, 0 dead ends | the same | `make router-check` |
 | global-route overflow, router violations, antennas | none | 0, 0, 0 | the same | `make check-stages` |
-| spare cells | the full plan, reach 180 um | 2,000 placed, none used; farthest logic cell 174.6 um from a full cluster | the same | `make spare-check` |
+| spare cells | the full plan, reach 180 um | 2,000 placed, none used; farthest logic cell 176.2 um from a full cluster | the same | `make spare-check` |
 | equivalence of the routed netlist with the RTL | proved | proved (exit 0) | the same | `make equiv`, sign-off `equiv` and `rtl` |
-| mutants, all modules / control logic | 26 of 30 / 14 of 20 | 27 / 15 | 27 / 15 | sign-off `mutants` |
-| coverage, lines / branches | at least 90% | 97.5% / 94.1% | 97.5% / 94.1% | sign-off `coverage` |
-| four-state reset, scan shift, random-start reset | every order, every chain, 32 seeds | pass | the same netlist | `make xcheck scan-sim reset-seeds` |
+| function against release 2.1 | every output and gated register equal | 13 of 13 runs, no difference | (130 MHz only) | `make release-compare` |
+| mutants, all modules / control logic | 26 of 30 / 14 of 20 | 26 / 16 | 26 / 16 | sign-off `mutants` |
+| coverage, lines / branches | at least 90% | 97.6% / 92.9% | 97.6% / 92.9% | sign-off `coverage` |
+| four-state reset, scan shift, random-start reset, gate activity | every order, every chain, 32 seeds, ten runs | pass | the same netlist | `make xcheck scan-sim reset-seeds gate-activity` |
 | timing model against the block | within 10 ps | pass at the layout's grade | pass | `make model-check` |
 | committed views against rebuilt ones | equal | LEF, both Liberty models and the spare list | the same | sign-off `rebuilt` |
-| droop at a clk_core edge, dynamic analysis (record) | at most 24 mV | 23.42 mV worst cell, lanes 15.3 to 23.4, spine 9.8, scorer 8.8 mV: met | 23.26 mV worst cell, lanes 15.2 to 23.3, spine 12.1, scorer 8.8 mV: met | `make drop`, run 24 |
-| droop bounds: every clock gate open / scan shift, half and all toggling | at most 24 mV | lanes 27.0 to 35.8 mV: **missed**, listed | lanes 26.9 to 35.5; 79 to 102; 158 to 204 mV: **missed**, listed | `make drop`, run 24 |
-| setup / hold with each cell's drop, worst case of all drop cases, slow and fast | no negative slack | +1.443 / +0.038 ns | +0.419 / +0.038 ns | `make drop-timing`, run 24 |
-| droop estimate (planning bound) | at most 24 mV | 134 to 142 mV lanes, 75 spine, 102 scorer | the same within 0.2 mV | `make droop` |
-| CI | under 30 minutes | 22 min 19 s at commit 54567ca, beside the drop analysis of run 24 | | CI |
+| droop at a clk_core edge, worst traced cycle of the workload (record) | at most 24 mV | release 2.1: 44.36 mV worst cell (lane 0), lanes 31.2 to 44.4, spine 20.3, scorer 21.5 mV, 891 cells over; release 2.2: 40.55 mV (lane 2), lanes 34.0 to 40.6, spine 22.6, scorer 25.7 mV, 922 cells over: **missed**, listed | release 2.1: 44.21 mV, 897 over; release 2.2: 40.41 mV, lanes 33.1 to 40.4, spine 22.5, scorer 25.7 mV, 948 over: **missed**, listed | `make drop-cycles`, runs 25 and 27 |
+| droop of the average cycle at the aligned edge (release 2.1's record case) | at most 24 mV | 20.41 mV worst cell, lanes 16.2 to 20.4, spine 8.6, scorer 7.7 mV | 20.3 mV, lanes 16.0 to 20.3, spine 9.9, scorer 7.7 mV | `make drop`, run 27 |
+| droop bounds: every clock gate open / scan shift, half and all toggling | at most 24 mV | lanes 26.2 to 33.7 mV: **missed**, listed | lanes 26.1 to 33.5; 94.2 to 101.2; 183.6 to 195.8 mV: **missed**, listed | `make drop`, run 27 |
+| scan shift toggle limit for the chip's patterns | every cell within 24 mV | 0.08 of the flip-flops (22.75 mV; the clock alone 8.5 mV) on release 2.1 | the same | `make drop-shift-fractions`, run 25 |
+| setup / hold with each cell's drop, worst of the drop cases, slow and fast | no negative slack | +1.270 / +0.074 ns | +0.246 / +0.074 ns | `make drop-timing`, run 27 |
+| droop estimate (planning bound) | at most 24 mV | 117 to 125 mV lanes, 31.7 spine, 48.0 scorer | the same within 0.2 mV | `make droop`, run 27 |
+| CI | under 30 minutes | 21 min 3 s at commit e8f52c5 | | CI |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), whose records hold excerpts of the
 reports: [runs/21_dynamic_drop.rst](runs/21_dynamic_drop.rst) (the drop analysis of release
@@ -98,30 +113,37 @@ built for the grade) and [runs/19_release_2_0_layout.rst](runs/19_release_2_0_la
 Closed:
 
 - Release 2.1 (commit 23ca9b5, run 24): SIGNOFF PASS of both configurations under the
-  release bars, 31 checks each, from a clean checkout. Its 130 MHz sign-off was ended by the
-  machine's out-of-memory killer in the recipe and passed when run again alone in the same
-  tree (see the release section).
-- The droop at a clk_core edge for the case of record: with Metal4 rail feeds the dynamic
-  drop analysis puts every cell within 24 mV at the edge on which all three clocks rise, and
-  with every memory accessed, at both grades (23.42 mV worst at 130 MHz, 23.26 mV at 150 MHz,
-  against 36.0 mV on release 2.0). The analysis, its checks, its review (findings P1 to P18 in
-  [doc/design_review.rst](doc/design_review.rst)) and the timing with the drop are in place.
-- The 150 MHz speed grade on release 2.1's layout: every target of the grade met, with
-  +0.490 ns of setup slack at the slow corner, and the 130 MHz grade's locked limits and
-  goals met on the same layout.
-- The supply current at the pins for the chip's own analysis (`make views`) and scan_clk's
-  insertion delay and skew in the clock report.
-- Releases 1.0 to 2.0 are each built at their own commit (see the release section).
+  release bars, 31 checks each.
+- Release 2.2's gating: 99 new clock gates cut the workload power to 86.19 mW at 130 MHz and
+  99.30 mW at 150 MHz (goals 90 and 104 mW), with the function held to release 2.1's by
+  `make release-compare` and every timing, clock and layout target of both grades met on the
+  routed layout (run 27), by sign-off's power figure (see the open items for the
+  memories' share that the per-cycle trace finds). The plan was reviewed before the RTL changed (findings G1 to G26
+  in [doc/design_review.rst](doc/design_review.rst)).
+- scan_clk's feed to the root multiplexers: the repairs had driven 1.5 mm of wire with a
+  buf_1 and two small inverters (1.69 ns at the slow corner before the multiplexers). The flow
+  now places two buf_16 on it, and scan_clk's insertion in shift is 2.850 ns (release 2.1:
+  3.815 ns).
+- `make signoff` checks for every tool, Python module, kit folder and the memory it needs
+  before any step (`make signoff-preflight`), and run 27 ran through in 75 minutes with a
+  peak of 32.5 GB.
+- The scan shift toggle limit for the chip's patterns: 0.08 of the flip-flops (run 25, in the
+  integration notes).
 
 Open, listed in `signoff/pending`:
 
-- `droop_at_clock_edge`, now for the worst cycle rather than the record case: with every
-  clock gate open the lanes reach 27.0 to 35.8 mV (the bound overstates the worst real cycle,
-  which needs a per-cycle trace of the workload, not analysed), scan shift 79 to 102 mV in
-  the lanes with half of the flip-flops toggling and 158 to 204 mV with all of them, and the
-  record case 27.7 mV with the via cuts raised by the metals' 125 C rise. Setup and hold with
-  each cell's drop are met in every case at both corners and grades (worst +0.038 ns of hold
-  at the fast corner in shift with every flip-flop toggling).
+- Release 2.2 is not signed off: run 27 gave SIGNOFF FAIL at both grades on the record check
+  alone, since the workload power fell below the recorded release 2.1 figure by more than 2%.
+  The record was renewed (commit 4210e82) and a release run of the renewed commit is still
+  to be made.
+- `droop_at_clock_edge`: the workload's worst traced cycle puts lane cells over the 24 mV
+  budget at both grades on release 2.1's layout (31 to 44 mV in the lanes, run 25), every such
+  cycle one in which all eight lane memories are accessed together with the update pipeline's
+  loads. On release 2.2 (run 27) the gates lower it to 34.0 to 40.6 mV in the lanes (40.55 mV
+  at 130 MHz, 40.41 mV at 150 MHz), and the scorer, whose average charge the gates halved,
+  reaches 25.7 mV in its worst cycles. The average cycle is within the
+  budget (20.4 mV), and the every-gate bound (26.1 to 33.7 mV) and scan shift above the
+  0.08 toggle share miss. Setup and hold with each cell's drop are met in every case.
 
 No locked limit was found to misstate the requirements.
 
@@ -136,35 +158,48 @@ Metal1 to Metal5.
 
 - The reset pins' own nets run from the south pins to their synchronizers through repeaters
   that the flow places along the wire, which the release trees do not cover: from `hk_rst_n`
-  to the clk_hk synchronizer at the register port, near the north edge, 20 cells, with a
-  recovery slack of +3.457 ns at 150 MHz (`make reset-release`). They carry the asynchronous
+  to the clk_hk synchronizer at the register port, near the north edge, 11 cells on release
+  2.2, with a recovery slack of +4.550 ns at 150 MHz (`make reset-release`). They carry the asynchronous
   assertion and the synchronizers' own release, which the one-period bound times.
-- scan_clk reaches the registers in scan shift 3.815 ns after its pin at the slow corner
-  (1.674 ns fast, skew 0.273 and 0.164 ns; the clock report of run 24), above the 3.0 ns
-  that the requirements set for the three related clocks. The requirements name no limit for
-  scan_clk; shift timing passes with +12.515 ns of setup slack. About 1.4 ns of it lies
-  between the scan_clk pin and the root multiplexers, whose cause was not studied.
-- No test patterns exist for release 2.1.
-- Droop at a clock edge (`signoff/pending`): the case of record is met (run 24), and the
-  every-gate bound, scan shift and the hot-cut bound miss, as the status above lists. The
-  record case's margin is 0.6 mV at 130 MHz, at lane 0's rail end beside its memory, 25 um
-  from its Metal4 feed. With the chip's grid between the pins and the supply (5.93 ohm and
-  39.5 nH a strap, no limit of its own) the figures are 53.5 to 56.9 mV at 150 MHz and 59.5
-  to 62.6 mV at 130 MHz. The analysis takes the workload's average charge; the worst real
-  cycle lies between it and the every-gate bound and was not found. The review's findings
-  P4, P7, P8, P11 and P17 (memory delays not derated, no inductance sweep, TopMetal1 held
-  along its length, ideal decap, no glitch charge) are open; the integration notes ask the
-  chip to land TopMetal2 on every TopMetal1 strap at most 200 um apart. `make droop` stays
-  as the planning bound (lanes 134 to 142 mV, worst tile 1,125 mV in the spine).
-- The drop analysis of run 24 ran in the release's tree after the release recipe was
-  stopped: the recipe at commit 23ca9b5 passed the grade's period to the analysis as the
-  layout's, which restarted synthesis (fixed at commit 54567ca).
-- No metal-only fix has been made on release 2.1. The reach of the spares rests on the
-  Liberty tables (`make spare-reach`); at 150 MHz, 1,975 setup endpoints (about 5%) have less
+- scan_clk reaches the registers in scan shift 2.850 ns after its pin at the slow corner
+  (1.391 ns fast; run 27). The requirements name no limit for scan_clk. The feed from the pin
+  to the root multiplexers takes 0.43 ns of it (`make clock-feed`).
+- No test patterns exist for release 2.2. The chip's shift patterns must keep the share of
+  flip-flops that change at a shift edge within 0.08 (run 25, integration notes).
+- Droop at a clock edge (`signoff/pending`): the worst traced cycle of the workload misses
+  the budget at both grades, in the lanes and the scorer, on release 2.2 (run 27: 40.55 mV at
+  130 MHz, 922 cells over; release 2.1 44.36 mV in run 25). Its cycles are those in which all eight
+  lane memories are accessed while the update pipeline loads; on release 2.1 (run 25) every
+  one of the worst cycles of every region had all lane memories accessed. The memory case
+  of the average-cycle analysis, which accesses every memory at once, did not move the
+  figures, and why the traced memory charge moves the lane cells so much more was not worked
+  out. No fix was tried: the specification's fallbacks (a second pair of Metal4 straps in
+  each pitch, a smaller charge at the edge) and spreading the lane memories' accesses over
+  the cycles that the function allows remain. The trace places the switching charge at
+  rising and falling transitions alike, takes no glitch charge, and ranks cycles by region,
+  not by tile (review findings G3 to G6). With the chip's grid between the pins and the
+  supply the average cycle reaches 43.6 to 49.0 mV at 130 MHz and 39.3 to 44.9 mV at
+  150 MHz. The review's findings P4, P7, P8, P11 and P17 (memory delays not derated, no
+  inductance sweep, TopMetal1 held along its length, ideal decap, no glitch charge) are open;
+  the integration notes ask the chip to land TopMetal2 on every TopMetal1 strap at most
+  200 um apart. `make droop` stays as the planning bound (lanes 117 to 125 mV).
+- The supply current views (`views/`) are made from the average cycle at the aligned edge,
+  not from the traced worst cycle, which the per-cycle analysis does not yet write as a
+  current table.
+- Release 2.2's release run (run 27) was not alone on the machine: the per-cycle analysis of
+  release 2.1 (up to 6 GB) ran beside it throughout, and sign-off's power check with
+  `--record` on the same layout ran beside its drop analysis.
+- No metal-only fix has been made on release 2.2. The reach of the spares rests on the
+  Liberty tables (`make spare-reach`); on release 2.1 at 150 MHz, 1,975 setup endpoints (about 5%) have less
   than 1.2 ns of slack at the slow corner, and a fix on one of them may need a nearer cluster
-  or an all-layer change. The farthest logic cell stands at 174.6 um of the 180 um reach.
+  or an all-layer change. The farthest logic cell stands at 176.2 um of the 180 um reach.
 - The last global route uses 55% of the Metal2 tracks and 75% of the Metal3 tracks, in place
   of 50% and 70%, which cleared a one-track overflow east of the score table.
+- Run 27's mutant draw caught 26 of 30 and 16 of 20, at the bar of 26 for all modules. Its
+  one new survivor is the lane record control's `capture_slot == 2'd3` stuck at 1 (lane 6),
+  a gate enable that opens too often and keeps `pending` and its kin in a state that release
+  2.1 does not have; `make release-compare-fault` finds it on every lane. The other seven are
+  those described below.
 - Eight mutants survive sign-off's mutant check in run 19, which caught 27 of 30 and 15 of
   20 (the draw follows the RTL, so it differs from release 1.0's, whose survivors the README
   of commit b584499 describes). Sign-off's own proof did not finish on them. Seven were
@@ -258,9 +293,18 @@ Metal1 to Metal5.
   under full load.
 - Sign-off's power figure comes from a gate-level run without cell delays, so glitch power is
   left out. The gate activity check runs on the RTL only.
-- The power report finds 18 mW more that gating could save, most of it in registers of the
-  update pipeline and the lanes' read capture that load in every cycle with repeated values
-  (`runs/11_power_report.txt`); these would need new enable logic and are not gated.
+- Sign-off's power weighs each state of a memory's enables by the product of the enables'
+  average probabilities, and the per-cycle trace, which takes each edge's state, finds the
+  memories drawing 6.52 mW instead of 1.61 mW at 130 MHz (run 27). With the trace's memory
+  power release 2.2's workload draws 90.97 mW at 130 MHz, above the 90 mW goal that
+  sign-off's 86.19 mW meets, and 104.91 mW at 150 MHz against its 104 mW goal. The goals
+  are judged on sign-off's figure.
+- The per-cycle trace and the drop of its worst cycles do not yet run in `make signoff`;
+  run 27 ran them after the recipe. The trace's build needs a C++ compiler, which
+  `make signoff-preflight` does not check.
+- The power report of release 2.2 ranks 3.55 mW more that gating could save, mostly
+  `magnitude_u3` and the U2 to U4 flags, which the specification leaves ungated with their
+  reasons (run 26).
 - The locked size ceiling (200,000 cells) is twice the plan, so the size check does not hold
   the planned 100,000 placed instances.
 - The static drop is fed at all 108 TopMetal1 pin shapes of each supply at once, which the
@@ -294,6 +338,21 @@ Each release is named by its commit on main. The repository carries no tags.
 | 1.3 | 657f7a0 | `git checkout 657f7a0 && make eco` | 16, [runs/16_release_1_3.rst](runs/16_release_1_3.rst) | change: SIGNOFF FAIL, 31 checks pass; release 1.2's layout: 29 pass; each fails only on the listed `tool:` parasitics item: not signed off | 101.4 mW | REVISION at 0x0009 by a metal-only change (Metal1 to Metal3, Via1, Via2) with 13 spare cells; no cell, pin or other mask changed |
 | 2.0 | 5020a98 | `git checkout 5020a98 && make gds` | 20, [runs/20_release_2_0.rst](runs/20_release_2_0.rst) | SIGNOFF PASS at 130 MHz and at 150 MHz, 31 checks each, the droop estimate listed | 101.8 mW at 130 MHz, 117.3 mW at 150 MHz | 150 MHz speed grade on all layers; REVISION in the RTL; reset release retimed in each lane and distributed by held trees; outline, memory places, pins, grid, decap and spare plan of release 1.2 |
 | 2.1 | 23ca9b5 | `git checkout 23ca9b5 && make gds` | 24, [runs/24_release_2_1.rst](runs/24_release_2_1.rst) | SIGNOFF PASS at 130 MHz and at 150 MHz, 31 checks each, the droop's bound cases listed | 102.0 mW at 130 MHz, 117.6 mW at 150 MHz | Metal4 rail feeds in the supply grid; function, constraints, outline, memory places, pins, decap and spare plan of release 2.0 |
+| 2.2 (candidate) | b524fd0 | `git checkout b524fd0 && make gds` | 27, [runs/27_release_2_2.rst](runs/27_release_2_2.rst) | SIGNOFF FAIL at both grades on `record` alone (the recorded power was release 2.1's; renewed at 4210e82): not signed off | 86.2 mW at 130 MHz, 99.3 mW at 150 MHz | 99 clock gates on the banks that reload their value; scan_clk feed buffers; function, constraints, outline, memory places, pins, grid, decap and spare plan of release 2.1 |
+
+Release 2.2's candidate (commit b524fd0) ran `make signoff SIGNOFF_FLAGS=--release` from a
+clean clone with an empty `build/` at 8 threads (run 27) in 75 minutes (4,511 s), with a
+peak of 32.5 GB in the clone's processes, sampled every 10 s. The project's checks and both
+sign-offs ran; each sign-off passed 29 checks and failed `record`, on the workload power
+alone (86.188 against the recorded 101.82 mW, and 99.304 against 117.34 mW), so release 2.2
+is not signed off. The drop analysis, its timing and the supply current views followed in
+the same run and passed. The routed DEF (`f5f31b42a7c15456...`) equals run 26's trial's.
+The per-cycle analysis of release 2.1 ran beside the whole run, and sign-off's power check
+with `--record` on the trial's identical layout beside its drop analysis; the record was
+renewed from it at commit 4210e82. The per-cycle trace of release 2.2 ran in the release's
+tree after the run, with the trace scripts of commit c5018dd; its first attempt stopped when
+the machine's disk filled, and the second ran through. A release run of the renewed
+commit, alone on the machine, is still to be made.
 
 Release 2.1 (commit 23ca9b5) ran `make signoff SIGNOFF_FLAGS=--release` from a clean clone
 with an empty `build/` at 8 threads (run 24). The project's checks passed, the 150 MHz
@@ -406,9 +465,11 @@ It runs, in this order:
 8. the equivalence proof, the four-state reset simulation and the scan shift simulation of
    the routed netlist,
 9. the testbench's reset run from a random start state for 32 simulator seeds
-   (`make reset-seeds`), and the testbench's ten runs with a checker that holds every clock
+   (`make reset-seeds`), the testbench's ten runs with a checker that holds every clock
    gate's openings to the data flow (`make gate-activity`, described in
-   [tools/README.rst](tools/README.rst)),
+   [tools/README.rst](tools/README.rst)), and release 2.1's RTL run beside this RTL on the
+   ten runs and three cases, every output and gated register compared at every edge, with
+   its three faults (`make release-compare release-compare-fault`),
 10. the spare check (`make spare-check`, `scripts/check_spares.py`), which holds the spare
     cells of the routed layout to `flow/spares.txt` (count by kind and region, the reach,
     tied inputs, open outputs, dont_touch, no clock or scan pin) and counts the decap by
@@ -426,10 +487,12 @@ run 24's drop analysis.
 CI runs the bench at both periods (`make function-150` in `make test`) but leaves the
 sign-off of the 150 MHz configuration, like the whole sign-off, to `make signoff`.
 
-`make signoff` builds the layout and the hand-off views, runs the project's own checks on
+`make signoff` first checks that every tool, Python module and kit folder that its steps
+call is present and that 34 GB of memory are free (`make signoff-preflight`), and stops
+naming what is missing. It then builds the layout and the hand-off views, runs the project's own checks on
 them (the router check, the floorplan, stage and clock reports, the model check,
-equivalence, reset and scan simulations, random-start reset, gate activity, spare check and
-view parasitics) and then the sign-off at 130 MHz (`signoff/mulloway_acq.toml`) and at 150
+equivalence, reset and scan simulations, random-start reset, gate activity, the comparison
+with release 2.1, spare check and view parasitics) and then the sign-off at 130 MHz (`signoff/mulloway_acq.toml`) and at 150
 MHz (`signoff/mulloway_acq_150.toml`), each followed by the droop estimate at its own
 period, then the dynamic drop analysis of both grades (`make drop`), the timing with the drop
 (`make drop-timing`) and the supply current view (`make current-view`), and fails if any of
@@ -454,6 +517,13 @@ drop-checks` (the same at half the rail step and the time step, without decap, w
 cut and with hot cuts), `make drop-timing` (setup and hold at both corners with each cell's
 delay raised by its drop), `make derate-spice` (the delay factors against the kit's SPICE
 models), `make store-current-view` (copies the built supply current views into `views/`), `make
+drop-shift-fractions` (scan shift droop with 0, 8, 10, 25 and 50% of the flip-flops toggling,
+and the toggle limit), `make trace-rank`, `make drop-cycles`, `make drop-cycles-arrival`,
+`make trace-runs` and `make drop-runs` (the per-cycle trace of a sign-off run's routed netlist
+at the grade that `DROP_PERIOD_NS` names, its check against the power table, the drop of
+its worst cycles, and the testbench's other runs; `make trace-fault` shows the check failing
+on a changed power table and a cut trace), `make clock-feed` (each clock's feed from its pin
+to its root multiplexer, stage by stage), `make
 router-check-fault` (the router check on a copy of the final DEF with one wire segment cut,
 which must fail), `make spare-check-fault` and `make spef-connectivity-fault` (the spare and
 SPEF checks on bad inputs, which must fail), `make spare-reach` (the delay that a spare at
