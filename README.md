@@ -143,7 +143,8 @@ Open, listed in `signoff/pending`:
   at 130 MHz, 40.41 mV at 150 MHz), and the scorer, whose average charge the gates halved,
   reaches 25.7 mV in its worst cycles. The average cycle is within the
   budget (20.4 mV), and the every-gate bound (26.1 to 33.7 mV) and scan shift above the
-  0.08 toggle share miss. Setup and hold with each cell's drop are met in every case.
+  0.08 toggle share miss. Setup and hold with each cell's drop are met in the average,
+  every-gate and shift cases; timing with the traced worst cycle's drop was not run.
 
 No locked limit was found to misstate the requirements.
 
@@ -481,9 +482,9 @@ It runs, in this order:
     spef-connectivity`), the timing model check (`make model-check`) and sign-off's
     comparison of the committed views with the built ones (`make rebuilt-views`).
 
-`.ci/run` installs what it needs and calls `make ci`, which took 22 min 19 s on 15 cores from a
-clean clone at commit 54567ca, with an environment holding only PATH and an empty HOME, beside
-run 24's drop analysis.
+`.ci/run` installs what it needs and calls `make ci`, which took 21 min 3 s on 15 cores from a
+clean clone at commit e8f52c5, with an environment holding only PATH and an empty HOME, beside
+run 27's per-cycle trace.
 CI runs the bench at both periods (`make function-150` in `make test`) but leaves the
 sign-off of the 150 MHz configuration, like the whole sign-off, to `make signoff`.
 
