@@ -192,8 +192,20 @@ module acq_handover (
     end
   end
 
+`ifndef SYNTHESIS
+  // checks
+  // a scan shift leaves any state, so the checks are off from a shift until the next reset
+  bit checks_off;
+
+  shift_seen : assert property (@(posedge scan_en) 1'b1) checks_off = 1'b1;
+
+  reset_seen : assert property (@(negedge rst_n) 1'b1) checks_off = scan_en;
+
+  shift_ended_in_reset : assert property (@(negedge scan_en) 1'b1) if (!rst_n) checks_off = 1'b0;
+
   // the scorer declares only while the handover is idle
-  request_when_idle : assert property (@(posedge clk) disable iff (!rst_n)
+  request_when_idle : assert property (@(posedge clk) disable iff (!rst_n || scan_en || checks_off)
     survivor_request |-> (handover_ack || !handover_busy));
+`endif
 
 endmodule

@@ -665,19 +665,30 @@ module acq_lane #(
     end
   end
 
-  word_cadence : assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // a scan shift leaves any state, so the checks are off from a shift until the next reset
+  bit checks_off;
+
+  shift_seen : assert property (@(posedge scan_en) 1'b1) checks_off = 1'b1;
+
+  reset_seen : assert property (@(negedge rst_n) 1'b1) checks_off = scan_en;
+
+  shift_ended_in_reset : assert property (@(negedge scan_en) 1'b1) if (!rst_n) checks_off = 1'b0;
+
+  word_cadence : assert property (@(posedge clk) disable iff (!rst_n || scan_en || checks_off)
     cadence_seen |-> (first_a == (slot_b == 2'd3)));
 
-  prefetch_in_pass : assert property (@(posedge clk) disable iff (!rst_n)
+  prefetch_in_pass : assert property (@(posedge clk) disable iff (!rst_n || scan_en || checks_off)
     (handover && (result_slot == 2'd0)) |-> (prefetch_ready && (prefetch_ready_group == group_a)));
 
-  writeback_in_pass : assert property (@(posedge clk) disable iff (!rst_n)
+  writeback_in_pass : assert property (@(posedge clk) disable iff (!rst_n || scan_en || checks_off)
     (capture && (result_slot == 2'd0)) |-> !(writeback_pending || (access_busy && access_write)));
 
-  prefetch_taken : assert property (@(posedge clk) disable iff (!rst_n)
+  prefetch_taken : assert property (@(posedge clk) disable iff (!rst_n || scan_en || checks_off)
     prefetch_request |-> !(prefetch_pending || (access_busy && !access_write)));
 
-  seed_order : assert property (@(posedge clk) disable iff (!rst_n)
+  seed_order : assert property (@(posedge clk) disable iff (!rst_n || scan_en || checks_off)
     (access_begin && !writeback_pending && fresh[prefetch_group]) |-> (prefetch_group == seed_group));
+`endif
 
 endmodule

@@ -152,8 +152,19 @@ module acq_lane_records (
     end
   end
 
+`ifndef SYNTHESIS
   // checks
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  // a scan shift leaves any state, so the checks are off from a shift until the next reset
+  bit checks_off;
+
+  shift_seen : assert property (@(posedge scan_en) 1'b1) checks_off = 1'b1;
+
+  reset_seen : assert property (@(negedge rst_n) 1'b1) checks_off = scan_en;
+
+  shift_ended_in_reset : assert property (@(negedge scan_en) 1'b1) if (!rst_n) checks_off = 1'b0;
+
+  no_overflow : assert property (@(posedge clk) disable iff (!rst_n || scan_en || checks_off)
     (capture && (capture_slot == 2'd0)) |-> (pending == 4'd0));
+`endif
 
 endmodule

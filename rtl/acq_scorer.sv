@@ -936,20 +936,31 @@ module acq_scorer #(
     end
   end
 
+`ifndef SYNTHESIS
   // checks
-  loop_follows_score : assert property (@(posedge clk) disable iff (!rst_n)
+  // a scan shift leaves any state, so the checks are off from a shift until the next reset
+  bit checks_off;
+
+  shift_seen : assert property (@(posedge scan_en) 1'b1) checks_off = 1'b1;
+
+  reset_seen : assert property (@(negedge rst_n) 1'b1) checks_off = scan_en;
+
+  shift_ended_in_reset : assert property (@(negedge scan_en) 1'b1) if (!rst_n) checks_off = 1'b0;
+
+  loop_follows_score : assert property (@(posedge clk) disable iff (!rst_n || scan_en || checks_off)
     (beat_valid && beat_tag[0]) |-> (score_held && (beat_index == score_index)));
 
-  entry_free : assert property (@(posedge clk) disable iff (!rst_n)
+  entry_free : assert property (@(posedge clk) disable iff (!rst_n || scan_en || checks_off)
     (beat_valid && beat_tag[0]) |-> (!entry_valid || issue));
 
-  beat_order : assert property (@(posedge clk) disable iff (!rst_n)
+  beat_order : assert property (@(posedge clk) disable iff (!rst_n || scan_en || checks_off)
     taken |-> (taken_tag[0] == mid_record));
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_hold_check
-    beat_held : assert property (@(posedge clk) disable iff (!rst_n)
+    beat_held : assert property (@(posedge clk) disable iff (!rst_n || scan_en || checks_off)
       (rec_valid[lane] && !rec_ready[lane] && !start && (guard_count == 4'd0))
         |=> (rec_valid[lane] || (guard_count != 4'd0)));
   end
+`endif
 
 endmodule

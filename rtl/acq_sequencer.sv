@@ -270,14 +270,21 @@ module acq_sequencer #(
     end
   end
 
-  // ingest samples the counters on clk_div2, so they change only on its edges
+  // ingest samples the counters on clk_div2, so they change only on its edges. a start falls
+  // on the clk_div2 edge at which ingest clears its closed count, so the copies clear on that
+  // same edge instead of one clk_div2 cycle later, which would show ingest a full ring
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started_count <= 4'd0;
       freed_count <= 4'd0;
     end else if (div2_last) begin
-      started_count <= batches_started;
-      freed_count <= batches_freed;
+      if (start) begin
+        started_count <= 4'd0;
+        freed_count <= 4'd0;
+      end else begin
+        started_count <= batches_started;
+        freed_count <= batches_freed;
+      end
     end
   end
 
@@ -920,18 +927,32 @@ module acq_sequencer #(
     assign lane_decay[l] = leaf_parameters[l].decay;
   end
 
+`ifndef SYNTHESIS
   // checks
-  read_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+  // a scan shift leaves any state, so the checks are off from a shift until the next reset
+  bit checks_off;
+
+  shift_seen : assert property (@(posedge scan_en) 1'b1) checks_off = 1'b1;
+
+  reset_seen : assert property (@(negedge rst_n) 1'b1) checks_off = scan_en;
+
+  shift_ended_in_reset : assert property (@(negedge scan_en) 1'b1) if (!rst_n) checks_off = 1'b0;
+
+  read_spacing : assert property (@(posedge clk) disable iff (!rst_n || scan_en || checks_off)
     event_read |-> !$past(event_read, 1) && !$past(event_read, 2) && !$past(event_read, 3));
 
-  pass_fed : assert property (@(posedge clk) disable iff (!rst_n)
+  pass_fed : assert property (@(posedge clk) disable iff (!rst_n || scan_en || checks_off)
     (word_boundary && pass_open && !events_done && !start) |-> pending_valid);
 
-  pass_opens_at_event_zero : assert property (@(posedge clk) disable iff (!rst_n)
+  pass_opens_at_event_zero : assert property (@(posedge clk) disable iff (!rst_n || scan_en || checks_off)
     (emit_pass_first && !start) |-> pending_first);
 
-  batch_length_legal : assert property (@(posedge clk) disable iff (!rst_n)
+  start_on_div2_edge : assert property (@(posedge clk) disable iff (!rst_n || scan_en || checks_off)
+    start |-> div2_last);
+
+  batch_length_legal : assert property (@(posedge clk) disable iff (!rst_n || scan_en || checks_off)
     begin_batch |-> ((batch_length[batches_started[2:0]] != 7'd0)
       && (batch_length[batches_started[2:0]] <= 7'd64)));
+`endif
 
 endmodule
