@@ -1174,7 +1174,7 @@ picture: $(BUILD)/placed.def
 picture-routed: $(RESULTS)/6_final.def
 	$(PYTHON) scripts/layout_picture.py --def $< --lef $(LEFS) -o $(BUILD)/routed.png
 
-test: model-test function function-150
+test: model-test function function-150 start-events scan-midrun
 
 # the whole sign-off at both grades after the project's own checks; both run, and the droop
 # estimate, the drop analysis, its timing and the current view follow, even when one fails
