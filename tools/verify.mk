@@ -25,7 +25,7 @@ SRAM_MODELS = $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 .PHONY: equiv xcheck scan-sim reset-seeds gate-activity verify-faults equiv-fault xcheck-fault xcheck-release-fault scan-sim-fault \
-  gate-activity-fault release-compare release-compare-fault
+  gate-activity-fault release-compare release-compare-fault start-events scan-midrun
 
 # the flow writes the chain record beside the database
 $(SCAN_RECORD): $(VERIFY_DATABASE) ;
@@ -287,6 +287,57 @@ endef
 
 release-compare-fault: $(RTL_FILES) $(TESTBENCH_FILES) $(COMPARE_BENCH) scripts/release_cases.py scripts/liberty_models.py
 	@$(foreach fault,$(COMPARE_FAULTS),( $(call compare_fault,$(fault)) ) || exit 1;)
+
+# directed cases
+# two testbenches beside the top-level one, built afresh on every call from the RTL given.
+# start-events writes RUN 0 and then 1 in a stream of events after 7, 8, 16 and 24 freed
+# batches. scan-midrun enters scan shift in mid-acquisition with the RTL's assertions on, once
+# with test_mode low, once with it raised around the shift and once with it held through the
+# capture cycles too, each stopping the traffic at a point of its own. A run passes with exit 0
+# and the testbench's pass line, so a failed RTL assertion fails it even where the testbench's
+# own checks pass, and one that hangs is stopped after DIRECTED_LIMIT_S.
+DIRECTED_LIMIT_S := 300
+START_BENCH := tb/tb_start_events.sv
+START_DIR := $(CHECKS)/start_events
+START_RUNS := 7 8 16 24
+SCAN_MIDRUN_BENCH := tb/tb_scan_midrun.sv
+SCAN_MIDRUN_DIR := $(CHECKS)/scan_midrun
+SCAN_MIDRUN_RUNS := test_mode_off test_mode_shift test_mode_capture
+SCAN_MIDRUN_RUN_test_mode_off := +test_mode=off +seed=1
+SCAN_MIDRUN_RUN_test_mode_shift := +test_mode=shift +seed=4
+SCAN_MIDRUN_RUN_test_mode_capture := +test_mode=capture +seed=3
+
+# $(1) folder, $(2) testbench
+define directed_bench
+rm -rf $(1) && mkdir -p $(1) \
+&& $(PYTHON) scripts/liberty_models.py $(STDCELL_LIBERTY) --netlist $(RTL_FILES) -o $(1)/cells.v > /dev/null \
+&& printf '%s\n' $(1)/cells.v $(SRAM_MODELS) $(RTL_FILES) tb/tb_port_checks.sv $(2) > $(1)/bench.f
+endef
+
+# $(1) folder, $(2) run name, $(3) top, $(4) plusargs, $(5) summary lines of the log
+define directed_run
+log=$(1)/$(2).log; begin=$$(date +%s); \
+timeout $(DIRECTED_LIMIT_S) $(SIMULATE) -f $(1)/bench.f --top $(3) $(4) > $$log 2>&1; status=$$?; \
+if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log; then result=pass; else result="FAIL (exit $$status)"; failed=$$((failed + 1)); fi; \
+failures=$$(grep -c "assertion failed" $$log); \
+echo "$(2): $$result after $$(( $$(date +%s) - begin )) s, $$(grep -h "^BENCH" $$log || echo "no BENCH line"), $$failures failed assertions"; \
+grep -h "$(5)" $$log; \
+grep -h "ERROR\|Scope:" $$log | head -10;
+endef
+
+start-events: $(RTL_FILES) $(START_BENCH) tb/tb_port_checks.sv scripts/liberty_models.py
+	@$(call directed_bench,$(START_DIR),$(START_BENCH))
+	@start=$$(date +%s); failed=0; \
+	$(foreach run,$(START_RUNS),$(call directed_run,$(START_DIR),batches_$(run),tb_start_events,+batches=$(run),^restart after\|^scores:)) \
+	echo "start in a stream of events: $$(( $(words $(START_RUNS)) - failed )) of $(words $(START_RUNS)) runs passed, $$(( $$(date +%s) - start )) s"; \
+	[ $$failed -eq 0 ]
+
+scan-midrun: $(RTL_FILES) $(SCAN_MIDRUN_BENCH) tb/tb_port_checks.sv scripts/liberty_models.py
+	@$(call directed_bench,$(SCAN_MIDRUN_DIR),$(SCAN_MIDRUN_BENCH))
+	@start=$$(date +%s); failed=0; \
+	$(foreach run,$(SCAN_MIDRUN_RUNS),$(call directed_run,$(SCAN_MIDRUN_DIR),$(run),tb_scan_midrun,$(SCAN_MIDRUN_RUN_$(run)),^shift after\|^scan_en high\|^small batch:)) \
+	echo "scan shift in mid-acquisition: $$(( $(words $(SCAN_MIDRUN_RUNS)) - failed )) of $(words $(SCAN_MIDRUN_RUNS)) runs passed, $$(( $$(date +%s) - start )) s"; \
+	[ $$failed -eq 0 ]
 
 # bad inputs
 # each check must fail here: a netlist with the reset of ho_valid tied off for equivalence and
