@@ -25,7 +25,7 @@ SRAM_MODELS = $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 .PHONY: equiv xcheck scan-sim reset-seeds gate-activity verify-faults equiv-fault xcheck-fault xcheck-release-fault scan-sim-fault \
-  gate-activity-fault release-compare release-compare-fault start-events scan-midrun
+  gate-activity-fault release-compare release-compare-fault start-events scan-midrun start-events-fault scan-midrun-fault
 
 # the flow writes the chain record beside the database
 $(SCAN_RECORD): $(VERIFY_DATABASE) ;
@@ -307,11 +307,11 @@ SCAN_MIDRUN_RUN_test_mode_off := +test_mode=off +seed=1
 SCAN_MIDRUN_RUN_test_mode_shift := +test_mode=shift +seed=4
 SCAN_MIDRUN_RUN_test_mode_capture := +test_mode=capture +seed=3
 
-# $(1) folder, $(2) testbench
+# $(1) folder, $(2) testbench, $(3) RTL
 define directed_bench
 rm -rf $(1) && mkdir -p $(1) \
-&& $(PYTHON) scripts/liberty_models.py $(STDCELL_LIBERTY) --netlist $(RTL_FILES) -o $(1)/cells.v > /dev/null \
-&& printf '%s\n' $(1)/cells.v $(SRAM_MODELS) $(RTL_FILES) tb/tb_port_checks.sv $(2) > $(1)/bench.f
+&& $(PYTHON) scripts/liberty_models.py $(STDCELL_LIBERTY) --netlist $(3) -o $(1)/cells.v > /dev/null \
+&& printf '%s\n' $(1)/cells.v $(SRAM_MODELS) $(3) tb/tb_port_checks.sv $(2) > $(1)/bench.f
 endef
 
 # $(1) folder, $(2) run name, $(3) top, $(4) plusargs, $(5) summary lines of the log
@@ -326,18 +326,66 @@ grep -h "ERROR\|Scope:" $$log | head -10;
 endef
 
 start-events: $(RTL_FILES) $(START_BENCH) tb/tb_port_checks.sv scripts/liberty_models.py
-	@$(call directed_bench,$(START_DIR),$(START_BENCH))
+	@$(call directed_bench,$(START_DIR),$(START_BENCH),$(RTL_FILES))
 	@start=$$(date +%s); failed=0; \
 	$(foreach run,$(START_RUNS),$(call directed_run,$(START_DIR),batches_$(run),tb_start_events,+batches=$(run),^restart after\|^scores:)) \
 	echo "start in a stream of events: $$(( $(words $(START_RUNS)) - failed )) of $(words $(START_RUNS)) runs passed, $$(( $$(date +%s) - start )) s"; \
 	[ $$failed -eq 0 ]
 
 scan-midrun: $(RTL_FILES) $(SCAN_MIDRUN_BENCH) tb/tb_port_checks.sv scripts/liberty_models.py
-	@$(call directed_bench,$(SCAN_MIDRUN_DIR),$(SCAN_MIDRUN_BENCH))
+	@$(call directed_bench,$(SCAN_MIDRUN_DIR),$(SCAN_MIDRUN_BENCH),$(RTL_FILES))
 	@start=$$(date +%s); failed=0; \
 	$(foreach run,$(SCAN_MIDRUN_RUNS),$(call directed_run,$(SCAN_MIDRUN_DIR),$(run),tb_scan_midrun,$(SCAN_MIDRUN_RUN_$(run)),^shift after\|^scan_en high\|^small batch:)) \
 	echo "scan shift in mid-acquisition: $$(( $(words $(SCAN_MIDRUN_RUNS)) - failed )) of $(words $(SCAN_MIDRUN_RUNS)) runs passed, $$(( $$(date +%s) - start )) s"; \
 	[ $$failed -eq 0 ]
+
+# faults of the directed cases
+# each testbench must fail on a copy of the RTL with its fault planted back, and name it. The
+# start fault loads ingest's copies of the started and freed counts from the sequencer's counts
+# on the start's edge too, so the ring reads full after 8 and 24 freed batches and an event is
+# dropped. The scan fault disables every check of the RTL by its reset alone, so beat_order
+# fires in the shift. An edit whose pattern is missing from a file stops the target.
+START_FAULT_DIR := $(CHECKS)/start_events_fault
+START_FAULT_RUNS := 8 24
+START_FAULT_FILE := acq_sequencer.sv
+START_FAULT_PATTERN := if \(start\) begin(\s+started_count <= 4'd0;\s+freed_count <= 4'd0;)
+START_FAULT_REPLACEMENT := if (1'b0) begin\1
+START_FAULT_SEEN := ERROR: DROPS reads [1-9]
+SCAN_FAULT_DIR := $(CHECKS)/scan_midrun_fault
+SCAN_FAULT_PATTERN := disable iff \(!rst_n \|\| scan_en \|\| checks_off\)
+SCAN_FAULT_REPLACEMENT := disable iff (!rst_n)
+SCAN_FAULT_SEEN := u_scorer.beat_order
+
+# $(1) folder, $(2) run name, $(3) top, $(4) plusargs, $(5) summary lines of the log, $(6) text that names the fault
+define directed_fault_run
+$(call directed_run,$(1),$(2),$(3),$(4),$(5)) \
+if [ "$$result" = pass ]; then echo "$(2): the fault was not found"; missed=$$((missed + 1)); \
+elif ! grep -q "$(6)" $$log; then echo "$(2): the run failed without naming the fault ($(6))"; missed=$$((missed + 1)); \
+else echo "$(2): the fault was found"; fi;
+endef
+
+start-events-fault: $(RTL_FILES) $(START_BENCH) tb/tb_port_checks.sv scripts/liberty_models.py scripts/plant_fault.py
+	@rm -rf $(START_FAULT_DIR) && mkdir -p $(START_FAULT_DIR)/rtl && cp $(RTL_FILES) $(START_FAULT_DIR)/rtl/
+	@$(PYTHON) scripts/plant_fault.py --count 1 --pattern "$(START_FAULT_PATTERN)" --replacement "$(START_FAULT_REPLACEMENT)" \
+	  $(START_FAULT_DIR)/rtl/$(START_FAULT_FILE)
+	@$(call directed_bench,$(START_FAULT_DIR)/runs,$(START_BENCH),$(addprefix $(START_FAULT_DIR)/rtl/,$(notdir $(RTL_FILES))))
+	@start=$$(date +%s); failed=0; missed=0; \
+	$(foreach run,$(START_FAULT_RUNS),$(call directed_fault_run,$(START_FAULT_DIR)/runs,batches_$(run),tb_start_events,+batches=$(run),^restart after\|^scores:,$(START_FAULT_SEEN))) \
+	echo "start fault: found in $$(( $(words $(START_FAULT_RUNS)) - missed )) of $(words $(START_FAULT_RUNS)) runs, $$(( $$(date +%s) - start )) s"; \
+	[ $$missed -eq 0 ]
+
+# every copy that holds a check is edited, and none may keep another disable condition
+scan-midrun-fault: $(RTL_FILES) $(SCAN_MIDRUN_BENCH) tb/tb_port_checks.sv scripts/liberty_models.py scripts/plant_fault.py
+	@rm -rf $(SCAN_FAULT_DIR) && mkdir -p $(SCAN_FAULT_DIR)/rtl && cp $(RTL_FILES) $(SCAN_FAULT_DIR)/rtl/
+	@$(PYTHON) scripts/plant_fault.py --pattern "$(SCAN_FAULT_PATTERN)" --replacement "$(SCAN_FAULT_REPLACEMENT)" \
+	  $$(grep -l "disable iff" $(SCAN_FAULT_DIR)/rtl/*.sv)
+	@if grep -h "disable iff" $(SCAN_FAULT_DIR)/rtl/*.sv | grep -v "disable iff (!rst_n)$$"; then \
+	  echo "the scan fault left the checks above with another disable condition"; exit 1; fi
+	@$(call directed_bench,$(SCAN_FAULT_DIR)/runs,$(SCAN_MIDRUN_BENCH),$(addprefix $(SCAN_FAULT_DIR)/rtl/,$(notdir $(RTL_FILES))))
+	@start=$$(date +%s); failed=0; missed=0; \
+	$(foreach run,$(SCAN_MIDRUN_RUNS),$(call directed_fault_run,$(SCAN_FAULT_DIR)/runs,$(run),tb_scan_midrun,$(SCAN_MIDRUN_RUN_$(run)),^shift after\|^scan_en high,$(SCAN_FAULT_SEEN))) \
+	echo "scan fault: found in $$(( $(words $(SCAN_MIDRUN_RUNS)) - missed )) of $(words $(SCAN_MIDRUN_RUNS)) runs, $$(( $$(date +%s) - start )) s"; \
+	[ $$missed -eq 0 ]
 
 # bad inputs
 # each check must fail here: a netlist with the reset of ho_valid tied off for equivalence and
