@@ -1229,7 +1229,7 @@ signoff-steps: gds views-base router-check check-floorplan check-stages reset-re
 	exit $$status
 
 ci: test signoff-preflight-fault drop-fault gds router-check check-floorplan placed-checks early check-stages reset-release reset-release-fault clock-report equiv xcheck scan-sim \
-  reset-seeds gate-activity release-compare release-compare-fault spare-check cell-capacitance-check views-base spef-connectivity model-check rebuilt-views
+  reset-seeds gate-activity release-compare release-compare-fault start-events-fault scan-midrun-fault spare-check cell-capacitance-check views-base spef-connectivity model-check rebuilt-views
 
 # simulation and equivalence checks of the routed netlist
 VERIFY_DATABASE := $(RESULTS)/6_final.odb
