@@ -41,7 +41,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
   WORK_HOME=$(abspath $(BUILD)) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS)
 
 .PHONY: flow synth floorplan place cts global-route route final gds placed-def unit-area frozen-area \
-  release-places check-floorplan clock-report stage-report clean-flow FORCE
+  release-places supply-places check-floorplan clock-report stage-report clean-flow FORCE
 
 flow: gds
 
@@ -118,11 +118,24 @@ release-places:
 	$(PYTHON) flow/release_places.py --release $(RELEASE) --abstract views/$(DESIGN).lef --def $(RELEASE_DEF) \
 	  $(if $(RELEASE_PLAN),--plan $(RELEASE_PLAN)) --lef $(MEMORY_LEFS) --name "release 1.0" -o $(RELEASE_PLACES)
 
+# supply pins of release 2.2
+# release 2.2's grid has twice the TopMetal1 straps of release 1.0, so its supply pins are held
+# to this table instead of the release table's supply rows. It is written from the abstract at
+# SUPPLY_RELEASE and the routed DEF of that commit's build (SUPPLY_DEF).
+SUPPLY_RELEASE ?= HEAD
+SUPPLY_DEF ?= $(RESULTS)/6_final.def
+SUPPLY_PLACES := flow/supply_pins.txt
+
+supply-places:
+	test -f "$(SUPPLY_DEF)" || { echo "supply-places: SUPPLY_DEF names no routed DEF of $(SUPPLY_RELEASE)"; exit 1; }
+	$(PYTHON) flow/release_places.py --release $$(git rev-parse --short $(SUPPLY_RELEASE)) --abstract views/$(DESIGN).lef \
+	  --def $(SUPPLY_DEF) --lef $(MEMORY_LEFS) --name "release 2.2" --supplies-only -o $(SUPPLY_PLACES)
+
 # floorplan, memories, rows, grid and scan swap
 FLOORPLAN_INPUTS := $(NETLIST) $(HIER_NETLIST) constraints/func.sdc flow/config.mk flow/floorplan.py flow/frozen_area.txt \
   flow/release_places.py $(RELEASE_PLACES) flow/unit_area.py flow/tracks.tcl flow/route_layers.tcl \
   flow/post_floorplan.tcl flow/scan_swap.tcl flow/regions.tcl flow/adopt_cells.tcl flow/macros.tcl flow/rows.tcl \
-  flow/grid.tcl flow/post_pdn.tcl tools/tools.mk
+  flow/grid.tcl tools/tools.mk
 
 $(STAMPS)/floorplan: FORCE $(FLOORPLAN_INPUTS)
 	$(call stamp,$(THREADS) $(CORE_PERIOD_NS))
@@ -164,7 +177,7 @@ $(STAMPS)/route: FORCE $(RESULTS)/5_1_grt.odb flow/config.mk flow/decap.tcl
 $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
-# hold repair in scan shift on the routed design
+# hold repair on the routed design, in scan shift and then in func
 # the step's time and memory go into its log in the form of the flow's own steps
 STEP_TIME := /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.'
 ECO_HOLD_MARGIN := 0.05
@@ -172,19 +185,28 @@ FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
 ROUTING_BOTTOM := $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/config.mk)
 ROUTING_TOP := $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/config.mk)
 
-$(STAMPS)/eco: FORCE $(RESULTS)/5_3_fillcell.odb flow/eco_hold.tcl flow/route_layers.tcl constraints/shift.sdc
+$(STAMPS)/eco: FORCE $(RESULTS)/5_3_fillcell.odb flow/eco_hold.tcl flow/route_layers.tcl constraints/shift.sdc \
+  constraints/func.sdc scripts/cut_resistance.tcl
 	$(call stamp,$(THREADS) $(CORE_PERIOD_NS) $(ECO_HOLD_MARGIN) $(FILL_CELLS))
 
+# $(1) mode, $(2) input database, $(3) step name, $(4) corners, $(5) 1 for the technology LEF's cut resistances
+define eco_hold
+PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(RESULTS)) ECO_MODE=$(1) ECO_SDC=$(abspath constraints/$(1).sdc) \
+ECO_CORNERS="$(4)" ECO_LEF_CUTS=$(5) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+INPUT=$(abspath $(RESULTS))/$(2).odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FILL_CELLS="$(FILL_CELLS)" \
+FASTROUTE_TCL=$(abspath flow/route_layers.tcl) MIN_ROUTING_LAYER=$(ROUTING_BOTTOM) MAX_ROUTING_LAYER=$(ROUTING_TOP) \
+OUTPUT_SPEF=$(abspath $(RESULTS))/$(3).spef OUTPUT=$(abspath $(RESULTS))/$(3).odb \
+$(STEP_TIME) -o $(LOGS)/$(3).time $(LAYOUT_SCRIPT) flow/eco_hold.tcl > $(LOGS)/$(3).log 2>&1 \
+  || { tail -20 $(LOGS)/$(3).log; exit 1; }
+cat $(LOGS)/$(3).time >> $(LOGS)/$(3).log
+grep -h "FLW-0771\|FLW-0773\|^before\|^after" $(LOGS)/$(3).log
+rm -f $(RESULTS)/$(3).spef
+endef
+
 $(RESULTS)/5_route.odb: $(STAMPS)/eco
-	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(RESULTS)) SHIFT_SDC=$(abspath constraints/shift.sdc) \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FILL_CELLS="$(FILL_CELLS)" FASTROUTE_TCL=$(abspath flow/route_layers.tcl) \
-	MIN_ROUTING_LAYER=$(ROUTING_BOTTOM) MAX_ROUTING_LAYER=$(ROUTING_TOP) OUTPUT_SPEF=$(abspath $(RESULTS))/5_4_eco.spef \
-	OUTPUT=$(abspath $(RESULTS))/5_4_eco.odb $(STEP_TIME) -o $(LOGS)/5_4_eco.time $(LAYOUT_SCRIPT) flow/eco_hold.tcl \
-	  > $(LOGS)/5_4_eco.log 2>&1 || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }
-	cat $(LOGS)/5_4_eco.time >> $(LOGS)/5_4_eco.log
-	@grep -h "FLW-0771\|FLW-0773\|^before\|^after" $(LOGS)/5_4_eco.log
-	rm -f $(RESULTS)/5_4_eco.spef
-	cp $(RESULTS)/5_4_eco.odb $@
+	@$(call eco_hold,shift,5_3_fillcell,5_4_eco,slow fast,0)
+	@$(call eco_hold,func,5_4_eco,5_5_eco_func,fast,1)
+	cp $(RESULTS)/5_5_eco_func.odb $@
 	$(ORFS) do-5_route.sdc
 
 # final database, DEF, netlist and GDS
@@ -327,7 +349,8 @@ $(BUILD)/placed.def: $(RESULTS)/3_place.odb $(STAMPS)/reports
 # floorplan targets held against the placed design
 check-floorplan: $(BUILD)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/placed.def --config flow/config.mk \
-	  --plan $(PLAN_DIR)/plan.tcl --places $(RELEASE_PLACES) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(LEFS)
+	  --plan $(PLAN_DIR)/plan.tcl --places $(RELEASE_PLACES) --supplies $(SUPPLY_PLACES) \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(LEFS)
 
 # router check
 # the router's own rule check and wiring check of the final database; any violation or

@@ -3,16 +3,23 @@ set results $::env(RESULTS_DIR)
 set memories {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set memory_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
-# both corners
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach memory $memories {
-  read_liberty -corner slow $memory_views/${memory}_slow_1p08V_125C.lib
-  read_liberty -corner fast $memory_views/${memory}_fast_1p32V_m55C.lib
+# corners
+# shift runs at both corners. func runs at the fast corner alone, with the technology LEF's
+# cut resistances, as the sign-off times it: with both corners in one session a divided clock
+# takes the slow corner's latency up to its gate at the fast corner too, which hid a 15 ps
+# hold miss from clk_div2 into clk_div4
+set corners $::env(ECO_CORNERS)
+set library_names {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C}
+set memory_suffixes {slow slow_1p08V_125C fast fast_1p32V_m55C}
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $platform/lib/[dict get $library_names $corner].lib
+  foreach memory $memories {
+    read_liberty -corner $corner $memory_views/${memory}_[dict get $memory_suffixes $corner].lib
+  }
 }
 
-read_db $results/5_3_fillcell.odb
+read_db $::env(INPUT)
 set block [ord::get_db_block]
 source $platform/setRC.tcl
 source $::env(FASTROUTE_TCL)
@@ -20,19 +27,24 @@ source $::env(FASTROUTE_TCL)
 # extracted wires
 proc extract {} {
   set spef $::env(OUTPUT_SPEF)
+  if {$::env(ECO_LEF_CUTS)} {
+    source scripts/cut_resistance.tcl
+  }
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
 }
 
-# scan shift
-# the flow repairs hold in func alone, where the paths between clk_hk and the core clocks
-# have no hold check; in shift both sides run on scan_clk through their own trees
+# one mode a run
+# the flow repairs hold in func alone and on the global route's parasitics. In shift the paths
+# between clk_hk and the core clocks, which func does not check, run on scan_clk through both
+# trees, and in func the routed wires can still move a path below the margin
+set mode $::env(ECO_MODE)
 set ::clock_tree_built 1
-read_sdc $::env(SHIFT_SDC)
+read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 extract
-puts [format "before: shift hold wns %.3f ns, tns %.3f ns" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+puts [format "before: $mode hold wns %.3f ns, tns %.3f ns" [sta::worst_slack -min] [sta::total_negative_slack -min]]
 report_checks -path_delay min -group_path_count 5 -format end
 
 # repair
@@ -115,5 +127,5 @@ utl::info FLW 773 "hold repair: all $decap decap cells kept"
 # the database is written ahead of the extraction, which drops the router's patches
 write_db $::env(OUTPUT)
 extract
-puts [format "after: shift hold wns %.3f ns, tns %.3f ns" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+puts [format "after: $mode hold wns %.3f ns, tns %.3f ns" [sta::worst_slack -min] [sta::total_negative_slack -min]]
 report_checks -path_delay min -group_path_count 5 -format end

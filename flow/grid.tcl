@@ -12,16 +12,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the block pins are the TopMetal1 straps, and TopMetal2 is left to the chip
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins
-# rail feeds: a Metal4 strap of each net 4 um west of the middle between two TopMetal1
-# straps of that net, so that its stacks clear the other net's; the first one, VDD at x
-# 19.68 um, feeds the rails' western ends, and the straps reach TopMetal1 through Metal5
-add_pdn_stripe -grid core -layer Metal4 -width 2.0 -pitch 75.6 -offset 9.6 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal5 -width 1.8 -pitch 60.48 -offset 32.13
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.28 -pitch 75.6 -offset 13.6 -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# a TopMetal1 strap of each net every 37.8 um feeds every rail within 19 um of its stack.
+# the rail stacks keep four cuts a layer, so that each takes about four Metal2 tracks
+# instead of the eight of a full-width stack
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.28 -pitch 37.8 -offset 13.6 -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
-add_pdn_connect -grid core -layers {Metal1 Metal4}
-add_pdn_connect -grid core -layers {Metal4 Metal5}
 
 # memory grids
 # the memories bring their supplies up as Metal4 columns, so Metal5 straps cross them and

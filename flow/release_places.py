@@ -245,6 +245,8 @@ def main():
     parser.add_argument("--plan", help="plan.tcl of the release's build, to compare the memory places with")
     parser.add_argument("--lef", nargs="+", required=True, help="memory LEF files, which name the memory masters")
     parser.add_argument("--name", required=True, help="name of the release, for the table's header")
+    parser.add_argument("--supplies-only", action="store_true",
+                        help="write the die and the supply shapes alone, for a release that changed only its grid")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
@@ -268,16 +270,20 @@ def main():
         sys.exit("release_places: " + "\nrelease_places: ".join(problems))
 
     checked = ", checked against the floorplan plan of its build" if arguments.plan else ""
+    target, content = ("supply-places", "") if arguments.supplies_only else (
+        "release-places", f", with the memory places from that release's routed DEF{checked}")
     lines = [
-        f"# written by flow/release_places.py (make release-places) from {arguments.abstract} at commit "
-        f"{arguments.release} ({arguments.name}), with the memory places from that release's routed DEF{checked}",
+        f"# written by flow/release_places.py (make {target}) from {arguments.abstract} at commit "
+        f"{arguments.release} ({arguments.name}){content}",
         "# um from the die's lower left corner, rectangles as left bottom right top, orientations as in DEF",
         "",
         f"die {' '.join(map(text, die))}",
         "",
     ]
-    table = [("memory", name, master, orientation, text(x), text(y)) for name, master, orientation, x, y in memories]
-    table += rows
+    table = [] if arguments.supplies_only else [
+        ("memory", name, master, orientation, text(x), text(y)) for name, master, orientation, x, y in memories]
+    if not arguments.supplies_only:
+        table += rows
     for name, (use, boxes) in sorted(supplies.items()):
         table += [("supply", name, layer, *map(text, box), use.lower()) for layer, box in boxes]
     widths = {}

@@ -118,7 +118,7 @@ def read_pin_shapes(path):
     return units, pins
 
 
-def read_places(path, units):
+def read_places(path, units, supplies_only=False):
     """The release's places table, in DEF units; a line that is not understood stops the check."""
     places = {"die": None, "memory": {}, "pin": {}, "supply": {}, "use": {}}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
@@ -141,7 +141,10 @@ def read_places(path, units):
                 raise ValueError
         except ValueError:
             sys.exit(f"check_floorplan: {path}, line {number}: not a line of the places table")
-    if places["die"] is None or not places["memory"] or not places["pin"] or not places["supply"]:
+    if supplies_only:
+        if places["die"] is None or not places["supply"] or places["memory"] or places["pin"]:
+            sys.exit(f"check_floorplan: {path} is no table of the die and the supply pins alone")
+    elif places["die"] is None or not places["memory"] or not places["pin"] or not places["supply"]:
         sys.exit(f"check_floorplan: {path} lacks the die, the memories, the pins or the supply pins")
     return places
 
@@ -187,6 +190,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and memory LEF files")
     parser.add_argument("--places", required=True,
                         help="outline, memory and pin places of the release to hold (flow/release_1_0_places.txt)")
+    parser.add_argument("--supplies",
+                        help="die and supply pins of the grid's release, which take the place of the table's supply rows")
     arguments = parser.parse_args()
 
     report = Report()
@@ -196,6 +201,11 @@ def main():
     regions, spine = read_plan(arguments.plan)
     units, pin_shapes = read_pin_shapes(arguments.def_file)
     places = read_places(arguments.places, units)
+    if arguments.supplies:
+        grid = read_places(arguments.supplies, units, supplies_only=True)
+        if grid["die"] != places["die"]:
+            sys.exit(f"check_floorplan: {arguments.supplies} and {arguments.places} give different dies")
+        places["supply"], places["use"] = grid["supply"], grid["use"]
 
     # outline and utilization
     core = (min(row[0] for row in rows), min(row[1] for row in rows),

@@ -9,7 +9,7 @@ from pathlib import Path
 STAGE_LOGS = {
     "4_1_cts": ["4_1_cts"],
     "5_1_grt": ["5_1_grt"],
-    "6_final": ["5_2_route", "5_3_fillcell", "5_4_eco", "6_1_fill", "6_report"],
+    "6_final": ["5_2_route", "5_3_fillcell", "5_4_eco", "5_5_eco_func", "6_1_fill", "6_report"],
 }
 
 
@@ -61,10 +61,10 @@ def overflow(logs):
 
 
 def route_figures(logs):
-    """Router violations and antenna nets, the worse of the detailed route and the hold repair's route."""
+    """Router violations and antenna nets, the worst of the detailed route and the two hold repairs' routes."""
     violations = []
     antennas = []
-    for name in ("5_2_route", "5_4_eco"):
+    for name in ("5_2_route", "5_4_eco", "5_5_eco_func"):
         path = logs / f"{name}.log"
         if not path.exists():
             raise SummaryError(f"{path} is missing")
@@ -123,8 +123,9 @@ def main():
     lines.append("Slacks are WNS/TNS in ns, func mode unless the row says shift, one corner a session.")
     lines.append("Overflow is what the global route hands to the detailed route: the last whole route's, or")
     lines.append("what a later incremental route of the repairs left, if more. Drc counts the router's violations,")
-    lines.append("antennas the nets that check_antennas found after detailed routing and after the shift hold")
-    lines.append("repair, the worse of the two, and unrouted the signal nets of two pins or more without a wire.")
+    lines.append("antennas the nets that check_antennas found after detailed routing and after each hold repair")
+    lines.append("(shift, then func), the worst of the three, and unrouted the signal nets of two pins or more")
+    lines.append("without a wire.")
     lines.append("Time and memory are those of the stage's steps in the logs.")
     text = "\n".join(lines) + "\n"
     if arguments.output:

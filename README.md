@@ -318,7 +318,7 @@ Metal1 to Metal5.
   and SPEF views with `shift.sdc`.
 - Sign-off's bench runs the random-start reset case for one simulator seed; `make
   reset-seeds` runs it for 32.
-- The shift-mode hold repair on the routed design (`flow/eco_hold.tcl`) extracts with the
+- The hold repairs on the routed design, in shift and then in func (`flow/eco_hold.tcl`), extract with the
   flow's via resistances, not the technology LEF's that the clock report, the stage check
   and the views take. Its own slack figures are therefore not those of sign-off, which times
   the result independently.
@@ -557,7 +557,7 @@ project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit i
 | `model/` | the Python reference model, the case generator, the weight-table generator and the handover phase and frequency error scripts |
 | `tests/` | the model's self-test; `tests/cases` holds the generated stimulus and expectations |
 | `constraints/` | the SDC of the `func` and `shift` modes |
-| `flow/` | flow settings and OpenROAD scripts: floorplan, memories, grid, scan, placement, and the shift-mode hold repair on the routed design (`eco_hold.tcl`) |
+| `flow/` | flow settings and OpenROAD scripts: floorplan, memories, grid, scan, placement, and the hold repairs on the routed design in shift and in func (`eco_hold.tcl`) |
 | `tools/` | everything that names the tools: make include, synthesis script, versions |
 | `scripts/` | the project's own checks, the hand-off view scripts and the layout picture |
 | `signoff/` | sign-off configurations of the 130 MHz and 150 MHz grades, the locked limits and the pending list |
