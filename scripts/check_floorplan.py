@@ -13,6 +13,8 @@ UTILIZATION = (0.55, 0.70)
 ASPECT = (1.45, 1.55)
 HALO = 20.0
 SIGNAL_LAYERS = ("Metal2", "Metal5")
+# rails on Metal1 and straps on Metal5 and TopMetal1, by the layer plan
+GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 SUPPLY_PIN_LAYER = "TopMetal1"
 BARRED_LAYER = "TopMetal2"
 PORT_SIDES = {
@@ -80,11 +82,14 @@ def read_def(path):
                                  for inst, pin in re.findall(r"\( (\S+) (\S+) \)", body.split(" + ")[0])]
     special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
     special_layers = set(re.findall(r"(?:ROUTED|NEW|\+ RECT|\+ POLYGON) (\w+)", special.group(1))) if special else set()
+    # the grid's own wires, as against the pads of its via stacks: a path of two points
+    strap_layers = set(re.findall(r"(?:ROUTED|NEW) (\w+) [1-9]\d* \+ SHAPE \w+ \( [^)]*\) \( [^)]*\)",
+                                  special.group(1))) if special else set()
     routed_layers = set()
     nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
     if nets:
         routed_layers = set(re.findall(r"(?:ROUTED|NEW) (\w+)", nets.group(1)))
-    return die, rows, components, unplaced, pins, special_layers, routed_layers, connections
+    return die, rows, components, unplaced, pins, special_layers, strap_layers, routed_layers, connections
 
 
 def read_pin_shapes(path):
@@ -197,7 +202,7 @@ def main():
     report = Report()
     sizes = lef_sizes(arguments.lef)
     settings = make_settings(arguments.config)
-    die, rows, components, unplaced, pins, special_layers, routed_layers, connections = read_def(arguments.def_file)
+    die, rows, components, unplaced, pins, special_layers, strap_layers, routed_layers, connections = read_def(arguments.def_file)
     regions, spine = read_plan(arguments.plan)
     units, pin_shapes = read_pin_shapes(arguments.def_file)
     places = read_places(arguments.places, units)
@@ -372,6 +377,8 @@ def main():
     report.check(supply_pins == {SUPPLY_PIN_LAYER}, "supply pins", f"block supply pins on {sorted(l for l in supply_pins if l)}")
     report.check(BARRED_LAYER not in special_layers, "grid layers",
                  f"grid on {sorted(special_layers)}, nothing on {BARRED_LAYER}")
+    report.check(strap_layers == GRID_LAYERS, "grid straps",
+                 f"rails and straps on {sorted(strap_layers)}, planned {sorted(GRID_LAYERS)}; lower metals in via stacks only")
 
     # scan chains, traced from each scan input through repair buffers, inverters and the lockup latch
     masters = {item[0]: item[1] for item in components}
