@@ -993,9 +993,14 @@ of release 2.1, run 26 the routed trial of the gates and run 27 the release.
        ``request_sync``) can sample them while they change, before ``hk_down`` arrives. Neither
        case is new in release 2.2.
      - moderate
-     - Open, not new in release 2.2: the registers held under the register port's handshake
-       keep their asynchronous resets. Listed in the README's open items.
-     - open
+     - No fix. The port raises ``hk_ack`` three clk_hk edges after it takes the read data, and
+       the register file performs an access three clk_div4 edges after it captures it. By
+       then the reset that cleared the captured registers has passed the capturing side's
+       two-flop synchronizer, and the access is dropped, so a torn word is neither
+       acknowledged nor written. The registers keep their asynchronous resets. Not new in
+       release 2.2.
+     - ``test=reset``: each reset swept across the register handshake, every acknowledged
+       read checked. RTL simulation cannot show a torn or metastable word.
    * - G13
      - The pass-end timeline contradicts itself. The text says that the group is written back
        at w + 10 to w + 25, with slot 3 at w + 8. The same paragraph and the "Gated banks by

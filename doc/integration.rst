@@ -633,10 +633,11 @@ the take while the lead holds (batch 11 in the case).
 Register port
 ~~~~~~~~~~~~~
 
-A register access takes about 420 ns from ``hk_req`` to ``hk_ack`` (testbench register run),
-and a score-table read can wait a further 64 clk_div2 cycles for a free memory cycle of the
-scorer. The port crosses to the clk_div4 register file through two-flop synchronizers, so
-``clk_hk`` needs no phase relation to ``clk_core``.
+A register access takes at most 10.5 clk_hk cycles (420 ns) from ``hk_req`` to ``hk_ack``
+at the ports in simulation, and the interface description (section Register port) gives the
+longer score-table reads and a time-out that covers every access. The port crosses to the
+clk_div4 register file through two-flop synchronizers, so ``clk_hk`` needs no phase relation
+to ``clk_core``.
 
 Timing model
 ~~~~~~~~~~~~

@@ -214,10 +214,36 @@ metal-only change, and release 2.0 has it in the RTL with the same value, becaus
 release 1.3's register map and function. Every register decodes all 16 address bits.
 
 All port signals are timed on clk_hk with 20 ns budgets. Inside the block, each access
-crosses to the clk_div4 register file and back through two-flop synchronizers, so an access
-takes about 420 ns (measured in the testbench's register run) from ``hk_req`` to ``hk_ack``. A score-table read can wait in
-addition for a free memory cycle of the scorer, at most the length of one record drain
-(64 clk_div2 cycles).
+crosses to the clk_div4 register file and back through two-flop synchronizers. A score-table
+read also waits for a free memory cycle of the scorer, which under load is at most the
+length of one record drain (64 clk_div2 cycles).
+
+The times from the rise of ``hk_req`` to the rise of ``hk_ack`` below were measured at the
+ports in an RTL simulation of the whole block with the memory and cell models, at both
+grades and at twelve phases of clk_hk against clk_core. ``hk_req`` was raised after a falling
+clk_hk edge, as the testbench raises it. Every register of the map was read and written. The
+loads were one-event batches, full batches, and full batches with a long gap (a predict
+word) before every event. A cycle is a clk_hk cycle of 40 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - 130 MHz
+     - 150 MHz
+   * - register read or write, idle or under load
+     - 9.5 to 10.5 cycles (380 to 420 ns)
+     - 9.5 to 10.5 cycles (380 to 420 ns)
+   * - score-table read, scorer idle
+     - 14.5 to 15.5 cycles (580 to 620 ns)
+     - 13.5 to 14.5 cycles (540 to 580 ns)
+   * - score-table read under load
+     - at most 39.5 cycles (1580 ns)
+     - at most 34.5 cycles (1380 ns)
+
+A request raised elsewhere in the clk_hk cycle is taken at the next rising edge, which moves
+these times by at most half a cycle. A controller that waits 41 clk_hk cycles (1640 ns) for
+``hk_ack`` therefore covers every access at either grade.
 
 Where requests meet
 -------------------
@@ -249,7 +275,13 @@ Where requests meet
      - Acts on the open batch from the next clk_div2 cycle.
    * - write of CTRL.RUN from 0 to 1 while events arrive
      - Events offered up to the clk_div2 edge at which ingest sees RUN are ignored; later
-       ones are buffered. Events are not counted before the start.
+       ones are buffered. Events are not counted before the start. A register read raised
+       after the write's acknowledge sees DROPS, EVENTS, BATCHES and the run count cleared by
+       the start, so they count this acquisition only.
+   * - start (CTRL.RUN from 0 to 1) while a batch of the previous acquisition is being scored
+     - The batch is either completed, with BATCHES, BEST, BEST_METRIC, RIVAL_METRIC and any
+       survivor, or abandoned in full, with none of them. Which one is order free. Score-table
+       entries that its records wrote before the start keep those values.
    * - an event in the cycle in which the timeout closes its batch
      - The event goes either into the closing batch or into the next one (order free).
    * - an event in the cycle in which the sequencer frees the last full slot

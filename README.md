@@ -290,8 +290,6 @@ Metal1 to Metal5.
   `python3 model/handover_error.py` computed the case's figures from the true slot phase of
   the clock that generated the case, taking each record at the last timestamp offered before
   the take.
-- A register read takes about 420 ns, and a score-table read can wait a whole short batch
-  under full load.
 - Sign-off's power figure comes from a gate-level run without cell delays, so glitch power is
   left out. The gate activity check runs on the RTL only.
 - Sign-off's power weighs each state of a memory's enables by the product of the enables'
