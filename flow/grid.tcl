@@ -14,10 +14,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 1.8 -pitch 60.48 -offset 32.13
 # a TopMetal1 strap of each net every 37.8 um feeds every rail within 19 um of its stack.
-# the rail stacks keep four cuts a layer, so that each takes about four Metal2 tracks
-# instead of the eight of a full-width stack
+# the rail stacks keep six cuts a layer: with eight, the strap's full width, the global route
+# kept a track of overflow on Metal2 east of the score table, and with four the rail ends
+# beside the lane memories drooped 30 mV
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.28 -pitch 37.8 -offset 13.6 -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 6
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # memory grids

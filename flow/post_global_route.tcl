@@ -10,5 +10,8 @@ set_global_routing_layer_adjustment Metal2 0.45
 # over at the same place, on an edge that still had free tracks (GRT-9010), so Metal3 too
 # gets a twentieth more of its tracks
 set_global_routing_layer_adjustment Metal3 0.25
+# without the Metal4 rail feeds of release 2.1 the repairs' reroute left one Metal4 track over
+# at the same place, on an edge that still had free tracks, so Metal4 gets a twentieth more
+set_global_routing_layer_adjustment Metal4 0.05
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt -verbose
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -316,10 +316,10 @@ Metal1 to Metal5.
   and SPEF views with `shift.sdc`.
 - Sign-off's bench runs the random-start reset case for one simulator seed; `make
   reset-seeds` runs it for 32.
-- The hold repairs on the routed design, in shift and then in func (`flow/eco_hold.tcl`), extract with the
-  flow's via resistances, not the technology LEF's that the clock report, the stage check
-  and the views take. Its own slack figures are therefore not those of sign-off, which times
-  the result independently.
+- The hold repair on the routed design in shift (`flow/eco_hold.tcl`) extracts with the
+  flow's via resistances, not the technology LEF's that the clock report, the stage check,
+  the views and the func repair take, and times both corners in one session. Its own slack
+  figures are therefore not those of sign-off, which times the result independently.
 - The nine multiplexers that select the direct reset in test mode (the spine's and one in each
   lane) are built of gates and can glitch when `test_mode` and a reset change together; the
   integration notes ask the chip's test controller to change them apart.
