@@ -67,6 +67,27 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing_helper
+
+# port buffers
+# every input port is to drive one buffer alone; on release 2.2 the repairs took core_rst_n's
+# buffer away and hung two synchronizer resets on the port, so such a port gets a buffer
+# again here, and every input port's net is held through the later repairs
+set port_buffers 0
+foreach port [get_ports -filter "direction == input"] {
+  set net [get_nets -of_objects $port]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set cell [get_lib_cells -of_objects [get_cells -of_objects [lindex $loads 0]]]
+  if {[llength $loads] != 1 || ![get_property $cell is_buffer]} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name port_buffer -net_name port_buffer
+    incr port_buffers
+  }
+  [sta::sta_to_db_net $net] setDoNotTouch 1
+}
+utl::info FLW 763 "port buffers: $port_buffers added"
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
