@@ -5,9 +5,38 @@ Mulloway-ACQ enters the chip as one hard block, ``mulloway_acq``, in IHP SG13G2.
 Metal1 to TopMetal1 and leaves TopMetal2 to the chip. The timestamps enter on the west
 edge, the handover record leaves on the east edge, the register port sits at the north
 centre and the clocks, resets and scan ports at the south centre. The figures below come
-from the layout of release 2.0, built from the sources at commit 89232d0 (views of commit
-8108c22), unless another run or release is named. The sign-off figures are those of run 19,
-the recorded sign-off of that layout at both grades.
+from the layout of release 2.2, built from the sources at commit caa9877 (views of commit
+66a7c04), unless another run or release is named. The sign-off figures are those of run 28,
+the release run of that layout at both grades.
+
+Changes in release 2.2
+----------------------
+
+Release 2.2 is an all-layer release. Against release 2.0, the last release that these notes
+described in full, it changes the following for the chip. Release 2.1 changed only the supply
+grid, which release 2.2 replaces.
+
+* An acquisition start no longer drops the event that arrives on the clk_div2 edge at which
+  ingest sees RUN after 8, 24, 40 ... freed batches. The register map and the port timing are
+  release 2.0's.
+* 99 more clock gates in front of register banks that reload their own value lower the
+  workload power to 85.97 mW at 130 MHz and 99.05 mW at 150 MHz (release 2.0: 101.8 and
+  117.3 mW; sign-off ``power``, typical corner). The gates add a stage ahead of many
+  registers, so the insertion delay at the slow corner is 2.686 ns on clk_core (release 2.0:
+  2.203 ns) and 1.228 ns at the fast corner (1.043 ns), with a skew of 0.332 ns (0.230 ns).
+  The mean arrivals at the registers move with it (Port budgets below), and the timing models
+  carry the new figures in their arcs.
+* The supply pins change. Each supply has twice the TopMetal1 straps of releases 1.0 to 2.1,
+  one of each net every 37.8 um (71 VDD and 72 VSS straps), and the straps at the x of
+  release 2.1's VDD straps now carry VSS (see Supplies). The chip's TopMetal2 grid must land
+  on the new straps by the abstract. The outline, the memory places and the signal pins are
+  release 1.0's.
+* The grid below the pins uses only Metal1 rails, Metal5 and TopMetal1. The TopMetal1 straps
+  feed the rails directly. Release 2.1's vertical Metal4 rail feeds are gone, so Metal2 to
+  Metal4 carry the grid only in the stacks under the TopMetal1 straps.
+* The flow repairs hold on the routed design in func as well as in shift, which adds hold
+  buffers in front of registers on paths between the divided clocks. The decap plan and the
+  number and kinds of spare cells are release 1.2's.
 
 Changes in release 2.0
 ----------------------
@@ -174,9 +203,8 @@ reference for the positions.
 Supplies
 --------
 
-The block's supply pins are its TopMetal1 straps. Each supply has 36 vertical straps,
-3.28 um wide and 75.6 um apart, that run over the full die height. VSS and VDD alternate
-37.8 um apart.
+The block's supply pins are its TopMetal1 straps, 3.28 um wide, which run over the full die
+height. Each supply has a strap every 37.8 um, and VSS and VDD alternate 18.9 um apart.
 
 .. list-table:: Supply pins
    :header-rows: 1
@@ -189,37 +217,37 @@ The block's supply pins are its TopMetal1 straps. Each supply has 36 vertical st
      - pitch (um)
    * - VSS
      - TopMetal1
-     - 36
+     - 72
      - 22.04 to 25.32
-     - 2668.04 to 2671.32
-     - 75.6
+     - 2705.84 to 2709.12
+     - 37.8
    * - VDD
      - TopMetal1
-     - 36
-     - 59.84 to 63.12
-     - 2705.84 to 2709.12
-     - 75.6
+     - 71
+     - 40.94 to 44.22
+     - 2686.94 to 2690.22
+     - 37.8
 
-Below them, the Metal1 rails of the rows, vertical Metal4 straps between the TopMetal1
-straps (2.0 um wide, one of each net in each 75.6 um pitch, from release 2.1) and horizontal
-Metal5 straps (1.8 um wide, 60.48 um pitch) connect up to the TopMetal1 straps. Over each memory a finer set of Metal5
-straps (15.12 um pitch) joins the memory's Metal4 supply columns to the TopMetal1 straps.
-The routed DEF lists three pin shapes for each strap, the whole strap and a stub at each die
-edge, which gives 108 shapes for each supply. The block draws nothing on TopMetal2.
+Below them lie the Metal1 rails of the rows and horizontal Metal5 straps (1.8 um wide,
+60.48 um pitch), both joined to the TopMetal1 straps of their net by via stacks. Over each
+memory a finer set of Metal5 straps (15.12 um pitch) joins the memory's Metal4 supply columns
+to the TopMetal1 straps. The routed DEF lists three pin shapes for each strap, the whole strap
+and a stub at each die edge, which gives 213 shapes for VDD and 216 for VSS
+(``flow/supply_pins.txt``). The block draws nothing on TopMetal2.
 
 The chip feeds the block from its own TopMetal2 grid, whose straps cross the block at right
 angles to the TopMetal1 straps and connect down with TopVia2 where they cross a strap of their
 net. TopMetal2 is free over the whole block for that grid and for the chip's wires. The
 TopMetal2 straps of each net must land on every TopMetal1 strap of that net at most 200 um
 apart. A TopMetal1 strap is about 8.6 mohm/um at the slow corner, and at the block's peak
-current of about 1.2 A, some 33 mA a strap, the strap's own drop between two landings 200 um
-apart stays under 1 mV; fed at its two ends only it would reach about 60 mV. The block's
+current of about 1.2 A, some 17 mA a strap, the strap's own drop between two landings 200 um
+apart stays under 1 mV; fed at its two ends only it would reach about 30 mV. The block's
 analyses hold every strap at the supply along its length, so this drop is the chip's.
 
 The limit on static drop is 3% on VDD and on VSS. The block and the chip split it between
 them, because their drops add. The block's own share is given below.
 
-.. list-table:: Static drop of the block (release 2.1, run 24, sign-off ``ir``)
+.. list-table:: Static drop of the block (release 2.2, run 28, sign-off ``ir``)
    :header-rows: 1
 
    * - net
@@ -228,56 +256,49 @@ them, because their drops add. The block's own share is given below.
      - where
      - left to the chip at 150 MHz
    * - VDD
-     - 0.047% (0.56 mV)
-     - 0.054% (0.65 mV)
-     - lane 0 register at (112.27, 1806.35) um
+     - 0.045% (0.535 mV)
+     - 0.051% (0.616 mV)
+     - ``g_lane[0].u_lane.u_update._09070_`` at (17.015, 1308.21) um
      - 2.95%
    * - VSS
-     - 0.041% (0.50 mV)
-     - 0.048% (0.57 mV)
-     - clock buffer at (877.68, 926.49) um
-     - 2.95%
+     - 0.039% (0.468 mV)
+     - 0.045% (0.539 mV)
+     - ``clkbuf_4_2__f__2363_`` at (762, 1274.25) um
+     - 2.96%
 
 The analysis is static, at 1.2 V, with the instance power of the testbench's workload run at
-each grade (102.0 mW at 130 MHz and 117.6 mW at 150 MHz at the typical corner, sign-off
-``power`` of run 24, about 85 and 98 mA). The Metal4 rail feeds of release 2.1 cut the worst
-static drop to about a third of release 2.0's (0.154% and 0.072% at 150 MHz). The
-specification's budget leaves the chip 2.68% for its grid down to the block's TopMetal1
-straps, from a block share of 0.16% on either rail. The block's figure treats all 108 TopMetal1 pin shapes of
-each supply as ideal sources at once, so each strap is held at the supply along its whole
-length. It is therefore optimistic when the chip feeds fewer points, and the drop along the
-TopMetal1 straps between the chip's vias belongs in the chip's analysis. The specification's
-droop budget holds VDD and VSS together to 3%, since a cell sees their sum.
+each grade (85.97 mW at 130 MHz and 99.05 mW at 150 MHz at the typical corner, sign-off
+``power`` of run 28). The specification's budget leaves the chip 2.68% for its grid down to
+the block's TopMetal1 straps, from a block share of 0.16% on either rail. The block's figure
+treats all TopMetal1 pin shapes of each supply (213 for VDD, 216 for VSS) as ideal sources at
+once, so each strap is held at the supply along its whole length. It is therefore optimistic
+when the chip feeds fewer points, and the drop along the TopMetal1 straps between the chip's
+vias belongs in the chip's analysis. The specification's droop budget holds VDD and VSS
+together to 3%, since a cell sees their sum.
 
 Decoupling and droop
 ~~~~~~~~~~~~~~~~~~~~
 
-The decap plan is release 1.2's, about 60% of the block's free sites. In release 2.1's layout
-it is 87,990 cells with 2.79 nF at the slow corner: 0.25 to 0.27 nF in each lane fence and
-0.72 nF in the spine; with the cells that do not switch, 2.94 nF (``views/mulloway_acq_decap.tsv``).
+The decap plan is release 1.2's, about 60% of the block's free sites. In release 2.2's layout
+it is 89,129 cells with 2.97 nF at the typical corner: 0.22 to 0.26 nF in each lane fence,
+0.16 nF in the channels and 0.90 nF in the spine (``make spare-check``). The committed decap view (``views/mulloway_acq_decap.tsv``) is still that of run 27's layout, since run 28 did not renew the supply current views.
 
 The specification budgets 24 mV for the droop at a clock edge below the block's pins (section
-Power grid and decoupling). Its figure of record is now the worst cycle of a per-cycle trace
-of the workload on the routed netlist (``make drop-cycles``), with the TopMetal1 pins held at
-the supply. On release 2.2 that cycle misses the budget in the lanes (34.0 to 40.6 mV)
-and the scorer (25.7 mV) at both grades (run 27); the worst cycles are those in which all eight lane memories are accessed
-while the update pipeline loads. The workload's average cycle, at the clk_core edge on which
-clk_div2 and clk_div4 also rise, stays within it (20.41 mV at 130 MHz, 20.3 mV at 150 MHz),
-and every clock gate open in one cycle reaches 26.1 to 33.7 mV in the lanes. Setup and hold
-with each cell's supply lowered by its average-cycle and every-gate drop are met at both
-corners (``make drop-timing``). The droop stays an open item of the sign-off.
+Power grid and decoupling). Its figure of record is the worst cycle of a per-cycle trace of
+the workload on the routed netlist (``make drop-cycles``), with the TopMetal1 pins held at the
+supply. On the layout of commit 2fb97ec, which differs from the release's only by three port buffers, that cycle misses the budget in every lane (33.7 to 50.5 mV), the spine (26.6 mV) and the scorer (26.2 mV) at both grades (run 28); the worst cycles are those in which all eight lane memories are accessed while the update pipeline loads, and the worst cells sit on rails that end beside a lane memory's halo or at the core's west edge, up to 34 um from their nearest stack. The workload's average cycle, at the clk_core edge on which clk_div2
+and clk_div4 also rise, stays within it (23.60 mV at 130 MHz on the release's layout, 23.27 mV at 150 MHz on the layout of 2fb97ec), and every clock gate open in one
+cycle reaches 25.8 to 30.8 mV in the lanes at 130 MHz. Setup and hold with each cell's supply lowered by its
+average-cycle and every-gate drop are met at both corners (``make drop-timing``). The droop
+stays an open item of the sign-off.
 
 For the chip's own dynamic analysis the views hold the block's current at each TopMetal1
 strap over the average func cycle at each grade and over a shift cycle, in 20 ps steps, with
 the average included (``views/mulloway_acq_current_*.csv``, described in the views' notes),
-from release 2.2's run 27. They are not yet made from the traced worst cycle. The peak at the
-VDD pins is 0.88 A at 130 MHz and 0.89 A at 150 MHz, 1.7 ns after the clock edge at the pin,
-against averages of 72 and 83 mA; in scan shift it is 4.5 A with half of the flip-flops
-toggling, with the whole clock network counted. A cycle in which the gated banks load draws
-more (3.0 A at the peak with every gate open). With a chip grid of the size that the budget
-leaves (5.93 ohm and 39.5 nH a strap) the block's own analysis of the average cycle gives
-39.3 to 49.0 mV in the lanes, which is the chip's to confirm with its own grid, package and
-decap.
+from run 28. They are not made from the traced worst cycle. The committed tables are still run 27's, from the layout of commit b524fd0 with release 2.1's grid and 36 straps a net, since run 28 did not write them again; the chip should not take their pin groups for release 2.2's. With a chip
+grid of the size that the budget leaves (11.88 ohm and 79.2 nH a strap, 0.165 ohm and 1.10 nH
+a net) the block's own analysis of the average cycle gives figures that were not run again on release 2.2's grid (run 27 on the earlier grid: 39.3 to 49.0 mV in the lanes), which is the
+chip's to confirm with its own grid, package and decap.
 
 In scan shift every flip-flop is clocked at the same scan_clk edge, so the droop depends on
 the share of the scan flip-flops whose value changes at that edge. The share counts the
@@ -348,14 +369,16 @@ The table gives the latest and earliest arrival of the rising edge at each domai
 from the edge at the block pin, divider gate and root multiplexer included. Skew is the
 spread over the domain's flip-flops. The clk_core row counts every register on the clk_core
 tree, those of the divided clocks included. The figures are those of the clock report of
-release 2.0's layout (``make views``, views of commit 8108c22), which ``make clock-report``
-writes on the routed layout with the technology LEF's via resistances. The report is written
-at the layout's grade, and neither its figures nor its limits depend on the period. The 244
-clock gates (the two dividers and 242 in front of register banks) see the clock between 0.908
-and 1.802 ns at the slow corner and between 0.448 and 0.842 ns at the fast corner, ahead of
-the registers that they clock, and count toward neither figure.
+release 2.2's layout (the view ``clock_report.txt`` of ``make views`` at commit caa9877),
+which ``make clock-report`` writes on the routed layout with the technology LEF's via
+resistances. The report is written at the layout's grade, and neither its figures nor its
+limits depend on the period. The 343 clock gates (the two dividers and 341 in front of
+register banks) see the clock between 1.129 and 2.108 ns at the slow corner and between 0.500
+and 0.979 ns at the fast corner, ahead of the registers that they clock, and count toward
+neither figure. Against release 2.0 (2.203 ns at the slow corner) the gates in front of the
+banks add a stage ahead of most registers, and the tree's latest arrival grows by 0.48 ns.
 
-.. list-table:: Insertion delay and skew (ns, release 2.0)
+.. list-table:: Insertion delay and skew (ns, release 2.2)
    :header-rows: 1
 
    * - domain
@@ -368,45 +391,45 @@ the registers that they clock, and count toward neither figure.
      - fast latest
      - fast skew
    * - clk_core
-     - 20,592
+     - 20,609
      - 10
-     - 1.776
-     - 2.203
-     - 0.230
-     - 0.843
-     - 1.043
-     - 0.126
+     - 2.171
+     - 2.686
+     - 0.332
+     - 0.987
+     - 1.228
+     - 0.166
    * - clk_div2
-     - 1,612
+     - 1,613
      - 2
-     - 1.815
-     - 2.200
-     - 0.118
-     - 0.843
-     - 1.039
-     - 0.059
+     - 2.244
+     - 2.686
+     - 0.151
+     - 1.012
+     - 1.198
+     - 0.091
    * - clk_div4
      - 559
      - 0
-     - 2.060
-     - 2.198
-     - 0.138
-     - 0.952
-     - 1.041
-     - 0.089
+     - 2.482
+     - 2.683
+     - 0.200
+     - 1.101
+     - 1.228
+     - 0.128
    * - clk_hk
      - 93
      - 0
-     - 1.976
-     - 2.027
+     - 2.431
+     - 2.521
+     - 0.090
+     - 1.095
+     - 1.146
      - 0.051
-     - 0.899
-     - 0.930
-     - 0.032
 
 Where clk_core meets a divided clock, the skew between launching and capturing registers is
-at most 0.185 ns (clk_div2) and 0.166 ns (clk_div4) at the slow corner and 0.109 and
-0.077 ns at the fast corner. The limits are 3.0 ns of insertion delay and 0.6 ns of skew.
+at most 0.289 ns (clk_div2) and 0.286 ns (clk_div4) at the slow corner and 0.121 and
+0.129 ns at the fast corner. The limits are 3.0 ns of insertion delay and 0.6 ns of skew.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -417,7 +440,7 @@ clock at the block's registers, not from the clock pin. The sign-off's Tcl proce
 as reference the register whose arrival stays nearest to the domain's mean over all corners.
 An input delay of 6.9 ns on ``ts_data`` therefore means that the data must be stable at the
 pin no later than 6.9 ns after the clk_div2 edge reaches the block's registers, which at
-the slow corner is 1.8 to 2.2 ns after the edge at the ``clk_core`` pin (clk_div2 in the
+the slow corner is 2.3 to 2.7 ns after the edge at the ``clk_core`` pin (clk_div2 in the
 table above). The budgets are the same at both speed grades, except the half-period budgets
 of the phase and scan ports, for which the table gives both.
 
@@ -465,7 +488,7 @@ The reset pins are bounded to one clk_core period (7.692 ns at 130 MHz, 6.667 ns
 150 MHz) without a hold check, because they assert asynchronously and are released through
 synchronizers.
 
-.. list-table:: Mean clock arrival at the registers (ns, run 19, sign-off ``clocks``, both grades)
+.. list-table:: Mean clock arrival at the registers (ns, run 28, sign-off ``clocks``, both grades)
    :header-rows: 1
 
    * - clock
@@ -474,38 +497,39 @@ synchronizers.
      - fast
      - port registers, largest distance from the mean at the slow corner
    * - clk_core
-     - 2.050
-     - 1.310
-     - 0.883
-     - 0.077 (29 registers)
+     - 2.458
+     - 1.548
+     - 1.024
+     - 0.117 (30 registers)
    * - clk_div2
-     - 2.104
-     - 1.358
-     - 0.921
-     - 0.053 (37 registers)
+     - 2.571
+     - 1.604
+     - 1.045
+     - 0.063 (35 registers)
    * - clk_div4
-     - 2.112
-     - 1.357
-     - 0.918
-     - 0.033 (106 registers)
+     - 2.524
+     - 1.589
+     - 1.044
+     - 0.077 (107 registers)
    * - clk_hk
-     - 1.989
-     - 1.257
-     - 0.843
-     - 0.037 (85 registers)
+     - 2.413
+     - 1.536
+     - 1.045
+     - 0.046 (85 registers)
    * - scan_clk, shift
-     - 3.507
-     - 2.127
-     - 1.352
-     - 0.258 (257 registers)
+     - 2.634
+     - 1.726
+     - 1.196
+     - 0.134 (257 registers)
 
-The arrivals do not depend on the grade, and both sign-offs of run 19 give the same figures.
-In scan shift the register port's registers see scan_clk up to 0.26 ns before the mean at
-the slow corner in run 19 (run 13: 0.79 ns after it, release 1.1: 0.10 ns), within the
-1.2 ns that the shift budgets allow. The clk_hk root carries delay buffers (seven in release
-2.0, ten in release 1.2, seven in release 1.1), so that clk_hk ends with the longer clk_core
-tree in the func mode, and in shift those buffers lie on scan_clk's path to the port
-registers.
+The arrivals do not depend on the grade, and both sign-offs of run 28 give the same figures.
+Against release 2.0 (run 19: clk_core 2.050, clk_div2 2.104, clk_div4 2.112 and clk_hk
+1.989 ns at the slow corner) the means are 0.41 to 0.47 ns later, since the clock gates of
+release 2.2 add a stage ahead of most registers; the chip must balance its neighbours to the
+new means. In scan shift the register port's registers see scan_clk up to 0.13 ns after the mean at
+the slow corner, within the 1.2 ns that the shift budgets allow. The clk_hk root carries delay
+buffers, so that clk_hk ends with the longer clk_core tree in the func mode, and in shift
+those buffers lie on scan_clk's path to the port registers.
 
 The sign-off extracts its own parasitics at maximum RC, so its arrivals can differ from the
 clock report's, which uses the flow's nominal rules, by a few tens of picoseconds.
@@ -770,7 +794,7 @@ net that a reset pin drives directly keeps its buffers and gets no tree.
 ``make reset-release`` reports the worst recovery (slow corner) and removal (fast corner) of
 each domain's reset pins at both grades and fails on a negative slack.
 
-.. list-table:: Recovery and removal of the reset pins (ns, release 2.0, ``make reset-release``)
+.. list-table:: Recovery and removal of the reset pins (ns, release 2.2, ``make reset-release``)
    :header-rows: 1
 
    * - domain
@@ -780,48 +804,48 @@ each domain's reset pins at both grades and fails on a negative slack.
      - removal at 130 and 150 MHz
      - cells on the worst path, recovery / removal
    * - clk_core, lanes
-     - 16,320
-     - 4.586
-     - 3.561
-     - 0.567
+     - 16,336
+     - 4.187
+     - 3.163
+     - 0.536
      - 6 / 5
    * - clk_core, spine
      - 2,102
-     - 4.566
-     - 3.542
-     - 0.382
-     - 6 / 3
+     - 3.918
+     - 2.893
+     - 0.499
+     - 6 / 8
    * - clk_div2
-     - 1,612
-     - 4.437
-     - 3.412
-     - 0.679
+     - 1,613
+     - 3.805
+     - 2.780
+     - 0.777
      - 6 / 6
    * - clk_div4
      - 559
-     - 3.934
-     - 2.909
-     - 0.685
+     - 3.293
+     - 2.268
+     - 0.819
      - 6 / 6
    * - clk_hk
      - 93
-     - 4.482
-     - 3.457
-     - 0.480
-     - 20 / 4
+     - 5.600
+     - 4.575
+     - 0.586
+     - 11 / 4
 
 The cells are those whose outputs the worst path passes, the launching register's included.
 The worst recovery path of each core domain starts at the release register, and that of the
-lanes ends at the lanes' own release registers. The worst removal path of the lanes starts at
+lanes ends at a lane's own release register. The worst removal path of the lanes starts at
 a lane's release register, and that of the spine's clk_core registers at the phase counter's
 reset synchronizer. Removal does not depend on the period and is the same at both grades.
 
 The clk_hk row's worst recovery path is not a release path. It runs from the pin
-``hk_rst_n`` through 20 buffers (the input buffer and the repairs' slew and timing buffers)
+``hk_rst_n`` through 11 cells (the input buffer and the repairs' slew and timing buffers)
 to the first stage of the clk_hk synchronizer. That is the port net of the reset pin, which
 no release tree covers, so its buffers are those that the timing repairs placed. It is timed
-against the reset pins' bound of one clk_core period and keeps 4.482 ns at 130 MHz and
-3.457 ns at 150 MHz.
+against the reset pins' bound of one clk_core period and keeps 5.600 ns at 130 MHz and
+4.575 ns at 150 MHz.
 
 Scan
 ----

@@ -289,3 +289,13 @@ wires. Area is the placed cell area without the memories.
      - 0
      - 2,292,400 (sign-off ``cell_area_um2``, 4 digits)
      - ``27_release_2_2.rst``
+   * - 28
+     - f38e6cd
+     - grid trials (routed, drop of the average cycle); release run of 5c4c2ec stopped on sign-off's electrical check; ``make signoff SIGNOFF_FLAGS=--release`` of be29bc2: SIGNOFF PASS at 130 MHz; SIGNOFF PASS at 150 MHz; per-cycle trace of the layout of 2fb97ec
+     - +1.306 (130 MHz); +0.407 (150 MHz)
+     - 0
+     - +0.085 (func, fast)
+     - 0
+     - 0
+     - 2,292,800 (sign-off ``cell_area_um2``)
+     - ``28_release_2_2.rst``

@@ -17,90 +17,91 @@ around it, the register file above the table's west half, the sequencer's broadc
 registers along the lane edges, and the handover unit at the east end by its pins. Decap
 cells (pale) fill most of the free sites, and the spare-cell clusters are the black specks
 on an even grid. It was drawn by `scripts/layout_picture.py` (`make picture-routed`) from the
-routed DEF of commit b524fd0 (run 27); `runs/routed_2_1.png` is release 2.1's.
+routed DEF of commit caa9877 (run 28); `runs/routed_2_1.png` is release 2.1's.
 
-Release 2.2 is the candidate on main: release 2.1's function, outline, memories, pins and
-grid with 99 more clock gates in front of the register banks that reload their own value in
-most cycles (specification, Release 2.2 gates). The workload power falls from 102.01 to
-86.19 mW at 130 MHz and from 117.56 to 99.30 mW at 150 MHz. A comparison run of release
-2.1's RTL beside the new RTL (`make release-compare`) holds every output and gated register
-to release 2.1's. The flow now drives scan_clk's feed to the root multiplexers with two strong
-buffers. The droop's figure of record is now the worst cycle of a per-cycle trace of the
-workload on the routed netlist, which misses the budget (see Status). Its release run (run 27)
-gave SIGNOFF FAIL on the record check alone, since the power fell beyond the recorded figure,
-so release 2.2 is not yet signed off.
+Release 2.2 is the release on main. It keeps release 2.1's function, register map, outline,
+memory places and signal pins, and changes three things (specification, sections Release 2.2
+gates and Rail feeds):
 
-Release 2.1 is release 2.0 with more feeds in its supply grid. The dynamic drop analysis of
-release 2.0 (`make drop`, run 21) put 96 cells over the 24 mV droop budget at a clock edge,
-almost all on Metal1 rails that end at a lane memory or the core's edge and reach one
-TopMetal1 stack. Vertical Metal4 straps, one of each net between two TopMetal1 straps, now
-feed the rails (specification, section Rail feeds; trials in run 22), and a hook removes the
-short TopMetal1 strap that the grid generator would add west of the event buffer, so the
-abstract's pins stay release 1.0's. Function, RTL, constraints, outline, memory places, pins,
-decap and spare plan are release 2.0's.
+- 99 more clock gates stand in front of the register banks that reload their own value in
+  most cycles. The workload power is 85.97 mW at 130 MHz and 99.05 mW at 150 MHz
+  (release 2.1: 102.01 and 117.56 mW). A comparison run of release 2.1's RTL beside the new
+  RTL (`make release-compare`) holds every output and gated register to release 2.1's in the
+  testbench's runs, none of which restarts an acquisition in the case that the next item
+  changes.
+- Two RTL faults are mended. An acquisition start dropped the event that arrived on the
+  clk_div2 edge at which ingest sees RUN after 8, 24, 40 ... freed batches, because ingest's
+  copies of the sequencer's batch counts cleared one clk_div2 cycle after its own count; they
+  now clear on the same edge. The RTL's assertions fired in a legal scan shift; they are now
+  off from a shift until the next reset. `make start-events` and `make scan-midrun` test
+  both, and failed on the RTL before the mend (commit 4b000db).
+- The supply grid keeps to the layers that the requirements give it: Metal1 rails, Metal5
+  and TopMetal1. Release 2.1's vertical Metal4 rail feeds are gone, and the TopMetal1 straps,
+  which are the block's supply pins, lie one of each net every 37.8 um instead of 75.6 um, so
+  the abstract has 71 VDD and 72 VSS straps.
 
-Release 2.0 is an all-layer release with release 1.3's function. The read-only register
-REVISION (0x0009, reads 1), which release 1.3 added by a metal-only change, is now in the
-RTL. The layout is built once, synthesized, placed, repaired and routed at 6.667 ns, and
-signed off twice on the same layout: at the specification's 130 MHz with its locked limits
+The flow also repairs hold on the routed database in func at the fast corner, after the
+repair in scan shift, gives every input port that the clock tree's timing repairs left without
+its own buffer a buffer again and holds the port nets from there on, and drives scan_clk's
+feed to the root multiplexers with two strong buffers. The layout is built once, synthesized,
+placed, repaired and routed at 6.667 ns, and signed off twice on the same layout: at the specification's 130 MHz with its locked limits
 (`signoff/mulloway_acq.toml`) and at 150 MHz with a configuration of its own
-(`signoff/mulloway_acq_150.toml`). Release 1.2's layout missed 150 MHz by 0.380 ns at 417
-endpoints, all of them arithmetic in the lanes and the sequencer that synthesis had built
-for 7.692 ns (run 17); synthesis and repair at the grade's period closed them with no RTL
-stage moved (run 18). The reset release is now retimed by a register in each lane and
-reaches every register through a buffer tree that the flow builds and holds, where releases
-1.0 to 1.3 carried it through repair chains of up to 34 buffers. The outline, memory
-places, pins, grid, decap and spare plan are release 1.2's. The plan of these changes is in
-the specification (sections Speed grades, Paths at 150 MHz and Resets), reviewed with the
-findings S1 to S21 in [doc/design_review.rst](doc/design_review.rst).
+(`signoff/mulloway_acq_150.toml`). The reset release is retimed by a register in each lane
+and reaches every register through a buffer tree that the flow builds and holds. The droop's
+figure of record is the worst cycle of a per-cycle trace of the workload on the routed
+netlist, which misses its budget (see Status). Its release run (run 28) passed at both grades.
 
 ## Targets
 
-The figures come from run 27, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of
-commit b524fd0 (8 threads), which runs both configurations on release 2.2's layout after the
-project's own checks, unless the row names another source. Both configurations passed every
-check but `record`, whose recorded power was release 2.1's (renewed at commit 4210e82).
-Figures that do not depend on the period are given once.
+The figures come from run 28, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of
+commit be29bc2 (8 threads), which runs both configurations on release 2.2's layout after the
+project's own checks, unless the row names another source. Both configurations passed every check under the release bars. Figures that do not
+depend on the period are given once.
 
 | target | limit, 130 MHz / 150 MHz | 130 MHz | 150 MHz | source |
 |---|---|---|---|---|
 | clk_core period | 7.692 ns / at most 6.667 ns | 7.692 ns | 6.667 ns | sign-off `goals` |
 | sustained event rate | at least 4.0 / 4.6 events/us | 4.051 | 4.674 | testbench workload run at each period |
-| workload power | at most 120 / 138 mW; goals 90 / 104 mW | 86.19 mW | 99.30 mW | sign-off `power` and `goals` |
-| setup, func, slow / typical / fast | no negative slack | +1.396 / +2.246 / +2.691 ns | +0.380 / +1.733 / +2.179 ns | sign-off `slack` |
-| hold, func, slow / typical / fast | no negative slack | +0.258 / +0.152 / +0.083 ns | the same | sign-off `slack` |
-| setup, shift, slow / hold, shift, fast | no negative slack | +13.611 / +0.066 ns | the same | sign-off `slack` |
-| recovery of the reset release, slow, lanes / spine / clk_div2 / clk_div4 | no negative slack | +4.810 / +4.522 / +4.288 / +3.838 ns | +3.786 / +3.497 / +3.263 / +2.813 ns | `make reset-release` |
-| removal, fast, lanes / spine / clk_div2 / clk_div4 / clk_hk | no negative slack | +0.564 / +0.576 / +0.645 / +0.704 / +0.551 ns | the same | `make reset-release` |
-| insertion delay, clk_core / clk_div2 / clk_div4, slow / fast | at most 3.0 ns | 2.587 / 2.587 / 2.562 ns; 1.191 / 1.171 / 1.123 ns | the same | clock report |
-| scan_clk in scan shift, insertion / skew, slow; fast | no limit | 2.850 / 0.279 ns; 1.391 / 0.142 ns | the same | clock report |
-| skew within a domain, clk_core / clk_div2 / clk_div4, slow | at most 0.6 ns | 0.279 / 0.162 / 0.156 ns (fast 0.142 / 0.094 / 0.075) | the same | clock report |
-| skew where clk_core meets clk_div2 / clk_div4, slow / fast | at most 0.6 ns | 0.241 / 0.217 ns; 0.074 / 0.093 ns | the same | clock report |
-| static IR drop, VDD / VSS | at most 3% | 0.079% / 0.036% (fed at all strap pins) | 0.092% / 0.042% | sign-off `ir` |
+| workload power | at most 120 / 138 mW; goals 90 / 104 mW | 85.97 mW | 99.05 mW | sign-off `power` and `goals` |
+| setup, func, slow / typical / fast | no negative slack | +1.306 / +2.184 / +2.456 ns | +0.407 / +1.672 / +1.944 ns | sign-off `slack` |
+| hold, func, slow / typical / fast | no negative slack | +0.261 / +0.149 / +0.085 ns | the same | sign-off `slack` |
+| setup, shift, slow / hold, shift, fast | no negative slack | +12.716 / +0.085 ns | the same | sign-off `slack` |
+| recovery of the reset release, slow, lanes / spine / clk_div2 / clk_div4 | no negative slack | +4.187 / +3.918 / +3.805 / +3.293 ns | +3.163 / +2.893 / +2.780 / +2.268 ns | `make reset-release` |
+| removal, fast, lanes / spine / clk_div2 / clk_div4 / clk_hk | no negative slack | +0.536 / +0.499 / +0.777 / +0.819 / +0.586 ns | the same | `make reset-release` |
+| insertion delay, clk_core / clk_div2 / clk_div4, slow / fast | at most 3.0 ns | 2.686 / 2.686 / 2.683 ns; 1.228 / 1.198 / 1.228 ns | the same | clock report |
+| scan_clk in scan shift, insertion / skew, slow; fast | no limit | 2.847 / 0.332 ns; 1.418 / 0.166 ns | the same | clock report |
+| skew within a domain, clk_core / clk_div2 / clk_div4, slow | at most 0.6 ns | 0.332 / 0.151 / 0.200 ns (fast 0.166 / 0.091 / 0.128) | the same | clock report |
+| skew where clk_core meets clk_div2 / clk_div4, slow / fast | at most 0.6 ns | 0.289 / 0.286 ns; 0.121 / 0.129 ns | the same | clock report |
+| static IR drop, VDD / VSS | at most 3% | 0.045% / 0.039% (fed at all strap pins) | 0.051% / 0.045% | sign-off `ir` |
+| supply grid layers | Metal5 and TopMetal1 over the Metal1 rails; TopMetal2 free | rails on Metal1, straps on Metal5 and TopMetal1, Metal2 to Metal4 in via stacks only, nothing on TopMetal2 | the same | `make check-floorplan` (grid straps, grid layers) |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 | the same | `make check-floorplan` |
 | die area (outline goal) | at most 5,011,000 um2 | 5,010,629 um2 | the same | sign-off `goals` |
-| synthesized cells | at most 300,000 (1.5 x 200,000) | 99,115 | the same | sign-off `size` |
+| synthesized cells | at most 300,000 (1.5 x 200,000) | 99,094 | the same | sign-off `size` |
 | DRC (without extra rules), LVS, routing, antennas, gate simulation | clean | pass | pass | sign-off |
 | parasitics of every loaded net | every net | every net | every net | sign-off `parasitics` |
 | router's own rule and wiring check | no violation, ring or "Tie" joint | 0 violations, 0 rings, 0 joints, 0 opens, 0 dead ends | the same | `make router-check` |
 | global-route overflow, router violations, antennas | none | 0, 0, 0 | the same | `make check-stages` |
-| spare cells | the full plan, reach 180 um | 2,000 placed, none used; farthest logic cell 176.2 um from a full cluster | the same | `make spare-check` |
+| spare cells | the full plan, reach 180 um | 2,000 placed, none used; farthest logic cell 178.2 um from a full cluster | the same | `make spare-check` |
 | equivalence of the routed netlist with the RTL | proved | proved (exit 0) | the same | `make equiv`, sign-off `equiv` and `rtl` |
 | function against release 2.1 | every output and gated register equal | 13 of 13 runs, no difference | (130 MHz only) | `make release-compare` |
+| acquisition start while events arrive, after 7, 8, 16 and 24 freed batches | DROPS 0, every event from ingest's RUN edge buffered, scores as a clean start's | 4 of 4 runs pass; the fault planted back fails 2 of 2 | (130 MHz only) | `make start-events start-events-fault` |
+| RTL assertions in a scan shift in mid-acquisition and the capture cycles after it | none fires; the block works after both resets | 3 of 3 runs pass; the old disable condition fails 3 of 3 | (130 MHz only) | `make scan-midrun scan-midrun-fault` |
 | mutants, all modules / control logic | 26 of 30 / 14 of 20 | 26 / 16 | 26 / 16 | sign-off `mutants` |
-| coverage, lines / branches | at least 90% | 97.6% / 92.9% | 97.6% / 92.9% | sign-off `coverage` |
+| coverage, lines / branches | at least 90% | 97.3% / 91.6% | 97.3% / 91.6% | sign-off `coverage` |
 | four-state reset, scan shift, random-start reset, gate activity | every order, every chain, 32 seeds, ten runs | pass | the same netlist | `make xcheck scan-sim reset-seeds gate-activity` |
 | timing model against the block | within 10 ps | pass at the layout's grade | pass | `make model-check` |
 | committed views against rebuilt ones | equal | LEF, both Liberty models and the spare list | the same | sign-off `rebuilt` |
-| droop at a clk_core edge, worst traced cycle of the workload (record) | at most 24 mV | release 2.1: 44.36 mV worst cell (lane 0), lanes 31.2 to 44.4, spine 20.3, scorer 21.5 mV, 891 cells over; release 2.2: 40.55 mV (lane 2), lanes 34.0 to 40.6, spine 22.6, scorer 25.7 mV, 922 cells over: **missed**, listed | release 2.1: 44.21 mV, 897 over; release 2.2: 40.41 mV, lanes 33.1 to 40.4, spine 22.5, scorer 25.7 mV, 948 over: **missed**, listed | `make drop-cycles`, runs 25 and 27 |
-| droop of the average cycle at the aligned edge (release 2.1's record case) | at most 24 mV | 20.41 mV worst cell, lanes 16.2 to 20.4, spine 8.6, scorer 7.7 mV | 20.3 mV, lanes 16.0 to 20.3, spine 9.9, scorer 7.7 mV | `make drop`, run 27 |
-| droop bounds: every clock gate open / scan shift, half and all toggling | at most 24 mV | lanes 26.2 to 33.7 mV: **missed**, listed | lanes 26.1 to 33.5; 94.2 to 101.2; 183.6 to 195.8 mV: **missed**, listed | `make drop`, run 27 |
-| scan shift toggle limit for the chip's patterns | every cell within 24 mV | 0.08 of the flip-flops (22.75 mV; the clock alone 8.5 mV) on release 2.1 | the same | `make drop-shift-fractions`, run 25 |
-| setup / hold with each cell's drop, worst of the drop cases, slow and fast | no negative slack | +1.270 / +0.074 ns | +0.246 / +0.074 ns | `make drop-timing`, run 27 |
-| droop estimate (planning bound) | at most 24 mV | 117 to 125 mV lanes, 31.7 spine, 48.0 scorer | the same within 0.2 mV | `make droop`, run 27 |
-| CI | under 30 minutes | 21 min 3 s at commit e8f52c5 | | CI |
+| droop at a clk_core edge, worst traced cycle of the workload (record) | at most 24 mV | layout of 2fb97ec: 50.50 mV worst cell (lane 2), lanes 35.3 to 50.5, spine 26.6, scorer 26.2 mV, 842 cells over: **missed**, listed | layout of 2fb97ec: 50.35 mV, lanes 33.7 to 50.4, spine 26.6, scorer 26.2 mV, 843 over: **missed**, listed | `make drop-cycles`, run 28 |
+| droop of the average cycle at the aligned edge | at most 24 mV | 23.60 mV worst cell (lane 2), lanes 14.7 to 23.6, spine 8.8, scorer 6.3 mV | layout of 2fb97ec: 23.27 mV, lanes 14.8 to 23.3, spine 13.1, scorer 6.3 mV | `make drop`, run 28 |
+| droop bounds: every clock gate open / scan shift, half and all toggling | at most 24 mV | every gate open: lanes 25.8 to 30.8 mV, 135 cells over: **missed**, listed; shift cases not run on this layout | not run on this layout | `make drop`, run 28 |
+| scan shift toggle limit for the chip's patterns | every cell within 24 mV | 0.08 of the flip-flops (22.75 mV; the clock alone 8.5 mV) on release 2.1's layout | the same | `make drop-shift-fractions`, run 25 |
+| setup / hold with each cell's drop, worst of the drop cases, slow and fast | no negative slack | not run on this layout | not run on this layout | `make drop-timing`, run 28 |
+| droop estimate (planning bound) | at most 24 mV | not run on this layout | not run on this layout | `make droop`, run 28 |
+| CI | under 30 minutes | 36 min 52 s at commit 66a7c04 beside run 28's release run: **missed** there; 21 min 19 s alone at commit 0c55c67 | | CI |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), whose records hold excerpts of the
-reports: [runs/21_dynamic_drop.rst](runs/21_dynamic_drop.rst) (the drop analysis of release
+reports: [runs/28_release_2_2.rst](runs/28_release_2_2.rst) (release 2.2's faults, grid trials
+and release run), [runs/21_dynamic_drop.rst](runs/21_dynamic_drop.rst) (the drop analysis of release
 2.0), [runs/22_rail_feeds.rst](runs/22_rail_feeds.rst) (the grid trials),
 [runs/24_release_2_1.rst](runs/24_release_2_1.rst) (release 2.1 with its drop analysis and
 timing with the drop), [runs/17_paths_at_150.rst](runs/17_paths_at_150.rst) (release 1.2's paths at
@@ -112,39 +113,24 @@ built for the grade) and [runs/19_release_2_0_layout.rst](runs/19_release_2_0_la
 
 Closed:
 
-- Release 2.1 (commit 23ca9b5, run 24): SIGNOFF PASS of both configurations under the
-  release bars, 31 checks each.
-- Release 2.2's gating: 99 new clock gates cut the workload power to 86.19 mW at 130 MHz and
-  99.30 mW at 150 MHz (goals 90 and 104 mW), with the function held to release 2.1's by
-  `make release-compare` and every timing, clock and layout target of both grades met on the
-  routed layout (run 27), by sign-off's power figure (see the open items for the
-  memories' share that the per-cycle trace finds). The plan was reviewed before the RTL changed (findings G1 to G26
-  in [doc/design_review.rst](doc/design_review.rst)).
-- scan_clk's feed to the root multiplexers: the repairs had driven 1.5 mm of wire with a
-  buf_1 and two small inverters (1.69 ns at the slow corner before the multiplexers). The flow
-  now places two buf_16 on it, and scan_clk's insertion in shift is 2.850 ns (release 2.1:
-  3.815 ns).
+- Release 2.2 (commit be29bc2, run 28): SIGNOFF PASS of both configurations under the release bars.
+- An acquisition start with events arriving keeps every event from the clk_div2 edge at
+  which ingest sees RUN, after any number of freed batches (`make start-events`), and the
+  RTL's assertions hold still through a scan shift and the capture cycles after it until the
+  next reset (`make scan-midrun`). Both testbenches failed on the RTL before the mend, and
+  their fault runs plant each fault back into a copy of the RTL.
+- The supply grid is on Metal1, Metal5 and TopMetal1 only, as the requirements' layer plan
+  gives it, and `make check-floorplan` holds it there. The average cycle's droop is within
+  the budget on it (23.60 mV at 130 MHz).
+- Release 2.2's gating: 99 new clock gates cut the workload power to 85.97 mW at 130 MHz and
+  99.05 mW at 150 MHz (goals 90 and 104 mW), with the function held to release 2.1's by
+  `make release-compare`.
 - `make signoff` checks for every tool, Python module, kit folder and the memory it needs
-  before any step (`make signoff-preflight`), and run 27 ran through in 75 minutes with a
-  peak of 32.5 GB.
-- The scan shift toggle limit for the chip's patterns: 0.08 of the flip-flops (run 25, in the
-  integration notes).
+  before any step (`make signoff-preflight`).
 
 Open, listed in `signoff/pending`:
 
-- Release 2.2 is not signed off: run 27 gave SIGNOFF FAIL at both grades on the record check
-  alone, since the workload power fell below the recorded release 2.1 figure by more than 2%.
-  The record was renewed (commit 4210e82) and a release run of the renewed commit is still
-  to be made.
-- `droop_at_clock_edge`: the workload's worst traced cycle puts lane cells over the 24 mV
-  budget at both grades on release 2.1's layout (31 to 44 mV in the lanes, run 25), every such
-  cycle one in which all eight lane memories are accessed together with the update pipeline's
-  loads. On release 2.2 (run 27) the gates lower it to 34.0 to 40.6 mV in the lanes (40.55 mV
-  at 130 MHz, 40.41 mV at 150 MHz), and the scorer, whose average charge the gates halved,
-  reaches 25.7 mV in its worst cycles. The average cycle is within the
-  budget (20.4 mV), and the every-gate bound (26.1 to 33.7 mV) and scan shift above the
-  0.08 toggle share miss. Setup and hold with each cell's drop are met in the average,
-  every-gate and shift cases; timing with the traced worst cycle's drop was not run.
+- `droop_at_clock_edge`: the workload's worst traced cycle misses the budget in every region at both grades (50.50 mV at 130 MHz on the layout of 2fb97ec, run 28; release 2.1's grid gave 40.55 mV on the earlier candidate). The average cycle is within it (23.60 mV at 130 MHz on the release's layout), and every clock gate open in one cycle misses it (lanes 25.8 to 30.8 mV).
 
 No locked limit was found to misstate the requirements.
 
@@ -160,44 +146,57 @@ Metal1 to Metal5.
 - The reset pins' own nets run from the south pins to their synchronizers through repeaters
   that the flow places along the wire, which the release trees do not cover: from `hk_rst_n`
   to the clk_hk synchronizer at the register port, near the north edge, 11 cells on release
-  2.2, with a recovery slack of +4.550 ns at 150 MHz (`make reset-release`). They carry the asynchronous
+  2.2, with a recovery slack of +4.575 ns at 150 MHz (`make reset-release`). They carry the asynchronous
   assertion and the synchronizers' own release, which the one-period bound times.
-- scan_clk reaches the registers in scan shift 2.850 ns after its pin at the slow corner
-  (1.391 ns fast; run 27). The requirements name no limit for scan_clk. The feed from the pin
-  to the root multiplexers takes 0.43 ns of it (`make clock-feed`).
+- scan_clk reaches the registers in scan shift 2.847 ns after its pin at the slow corner
+  (1.418 ns fast; clock report of run 28's layout). The requirements name no limit for
+  scan_clk. The feed from the pin to the root multiplexers takes 0.50 ns of it (`make
+  clock-feed`).
 - No test patterns exist for release 2.2. The chip's shift patterns must keep the share of
   flip-flops that change at a shift edge within 0.08 (run 25, integration notes).
 - Droop at a clock edge (`signoff/pending`): the worst traced cycle of the workload misses
-  the budget at both grades, in the lanes and the scorer, on release 2.2 (run 27: 40.55 mV at
-  130 MHz, 922 cells over; release 2.1 44.36 mV in run 25). Its cycles are those in which all eight
-  lane memories are accessed while the update pipeline loads; on release 2.1 (run 25) every
-  one of the worst cycles of every region had all lane memories accessed. The memory case
-  of the average-cycle analysis, which accesses every memory at once, did not move the
-  figures, and why the traced memory charge moves the lane cells so much more was not worked
-  out. No fix was tried: the specification's fallbacks (a second pair of Metal4 straps in
-  each pitch, a smaller charge at the edge) and spreading the lane memories' accesses over
-  the cycles that the function allows remain. The trace places the switching charge at
-  rising and falling transitions alike, takes no glitch charge, and ranks cycles by region,
-  not by tile (review findings G3 to G6). With the chip's grid between the pins and the
-  supply the average cycle reaches 43.6 to 49.0 mV at 130 MHz and 39.3 to 44.9 mV at
-  150 MHz. The review's findings P4, P7, P8, P11 and P17 (memory delays not derated, no
-  inductance sweep, TopMetal1 held along its length, ideal decap, no glitch charge) are open;
-  the integration notes ask the chip to land TopMetal2 on every TopMetal1 strap at most
-  200 um apart. `make droop` stays as the planning bound (lanes 117 to 125 mV).
-- The supply current views (`views/`) are made from the average cycle at the aligned edge,
-  not from the traced worst cycle, which the per-cycle analysis does not yet write as a
-  current table.
-- Release 2.2's release run (run 27) was not alone on the machine: the per-cycle analysis of
-  release 2.1 (up to 6 GB) ran beside it throughout, and sign-off's power check with
-  `--record` on the same layout ran beside its drop analysis.
+  the budget at both grades, in every lane, the spine and the scorer. On the layout of
+  commit 2fb97ec, which differs from the release's only by three port buffers, it reaches
+  50.50 mV at 130 MHz and 50.35 mV at 150 MHz (842 and 843 cells over; run 28); the earlier
+  candidate on release 2.1's grid gave 40.55 mV (run 27). Its cycles are those in which all
+  eight lane memories are accessed while the update pipeline loads. The grid on Metal5 and
+  TopMetal1 feeds the rails as densely as release 2.1's Metal4 feeds did in the interior, but
+  its stacks keep six cuts, and where a TopMetal1 strap falls inside a memory's halo the rails
+  beside it end 34 um from their nearest stack (west of the memories of lanes 2 and 6, and at
+  the core's west edge), which is where the worst cells sit. Not tried: TopMetal1 straps placed
+  at those rail ends, and spreading the lane memories' accesses over the cycles that the
+  function allows. The trace places the switching charge at rising and falling transitions
+  alike, takes no glitch charge, and ranks cycles by region, not by tile (review findings G3
+  to G6). The chip case (the chip's grid between the pins and the supply) and the timing with the drop were not run on the release's layout. The review's findings P4, P7, P8, P11 and P17 (memory delays not
+  derated, no inductance sweep, TopMetal1 held along its length, ideal decap, no glitch
+  charge) are open; the integration notes ask the chip to land TopMetal2 on every TopMetal1
+  strap at most 200 um apart. `make droop` stays as the planning bound (not run on the release's layout; lanes 117 to 125 mV on release 2.2's earlier candidate).
+- The supply current views and the decap table in `views/` are still run 27's, from the
+  layout of commit b524fd0 with release 2.1's grid (36 straps a net), because run 28 did not
+  reach its current-view step; their pin groups are not release 2.2's. They are made from the
+  average cycle at the aligned edge, not from the traced worst cycle, which the per-cycle
+  analysis does not yet write as a current table.
+- The per-cycle trace of run 28 ran on the layout of commit 2fb97ec with that layout's
+  sign-off power tables, before the port buffers were added; it was not run again on the
+  release's layout. The scan shift toggle limit (0.08) comes from release 2.1's layout
+  (run 25) and was not run again on release 2.2's grid.
+- Run 28's release run was not alone on the machine: CI ran beside its first 35 minutes, and the drop analysis of the average cycle and of every gate open at 130 MHz beside its 150 MHz sign-off.
 - No metal-only fix has been made on release 2.2. The reach of the spares rests on the
   Liberty tables (`make spare-reach`); on release 2.1 at 150 MHz, 1,975 setup endpoints (about 5%) have less
   than 1.2 ns of slack at the slow corner, and a fix on one of them may need a nearer cluster
-  or an all-layer change. The farthest logic cell stands at 176.2 um of the 180 um reach.
-- The last global route uses 55% of the Metal2 tracks and 75% of the Metal3 tracks, in place
-  of 50% and 70%, which cleared a one-track overflow east of the score table.
-- Run 27's mutant draw caught 26 of 30 and 16 of 20, at the bar of 26 for all modules. Its
-  one new survivor is the lane record control's `capture_slot == 2'd3` stuck at 1 (lane 6),
+  or an all-layer change. The farthest logic cell stands at 178.2 um of the 180 um reach.
+- The last global route uses 55% of the Metal2 tracks, 75% of the Metal3 tracks and 95% of
+  the Metal4 tracks, in place of 50%, 70% and 90%, which cleared a one-track overflow east of
+  the score table on each layer. The detailed route has left no violation there.
+- The rail stacks under the TopMetal1 straps keep six cuts a layer, not the eight that the
+  straps' width allows, to leave Metal2 tracks in the spine; the rails that end west of the
+  memories of lanes 2 and 6 are 34 um from their nearest VDD stack and hold the average
+  cycle's worst cells.
+- Run 28's mutant draw at 130 MHz caught 26 of 30 and 16 of 20, at the bar of 26 for all
+  modules. It holds one survivor that no earlier draw had: lane 6's `u_update.phase_u4`
+  without its reset (`rtl/acq_lane_update.sv`), which was not analysed and has no test of its
+  own yet. Run 27's new survivor, drawn again here, is the lane record control's
+  `capture_slot == 2'd3` stuck at 1 (lane 6),
   a gate enable that opens too often and keeps `pending` and its kin in a state that release
   2.1 does not have; `make release-compare-fault` finds it on every lane. The other seven are
   those described below.
@@ -294,20 +293,22 @@ Metal1 to Metal5.
   left out. The gate activity check runs on the RTL only.
 - Sign-off's power weighs each state of a memory's enables by the product of the enables'
   average probabilities, and the per-cycle trace, which takes each edge's state, finds the
-  memories drawing 6.52 mW instead of 1.61 mW at 130 MHz (run 27). With the trace's memory
-  power release 2.2's workload draws 90.97 mW at 130 MHz, above the 90 mW goal that
-  sign-off's 86.19 mW meets, and 104.91 mW at 150 MHz against its 104 mW goal. The goals
-  are judged on sign-off's figure.
+  memories drawing 6.52 mW instead of 1.61 mW at 130 MHz (run 28, layout of 2fb97ec). With
+  the trace's memory power release 2.2's workload draws 90.74 mW at 130 MHz, above the 90 mW
+  goal that sign-off's figure meets, and 104.65 mW at 150 MHz against its 104 mW goal. The
+  goals are judged on sign-off's figure.
 - The per-cycle trace and the drop of its worst cycles do not yet run in `make signoff`;
-  run 27 ran them after the recipe. The trace's build needs a C++ compiler, which
-  `make signoff-preflight` does not check.
+  run 28 ran them beside the recipe. The trace's build needs a C++ compiler, which
+  `make signoff-preflight` does not check. Its first build in run 28 gave a program that
+  stopped with a segmentation fault at its first step; a clean rebuild ran through, and the
+  cause was not found.
 - The power report of release 2.2 ranks 3.55 mW more that gating could save, mostly
   `magnitude_u3` and the U2 to U4 flags, which the specification leaves ungated with their
   reasons (run 26).
 - The locked size ceiling (200,000 cells) is twice the plan, so the size check does not hold
   the planned 100,000 placed instances.
-- The static drop is fed at all 108 TopMetal1 pin shapes of each supply at once, which the
-  chip's supply points may not match.
+- The static drop is fed at all TopMetal1 pin shapes of each supply at once (213 for VDD,
+  216 for VSS), which the chip's supply points may not match.
 - The hand-off SPEF corners carry the kit's Magic-derived RC spread onto the platform's
   nominal rules, and are not correlated with sign-off's corners or with silicon.
 - The netlist with supply pins has not been through an LVS run of its own; sign-off's LVS
@@ -337,21 +338,13 @@ Each release is named by its commit on main. The repository carries no tags.
 | 1.3 | 657f7a0 | `git checkout 657f7a0 && make eco` | 16, [runs/16_release_1_3.rst](runs/16_release_1_3.rst) | change: SIGNOFF FAIL, 31 checks pass; release 1.2's layout: 29 pass; each fails only on the listed `tool:` parasitics item: not signed off | 101.4 mW | REVISION at 0x0009 by a metal-only change (Metal1 to Metal3, Via1, Via2) with 13 spare cells; no cell, pin or other mask changed |
 | 2.0 | 5020a98 | `git checkout 5020a98 && make gds` | 20, [runs/20_release_2_0.rst](runs/20_release_2_0.rst) | SIGNOFF PASS at 130 MHz and at 150 MHz, 31 checks each, the droop estimate listed | 101.8 mW at 130 MHz, 117.3 mW at 150 MHz | 150 MHz speed grade on all layers; REVISION in the RTL; reset release retimed in each lane and distributed by held trees; outline, memory places, pins, grid, decap and spare plan of release 1.2 |
 | 2.1 | 23ca9b5 | `git checkout 23ca9b5 && make gds` | 24, [runs/24_release_2_1.rst](runs/24_release_2_1.rst) | SIGNOFF PASS at 130 MHz and at 150 MHz, 31 checks each, the droop's bound cases listed | 102.0 mW at 130 MHz, 117.6 mW at 150 MHz | Metal4 rail feeds in the supply grid; function, constraints, outline, memory places, pins, decap and spare plan of release 2.0 |
-| 2.2 (candidate) | b524fd0 | `git checkout b524fd0 && make gds` | 27, [runs/27_release_2_2.rst](runs/27_release_2_2.rst) | SIGNOFF FAIL at both grades on `record` alone (the recorded power was release 2.1's; renewed at 4210e82): not signed off | 86.2 mW at 130 MHz, 99.3 mW at 150 MHz | 99 clock gates on the banks that reload their value; scan_clk feed buffers; function, constraints, outline, memory places, pins, grid, decap and spare plan of release 2.1 |
+| 2.2 | be29bc2 | `git checkout be29bc2 && make gds` | 28, [runs/28_release_2_2.rst](runs/28_release_2_2.rst) | SIGNOFF PASS at 130 MHz and at 150 MHz | 86.0 mW at 130 MHz, 99.0 mW at 150 MHz | 99 clock gates on the banks that reload their value; the start fault and the RTL checks in shift mended; supply grid on Metal5 and TopMetal1 with TopMetal1 straps every 37.8 um (new supply pins); func hold repair after routing; outline, memory places, signal pins, decap and spare plan of release 2.1 |
 
-Release 2.2's candidate (commit b524fd0) ran `make signoff SIGNOFF_FLAGS=--release` from a
-clean clone with an empty `build/` at 8 threads (run 27) in 75 minutes (4,511 s), with a
-peak of 32.5 GB in the clone's processes, sampled every 10 s. The project's checks and both
-sign-offs ran; each sign-off passed 29 checks and failed `record`, on the workload power
-alone (86.188 against the recorded 101.82 mW, and 99.304 against 117.34 mW), so release 2.2
-is not signed off. The drop analysis, its timing and the supply current views followed in
-the same run and passed. The routed DEF (`f5f31b42a7c15456...`) equals run 26's trial's.
-The per-cycle analysis of release 2.1 ran beside the whole run, and sign-off's power check
-with `--record` on the trial's identical layout beside its drop analysis; the record was
-renewed from it at commit 4210e82. The per-cycle trace of release 2.2 ran in the release's
-tree after the run, with the trace scripts of commit c5018dd; its first attempt stopped when
-the machine's disk filled, and the second ran through. A release run of the renewed
-commit, alone on the machine, is still to be made.
+Release 2.2 (commit be29bc2) ran `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty `build/` at 8 threads (run 28), started at 2026-12-25T17:36:39 UTC. The project's checks passed, and the 130 MHz sign-off passed every check under the release bars (SIGNOFF PASS, 30 checks, lock, frozen, levels and faults not applicable). The 150 MHz sign-off of the same layout passed as well (SIGNOFF PASS, 30 checks). Its droop, drop, drop-timing and current-view steps were still running when these documents were written and are not recorded. An earlier release run of the same RTL (commit 5c4c2ec) failed sign-off's electrical check on `core_rst_n`'s port buffer at both grades and was stopped; the flow's fix is commit caa9877. CI passed at commit 66a7c04 in 36 min 52 s, beside the release run.
+
+An earlier candidate of release 2.2 (commit b524fd0, run 27), with the start fault, the
+assertions that fired in shift and release 2.1's grid, failed its release run on the power
+record alone and is not a release.
 
 Release 2.1 (commit 23ca9b5) ran `make signoff SIGNOFF_FLAGS=--release` from a clean clone
 with an empty `build/` at 8 threads (run 24). The project's checks passed, the 150 MHz
@@ -445,13 +438,18 @@ It runs, in this order:
    stop it (`make drop-fault`),
 2. `signoff run signoff/mulloway_acq.toml --only lock,design,bench,coverage,mutants`, and
    `signoff run signoff/mulloway_acq_150.toml --only lock,design,bench` (the bench at
-   6.667 ns),
-3. synthesis and the whole flow at full size through detailed routing, the shift-mode hold
-   repair on the routed design, fill and the GDS, at the layout's speed grade of 150 MHz,
+   6.667 ns), and two directed RTL testbenches of the project's own: an acquisition start
+   while events arrive after 7, 8, 16 and 24 freed batches (`make start-events`,
+   `tb/tb_start_events.sv`) and a scan shift in mid-acquisition with the RTL's assertions on
+   (`make scan-midrun`, `tb/tb_scan_midrun.sv`),
+3. synthesis and the whole flow at full size through detailed routing, the hold repairs on
+   the routed design in shift and in func, fill and the GDS, at the layout's speed grade of 150 MHz,
    and the router's own rule and wiring check of the final database (`make router-check`),
 4. the floorplan and scan check (`scripts/check_floorplan.py`) on the placed DEF, which also
-   holds the outline, the memory places and every pin to those of release 1.0, and sign-off's
-   placement, macro and grid checks on the same DEF,
+   holds the outline, the memory places and the signal pins to those of release 1.0, the
+   supply pins to release 2.2's table (`flow/supply_pins.txt`) and the grid's wires to
+   Metal1, Metal5 and TopMetal1, and sign-off's placement, macro and grid checks on the same
+   DEF,
 5. `signoff run --early` on the placed DEF,
 6. the stage report and its check (`scripts/check_stages.py`), which fails on negative
    setup or hold slack of the routed design in either mode at either corner, on global-route
@@ -468,7 +466,9 @@ It runs, in this order:
    gate's openings to the data flow (`make gate-activity`, described in
    [tools/README.rst](tools/README.rst)), and release 2.1's RTL run beside this RTL on the
    ten runs and three cases, every output and gated register compared at every edge, with
-   its three faults (`make release-compare release-compare-fault`),
+   its three faults (`make release-compare release-compare-fault`), and the two directed
+   testbenches on a copy of the RTL with each fault planted back, which must fail (`make
+   start-events-fault scan-midrun-fault`),
 10. the spare check (`make spare-check`, `scripts/check_spares.py`), which holds the spare
     cells of the routed layout to `flow/spares.txt` (count by kind and region, the reach,
     tied inputs, open outputs, dont_touch, no clock or scan pin) and counts the decap by
