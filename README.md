@@ -194,8 +194,37 @@ Metal1 to Metal5.
   cycle's worst cells.
 - Run 28's mutant draw at 130 MHz caught 26 of 30 and 16 of 20, at the bar of 26 for all
   modules. It holds one survivor that no earlier draw had: lane 6's `u_update.phase_u4`
-  without its reset (`rtl/acq_lane_update.sv`), which was not analysed and has no test of its
-  own yet. Run 27's new survivor, drawn again here, is the lane record control's
+  without its reset (`rtl/acq_lane_update.sv`), so that the register loads `next_phase` at
+  every clk_core edge. No port can show it, so it has no test of its own. In reset,
+  `predicted_u3` and `signal_hit_u3` are cleared and `next_phase` is 0. With `test_mode` low
+  the lane leaves reset only at a clk_core edge of its release register, and at that edge at
+  the latest the register takes 0, whatever the start state and the length of the reset. From
+  the lane's release on, every register of the mutant equals the design's. Before it, the
+  register's readers are held, because `state_phase` is in reset and the record capture needs
+  `running`. With `test_mode` high the reset reaches the lane directly, and only a reset
+  without a rising clk_core edge keeps the old value, which the minimum length with all clocks
+  running rules out. That value then runs as one slot's phase in the four-stage loop until the
+  first handover after the reset loads all four slots, and `running` keeps it out of every
+  record before then. A scan unload of the netlist after such a reset would show it, but the
+  test sequence keeps both resets high and no patterns exist. The four-state reset check
+  cannot see it, because the first clock edge in each reset clears the unknown value.
+
+  A copy of the RTL with the mutant in lane 6 alone, and one with it in all eight lanes, ran
+  beside the RTL in the testbench's ten runs in the simulator, with every output and each
+  lane's record port compared at every clk_core edge. Nothing differed after the first reset.
+  Lane 6's `phase_u4` differed only inside resets of the two reset runs (at 25 and 23 falling
+  clk_core edges), which shows that the mutant was in place. Eight seeds of the random-start
+  reset run with the lane 6 copy, built with Verilator, gave the same result. On both copies
+  `make start-events` (4 of 4), `scan-midrun` (3 of 3) and `reset-seeds` (32 of 32) pass as on
+  the RTL, and so does the RTL half of the four-state reset check in all five orders (the
+  netlist half was not run). A power-up reset and a reset in mid-acquisition with every clock
+  held low, from unknown values, left the loop of lane 6 different for 208 and 212 clk_core
+  cycles with `test_mode` high and no record or output different, and nothing different with
+  `test_mode` low. An RTL assertion that the update pipeline's results are 0 at every clock
+  edge in reset fires on the mutant in three of the ten runs and never on the RTL, but it only
+  restates the reset branch and is not in the RTL. Sign-off's mutant check was not run again.
+
+  Run 27's new survivor, drawn again here, is the lane record control's
   `capture_slot == 2'd3` stuck at 1 (lane 6),
   a gate enable that opens too often and keeps `pending` and its kin in a state that release
   2.1 does not have; `make release-compare-fault` finds it on every lane. The other seven are
