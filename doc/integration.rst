@@ -7,7 +7,8 @@ edge, the handover record leaves on the east edge, the register port sits at the
 centre and the clocks, resets and scan ports at the south centre. The figures below come
 from the layout of release 2.2, built from the sources at commit caa9877 (views of commit
 66a7c04), unless another run or release is named. The sign-off figures are those of run 28,
-the release run of that layout at both grades.
+the release run of that layout at both grades, and the drop figures and supply current views
+those of run 29 on the same layout.
 
 Changes in release 2.2
 ----------------------
@@ -37,6 +38,9 @@ grid, which release 2.2 replaces.
 * The flow repairs hold on the routed design in func as well as in shift, which adds hold
   buffers in front of registers on paths between the divided clocks. The decap plan and the
   number and kinds of spare cells are release 1.2's.
+* The chip's scan patterns may change up to 9% of the scan flip-flops at a shift edge
+  (release 2.1's layout: 8%), and the supply current views carry the new pin groups
+  (Decoupling and droop below).
 
 Changes in release 2.0
 ----------------------
@@ -281,33 +285,41 @@ Decoupling and droop
 
 The decap plan is release 1.2's, about 60% of the block's free sites. In release 2.2's layout
 it is 89,129 cells with 2.97 nF at the typical corner: 0.22 to 0.26 nF in each lane fence,
-0.16 nF in the channels and 0.90 nF in the spine (``make spare-check``). The committed decap view (``views/mulloway_acq_decap.tsv``) is still that of run 27's layout, since run 28 did not renew the supply current views.
+0.16 nF in the channels and 0.90 nF in the spine (``make spare-check``). The committed decap
+view (``views/mulloway_acq_decap.tsv``) gives 2.83 nF at the slow corner by region (run 29).
 
 The specification budgets 24 mV for the droop at a clock edge below the block's pins (section
 Power grid and decoupling). Its figure of record is the worst cycle of a per-cycle trace of
 the workload on the routed netlist (``make drop-cycles``), with the TopMetal1 pins held at the
-supply. On the layout of commit 2fb97ec, which differs from the release's only by three port buffers, that cycle misses the budget in every lane (33.7 to 50.5 mV), the spine (26.6 mV) and the scorer (26.2 mV) at both grades (run 28); the worst cycles are those in which all eight lane memories are accessed while the update pipeline loads, and the worst cells sit on rails that end beside a lane memory's halo or at the core's west edge, up to 34 um from their nearest stack. The workload's average cycle, at the clk_core edge on which clk_div2
-and clk_div4 also rise, stays within it (23.60 mV at 130 MHz on the release's layout, 23.27 mV at 150 MHz on the layout of 2fb97ec), and every clock gate open in one
-cycle reaches 25.8 to 30.8 mV in the lanes at 130 MHz. Setup and hold with each cell's supply lowered by its
-average-cycle and every-gate drop are met at both corners (``make drop-timing``). The droop
-stays an open item of the sign-off.
+supply. That cycle misses the budget in every lane (32.6 to 51.0 mV), the spine (26.4 mV)
+and the scorer (26.2 mV) at 130 MHz, and the figures at 150 MHz lie within 0.6 mV of these
+(run 29). The worst cycles are those in which all eight lane memories are accessed while the
+update pipeline loads, and the worst cells sit on rails that end beside a lane memory's halo
+or at the core's west edge, up to 36 um from their nearest stack. The workload's average
+cycle, at the clk_core edge on which clk_div2 and clk_div4 also rise, stays within it
+(23.60 mV at 130 MHz, 23.44 mV at 150 MHz), and every clock gate open in one cycle reaches
+25.7 to 30.8 mV in the lanes. Setup and hold with each cell's supply lowered by its
+average-cycle, every-gate and shift drop are met at both corners and both grades
+(``make drop-timing``, run 29). The droop stays an open item of the sign-off.
 
 For the chip's own dynamic analysis the views hold the block's current at each TopMetal1
 strap over the average func cycle at each grade and over a shift cycle, in 20 ps steps, with
 the average included (``views/mulloway_acq_current_*.csv``, described in the views' notes),
-from run 28. They are not made from the traced worst cycle. The committed tables are still run 27's, from the layout of commit b524fd0 with release 2.1's grid and 36 straps a net, since run 28 did not write them again; the chip should not take their pin groups for release 2.2's. With a chip
-grid of the size that the budget leaves (11.88 ohm and 79.2 nH a strap, 0.165 ohm and 1.10 nH
-a net) the block's own analysis of the average cycle gives figures that were not run again on release 2.2's grid (run 27 on the earlier grid: 39.3 to 49.0 mV in the lanes), which is the
-chip's to confirm with its own grid, package and decap.
+from run 29 on release 2.2's layout, with 143 pin groups (71 VDD and 72 VSS straps). They
+are not made from the traced worst cycle. With a chip grid of the size that the budget leaves
+(11.88 ohm and 79.2 nH a strap, 0.165 ohm and 1.10 nH a net) the block's own analysis of the
+average cycle gives 43.6 to 48.6 mV in the lanes and 49.8 mV in the spine at 130 MHz, and
+39.9 to 45.9 mV and 44.1 mV at 150 MHz (run 29), which is the chip's to confirm with its own
+grid, package and decap.
 
 In scan shift every flip-flop is clocked at the same scan_clk edge, so the droop depends on
 the share of the scan flip-flops whose value changes at that edge. The share counts the
 pattern shifted in and the response shifted out together. The table gives the worst droop
-for several shares (``make drop-shift-fractions``, run 25, on release 2.1's layout with the
+for several shares (``make drop-shift-fractions``, run 29, on release 2.2's layout with the
 pins held at the supply). Shift does not depend on the speed grade, so the figures hold at
 both grades.
 
-.. list-table:: Scan shift droop by toggle share (mV, run 25)
+.. list-table:: Scan shift droop by toggle share (mV, run 29)
    :header-rows: 1
 
    * - share of flip-flops toggling
@@ -316,43 +328,42 @@ both grades.
      - scorer
      - cells over 24 mV
    * - none (the clock alone)
-     - 6.7 to 8.5
-     - 4.5
-     - 4.5
+     - 6.5 to 7.8
+     - 5.5
+     - 4.0
      - 0
-   * - 0.08
-     - 17.2 to 22.8
-     - 6.2
+   * - 0.09
+     - 19.4 to 23.0
+     - 7.1
      - 6.2
      - 0
    * - 0.10
-     - 20.2 to 26.9
-     - 6.6
-     - 6.6
-     - 3
+     - 21.0 to 25.1
+     - 7.3
+     - 6.4
+     - 2
    * - 0.25
-     - 45.3 to 57.7
-     - 11.4
-     - 9.9
-     - 2,283
+     - 45.4 to 57.0
+     - 10.0
+     - 9.4
+     - 1,833
    * - 0.50
-     - 85.1 to 109.0
-     - 20.0
-     - 15.5
-     - 10,615
+     - 86.1 to 110.2
+     - 17.3
+     - 15.8
+     - 7,585
 
-The clock alone keeps every cell within the budget, at 8.5 mV at worst. The toggle limit for
-the chip's shift patterns is 0.08: at most 8% of the 20,679 scan flip-flops (about 1,650) may
-change value at any one shift edge, where the worst cell, a lane 6 register at (1552.6,
-300.5) um, sees 22.75 mV. Above the limit the droop grows by about 2 mV for each percent, so
-patterns with random fill, which toggle about half of the flip-flops, reach 109 mV. The
-pattern set must therefore be generated with a fill that keeps adjacent scan bits equal, and
-checked for its toggle share at every shift edge. Shift droop stays an open item of the
-sign-off while patterns above the limit are possible. Setup and hold in shift with each
-cell's supply lowered by the clock alone's drop are met (+12.442 and +0.257 ns at the slow
-corner, +16.446 and +0.054 ns at the fast corner). Run 25 counts the whole clock network at
-the scan_clk rate. Run 24's shift figures above counted 29% of the clock's charge, which
-understated them by 2 to 7 mV with half of the flip-flops toggling.
+The clock alone keeps every cell within the budget, at 7.8 mV at worst. The toggle limit for
+the chip's shift patterns is 0.09: at most 9% of the 20,696 scan flip-flops (about 1,860) may
+change value at any one shift edge, where the worst cell, a lane 4 register at (20.4,
+557.5) um by the core's west edge, sees 22.97 mV. Above the limit the droop grows by about
+2 mV for each percent, so patterns with random fill, which toggle about half of the
+flip-flops, reach 110 mV. The pattern set must therefore be generated with a fill that keeps
+adjacent scan bits equal, and checked for its toggle share at every shift edge. Shift droop
+stays an open item of the sign-off while patterns above the limit are possible. Setup and
+hold in shift with each cell's supply lowered by the clock alone's drop are met (+12.714 and
++0.257 ns at the slow corner, +16.544 and +0.085 ns at the fast corner). The analysis counts
+the whole clock network at the scan_clk rate.
 
 Clocks
 ------

@@ -150,4 +150,4 @@ The per-cycle trace (``make drop-cycles``) ran on the layout of 2fb97ec with the
 
 At 150 MHz the same cell reaches 50.35 mV (843 cells over). Against run 27's 40.55 mV on release 2.1's grid the rails that end beside the lane memories' halos and at the core's west edge are the difference: their nearest stack of their own net is up to 34 um away, and the stacks keep six cuts.
 
-The recipe's droop estimate, drop analysis, timing with the drop and current views were still running when this record was written and are not recorded. Not run on the release's layout: the traced worst cycle, the shift and chip cases of the drop analysis, the timing with the drop, the droop estimate, the supply current views (``views/`` keeps run 27's, from the layout of b524fd0) and the scan shift toggle fractions.
+The recipe was stopped inside its drop analysis at 130 MHz, after the droop estimate of both grades. Its remaining steps, the traced worst cycles of the release's layout, the scan shift toggle shares and the supply current views ran afterwards in the same build and are recorded as run 29 (``29_release_2_2_drop.rst``).

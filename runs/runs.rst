@@ -299,3 +299,13 @@ wires. Area is the placed cell area without the memories.
      - 0
      - 2,292,800 (sign-off ``cell_area_um2``)
      - ``28_release_2_2.rst``
+   * - 29
+     - f38e6cd
+     - the drop analysis, timing with the drop, traced worst cycles, shift toggle shares and supply current views of run 28's release layout (commit be29bc2), in run 28's build
+     - +1.101 (130 MHz, every gate open's drop); +0.315 (150 MHz)
+     - 0
+     - +0.053 (shift, all toggling's drop, fast)
+     - 0
+     - 0
+     - 2,292,800 (sign-off ``cell_area_um2``, run 28)
+     - ``29_release_2_2_drop.rst``

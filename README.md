@@ -91,13 +91,13 @@ depend on the period are given once.
 | four-state reset, scan shift, random-start reset, gate activity | every order, every chain, 32 seeds, ten runs | pass | the same netlist | `make xcheck scan-sim reset-seeds gate-activity` |
 | timing model against the block | within 10 ps | pass at the layout's grade | pass | `make model-check` |
 | committed views against rebuilt ones | equal | LEF, both Liberty models and the spare list | the same | sign-off `rebuilt` |
-| droop at a clk_core edge, worst traced cycle of the workload (record) | at most 24 mV | layout of 2fb97ec: 50.50 mV worst cell (lane 2), lanes 35.3 to 50.5, spine 26.6, scorer 26.2 mV, 842 cells over: **missed**, listed | layout of 2fb97ec: 50.35 mV, lanes 33.7 to 50.4, spine 26.6, scorer 26.2 mV, 843 over: **missed**, listed | `make drop-cycles`, run 28 |
-| droop of the average cycle at the aligned edge | at most 24 mV | 23.60 mV worst cell (lane 2), lanes 14.7 to 23.6, spine 8.8, scorer 6.3 mV | layout of 2fb97ec: 23.27 mV, lanes 14.8 to 23.3, spine 13.1, scorer 6.3 mV | `make drop`, run 28 |
-| droop bounds: every clock gate open / scan shift, half and all toggling | at most 24 mV | every gate open: lanes 25.8 to 30.8 mV, 135 cells over: **missed**, listed; shift cases not run on this layout | not run on this layout | `make drop`, run 28 |
-| scan shift toggle limit for the chip's patterns | every cell within 24 mV | 0.08 of the flip-flops (22.75 mV; the clock alone 8.5 mV) on release 2.1's layout | the same | `make drop-shift-fractions`, run 25 |
-| setup / hold with each cell's drop, worst of the drop cases, slow and fast | no negative slack | not run on this layout | not run on this layout | `make drop-timing`, run 28 |
-| droop estimate (planning bound) | at most 24 mV | not run on this layout | not run on this layout | `make droop`, run 28 |
-| CI | under 30 minutes | 36 min 52 s at commit 66a7c04 beside run 28's release run: **missed** there; 21 min 19 s alone at commit 0c55c67 | | CI |
+| droop at a clk_core edge, worst traced cycle of the workload (record) | at most 24 mV | 51.01 mV worst cell (lane 2), lanes 32.6 to 51.0, spine 26.4, scorer 26.2 mV, 822 cells over: **missed**, listed | 50.86 mV, lanes 32.4 to 50.9, spine 26.4, scorer 26.1 mV, 831 over: **missed**, listed | `make drop-cycles`, run 29 |
+| droop of the average cycle at the aligned edge | at most 24 mV | 23.60 mV worst cell (lane 2), lanes 14.7 to 23.6, spine 8.8, scorer 6.3 mV | 23.44 mV, lanes 14.6 to 23.4, spine 13.2, scorer 6.3 mV | `make drop`, run 29 |
+| droop bounds: every clock gate open / scan shift, half and all toggling | at most 24 mV | every gate open: lanes 25.8 to 30.8 mV, 135 cells over; shift: lanes 86.1 to 110.2 and 167.4 to 216.6 mV: **missed**, listed | every gate open: lanes 25.7 to 30.6 mV, 127 over; shift the same: **missed**, listed | `make drop`, run 29 |
+| scan shift toggle limit for the chip's patterns | every cell within 24 mV | 0.09 of the flip-flops (22.97 mV; the clock alone 7.8 mV) | the same | `make drop-shift-fractions`, run 29 |
+| setup / hold with each cell's drop, worst of the drop cases, slow and fast | no negative slack | +1.101 / +0.245 ns slow, +2.466 / +0.053 ns fast | +0.315 / +0.245 ns slow, +1.954 / +0.053 ns fast | `make drop-timing`, run 29 |
+| droop estimate (planning bound) | at most 24 mV | lanes 118.6 to 128.1, spine 31.0, scorer 46.9 mV: **missed** (a bound) | lanes 118.5 to 128.0, spine 31.1, scorer 45.9 mV | `make droop`, run 28 |
+| CI | under 30 minutes | 25 min 26 s at commit e6438e9, alone | | CI |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), whose records hold excerpts of the
 reports: [runs/28_release_2_2.rst](runs/28_release_2_2.rst) (release 2.2's faults, grid trials
@@ -107,7 +107,9 @@ and release run), [runs/21_dynamic_drop.rst](runs/21_dynamic_drop.rst) (the drop
 timing with the drop), [runs/17_paths_at_150.rst](runs/17_paths_at_150.rst) (release 1.2's paths at
 6.667 ns, by class), [runs/18_trial_at_150.rst](runs/18_trial_at_150.rst) (the same RTL
 built for the grade) and [runs/19_release_2_0_layout.rst](runs/19_release_2_0_layout.rst)
-(the recorded sign-off of both grades, with the reset release figures).
+(the recorded sign-off of both grades, with the reset release figures). [runs/29_release_2_2_drop.rst](runs/29_release_2_2_drop.rst)
+holds the drop analysis, the traced worst cycles and the supply current views of release 2.2's
+layout, which finished in run 28's build after its sign-off.
 
 ## Status
 
@@ -125,12 +127,16 @@ Closed:
 - Release 2.2's gating: 99 new clock gates cut the workload power to 85.97 mW at 130 MHz and
   99.05 mW at 150 MHz (goals 90 and 104 mW), with the function held to release 2.1's by
   `make release-compare`.
+- The hand-off views are all of release 2.2's layout: the abstract, both timing models and
+  the spare list (commit 66a7c04), and the supply current views and decap table (run 29).
+  Setup and hold with each cell's supply lowered by its drop are met in every drop case at
+  both grades (run 29).
 - `make signoff` checks for every tool, Python module, kit folder and the memory it needs
   before any step (`make signoff-preflight`).
 
 Open, listed in `signoff/pending`:
 
-- `droop_at_clock_edge`: the workload's worst traced cycle misses the budget in every region at both grades (50.50 mV at 130 MHz on the layout of 2fb97ec, run 28; release 2.1's grid gave 40.55 mV on the earlier candidate). The average cycle is within it (23.60 mV at 130 MHz on the release's layout), and every clock gate open in one cycle misses it (lanes 25.8 to 30.8 mV).
+- `droop_at_clock_edge`: the workload's worst traced cycle misses the budget in every region at both grades (51.01 mV at 130 MHz and 50.86 mV at 150 MHz, run 29; release 2.1's grid gave 40.55 mV on the earlier candidate). The average cycle is within it (23.60 and 23.44 mV), and every clock gate open in one cycle misses it (lanes 25.7 to 30.8 mV).
 
 No locked limit was found to misstate the requirements.
 
@@ -153,34 +159,37 @@ Metal1 to Metal5.
   scan_clk. The feed from the pin to the root multiplexers takes 0.50 ns of it (`make
   clock-feed`).
 - No test patterns exist for release 2.2. The chip's shift patterns must keep the share of
-  flip-flops that change at a shift edge within 0.08 (run 25, integration notes).
+  flip-flops that change at a shift edge within 0.09 (run 29, integration notes).
 - Droop at a clock edge (`signoff/pending`): the worst traced cycle of the workload misses
-  the budget at both grades, in every lane, the spine and the scorer. On the layout of
-  commit 2fb97ec, which differs from the release's only by three port buffers, it reaches
-  50.50 mV at 130 MHz and 50.35 mV at 150 MHz (842 and 843 cells over; run 28); the earlier
-  candidate on release 2.1's grid gave 40.55 mV (run 27). Its cycles are those in which all
-  eight lane memories are accessed while the update pipeline loads. The grid on Metal5 and
-  TopMetal1 feeds the rails as densely as release 2.1's Metal4 feeds did in the interior, but
-  its stacks keep six cuts, and where a TopMetal1 strap falls inside a memory's halo the rails
-  beside it end 34 um from their nearest stack (west of the memories of lanes 2 and 6, and at
-  the core's west edge), which is where the worst cells sit. Not tried: TopMetal1 straps placed
-  at those rail ends, and spreading the lane memories' accesses over the cycles that the
-  function allows. The trace places the switching charge at rising and falling transitions
-  alike, takes no glitch charge, and ranks cycles by region, not by tile (review findings G3
-  to G6). The chip case (the chip's grid between the pins and the supply) and the timing with the drop were not run on the release's layout. The review's findings P4, P7, P8, P11 and P17 (memory delays not
+  the budget at both grades, in every lane, the spine and the scorer: 51.01 mV at 130 MHz and
+  50.86 mV at 150 MHz (822 and 831 cells over; run 29), where the earlier candidate on
+  release 2.1's grid gave 40.55 mV (run 27). Its cycles are those in which all eight lane
+  memories are accessed while the update pipeline loads. The worst cells sit on rails that
+  end far from a stack of their own net. Rows stop 20 um short of every memory, and west of
+  the memories of lanes 2 and 6 the VDD TopMetal1 strap stands 0.38 um past the rails' ends,
+  so it has no stack on them and their VDD is fed from a stack 35.8 um away; at the core's
+  west edge the first VDD stack is 32.5 um in. Not tried: Metal1 rails that reach 4 um into
+  the halos, so that those straps land on them, a TopMetal1 offset that puts a strap of each
+  net inside each rail end (it moves every supply pin), and spreading the lane memories'
+  accesses over the cycles that the function allows. The trace places the switching charge at
+  rising and falling transitions alike, takes no glitch charge, and ranks cycles by region,
+  not by tile (review findings G3 to G6). With the chip's grid between the pins and the supply
+  (11.88 ohm and 79.2 nH a strap) the average cycle reaches 43.6 to 48.6 mV in the lanes at
+  130 MHz and 39.9 to 45.9 mV at 150 MHz, which is the chip's to confirm with its own grid,
+  package and decap. The review's findings P4, P7, P8, P11 and P17 (memory delays not
   derated, no inductance sweep, TopMetal1 held along its length, ideal decap, no glitch
   charge) are open; the integration notes ask the chip to land TopMetal2 on every TopMetal1
-  strap at most 200 um apart. `make droop` stays as the planning bound (not run on the release's layout; lanes 117 to 125 mV on release 2.2's earlier candidate).
-- The supply current views and the decap table in `views/` are still run 27's, from the
-  layout of commit b524fd0 with release 2.1's grid (36 straps a net), because run 28 did not
-  reach its current-view step; their pin groups are not release 2.2's. They are made from the
-  average cycle at the aligned edge, not from the traced worst cycle, which the per-cycle
-  analysis does not yet write as a current table.
-- The per-cycle trace of run 28 ran on the layout of commit 2fb97ec with that layout's
-  sign-off power tables, before the port buffers were added; it was not run again on the
-  release's layout. The scan shift toggle limit (0.08) comes from release 2.1's layout
-  (run 25) and was not run again on release 2.2's grid.
-- Run 28's release run was not alone on the machine: CI ran beside its first 35 minutes, and the drop analysis of the average cycle and of every gate open at 130 MHz beside its 150 MHz sign-off.
+  strap at most 200 um apart. `make droop` stays as the planning bound (lanes 118.6 to
+  128.1 mV at 130 MHz, run 28).
+- The supply current views in `views/` are made from the average cycle at the aligned edge,
+  not from the traced worst cycle, which the per-cycle analysis does not yet write as a
+  current table.
+- The drop steps of run 28's release recipe finished in its build after the run had been
+  stopped (run 29), and two of their calls ran side by side there and stopped on the
+  flow's stamp files; the cases they left ran again alone. The drop analysis's own checks
+  (`make drop-checks`) were not run on release 2.2's layout. Run 28's release run was not
+  alone on the machine: CI ran beside its first 35 minutes, and the drop analysis of the
+  average cycle and of every gate open at 130 MHz beside its 150 MHz sign-off.
 - No metal-only fix has been made on release 2.2. The reach of the spares rests on the
   Liberty tables (`make spare-reach`); on release 2.1 at 150 MHz, 1,975 setup endpoints (about 5%) have less
   than 1.2 ns of slack at the slow corner, and a fix on one of them may need a nearer cluster
@@ -322,15 +331,15 @@ Metal1 to Metal5.
   left out. The gate activity check runs on the RTL only.
 - Sign-off's power weighs each state of a memory's enables by the product of the enables'
   average probabilities, and the per-cycle trace, which takes each edge's state, finds the
-  memories drawing 6.52 mW instead of 1.61 mW at 130 MHz (run 28, layout of 2fb97ec). With
-  the trace's memory power release 2.2's workload draws 90.74 mW at 130 MHz, above the 90 mW
+  memories drawing 6.52 mW instead of 1.61 mW at 130 MHz (run 29). With
+  the trace's memory power release 2.2's workload draws 90.75 mW at 130 MHz, above the 90 mW
   goal that sign-off's figure meets, and 104.65 mW at 150 MHz against its 104 mW goal. The
   goals are judged on sign-off's figure.
 - The per-cycle trace and the drop of its worst cycles do not yet run in `make signoff`;
-  run 28 ran them beside the recipe. The trace's build needs a C++ compiler, which
+  run 29 ran them after it. The trace's build needs a C++ compiler, which
   `make signoff-preflight` does not check. Its first build in run 28 gave a program that
   stopped with a segmentation fault at its first step; a clean rebuild ran through, and the
-  cause was not found.
+  cause was not found. Run 29's builds ran through at once.
 - The power report of release 2.2 ranks 3.55 mW more that gating could save, mostly
   `magnitude_u3` and the U2 to U4 flags, which the specification leaves ungated with their
   reasons (run 26).
@@ -367,9 +376,9 @@ Each release is named by its commit on main. The repository carries no tags.
 | 1.3 | 657f7a0 | `git checkout 657f7a0 && make eco` | 16, [runs/16_release_1_3.rst](runs/16_release_1_3.rst) | change: SIGNOFF FAIL, 31 checks pass; release 1.2's layout: 29 pass; each fails only on the listed `tool:` parasitics item: not signed off | 101.4 mW | REVISION at 0x0009 by a metal-only change (Metal1 to Metal3, Via1, Via2) with 13 spare cells; no cell, pin or other mask changed |
 | 2.0 | 5020a98 | `git checkout 5020a98 && make gds` | 20, [runs/20_release_2_0.rst](runs/20_release_2_0.rst) | SIGNOFF PASS at 130 MHz and at 150 MHz, 31 checks each, the droop estimate listed | 101.8 mW at 130 MHz, 117.3 mW at 150 MHz | 150 MHz speed grade on all layers; REVISION in the RTL; reset release retimed in each lane and distributed by held trees; outline, memory places, pins, grid, decap and spare plan of release 1.2 |
 | 2.1 | 23ca9b5 | `git checkout 23ca9b5 && make gds` | 24, [runs/24_release_2_1.rst](runs/24_release_2_1.rst) | SIGNOFF PASS at 130 MHz and at 150 MHz, 31 checks each, the droop's bound cases listed | 102.0 mW at 130 MHz, 117.6 mW at 150 MHz | Metal4 rail feeds in the supply grid; function, constraints, outline, memory places, pins, decap and spare plan of release 2.0 |
-| 2.2 | be29bc2 | `git checkout be29bc2 && make gds` | 28, [runs/28_release_2_2.rst](runs/28_release_2_2.rst) | SIGNOFF PASS at 130 MHz and at 150 MHz | 86.0 mW at 130 MHz, 99.0 mW at 150 MHz | 99 clock gates on the banks that reload their value; the start fault and the RTL checks in shift mended; supply grid on Metal5 and TopMetal1 with TopMetal1 straps every 37.8 um (new supply pins); func hold repair after routing; outline, memory places, signal pins, decap and spare plan of release 2.1 |
+| 2.2 | be29bc2 | `git checkout be29bc2 && make gds` | 28 and 29, [runs/28_release_2_2.rst](runs/28_release_2_2.rst), [runs/29_release_2_2_drop.rst](runs/29_release_2_2_drop.rst) | SIGNOFF PASS at 130 MHz and at 150 MHz | 86.0 mW at 130 MHz, 99.0 mW at 150 MHz | 99 clock gates on the banks that reload their value; the start fault and the RTL checks in shift mended; supply grid on Metal5 and TopMetal1 with TopMetal1 straps every 37.8 um (new supply pins); func hold repair after routing; outline, memory places, signal pins, decap and spare plan of release 2.1 |
 
-Release 2.2 (commit be29bc2) ran `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty `build/` at 8 threads (run 28), started at 2026-12-25T17:36:39 UTC. The project's checks passed, and the 130 MHz sign-off passed every check under the release bars (SIGNOFF PASS, 30 checks, lock, frozen, levels and faults not applicable). The 150 MHz sign-off of the same layout passed as well (SIGNOFF PASS, 30 checks). Its droop, drop, drop-timing and current-view steps were still running when these documents were written and are not recorded. An earlier release run of the same RTL (commit 5c4c2ec) failed sign-off's electrical check on `core_rst_n`'s port buffer at both grades and was stopped; the flow's fix is commit caa9877. CI passed at commit 66a7c04 in 36 min 52 s, beside the release run.
+Release 2.2 (commit be29bc2) ran `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty `build/` at 8 threads (run 28), started at 2026-12-25T17:36:39 UTC. The project's checks passed, and the 130 MHz sign-off passed every check under the release bars (SIGNOFF PASS, 30 checks, lock, frozen, levels and faults not applicable). The 150 MHz sign-off of the same layout passed as well (SIGNOFF PASS, 30 checks). Its droop estimate ran in the recipe; the recipe was stopped in its drop analysis, whose remaining steps, the timing with the drop and the supply current views then ran in the same build (run 29). An earlier release run of the same RTL (commit 5c4c2ec) failed sign-off's electrical check on `core_rst_n`'s port buffer at both grades and was stopped; the flow's fix is commit caa9877. CI passed at commit 66a7c04 in 36 min 52 s, beside the release run.
 
 An earlier candidate of release 2.2 (commit b524fd0, run 27), with the start fault, the
 assertions that fired in shift and release 2.1's grid, failed its release run on the power
@@ -445,7 +454,7 @@ the layout's speed grade, each in a tool session of its own:
 | constraints of the func mode at 130 MHz and at 150 MHz and of the shift mode, with every exception's reason | `func_130.sdc`, `func_150.sdc`, `shift.sdc` |
 | insertion delay and skew by domain at both corners | `clock_report.txt` |
 | spare cells and their ties, with cell, place, orientation, region, dont_touch and use | `mulloway_acq_spares.txt` |
-| current at the supply pins by pin group over the worst func cycle at each grade and a shift cycle, and decap by region (needs the sign-off's power tables; committed) | `mulloway_acq_current_func_130.csv`, `..._func_150.csv`, `..._shift.csv`, `mulloway_acq_decap.tsv` |
+| current at the supply pins by pin group over the workload's average func cycle at each grade and a shift cycle, and decap by region (needs the sign-off's power tables; committed) | `mulloway_acq_current_func_130.csv`, `..._func_150.csv`, `..._shift.csv`, `mulloway_acq_decap.tsv` |
 
 The abstract, both Liberty models, the spare list and the supply current views are also committed in `views/`; for the first four sign-off's
 `rebuilt` check compares them with the built ones (`make abstract store-timing-models
@@ -509,9 +518,8 @@ It runs, in this order:
     spef-connectivity`), the timing model check (`make model-check`) and sign-off's
     comparison of the committed views with the built ones (`make rebuilt-views`).
 
-`.ci/run` installs what it needs and calls `make ci`, which took 21 min 3 s on 15 cores from a
-clean clone at commit e8f52c5, with an environment holding only PATH and an empty HOME, beside
-run 27's per-cycle trace.
+`.ci/run` installs what it needs and calls `make ci`, which took 25 min 26 s on 15 cores from a
+clean clone at commit e6438e9, with an environment holding only PATH and an empty HOME.
 CI runs the bench at both periods (`make function-150` in `make test`) but leaves the
 sign-off of the 150 MHz configuration, like the whole sign-off, to `make signoff`.
 
