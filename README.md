@@ -594,6 +594,7 @@ project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit i
 | `constraints/` | the SDC of the `func` and `shift` modes |
 | `flow/` | flow settings and OpenROAD scripts: floorplan, memories, grid, scan, placement, and the hold repairs on the routed design in shift and in func (`eco_hold.tcl`) |
 | `tools/` | everything that names the tools: make include, synthesis script, versions |
+| `eco/` | scripts and patches of earlier releases' layout changes, outside the build and CI: release 1.3's metal-only change (runs at commit 657f7a0, `make eco`) and release 2.1's TopMetal1 strap repair (runs at commit 23ca9b5); see [eco/README.rst](eco/README.rst) |
 | `scripts/` | the project's own checks, the hand-off view scripts and the layout picture |
 | `signoff/` | sign-off configurations of the 130 MHz and 150 MHz grades, the locked limits and the pending list |
 | `views/` | the committed hand-off views and their description |
