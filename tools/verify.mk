@@ -6,7 +6,7 @@ endif
 EQUIVALENCE_EXE := /usr/local/bin/eqcheck
 SIMULATOR_EXE := /usr/local/bin/poppy
 TOOL_EXES += $(EQUIVALENCE_EXE) $(SIMULATOR_EXE)
-SIMULATE = $(SIMULATOR_EXE) sim --threads $(THREADS) --seed 1 -nospecify
+SIMULATE = $(SIMULATOR_EXE) sim --threads $(THREADS) --build-threads $(THREADS) --seed 1 -nospecify
 
 # inputs
 # the last database of the flow, placed now and routed later, and the chain record beside it
