@@ -309,3 +309,13 @@ wires. Area is the placed cell area without the memories.
      - 0
      - 2,292,800 (sign-off ``cell_area_um2``, run 28)
      - ``29_release_2_2_drop.rst``
+   * - 30
+     - f38e6cd
+     - ``make signoff SIGNOFF_FLAGS=--release`` of f505f37 alone, the whole recipe: SIGNOFF PASS at 130 MHz; SIGNOFF PASS at 150 MHz; layout, figures, drop cases and current views equal to runs 28 and 29
+     - +1.306 (130 MHz); +0.407 (150 MHz)
+     - 0
+     - +0.085 (func, fast)
+     - 0
+     - 0
+     - 2,292,800 (sign-off ``cell_area_um2``)
+     - ``30_release_2_2_whole.rst``

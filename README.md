@@ -55,8 +55,9 @@ netlist, which misses its budget (see Status). Its release run (run 28) passed a
 
 The figures come from run 28, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of
 commit be29bc2 (8 threads), which runs both configurations on release 2.2's layout after the
-project's own checks, unless the row names another source. Both configurations passed every check under the release bars. Figures that do not
-depend on the period are given once.
+project's own checks, unless the row names another source. Both configurations passed every check under the release bars. Run 30 made the
+same recipe whole and alone on commit f505f37, with the same layout, and gave the same figures
+and drop results. Figures that do not depend on the period are given once.
 
 | target | limit, 130 MHz / 150 MHz | 130 MHz | 150 MHz | source |
 |---|---|---|---|---|
@@ -97,7 +98,7 @@ depend on the period are given once.
 | scan shift toggle limit for the chip's patterns | every cell within 24 mV | 0.09 of the flip-flops (22.97 mV; the clock alone 7.8 mV) | the same | `make drop-shift-fractions`, run 29 |
 | setup / hold with each cell's drop, worst of the drop cases, slow and fast | no negative slack | +1.101 / +0.245 ns slow, +2.466 / +0.053 ns fast | +0.315 / +0.245 ns slow, +1.954 / +0.053 ns fast | `make drop-timing`, run 29 |
 | droop estimate (planning bound) | at most 24 mV | lanes 118.6 to 128.1, spine 31.0, scorer 46.9 mV: **missed** (a bound) | lanes 118.5 to 128.0, spine 31.1, scorer 45.9 mV | `make droop`, run 28 |
-| CI | under 30 minutes | 25 min 26 s at commit e6438e9, alone | | CI |
+| CI | under 30 minutes | 25 min 26 s at commit e6438e9 and 27 min 20 s at f505f37, alone | | CI |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), whose records hold excerpts of the
 reports: [runs/28_release_2_2.rst](runs/28_release_2_2.rst) (release 2.2's faults, grid trials
@@ -109,13 +110,15 @@ timing with the drop), [runs/17_paths_at_150.rst](runs/17_paths_at_150.rst) (rel
 built for the grade) and [runs/19_release_2_0_layout.rst](runs/19_release_2_0_layout.rst)
 (the recorded sign-off of both grades, with the reset release figures). [runs/29_release_2_2_drop.rst](runs/29_release_2_2_drop.rst)
 holds the drop analysis, the traced worst cycles and the supply current views of release 2.2's
-layout, which finished in run 28's build after its sign-off.
+layout, which finished in run 28's build after its sign-off, and
+[runs/30_release_2_2_whole.rst](runs/30_release_2_2_whole.rst) the whole release recipe run
+again alone.
 
 ## Status
 
 Closed:
 
-- Release 2.2 (commit be29bc2, run 28): SIGNOFF PASS of both configurations under the release bars.
+- Release 2.2 (commit be29bc2, run 28): SIGNOFF PASS of both configurations under the release bars, and again in run 30 (commit f505f37, the same layout), which made the whole release recipe alone.
 - An acquisition start with events arriving keeps every event from the clk_div2 edge at
   which ingest sees RUN, after any number of freed batches (`make start-events`), and the
   RTL's assertions hold still through a scan shift and the capture cycles after it until the
@@ -184,12 +187,9 @@ Metal1 to Metal5.
 - The supply current views in `views/` are made from the average cycle at the aligned edge,
   not from the traced worst cycle, which the per-cycle analysis does not yet write as a
   current table.
-- The drop steps of run 28's release recipe finished in its build after the run had been
-  stopped (run 29), and two of their calls ran side by side there and stopped on the
-  flow's stamp files; the cases they left ran again alone. The drop analysis's own checks
-  (`make drop-checks`) were not run on release 2.2's layout. Run 28's release run was not
-  alone on the machine: CI ran beside its first 35 minutes, and the drop analysis of the
-  average cycle and of every gate open at 130 MHz beside its 150 MHz sign-off.
+- The drop analysis's own checks (`make drop-checks`) were not run on release 2.2's layout.
+  Two makes that share one build can stop on the flow's stamp files when both compare them
+  at once (run 29), so runs side by side need builds of their own.
 - No metal-only fix has been made on release 2.2. The reach of the spares rests on the
   Liberty tables (`make spare-reach`); on release 2.1 at 150 MHz, 1,975 setup endpoints (about 5%) have less
   than 1.2 ns of slack at the slow corner, and a fix on one of them may need a nearer cluster
@@ -376,9 +376,9 @@ Each release is named by its commit on main. The repository carries no tags.
 | 1.3 | 657f7a0 | `git checkout 657f7a0 && make eco` | 16, [runs/16_release_1_3.rst](runs/16_release_1_3.rst) | change: SIGNOFF FAIL, 31 checks pass; release 1.2's layout: 29 pass; each fails only on the listed `tool:` parasitics item: not signed off | 101.4 mW | REVISION at 0x0009 by a metal-only change (Metal1 to Metal3, Via1, Via2) with 13 spare cells; no cell, pin or other mask changed |
 | 2.0 | 5020a98 | `git checkout 5020a98 && make gds` | 20, [runs/20_release_2_0.rst](runs/20_release_2_0.rst) | SIGNOFF PASS at 130 MHz and at 150 MHz, 31 checks each, the droop estimate listed | 101.8 mW at 130 MHz, 117.3 mW at 150 MHz | 150 MHz speed grade on all layers; REVISION in the RTL; reset release retimed in each lane and distributed by held trees; outline, memory places, pins, grid, decap and spare plan of release 1.2 |
 | 2.1 | 23ca9b5 | `git checkout 23ca9b5 && make gds` | 24, [runs/24_release_2_1.rst](runs/24_release_2_1.rst) | SIGNOFF PASS at 130 MHz and at 150 MHz, 31 checks each, the droop's bound cases listed | 102.0 mW at 130 MHz, 117.6 mW at 150 MHz | Metal4 rail feeds in the supply grid; function, constraints, outline, memory places, pins, decap and spare plan of release 2.0 |
-| 2.2 | be29bc2 | `git checkout be29bc2 && make gds` | 28 and 29, [runs/28_release_2_2.rst](runs/28_release_2_2.rst), [runs/29_release_2_2_drop.rst](runs/29_release_2_2_drop.rst) | SIGNOFF PASS at 130 MHz and at 150 MHz | 86.0 mW at 130 MHz, 99.0 mW at 150 MHz | 99 clock gates on the banks that reload their value; the start fault and the RTL checks in shift mended; supply grid on Metal5 and TopMetal1 with TopMetal1 straps every 37.8 um (new supply pins); func hold repair after routing; outline, memory places, signal pins, decap and spare plan of release 2.1 |
+| 2.2 | be29bc2 | `git checkout be29bc2 && make gds` | 28 to 30, [runs/28_release_2_2.rst](runs/28_release_2_2.rst), [runs/29_release_2_2_drop.rst](runs/29_release_2_2_drop.rst), [runs/30_release_2_2_whole.rst](runs/30_release_2_2_whole.rst) | SIGNOFF PASS at 130 MHz and at 150 MHz | 86.0 mW at 130 MHz, 99.0 mW at 150 MHz | 99 clock gates on the banks that reload their value; the start fault and the RTL checks in shift mended; supply grid on Metal5 and TopMetal1 with TopMetal1 straps every 37.8 um (new supply pins); func hold repair after routing; outline, memory places, signal pins, decap and spare plan of release 2.1 |
 
-Release 2.2 (commit be29bc2) ran `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty `build/` at 8 threads (run 28), started at 2026-12-25T17:36:39 UTC. The project's checks passed, and the 130 MHz sign-off passed every check under the release bars (SIGNOFF PASS, 30 checks, lock, frozen, levels and faults not applicable). The 150 MHz sign-off of the same layout passed as well (SIGNOFF PASS, 30 checks). Its droop estimate ran in the recipe; the recipe was stopped in its drop analysis, whose remaining steps, the timing with the drop and the supply current views then ran in the same build (run 29). An earlier release run of the same RTL (commit 5c4c2ec) failed sign-off's electrical check on `core_rst_n`'s port buffer at both grades and was stopped; the flow's fix is commit caa9877. CI passed at commit 66a7c04 in 36 min 52 s, beside the release run.
+Release 2.2 (commit be29bc2) ran `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty `build/` at 8 threads (run 28), started at 2026-12-25T17:36:39 UTC. The project's checks passed, and the 130 MHz sign-off passed every check under the release bars (SIGNOFF PASS, 30 checks, lock, frozen, levels and faults not applicable). The 150 MHz sign-off of the same layout passed as well (SIGNOFF PASS, 30 checks). Its droop estimate ran in the recipe; the recipe was stopped in its drop analysis, whose remaining steps, the timing with the drop and the supply current views then ran in the same build (run 29). An earlier release run of the same RTL (commit 5c4c2ec) failed sign-off's electrical check on `core_rst_n`'s port buffer at both grades and was stopped; the flow's fix is commit caa9877. CI passed at commit 66a7c04 in 36 min 52 s, beside the release run. Run 30 made the whole recipe again from a clean clone of commit f505f37 (the same layout, with documents, views and the simulator's build threads changed), alone, in 89 min 46 s: SIGNOFF PASS at both grades, with every figure, drop case and supply current view equal to runs 28 and 29.
 
 An earlier candidate of release 2.2 (commit b524fd0, run 27), with the start fault, the
 assertions that fired in shift and release 2.1's grid, failed its release run on the power
