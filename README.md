@@ -29,12 +29,10 @@ gates and Rail feeds):
   RTL (`make release-compare`) holds every output and gated register to release 2.1's in the
   testbench's runs, none of which restarts an acquisition in the case that the next item
   changes.
-- Two RTL faults are mended. An acquisition start dropped the event that arrived on the
-  clk_div2 edge at which ingest sees RUN after 8, 24, 40 ... freed batches, because ingest's
-  copies of the sequencer's batch counts cleared one clk_div2 cycle after its own count; they
-  now clear on the same edge. The RTL's assertions fired in a legal scan shift; they are now
-  off from a shift until the next reset. `make start-events` and `make scan-midrun` test
-  both, and failed on the RTL before the mend (commit 4b000db).
+- Ingest's copies of the sequencer's batch counts clear on the clk_div2 edge at which a start
+  clears its own count, so no event is lost at a start, and the RTL's assertions stay off from
+  a scan shift until the next reset (Status; the faults and their runs are in run 28's
+  record).
 - The supply grid keeps to the layers that the requirements give it: Metal1 rails, Metal5
   and TopMetal1. Release 2.1's vertical Metal4 rail feeds are gone, and the TopMetal1 straps,
   which are the block's supply pins, lie one of each net every 37.8 um instead of 75.6 um, so
