@@ -296,8 +296,9 @@ and the scorer (26.2 mV) at 130 MHz, and the figures at 150 MHz lie within 0.6 m
 (run 29). The worst cycles are those in which all eight lane memories are accessed while the
 update pipeline loads, and the worst cells sit on rails that end beside a lane memory's halo
 or at the core's west edge, up to 36 um from their nearest stack. The workload's average
-cycle, at the clk_core edge on which clk_div2 and clk_div4 also rise, stays within it
-(23.60 mV at 130 MHz, 23.44 mV at 150 MHz), and every clock gate open in one cycle reaches
+cycle, at the clk_core edge on which clk_div2 and clk_div4 also rise, stays within it at the
+analysis's rail step of 7.56 um (23.60 mV at 130 MHz, 23.44 mV at 150 MHz) but not at half
+that step (24.46 and 24.31 mV in lane 2, run 31), and every clock gate open in one cycle reaches
 25.7 to 30.8 mV in the lanes. Setup and hold with each cell's supply lowered by its
 average-cycle, every-gate and shift drop are met at both corners and both grades
 (``make drop-timing``, run 29). The droop stays an open item of the sign-off.

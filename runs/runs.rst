@@ -319,3 +319,13 @@ wires. Area is the placed cell area without the memories.
      - 0
      - 2,292,800 (sign-off ``cell_area_um2``)
      - ``30_release_2_2_whole.rst``
+   * - 31
+     - f38e6cd
+     - ``make signoff SIGNOFF_FLAGS=--release`` of 63a88b0 on a replaced machine, with the lock check: SIGNOFF PASS at 130 MHz and at 150 MHz, 31 checks each; layout, figures and views equal to run 30; ``make drop-checks`` at both grades pass, the average cycle at half the rail step 24.46 mV (missed)
+     - +1.306 (130 MHz); +0.407 (150 MHz)
+     - 0
+     - +0.085 (func, fast)
+     - 0
+     - 0
+     - 2,292,800 (sign-off ``cell_area_um2``)
+     - ``31_release_2_2_new_machine.rst``

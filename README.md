@@ -55,7 +55,8 @@ The figures come from run 28, `make signoff SIGNOFF_FLAGS=--release` from a clea
 commit be29bc2 (8 threads), which runs both configurations on release 2.2's layout after the
 project's own checks, unless the row names another source. Both configurations passed every check under the release bars. Run 30 made the
 same recipe whole and alone on commit f505f37, with the same layout, and gave the same figures
-and drop results. Figures that do not depend on the period are given once.
+and drop results, and run 31 made it again on a replaced machine at commit 63a88b0, with the
+same layout and figures. Figures that do not depend on the period are given once.
 
 | target | limit, 130 MHz / 150 MHz | 130 MHz | 150 MHz | source |
 |---|---|---|---|---|
@@ -92,11 +93,12 @@ and drop results. Figures that do not depend on the period are given once.
 | committed views against rebuilt ones | equal | LEF, both Liberty models and the spare list | the same | sign-off `rebuilt` |
 | droop at a clk_core edge, worst traced cycle of the workload (record) | at most 24 mV | 51.01 mV worst cell (lane 2), lanes 32.6 to 51.0, spine 26.4, scorer 26.2 mV, 822 cells over: **missed**, listed | 50.86 mV, lanes 32.4 to 50.9, spine 26.4, scorer 26.1 mV, 831 over: **missed**, listed | `make drop-cycles`, run 29 |
 | droop of the average cycle at the aligned edge | at most 24 mV | 23.60 mV worst cell (lane 2), lanes 14.7 to 23.6, spine 8.8, scorer 6.3 mV | 23.44 mV, lanes 14.6 to 23.4, spine 13.2, scorer 6.3 mV | `make drop`, run 29 |
+| the same at half the rail step (3.78 um) | at most 24 mV | lane 2 24.46 mV, 2 cells over: **missed**, listed | lane 2 24.31 mV, 2 cells over: **missed**, listed | `make drop-checks`, run 31 |
 | droop bounds: every clock gate open / scan shift, half and all toggling | at most 24 mV | every gate open: lanes 25.8 to 30.8 mV, 135 cells over; shift: lanes 86.1 to 110.2 and 167.4 to 216.6 mV: **missed**, listed | every gate open: lanes 25.7 to 30.6 mV, 127 over; shift the same: **missed**, listed | `make drop`, run 29 |
 | scan shift toggle limit for the chip's patterns | every cell within 24 mV | 0.09 of the flip-flops (22.97 mV; the clock alone 7.8 mV) | the same | `make drop-shift-fractions`, run 29 |
 | setup / hold with each cell's drop, worst of the drop cases, slow and fast | no negative slack | +1.101 / +0.245 ns slow, +2.466 / +0.053 ns fast | +0.315 / +0.245 ns slow, +1.954 / +0.053 ns fast | `make drop-timing`, run 29 |
 | droop estimate (planning bound) | at most 24 mV | lanes 118.6 to 128.1, spine 31.0, scorer 46.9 mV: **missed** (a bound) | lanes 118.5 to 128.0, spine 31.1, scorer 45.9 mV | `make droop`, run 28 |
-| CI | under 30 minutes | 25 min 26 s at commit e6438e9 and 27 min 20 s at f505f37, alone | | CI |
+| CI | under 30 minutes | 25 min 26 s at commit e6438e9 and 27 min 20 s at f505f37, alone; 26 min 11 s at 63a88b0 on the replaced machine, beside the release run | | CI |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), whose records hold excerpts of the
 reports: [runs/28_release_2_2.rst](runs/28_release_2_2.rst) (release 2.2's faults, grid trials
@@ -110,13 +112,14 @@ built for the grade) and [runs/19_release_2_0_layout.rst](runs/19_release_2_0_la
 holds the drop analysis, the traced worst cycles and the supply current views of release 2.2's
 layout, which finished in run 28's build after its sign-off, and
 [runs/30_release_2_2_whole.rst](runs/30_release_2_2_whole.rst) the whole release recipe run
-again alone.
+again alone, and [runs/31_release_2_2_new_machine.rst](runs/31_release_2_2_new_machine.rst) the
+recipe on a replaced machine with the drop analysis's own checks.
 
 ## Status
 
 Closed:
 
-- Release 2.2 (commit be29bc2, run 28): SIGNOFF PASS of both configurations under the release bars, and again in run 30 (commit f505f37, the same layout), which made the whole release recipe alone.
+- Release 2.2 (commit be29bc2, run 28): SIGNOFF PASS of both configurations under the release bars, and again in run 30 (commit f505f37, the same layout), which made the whole release recipe alone, and in run 31 (commit 63a88b0, the same layout, on a replaced machine, with sign-off's lock check: 31 checks each).
 - An acquisition start with events arriving keeps every event from the clk_div2 edge at
   which ingest sees RUN, after any number of freed batches (`make start-events`), and the
   RTL's assertions hold still through a scan shift and the capture cycles after it until the
@@ -124,7 +127,8 @@ Closed:
   their fault runs plant each fault back into a copy of the RTL.
 - The supply grid is on Metal1, Metal5 and TopMetal1 only, as the requirements' layer plan
   gives it, and `make check-floorplan` holds it there. The average cycle's droop is within
-  the budget on it (23.60 mV at 130 MHz).
+  the budget on it at the analysis's rail step of 7.56 um (23.60 mV at 130 MHz), but not at
+  half that step (Open items).
 - Release 2.2's gating: 99 new clock gates cut the workload power to 85.97 mW at 130 MHz and
   99.05 mW at 150 MHz (goals 90 and 104 mW), with the function held to release 2.1's by
   `make release-compare`.
@@ -137,7 +141,7 @@ Closed:
 
 Open, listed in `signoff/pending`:
 
-- `droop_at_clock_edge`: the workload's worst traced cycle misses the budget in every region at both grades (51.01 mV at 130 MHz and 50.86 mV at 150 MHz, run 29; release 2.1's grid gave 40.55 mV on the earlier candidate). The average cycle is within it (23.60 and 23.44 mV), and every clock gate open in one cycle misses it (lanes 25.7 to 30.8 mV).
+- `droop_at_clock_edge`: the workload's worst traced cycle misses the budget in every region at both grades (51.01 mV at 130 MHz and 50.86 mV at 150 MHz, run 29; release 2.1's grid gave 40.55 mV on the earlier candidate). The average cycle is within it at the analysis's rail step (23.60 and 23.44 mV) but misses it at half the step (24.46 and 24.31 mV in lane 2, run 31), and every clock gate open in one cycle misses it (lanes 25.7 to 30.8 mV).
 
 No locked limit was found to misstate the requirements.
 
@@ -185,8 +189,13 @@ Metal1 to Metal5.
 - The supply current views in `views/` are made from the average cycle at the aligned edge,
   not from the traced worst cycle, which the per-cycle analysis does not yet write as a
   current table.
-- The drop analysis's own checks (`make drop-checks`) were not run on release 2.2's layout.
-  Two makes that share one build can stop on the flow's stamp files when both compare them
+- The drop analysis's own checks (`make drop-checks`, run 31) pass on release 2.2's layout at
+  both grades, but at half the rail step (3.78 um) the average cycle misses the budget in
+  lane 2: `decayed_u2[9]` reaches 24.46 mV at 130 MHz and 24.31 mV at 150 MHz, 2 cells over.
+  The average cycle's margin at the analysis's step (0.40 and 0.56 mV) is smaller than the
+  step's error there (3.6%). Without decap lane 2 rises by only 0.3 mV, since the rail's
+  resistance to its far stack sets the drop there, the same cause as the traced cycle's.
+- Two makes that share one build can stop on the flow's stamp files when both compare them
   at once (run 29), so runs side by side need builds of their own.
 - No metal-only fix has been made on release 2.2. The reach of the spares rests on the
   Liberty tables (`make spare-reach`); on release 2.1 at 150 MHz, 1,975 setup endpoints (about 5%) have less
@@ -374,9 +383,9 @@ Each release is named by its commit on main. The repository carries no tags.
 | 1.3 | 657f7a0 | `git checkout 657f7a0 && make eco` | 16, [runs/16_release_1_3.rst](runs/16_release_1_3.rst) | change: SIGNOFF FAIL, 31 checks pass; release 1.2's layout: 29 pass; each fails only on the listed `tool:` parasitics item: not signed off | 101.4 mW | REVISION at 0x0009 by a metal-only change (Metal1 to Metal3, Via1, Via2) with 13 spare cells; no cell, pin or other mask changed |
 | 2.0 | 5020a98 | `git checkout 5020a98 && make gds` | 20, [runs/20_release_2_0.rst](runs/20_release_2_0.rst) | SIGNOFF PASS at 130 MHz and at 150 MHz, 31 checks each, the droop estimate listed | 101.8 mW at 130 MHz, 117.3 mW at 150 MHz | 150 MHz speed grade on all layers; REVISION in the RTL; reset release retimed in each lane and distributed by held trees; outline, memory places, pins, grid, decap and spare plan of release 1.2 |
 | 2.1 | 23ca9b5 | `git checkout 23ca9b5 && make gds` | 24, [runs/24_release_2_1.rst](runs/24_release_2_1.rst) | SIGNOFF PASS at 130 MHz and at 150 MHz, 31 checks each, the droop's bound cases listed | 102.0 mW at 130 MHz, 117.6 mW at 150 MHz | Metal4 rail feeds in the supply grid; function, constraints, outline, memory places, pins, decap and spare plan of release 2.0 |
-| 2.2 | be29bc2 | `git checkout be29bc2 && make gds` | 28 to 30, [runs/28_release_2_2.rst](runs/28_release_2_2.rst), [runs/29_release_2_2_drop.rst](runs/29_release_2_2_drop.rst), [runs/30_release_2_2_whole.rst](runs/30_release_2_2_whole.rst) | SIGNOFF PASS at 130 MHz and at 150 MHz | 86.0 mW at 130 MHz, 99.0 mW at 150 MHz | 99 clock gates on the banks that reload their value; the start fault and the RTL checks in shift mended; supply grid on Metal5 and TopMetal1 with TopMetal1 straps every 37.8 um (new supply pins); func hold repair after routing; outline, memory places, signal pins, decap and spare plan of release 2.1 |
+| 2.2 | be29bc2 | `git checkout be29bc2 && make gds` | 28 to 31, [runs/28_release_2_2.rst](runs/28_release_2_2.rst), [runs/29_release_2_2_drop.rst](runs/29_release_2_2_drop.rst), [runs/30_release_2_2_whole.rst](runs/30_release_2_2_whole.rst), [runs/31_release_2_2_new_machine.rst](runs/31_release_2_2_new_machine.rst) | SIGNOFF PASS at 130 MHz and at 150 MHz | 86.0 mW at 130 MHz, 99.0 mW at 150 MHz | 99 clock gates on the banks that reload their value; the start fault and the RTL checks in shift mended; supply grid on Metal5 and TopMetal1 with TopMetal1 straps every 37.8 um (new supply pins); func hold repair after routing; outline, memory places, signal pins, decap and spare plan of release 2.1 |
 
-Release 2.2 (commit be29bc2) ran `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty `build/` at 8 threads (run 28), started at 2026-12-25T17:36:39 UTC. The project's checks passed, and the 130 MHz sign-off passed every check under the release bars (SIGNOFF PASS, 30 checks, lock, frozen, levels and faults not applicable). The 150 MHz sign-off of the same layout passed as well (SIGNOFF PASS, 30 checks). Its droop estimate ran in the recipe; the recipe was stopped in its drop analysis, whose remaining steps, the timing with the drop and the supply current views then ran in the same build (run 29). An earlier release run of the same RTL (commit 5c4c2ec) failed sign-off's electrical check on `core_rst_n`'s port buffer at both grades and was stopped; the flow's fix is commit caa9877. CI passed at commit 66a7c04 in 36 min 52 s, beside the release run. Run 30 made the whole recipe again from a clean clone of commit f505f37 (the same layout, with documents, views and the simulator's build threads changed), alone, in 89 min 46 s: SIGNOFF PASS at both grades, with every figure, drop case and supply current view equal to runs 28 and 29.
+Release 2.2 (commit be29bc2) ran `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty `build/` at 8 threads (run 28), started at 2026-12-25T17:36:39 UTC. The project's checks passed, and the 130 MHz sign-off passed every check under the release bars (SIGNOFF PASS, 30 checks, lock, frozen, levels and faults not applicable). The 150 MHz sign-off of the same layout passed as well (SIGNOFF PASS, 30 checks). Its droop estimate ran in the recipe; the recipe was stopped in its drop analysis, whose remaining steps, the timing with the drop and the supply current views then ran in the same build (run 29). An earlier release run of the same RTL (commit 5c4c2ec) failed sign-off's electrical check on `core_rst_n`'s port buffer at both grades and was stopped; the flow's fix is commit caa9877. CI passed at commit 66a7c04 in 36 min 52 s, beside the release run. Run 30 made the whole recipe again from a clean clone of commit f505f37 (the same layout, with documents, views and the simulator's build threads changed), alone, in 89 min 46 s: SIGNOFF PASS at both grades, with every figure, drop case and supply current view equal to runs 28 and 29. Run 31 made the recipe once more on a replaced machine of the same kind, from a clean clone of commit 63a88b0 (documents changed since f505f37) with the locked limits' folder beside it, in 95 min 43 s with CI beside its first 26 minutes: SIGNOFF PASS at both grades with 31 checks each (lock included), the same routed DEF, the same sign-off figures and the same worst cells of every drop case, and the committed views equal to the built ones.
 
 An earlier candidate of release 2.2 (commit b524fd0, run 27), with the start fault, the
 assertions that fired in shift and release 2.1's grid, failed its release run on the power
@@ -517,7 +526,9 @@ It runs, in this order:
     comparison of the committed views with the built ones (`make rebuilt-views`).
 
 `.ci/run` installs what it needs and calls `make ci`, which took 25 min 26 s on 15 cores from a
-clean clone at commit e6438e9, with an environment holding only PATH and an empty HOME.
+clean clone at commit e6438e9, with an environment holding only PATH and an empty HOME, and
+26 min 11 s at commit 63a88b0 on a replaced machine of the same kind, beside a release run
+(run 31).
 CI runs the bench at both periods (`make function-150` in `make test`) but leaves the
 sign-off of the 150 MHz configuration, like the whole sign-off, to `make signoff`.
 
