@@ -25,7 +25,8 @@ SRAM_MODELS = $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 .PHONY: equiv xcheck scan-sim reset-seeds gate-activity verify-faults equiv-fault xcheck-fault xcheck-release-fault scan-sim-fault \
-  gate-activity-fault release-compare release-compare-fault start-events scan-midrun start-events-fault scan-midrun-fault
+  gate-activity-fault release-compare release-compare-fault start-events scan-midrun start-events-fault scan-midrun-fault \
+  reset-clear reset-clear-fault
 
 # the flow writes the chain record beside the database
 $(SCAN_RECORD): $(VERIFY_DATABASE) ;
@@ -306,6 +307,11 @@ SCAN_MIDRUN_RUNS := test_mode_off test_mode_shift test_mode_capture
 SCAN_MIDRUN_RUN_test_mode_off := +test_mode=off +seed=1
 SCAN_MIDRUN_RUN_test_mode_shift := +test_mode=shift +seed=4
 SCAN_MIDRUN_RUN_test_mode_capture := +test_mode=capture +seed=3
+RESET_CLEAR_BENCH := tb/tb_reset_clear.sv
+RESET_CLEAR_DIR := $(CHECKS)/reset_clear
+RESET_CLEAR_RUNS := test_mode_off test_mode_on
+RESET_CLEAR_RUN_test_mode_off := +test_mode=off +seed=2
+RESET_CLEAR_RUN_test_mode_on := +test_mode=on +seed=5
 
 # $(1) folder, $(2) testbench, $(3) RTL
 define directed_bench
@@ -339,12 +345,24 @@ scan-midrun: $(RTL_FILES) $(SCAN_MIDRUN_BENCH) tb/tb_port_checks.sv scripts/libe
 	echo "scan shift in mid-acquisition: $$(( $(words $(SCAN_MIDRUN_RUNS)) - failed )) of $(words $(SCAN_MIDRUN_RUNS)) runs passed, $$(( $$(date +%s) - start )) s"; \
 	[ $$failed -eq 0 ]
 
+# reset-clear stops every clock low in mid-acquisition, with test_mode low and with it raised,
+# lets both resets fall and reads every register of each lane's update pipeline before any
+# clock edge; it then releases the resets and compares a small batch with one from reset
+reset-clear: $(RTL_FILES) $(RESET_CLEAR_BENCH) tb/tb_port_checks.sv scripts/liberty_models.py
+	@$(call directed_bench,$(RESET_CLEAR_DIR),$(RESET_CLEAR_BENCH),$(RTL_FILES))
+	@start=$$(date +%s); failed=0; \
+	$(foreach run,$(RESET_CLEAR_RUNS),$(call directed_run,$(RESET_CLEAR_DIR),$(run),tb_reset_clear,$(RESET_CLEAR_RUN_$(run)),^reset after\|^before the reset\|^in reset with\|^small batch:)) \
+	echo "reset with the clocks stopped: $$(( $(words $(RESET_CLEAR_RUNS)) - failed )) of $(words $(RESET_CLEAR_RUNS)) runs passed, $$(( $$(date +%s) - start )) s"; \
+	[ $$failed -eq 0 ]
+
 # faults of the directed cases
 # each testbench must fail on a copy of the RTL with its fault planted back, and name it. The
 # start fault loads ingest's copies of the started and freed counts from the sequencer's counts
 # on the start's edge too, so the ring reads full after 8 and 24 freed batches and an event is
 # dropped. The scan fault disables every check of the RTL by its reset alone, so beat_order
-# fires in the shift. An edit whose pattern is missing from a file stops the target.
+# fires in the shift. The reset fault is the mutant of the update pipeline's phase_u4 without
+# its reset, here in every lane: the register keeps its value when the reset falls. An edit
+# whose pattern is missing from a file stops the target.
 START_FAULT_DIR := $(CHECKS)/start_events_fault
 START_FAULT_RUNS := 8 24
 START_FAULT_FILE := acq_sequencer.sv
@@ -355,6 +373,11 @@ SCAN_FAULT_DIR := $(CHECKS)/scan_midrun_fault
 SCAN_FAULT_PATTERN := disable iff \(!rst_n \|\| scan_en \|\| checks_off\)
 SCAN_FAULT_REPLACEMENT := disable iff (!rst_n)
 SCAN_FAULT_SEEN := u_scorer.beat_order
+RESET_CLEAR_FAULT_DIR := $(CHECKS)/reset_clear_fault
+RESET_CLEAR_FAULT_FILE := acq_lane_update.sv
+RESET_CLEAR_FAULT_PATTERN := phase_u4 <= 32'd0;
+RESET_CLEAR_FAULT_REPLACEMENT := phase_u4 <= phase_u4;
+RESET_CLEAR_FAULT_SEEN := update registers keep a value in reset.* phase_u4
 
 # $(1) folder, $(2) run name, $(3) top, $(4) plusargs, $(5) summary lines of the log, $(6) text that names the fault
 define directed_fault_run
@@ -372,6 +395,16 @@ start-events-fault: $(RTL_FILES) $(START_BENCH) tb/tb_port_checks.sv scripts/lib
 	@start=$$(date +%s); failed=0; missed=0; \
 	$(foreach run,$(START_FAULT_RUNS),$(call directed_fault_run,$(START_FAULT_DIR)/runs,batches_$(run),tb_start_events,+batches=$(run),^restart after\|^scores:,$(START_FAULT_SEEN))) \
 	echo "start fault: found in $$(( $(words $(START_FAULT_RUNS)) - missed )) of $(words $(START_FAULT_RUNS)) runs, $$(( $$(date +%s) - start )) s"; \
+	[ $$missed -eq 0 ]
+
+reset-clear-fault: $(RTL_FILES) $(RESET_CLEAR_BENCH) tb/tb_port_checks.sv scripts/liberty_models.py scripts/plant_fault.py
+	@rm -rf $(RESET_CLEAR_FAULT_DIR) && mkdir -p $(RESET_CLEAR_FAULT_DIR)/rtl && cp $(RTL_FILES) $(RESET_CLEAR_FAULT_DIR)/rtl/
+	@$(PYTHON) scripts/plant_fault.py --count 1 --pattern "$(RESET_CLEAR_FAULT_PATTERN)" \
+	  --replacement "$(RESET_CLEAR_FAULT_REPLACEMENT)" $(RESET_CLEAR_FAULT_DIR)/rtl/$(RESET_CLEAR_FAULT_FILE)
+	@$(call directed_bench,$(RESET_CLEAR_FAULT_DIR)/runs,$(RESET_CLEAR_BENCH),$(addprefix $(RESET_CLEAR_FAULT_DIR)/rtl/,$(notdir $(RTL_FILES))))
+	@start=$$(date +%s); failed=0; missed=0; \
+	$(foreach run,$(RESET_CLEAR_RUNS),$(call directed_fault_run,$(RESET_CLEAR_FAULT_DIR)/runs,$(run),tb_reset_clear,$(RESET_CLEAR_RUN_$(run)),^before the reset\|^in reset with,$(RESET_CLEAR_FAULT_SEEN))) \
+	echo "reset fault: found in $$(( $(words $(RESET_CLEAR_RUNS)) - missed )) of $(words $(RESET_CLEAR_RUNS)) runs, $$(( $$(date +%s) - start )) s"; \
 	[ $$missed -eq 0 ]
 
 # every copy that holds a check is edited, and none may keep another disable condition
