@@ -1197,7 +1197,7 @@ picture: $(BUILD)/placed.def
 picture-routed: $(RESULTS)/6_final.def
 	$(PYTHON) scripts/layout_picture.py --def $< --lef $(LEFS) -o $(BUILD)/routed.png
 
-test: model-test function function-150 start-events scan-midrun
+test: model-test function function-150 start-events scan-midrun reset-clear
 
 # the whole sign-off at both grades after the project's own checks; both run, and the droop
 # estimate, the drop analysis, its timing and the current view follow, even when one fails
@@ -1252,7 +1252,7 @@ signoff-steps: gds views-base router-check check-floorplan check-stages reset-re
 	exit $$status
 
 ci: test signoff-preflight-fault drop-fault gds router-check check-floorplan placed-checks early check-stages reset-release reset-release-fault clock-report equiv xcheck scan-sim \
-  reset-seeds gate-activity release-compare release-compare-fault start-events-fault scan-midrun-fault spare-check cell-capacitance-check views-base spef-connectivity model-check rebuilt-views
+  reset-seeds gate-activity release-compare release-compare-fault start-events-fault scan-midrun-fault reset-clear-fault spare-check cell-capacitance-check views-base spef-connectivity model-check rebuilt-views
 
 # simulation and equivalence checks of the routed netlist
 VERIFY_DATABASE := $(RESULTS)/6_final.odb

@@ -86,6 +86,7 @@ same layout and figures. Figures that do not depend on the period are given once
 | function against release 2.1 | every output and gated register equal | 13 of 13 runs, no difference | (130 MHz only) | `make release-compare` |
 | acquisition start while events arrive, after 7, 8, 16 and 24 freed batches | DROPS 0, every event from ingest's RUN edge buffered, scores as a clean start's | 4 of 4 runs pass; the fault planted back fails 2 of 2 | (130 MHz only) | `make start-events start-events-fault` |
 | RTL assertions in a scan shift in mid-acquisition and the capture cycles after it | none fires; the block works after both resets | 3 of 3 runs pass; the old disable condition fails 3 of 3 | (130 MHz only) | `make scan-midrun scan-midrun-fault` |
+| both resets in mid-acquisition with every clock stopped low, test_mode low and high | every register of each lane's update pipeline at its reset value before any clock edge; the block works after the release | 2 of 2 runs pass (328 registers, 32 or more of 41 in each lane away from reset before it); `phase_u4` without its reset fails 2 of 2 | (130 MHz only) | `make reset-clear reset-clear-fault` |
 | mutants, all modules / control logic | 26 of 30 / 14 of 20 | 26 / 16 | 26 / 16 | sign-off `mutants` |
 | coverage, lines / branches | at least 90% | 97.3% / 91.6% | 97.3% / 91.6% | sign-off `coverage` |
 | four-state reset, scan shift, random-start reset, gate activity | every order, every chain, 32 seeds, ten runs | pass | the same netlist | `make xcheck scan-sim reset-seeds gate-activity` |
@@ -211,7 +212,13 @@ Metal1 to Metal5.
 - Run 28's mutant draw at 130 MHz caught 26 of 30 and 16 of 20, at the bar of 26 for all
   modules. It holds one survivor that no earlier draw had: lane 6's `u_update.phase_u4`
   without its reset (`rtl/acq_lane_update.sv`), so that the register loads `next_phase` at
-  every clk_core edge. No port can show it, so it has no test of its own. In reset,
+  every clk_core edge. No port can show it. `make reset-clear` (`tb/tb_reset_clear.sv`)
+  stops every clock low in mid-acquisition, lets both resets fall and reads every register of
+  each lane's update pipeline before any clock edge, with `test_mode` low and high; on a copy
+  of the RTL whose `phase_u4` keeps its value at the reset in every lane it fails in both runs
+  and names the register (`make reset-clear-fault`). Sign-off's mutant check runs the
+  top-level testbench alone, which reads ports only, so its draw still counts the mutant as a
+  survivor. In reset,
   `predicted_u3` and `signal_hit_u3` are cleared and `next_phase` is 0. With `test_mode` low
   the lane leaves reset only at a clk_core edge of its release register, and at that edge at
   the latest the register takes 0, whatever the start state and the length of the reset. From
@@ -483,10 +490,12 @@ It runs, in this order:
    stop it (`make drop-fault`),
 2. `signoff run signoff/mulloway_acq.toml --only lock,design,bench,coverage,mutants`, and
    `signoff run signoff/mulloway_acq_150.toml --only lock,design,bench` (the bench at
-   6.667 ns), and two directed RTL testbenches of the project's own: an acquisition start
+   6.667 ns), and three directed RTL testbenches of the project's own: an acquisition start
    while events arrive after 7, 8, 16 and 24 freed batches (`make start-events`,
-   `tb/tb_start_events.sv`) and a scan shift in mid-acquisition with the RTL's assertions on
-   (`make scan-midrun`, `tb/tb_scan_midrun.sv`),
+   `tb/tb_start_events.sv`), a scan shift in mid-acquisition with the RTL's assertions on
+   (`make scan-midrun`, `tb/tb_scan_midrun.sv`), and both resets in mid-acquisition with
+   every clock stopped, which reads every register of each lane's update pipeline before any
+   clock edge (`make reset-clear`, `tb/tb_reset_clear.sv`),
 3. synthesis and the whole flow at full size through detailed routing, the hold repairs on
    the routed design in shift and in func, fill and the GDS, at the layout's speed grade of 150 MHz,
    and the router's own rule and wiring check of the final database (`make router-check`),
@@ -511,9 +520,9 @@ It runs, in this order:
    gate's openings to the data flow (`make gate-activity`, described in
    [tools/README.rst](tools/README.rst)), and release 2.1's RTL run beside this RTL on the
    ten runs and three cases, every output and gated register compared at every edge, with
-   its three faults (`make release-compare release-compare-fault`), and the two directed
+   its three faults (`make release-compare release-compare-fault`), and the three directed
    testbenches on a copy of the RTL with each fault planted back, which must fail (`make
-   start-events-fault scan-midrun-fault`),
+   start-events-fault scan-midrun-fault reset-clear-fault`),
 10. the spare check (`make spare-check`, `scripts/check_spares.py`), which holds the spare
     cells of the routed layout to `flow/spares.txt` (count by kind and region, the reach,
     tied inputs, open outputs, dont_touch, no clock or scan pin) and counts the decap by
