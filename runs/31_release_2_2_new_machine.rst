@@ -69,7 +69,9 @@ CI
 --
 
 ``.ci/run`` of commit 63a88b0 from a clean clone, with only PATH in the environment and an
-empty HOME, passed in 26 min 11 s (1,571 s) beside the release run.
+empty HOME, passed in 26 min 11 s (1,571 s) beside the release run. After the stopped-clock
+reset bench (``make reset-clear``) and its fault run joined CI, CI of commit d68c33f passed
+alone in 28 min 10 s (1,690 s); that commit changes no design, constraint or layout file.
 
 Drop analysis's own checks
 --------------------------

@@ -99,7 +99,7 @@ same layout and figures. Figures that do not depend on the period are given once
 | scan shift toggle limit for the chip's patterns | every cell within 24 mV | 0.09 of the flip-flops (22.97 mV; the clock alone 7.8 mV) | the same | `make drop-shift-fractions`, run 29 |
 | setup / hold with each cell's drop, worst of the drop cases, slow and fast | no negative slack | +1.101 / +0.245 ns slow, +2.466 / +0.053 ns fast | +0.315 / +0.245 ns slow, +1.954 / +0.053 ns fast | `make drop-timing`, run 29 |
 | droop estimate (planning bound) | at most 24 mV | lanes 118.6 to 128.1, spine 31.0, scorer 46.9 mV: **missed** (a bound) | lanes 118.5 to 128.0, spine 31.1, scorer 45.9 mV | `make droop`, run 28 |
-| CI | under 30 minutes | 25 min 26 s at commit e6438e9 and 27 min 20 s at f505f37, alone; 26 min 11 s at 63a88b0 on the replaced machine, beside the release run | | CI |
+| CI | under 30 minutes | 25 min 26 s at commit e6438e9 and 27 min 20 s at f505f37, alone; 26 min 11 s at 63a88b0 on the replaced machine, beside the release run; 28 min 10 s at d68c33f, alone | | CI |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), whose records hold excerpts of the
 reports: [runs/28_release_2_2.rst](runs/28_release_2_2.rst) (release 2.2's faults, grid trials
@@ -537,7 +537,7 @@ It runs, in this order:
 `.ci/run` installs what it needs and calls `make ci`, which took 25 min 26 s on 15 cores from a
 clean clone at commit e6438e9, with an environment holding only PATH and an empty HOME, and
 26 min 11 s at commit 63a88b0 on a replaced machine of the same kind, beside a release run
-(run 31).
+(run 31), and 28 min 10 s at d68c33f, alone, with the stopped-clock reset bench and its fault.
 CI runs the bench at both periods (`make function-150` in `make test`) but leaves the
 sign-off of the 150 MHz configuration, like the whole sign-off, to `make signoff`.
 
