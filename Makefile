@@ -788,7 +788,7 @@ DROP_FUNC = $(DROP_ANALYSIS) --mode func --power $(POWER_DIR)/power/instances.ts
   --static-report $(POWER_DIR)/ir/VDD.log $(POWER_DIR)/ir/VSS.log
 DROP_ACTIVITY = $(POWER_DIR)/activity/activity.tcl
 DROP_CASES := func func_memory func_gates func_chip shift shift_all
-.PHONY: drop drop-checks drop-fault
+.PHONY: drop drop-checks drop-fault drop-decap-split
 
 $(DROP_DIR)/timing_%.tsv: $(RESULTS)/6_final.odb scripts/drop_timing.tcl constraints/%.sdc $(POWER_DIR)/power/instances.tsv
 	@mkdir -p $(@D)
@@ -857,6 +857,34 @@ drop-checks: $(DROP_DIR)/func.txt
 	$(PYTHON) scripts/drop_checks.py --base $(DROP_DIR)/func_regions.tsv --half $(DROP_DIR)/half_regions.tsv \
 	  --no-decap $(DROP_DIR)/nodecap_regions.tsv --cut $(DROP_DIR)/cut_regions.tsv --fine-time $(DROP_DIR)/fine_regions.tsv \
 	  --hot-cuts $(DROP_DIR)/hot_regions.tsv -o $(DROP_DIR)/checks.txt
+
+# a probe of the no-decap check, one region: the base case, no decap, no decap in the region
+# alone and outside it alone, and no decap against the base case at 2.5 ps steps and over
+# three windows in a row, each with the droop of the region's worst cell at every step; the
+# summary makes no verdict (make -j runs the cases side by side)
+DROP_SPLIT_REGION ?= lane 7
+DROP_SPLIT := $(DROP_DIR)/decap_split
+DROP_SPLIT_CASES := base nodecap nodecap_in nodecap_outside base_fine nodecap_fine base_windows nodecap_windows
+DROP_SPLIT_ARGS_base :=
+DROP_SPLIT_ARGS_nodecap := --no-decap
+DROP_SPLIT_ARGS_nodecap_in = --no-decap-in "$(DROP_SPLIT_REGION)"
+DROP_SPLIT_ARGS_nodecap_outside = --no-decap-outside "$(DROP_SPLIT_REGION)"
+DROP_SPLIT_ARGS_base_fine := --time-step-ps 2.5
+DROP_SPLIT_ARGS_nodecap_fine := --no-decap --time-step-ps 2.5
+DROP_SPLIT_ARGS_base_windows := --cycles 3
+DROP_SPLIT_ARGS_nodecap_windows := --no-decap --cycles 3
+
+$(DROP_SPLIT)/%.tsv: $(DROP_DIR)/func.txt scripts/dynamic_drop.py
+	@mkdir -p $(@D)
+	cell=$$(awk -F'\t' '$$1 == "$(DROP_SPLIT_REGION)" {print $$4}' $(DROP_DIR)/func_regions.tsv); \
+	  test -n "$$cell" || { echo "no region $(DROP_SPLIT_REGION) in $(DROP_DIR)/func_regions.tsv"; exit 1; }; \
+	  $(DROP_FUNC) $(DROP_SPLIT_ARGS_$*) --name "func, $*" --trace-cell "$$cell" --trace-out $(DROP_SPLIT)/$*_trace.tsv \
+	  --regions-out $@.new -o $(DROP_SPLIT)/$*.txt > $(DROP_SPLIT)/$*.log && mv $@.new $@
+
+drop-decap-split: $(foreach case,$(DROP_SPLIT_CASES),$(DROP_SPLIT)/$(case).tsv) scripts/decap_split.py
+	$(PYTHON) scripts/decap_split.py --region "$(DROP_SPLIT_REGION)" \
+	  $(foreach case,$(DROP_SPLIT_CASES),--case "$(case)=$(DROP_SPLIT)/$(case).tsv:$(DROP_SPLIT)/$(case)_trace.tsv") \
+	  -o $(DROP_SPLIT)/summary.txt
 
 # the analysis must stop on a grid resistance file that lacks a layer, and on a power table
 # cut off in the middle of a line

@@ -666,6 +666,12 @@ def main():
     parser.add_argument("--average", metavar="REGIONS",
                         help="traced cycles: the average case's worst droop by region (--regions-out), shown beside")
     parser.add_argument("--no-decap", action="store_true", help="check: the decap cells removed")
+    parser.add_argument("--no-decap-in", metavar="REGION", choices=REGION_ORDER,
+                        help="probe: the decap cells of this region removed, the others kept")
+    parser.add_argument("--no-decap-outside", metavar="REGION", choices=REGION_ORDER,
+                        help="probe: the decap cells of every other region removed, this region's kept")
+    parser.add_argument("--trace-cell", metavar="CELL", help="probe: the droop of this cell at every step (--trace-out)")
+    parser.add_argument("--trace-out", metavar="TSV", help="probe: where --trace-cell's droop is written")
     parser.add_argument("--cut-scale", type=float, default=1.0, help="check: every cut's resistance scaled")
     parser.add_argument("--cut-strap-um", type=float, help="check: the TopMetal1 straps nearest this x removed")
     parser.add_argument("--static-report", nargs=2, metavar=("VDD_LOG", "VSS_LOG"),
@@ -679,6 +685,8 @@ def main():
     parser.add_argument("--cells-out", help="worst droop of every cell with a signal pin (TSV)")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
+    if (args.trace_cell is None) != (args.trace_out is None):
+        parser.error("--trace-cell and --trace-out go together")
     started = time.time()
     try:
         report = analyse(args)
@@ -689,6 +697,17 @@ def main():
     Path(args.output).write_text("\n".join(report) + "\n")
     print("\n".join(report))
     return 0
+
+
+def decap_note(args):
+    """The report's words for the decap cells left out, if any."""
+    if args.no_decap:
+        return " (decap removed)"
+    if args.no_decap_in:
+        return f" (decap of {args.no_decap_in} removed)"
+    if args.no_decap_outside:
+        return f" (decap outside {args.no_decap_outside} removed)"
+    return ""
 
 
 def read_cycle_charge(path):
@@ -1107,7 +1126,8 @@ def analyse(args):
         if index is None:
             continue
         decap = "decap" in cell
-        if decap and args.no_decap:
+        if decap and (args.no_decap or args.no_decap_in == cell_region[index]
+                      or args.no_decap_outside not in (None, cell_region[index])):
             continue
         if decap:
             decap_total += capacitance.get(cell, 0.0)
@@ -1279,11 +1299,13 @@ def analyse(args):
     if args.cycle_charge:
         if args.mode != "func" or args.boundary != "ideal" or args.cycles != 1 or gate_rates is not None:
             fail("traced cycles are solved in func with the pins held and one window")
+        if args.trace_cell:
+            fail("--trace-cell is a probe of the average case, not of traced cycles")
         header = [f"layout {args.layout}; power {args.power}; timing {args.timing}",
                   f"grid: VDD {len(vdd.layer_of)} nodes and {len(vdd.edges)} resistors, VSS {len(vss.layer_of)} nodes and "
                   f"{len(vss.edges)} resistors; {len(network.groups)} pin groups",
                   f"cells {count}; capacitance {cap_total * 1e9:.3f} nF, of it decap {decap_count} cells "
-                  f"{decap_total * 1e9:.3f} nF{' (decap removed)' if args.no_decap else ''}",
+                  f"{decap_total * 1e9:.3f} nF{decap_note(args)}",
                   f"static solution at the average current: VDD worst {dc_vdd.max() * 1e3:.3f} mV, VSS worst "
                   f"{dc_vss.max() * 1e3:.3f} mV; average current {total_average * 1e3:.2f} mA"]
         return solve_cycles(args, SimpleNamespace(
@@ -1351,6 +1373,12 @@ def analyse(args):
     block_current = np.zeros(steps)
     total_steps = steps * args.cycles
     net_sign = np.array([1.0 if net == "VDD" else -1.0 for net, _ in network.groups])
+    trace_index = None
+    if args.trace_cell:
+        if args.trace_cell not in cell_name:
+            fail(f"--trace-cell {args.trace_cell}: no such cell on the rails")
+        trace_index = cell_name.index(args.trace_cell)
+    trace = []
     for step in range(total_steps):
         s = step % steps
         currents = np.zeros(count)
@@ -1366,6 +1394,8 @@ def analyse(args):
                 args.group_r + args.group_l / h)
         state = factor.solve(rhs)
         droop = -(state[pvdd] - state[pvss])
+        if trace_index is not None:
+            trace.append(f"{step // steps + 1}\t{(step + 0.5) * step_ns:.4f}\t{droop[trace_index] * 1e3:.5f}")
         better = droop > worst
         worst[better] = droop[better]
         worst_time[better] = (step + 0.5) * step_ns
@@ -1379,6 +1409,9 @@ def analyse(args):
             np.add.at(group_current[s], edge_group, flow)
         block_current[s] = group_current[s][net_sign > 0].sum()
 
+    if trace_index is not None:
+        Path(args.trace_out).write_text(f"# droop of {args.trace_cell}, {args.name}; written by scripts/dynamic_drop.py\n"
+                                        "window\ttime_ns\tdroop_mv\n" + "\n".join(trace) + "\n")
     # results
     worst_mv = worst * 1e3
     report = [f"dynamic drop, {args.name}",
@@ -1396,7 +1429,7 @@ def analyse(args):
               f"{network.dead['VSS']}; {len(network.groups)} pin groups; memory contacts "
               f"{sum(len(n['VDD']) + len(n['VSS']) for n in memory_nodes.values())}",
               f"cells {count}; capacitance {cap_total * 1e9:.3f} nF, of it decap {decap_count} cells "
-              f"{decap_total * 1e9:.3f} nF{' (decap removed)' if args.no_decap else ''}; the memories' own "
+              f"{decap_total * 1e9:.3f} nF{decap_note(args)}; the memories' own "
               f"supply capacitance is not in their Liberty and is left out",
               f"charge in the window: cells {drawn_cells * 1e12:.1f} pC ({fall_total * 1e12:.1f} pC of it at the falling clock "
               f"edge), memories "
