@@ -418,9 +418,11 @@ and +0.062 ns at 150 MHz. The droop stays an open item of the sign-off.
 
 The analysis's own checks (``make drop-checks``) fail at both grades. Without the decap
 cells, lane 7's worst droop is 12.75 mV against 12.76 mV with them at 130 MHz, and 12.65 mV
-against 12.66 mV at 150 MHz, where the check requires every region to rise. The cause was not
-found. Half the rail step and a 5 ps time step change no region by more than 5.4% at either
-grade.
+against 12.66 mV at 150 MHz, where the check requires every region to rise. The fall comes
+from lane 7's own decap cells, which delay that cell's droop by a picosecond or two without
+lowering its peak (``make drop-decap-split``, run 35); it is not the time step or the start
+of the window. Half the rail step and a 5 ps time step change no region by more than 5.4% at
+either grade.
 
 For the chip's own dynamic analysis the views hold the block's current at each TopMetal1
 strap over the average func cycle at each grade and over a shift cycle, in 20 ps steps, with
@@ -1113,8 +1115,9 @@ Not run or not checked
        (see Decoupling and droop).
    * - the drop analysis's own checks
      - The check without decap fails in lane 7 at both grades (12.75 mV against 12.76 mV
-       with the decap at 130 MHz, 12.65 against 12.66 mV at 150 MHz, run 32), and its cause
-       was not found.
+       with the decap at 130 MHz, 12.65 against 12.66 mV at 150 MHz, run 32). The lane's
+       own decap delays that cell's droop by a picosecond or two without lowering its peak
+       (run 35). The check is kept as it is.
    * - test patterns
      - No test patterns have been generated for release 2.3. The scan chains are checked by
        the shift simulation and the shift timing only (see Scan).

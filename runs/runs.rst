@@ -359,3 +359,13 @@ wires. Area is the placed cell area without the memories.
      - 0
      - 2,292,964 (sign-off ``cell_area_um2``)
      - ``34_release_2_3.rst``
+   * - 35
+     - f38e6cd
+     - ``make drop-decap-split`` (commit 33aeda7) at both grades on release 2.3's layout: lane 7's fall without decap (0.015 mV) comes from the lane's own decap cells, stays at 2.5 ps steps and over three windows; the check is kept, failing
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 2,292,964 (sign-off ``cell_area_um2``)
+     - ``35_decap_probe.rst``

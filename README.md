@@ -109,6 +109,7 @@ reports: [runs/32_rail_end_straps.rst](runs/32_rail_end_straps.rst) (release 2.3
 its layout, the drop analysis with the traced worst cycles and its own checks),
 [runs/33_record.rst](runs/33_record.rst) (the recorded figures of release 2.3's layout),
 [runs/34_release_2_3.rst](runs/34_release_2_3.rst) (the release run),
+[runs/35_decap_probe.rst](runs/35_decap_probe.rst) (where lane 7's fall without decap comes from),
 [runs/28_release_2_2.rst](runs/28_release_2_2.rst) (release 2.2's faults, grid trials and release
 run), [runs/29_release_2_2_drop.rst](runs/29_release_2_2_drop.rst) (release 2.2's drop analysis
 and traced cycles), [runs/21_dynamic_drop.rst](runs/21_dynamic_drop.rst) (the drop analysis of
@@ -196,14 +197,16 @@ Metal1 to Metal5.
 - The supply current views in `views/` are made from the average cycle at the aligned edge,
   not from the traced worst cycle, which the per-cycle analysis does not yet write as a
   current table.
-- The drop analysis's own checks (`make drop-checks`, run 32) fail at 130 MHz on release
-  2.3's layout: without the decap cells, lane 7's worst droop is 12.75 mV against 12.76 mV
-  with them, and the check wants no region to fall. The other regions rise by 0.01 to
-  0.15 mV, the half step and the 5 ps step change no region by more than 5.4%, and the cut
-  strap and the raised cuts raise the block's worst. The cause was not found: keeping the
-  decap cells' leakage in the run without decap gives the same 12.75 mV, so it is not the
-  leakage that the removed cells take with them. At 150 MHz the check fails in the same
-  way (lane 7 12.65 against 12.66 mV), and passes the rest.
+- The drop analysis's own checks (`make drop-checks`, run 32) fail at both grades on release
+  2.3's layout: without the decap cells, lane 7's worst droop is 12.749 mV against 12.764 mV
+  with them at 130 MHz (12.650 against 12.665 mV at 150 MHz), and the check wants no region
+  to fall. The other regions rise by 0.02 to 0.15 mV, the half step and the 5 ps step change
+  no region by more than 5.4%, and the cut strap and the raised cuts raise the block's worst.
+  `make drop-decap-split` (run 35) finds the fall in lane 7's own decap cells: removing them
+  alone gives the whole 0.015 mV, removing every other region's changes nothing there, and it
+  stays at 2.5 ps steps (0.019 mV) and over three windows in a row. The cell's droop is a
+  0.3 ns ramp, and the lane's decap delays it by a picosecond or two without cutting its peak.
+  The check stays as it is, failing; no decap was moved for it.
 - Two makes that share one build can stop on the flow's stamp files when both compare them
   at once (run 29), so runs side by side need builds of their own.
 - No metal-only fix has been made on release 2.3. The reach of the spares rests on the
@@ -577,7 +580,8 @@ dynamic drop analysis of the grade that `CORE_PERIOD_NS` names, from the sign-of
 `POWER_DIR`: func at the aligned edge, every memory accessed, every clock gate open and with
 the chip's grid, scan shift with half and with all of the flip-flops toggling), `make
 drop-checks` (the same at half the rail step and the time step, without decap, with a strap
-cut and with hot cuts), `make drop-timing` (setup and hold at both corners with each cell's
+cut and with hot cuts), `make drop-decap-split` (one region's worst cell with and without
+decap, the region's own or the others', and its droop at every step; no verdict), `make drop-timing` (setup and hold at both corners with each cell's
 delay raised by its drop), `make derate-spice` (the delay factors against the kit's SPICE
 models), `make store-current-view` (copies the built supply current views into `views/`), `make
 drop-shift-fractions` (scan shift droop with 0, 8, 10, 25 and 50% of the flip-flops toggling,
