@@ -331,7 +331,7 @@ cycles are those in which all eight lane memories are accessed, and the worst ce
 clk_div4 also rise, stays within the budget at the analysis's rail step of 7.56 um and at half
 of it. The cycle with every memory accessed gives the same figures as the average cycle.
 
-.. list-table:: Droop at a clock edge (mV, run 32, the chip grid rows from run 34's record, pins held at the supply unless named)
+.. list-table:: Droop at a clock edge (mV, run 32 unless a row names run 36, the chip grid rows from run 34's record, pins held at the supply unless named)
    :header-rows: 1
 
    * - case
@@ -352,6 +352,54 @@ of it. The cycle with every memory accessed gives the same figures as the averag
      - 16.97
      - 24.31
      - 418
+   * - workload's traced cycles, data pins at their data's arrival (run 36)
+     - 130 MHz
+     - 21.05 to 26.90
+     - 14.60
+     - 19.84
+     - 12
+   * - workload's traced cycles, data pins at their data's arrival (run 36)
+     - 150 MHz
+     - 20.95 to 26.79
+     - 14.63
+     - 19.83
+     - 12
+   * - six other functional runs of the testbench, their worst traced cycles (run 36)
+     - 130 MHz
+     - 27.57 to 36.54
+     - 16.29 to 21.17
+     - 23.36 to 27.57
+     - 352 to 440
+   * - six other functional runs of the testbench, their worst traced cycles (run 36)
+     - 150 MHz
+     - 27.49 to 37.27
+     - 16.79 to 18.31
+     - 23.36 to 27.57
+     - 338 to 440
+   * - register run, its worst traced cycles (run 36)
+     - 130 MHz
+     - 33.05 to 44.62
+     - 24.05
+     - 26.10
+     - 1,706
+   * - register run, its worst traced cycles (run 36)
+     - 150 MHz
+     - 40.88 to 52.95
+     - 26.28
+     - 26.50
+     - 3,724
+   * - two reset runs, their worst traced cycles (run 36)
+     - 130 MHz
+     - 43.40 to 54.29
+     - 29.62 to 29.73
+     - 38.54 to 41.25
+     - 4,716 and 7,922
+   * - two reset runs, their worst traced cycles (run 36)
+     - 150 MHz
+     - 41.22 to 49.57
+     - 29.85 to 33.08
+     - 37.21 to 37.95
+     - 5,027 and 6,424
    * - average cycle
      - 130 MHz
      - 12.76 to 18.04
@@ -407,8 +455,13 @@ of it. The cycle with every memory accessed gives the same figures as the averag
      - 34.91
      - 19,111
 
-The traced cycles come from ``make drop-cycles``, the half rail step from ``make drop-checks``
-and the other rows from ``make drop``. The planning estimate (``make droop``) stays a bound
+The traced cycles come from ``make drop-cycles``, the data-pin arrival case from ``make
+drop-cycles-arrival``, the other runs from ``make trace-runs drop-runs``, the half rail step
+from ``make drop-checks`` and the other rows from ``make drop``. The testbench's register and
+reset runs reach cycles that draw up to 1.8 times the charge of the workload's worst cycle,
+and their droop, up to 54.29 mV at 130 MHz and 52.95 mV at 150 MHz, lies well above the
+workload's figure of record (run 36). How often such cycles occur in the receiver's
+operation was not worked out. The planning estimate (``make droop``) stays a bound
 far above these figures (lanes 118.6 to 126.5 mV at 130 MHz). Setup and hold with each cell's
 supply lowered by its drop in the average, every-gate and both shift cases are met at both
 corners and both grades (``make drop-timing``). The worst slacks over these cases and over

@@ -369,3 +369,13 @@ wires. Area is the placed cell area without the memories.
      - not run
      - 2,292,964 (sign-off ``cell_area_um2``)
      - ``35_decap_probe.rst``
+   * - 36
+     - f38e6cd
+     - ``make drop-cycles-arrival trace-runs drop-runs`` at both grades on release 2.3's layout: data pins at their data's arrival 26.90 mV (130 MHz); the testbench's other runs 34.3 to 37.3 mV in the functional runs, up to 52.95 mV in the register run and 54.29 mV in the reset runs, listed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 2,292,964 (sign-off ``cell_area_um2``)
+     - ``36_other_runs.rst``

@@ -96,6 +96,8 @@ own. Figures that do not depend on the period are given once.
 | timing model against the block | within 10 ps | pass at the layout's grade | pass | `make model-check` |
 | committed views against rebuilt ones | equal | LEF, both Liberty models and the spare list | the same | sign-off `rebuilt` |
 | droop at a clk_core edge, worst traced cycle of the workload (record) | at most 24 mV | 35.98 mV worst cell (lane 2), lanes 29.1 to 36.0, spine 17.0, scorer 24.3 mV, 423 cells over: **missed**, listed | 35.86 mV, lanes 29.0 to 35.9, spine 17.0, scorer 24.3 mV, 418 over: **missed**, listed | `make drop-cycles`, run 32 |
+| droop of the workload's traced cycles, data pins at their data's arrival | at most 24 mV | 26.90 mV (lane 2), 12 cells over: **missed**, listed | 26.79 mV, 12 over: **missed**, listed | `make drop-cycles-arrival`, run 36 |
+| droop of the testbench's other runs, their worst traced cycles | at most 24 mV | six functional runs 34.39 to 36.54 mV, register run 44.62, reset runs 51.09 and 54.29 mV: **missed**, listed | 34.28 to 37.27, 52.95, 49.02 and 49.57 mV: **missed**, listed | `make trace-runs drop-runs`, run 36 |
 | droop of the average cycle at the aligned edge | at most 24 mV | 18.04 mV worst cell (lane 2), lanes 12.8 to 18.0, spine 6.9, scorer 6.1 mV | 18.10 mV, lanes 12.7 to 18.1, spine 10.7, scorer 6.1 mV | `make drop`, run 32 |
 | the same at half the rail step (3.78 um) | at most 24 mV | lane 2 17.79 mV | lane 2 17.85 mV | `make drop-checks`, run 32 |
 | droop bounds: every clock gate open / scan shift, half and all toggling | at most 24 mV | every gate open: lanes 23.0 to 27.1 mV, 46 cells over; shift: lanes 75.0 to 107.0 and 145.3 to 207.8 mV: **missed**, listed | every gate open: lanes 22.8 to 26.9 mV, 42 over; shift the same: **missed**, listed | `make drop`, run 32 |
@@ -110,6 +112,7 @@ its layout, the drop analysis with the traced worst cycles and its own checks),
 [runs/33_record.rst](runs/33_record.rst) (the recorded figures of release 2.3's layout),
 [runs/34_release_2_3.rst](runs/34_release_2_3.rst) (the release run),
 [runs/35_decap_probe.rst](runs/35_decap_probe.rst) (where lane 7's fall without decap comes from),
+[runs/36_other_runs.rst](runs/36_other_runs.rst) (the data-pin arrival case and the testbench's other runs),
 [runs/28_release_2_2.rst](runs/28_release_2_2.rst) (release 2.2's faults, grid trials and release
 run), [runs/29_release_2_2_drop.rst](runs/29_release_2_2_drop.rst) (release 2.2's drop analysis
 and traced cycles), [runs/21_dynamic_drop.rst](runs/21_dynamic_drop.rst) (the drop analysis of
@@ -151,7 +154,9 @@ Open, listed in `signoff/pending`:
 
 - `droop_at_clock_edge`: the workload's worst traced cycle misses the budget in every lane
   and the scorer at both grades (35.98 mV at 130 MHz and 35.86 mV at 150 MHz, run 32), and
-  every clock gate open in one cycle misses it (lanes 22.8 to 27.1 mV).
+  every clock gate open in one cycle misses it (lanes 22.8 to 27.1 mV). The testbench's
+  other runs miss it too, the register and reset runs by most: up to 54.29 mV at 130 MHz and
+  52.95 mV at 150 MHz (run 36).
 
 No locked limit was found to misstate the requirements.
 
@@ -194,6 +199,12 @@ Metal1 to Metal5.
   length, ideal decap, no glitch charge) are open; the integration notes ask the chip to land
   TopMetal2 on every TopMetal1 strap at most 200 um apart. `make droop` stays as the planning
   bound (lanes 118.6 to 126.5 mV at 130 MHz).
+  The testbench's other runs, traced and solved in the same way (run 36), reach 34.3 to
+  37.3 mV in their six functional runs, 44.62 mV (130 MHz) and 52.95 mV (150 MHz) in the
+  register run and up to 54.29 mV in the reset runs, whose worst cycles draw up to 1.8 times
+  the workload's worst cycle's charge; how often such cycles occur in the receiver's operation
+  was not worked out. With each register's data-pin charge at its data's arrival, the
+  workload's worst cycles give 26.90 and 26.79 mV.
 - The supply current views in `views/` are made from the average cycle at the aligned edge,
   not from the traced worst cycle, which the per-cycle analysis does not yet write as a
   current table.
