@@ -104,7 +104,7 @@ own. Figures that do not depend on the period are given once.
 | scan shift toggle limit for the chip's patterns | every cell within 24 mV | 0.08 of the flip-flops (22.25 mV; the clock alone 6.5 mV) | the same | `make drop-shift-fractions`, run 32 |
 | setup / hold with each cell's drop, worst of the drop cases, slow and fast | no negative slack | +0.753 / +0.137 ns slow, +2.400 / +0.062 ns fast | +0.241 / +0.137 ns slow, +1.888 / +0.062 ns fast | `make drop-timing`, run 32 |
 | droop estimate (planning bound) | at most 24 mV | lanes 118.6 to 126.5, spine 30.8, scorer 50.6 mV: **missed** (a bound) | lanes 118.6 to 126.4, spine 30.7, scorer 50.3 mV | `make droop`, run 32 |
-| CI | aim: 30 minutes | 28 min 14 s at commit 048b3b9, alone; 31 min 21 s at a51b7b8, beside release 2.3's release run (over the aim) | | CI |
+| CI | aim: 30 minutes | 24 min 25 s at commit ecc803d, alone; 24 min 49 s at dcfbd1a, beside the other runs' traces | | CI |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), whose records hold excerpts of the
 reports: [runs/32_rail_end_straps.rst](runs/32_rail_end_straps.rst) (release 2.3's grid change,
@@ -413,7 +413,7 @@ Each release is named by its commit on main. The repository carries no tags.
 | 2.2 | be29bc2 | `git checkout be29bc2 && make gds` | 28 to 31, [runs/28_release_2_2.rst](runs/28_release_2_2.rst), [runs/29_release_2_2_drop.rst](runs/29_release_2_2_drop.rst), [runs/30_release_2_2_whole.rst](runs/30_release_2_2_whole.rst), [runs/31_release_2_2_new_machine.rst](runs/31_release_2_2_new_machine.rst) | SIGNOFF PASS at 130 MHz and at 150 MHz | 86.0 mW at 130 MHz, 99.0 mW at 150 MHz | 99 clock gates on the banks that reload their value; the start fault and the RTL checks in shift mended; supply grid on Metal5 and TopMetal1 with TopMetal1 straps every 37.8 um (new supply pins); func hold repair after routing; outline, memory places, signal pins, decap and spare plan of release 2.1 |
 | 2.3 | a51b7b8 | `git checkout a51b7b8 && make gds` | 32 to 34, [runs/32_rail_end_straps.rst](runs/32_rail_end_straps.rst), [runs/33_record.rst](runs/33_record.rst), [runs/34_release_2_3.rst](runs/34_release_2_3.rst) | SIGNOFF PASS at 130 MHz and at 150 MHz, 31 checks each | 86.4 mW at 130 MHz, 99.5 mW at 150 MHz | a TopMetal1 strap of the missing net beside every rail end more than 18.9 um from a stack of its net (13 straps, new supply pins); RTL, constraints, outline, memory places, signal pins, decap and spare plan of release 2.2 |
 
-Release 2.3 (commit a51b7b8) ran `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty `build/` at 8 threads and the locked limits' folder beside it (run 34), started at 2026-12-26T06:48:57 UTC, with CI of the same commit beside its first 31 minutes and two of the drop analysis's solves beside its 150 MHz sign-off. The project's checks passed, among them the floorplan check's new rail end check, and both sign-offs passed every check under the release bars (SIGNOFF PASS, 31 checks each, lock included; frozen, levels and faults not applicable), with every recorded figure within run 33's record. The routed DEF equals run 32's (`4c339d30114a1457...`). The recipe ended with exit 0 after 5,971 s. Its droop estimate, drop cases, timing with the drop and current views equal run 32's, but for the chip grid case, which now takes the share of 78 straps, and the current views equal the committed ones. Run 32 had made the same recipe on commit 42f7fa8, with the same layout, and failed only the 130 MHz record of the setup slack, which release 2.2's figures still held; run 33 recorded the new layout's figures. The drop analysis's traced cycles and own checks ran in copies of run 32's build (run 32). The commits after a51b7b8 record the runs and change no design, constraint or layout file.
+Release 2.3 (commit a51b7b8) ran `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty `build/` at 8 threads and the locked limits' folder beside it (run 34), started at 2026-12-26T06:48:57 UTC, with CI of the same commit beside its first 31 minutes and two of the drop analysis's solves beside its 150 MHz sign-off. The project's checks passed, among them the floorplan check's new rail end check, and both sign-offs passed every check under the release bars (SIGNOFF PASS, 31 checks each, lock included; frozen, levels and faults not applicable), with every recorded figure within run 33's record. The routed DEF equals run 32's (`4c339d30114a1457...`). The recipe ended with exit 0 after 5,971 s. Its droop estimate, drop cases, timing with the drop and current views equal run 32's, but for the chip grid case, which now takes the share of 78 straps, and the current views equal the committed ones. Run 32 had made the same recipe on commit 42f7fa8, with the same layout, and failed only the 130 MHz record of the setup slack, which release 2.2's figures still held; run 33 recorded the new layout's figures. The drop analysis's traced cycles and own checks ran in copies of run 32's build (run 32). The commits after a51b7b8 record the runs and change no design, constraint or layout file; 33aeda7 adds a probe to the drop analysis (`make drop-decap-split`), which changes none of its other figures.
 
 Release 2.2 (commit be29bc2) ran `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty `build/` at 8 threads (run 28), started at 2026-12-25T17:36:39 UTC. The project's checks passed, and the 130 MHz sign-off passed every check under the release bars (SIGNOFF PASS, 30 checks, lock, frozen, levels and faults not applicable). The 150 MHz sign-off of the same layout passed as well (SIGNOFF PASS, 30 checks). Its droop estimate ran in the recipe; the recipe was stopped in its drop analysis, whose remaining steps, the timing with the drop and the supply current views then ran in the same build (run 29). An earlier release run of the same RTL (commit 5c4c2ec) failed sign-off's electrical check on `core_rst_n`'s port buffer at both grades and was stopped; the flow's fix is commit caa9877. CI passed at commit 66a7c04 in 36 min 52 s, beside the release run. Run 30 made the whole recipe again from a clean clone of commit f505f37 (the same layout, with documents, views and the simulator's build threads changed), alone, in 89 min 46 s: SIGNOFF PASS at both grades, with every figure, drop case and supply current view equal to runs 28 and 29. Run 31 made the recipe once more on a replaced machine of the same kind, from a clean clone of commit 63a88b0 (documents changed since f505f37) with the locked limits' folder beside it, in 95 min 43 s with CI beside its first 26 minutes: SIGNOFF PASS at both grades with 31 checks each (lock included), the same routed DEF, the same sign-off figures and the same worst cells of every drop case, and the committed views equal to the built ones.
 
